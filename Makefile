@@ -1,0 +1,37 @@
+# oolong-qp build and sign-off
+
+SHELL := /bin/bash
+CONFIG := signoff/oolong_qp.toml
+export TMPDIR ?= /tmp
+
+.PHONY: all test test-model test-units bench mutants ci signoff clean
+
+all: place
+
+# FUNCTION
+test: test-model test-units
+	signoff run $(CONFIG) --only lock,design,bench,mutants
+
+test-model:
+	python3 model/fp32.py --selftest
+	python3 model/gen_cases.py --check
+
+test-units:
+	tests/unit/run.sh
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants
+
+-include flow/flow.mk
+
+# SIGN-OFF
+signoff: final
+	signoff run $(CONFIG)
+
+ci: test place early check-floorplan
+
+clean:
+	rm -rf build/oolong_qp build/flow build/signoff

@@ -1,0 +1,311 @@
+oolong-qp implementation plan
+=============================
+
+oolong-qp solves one strictly convex quadratic program per call in FP32, with up to 32 variables
+and 96 inequality constraints, by the Goldfarb-Idnani dual active-set method. The vehicle-motion
+controller runs one solve per 1 ms control period. The block is laid out flat as the level
+``oolong_qp`` in IHP SG13G2 at 115 MHz, with nine kit SRAMs, and ships in two revisions: the base,
+and an ECO that moves the load stream to the south edge and tightens three port budgets.
+
+This document is the specification. The algorithm, its numerics and its cycle budget are in
+:doc:`algorithm`, and everything seen at the ports and registers is in :doc:`interface`. The
+integration rules for the top level are in :doc:`integration`.
+
+Units
+-----
+
+We build one engine from the units below. The cell figures are the planning estimates. Measured
+counts replace them in ``runs/`` after each synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+     - Planned cells
+   * - FMA lane (two)
+     - ``qp_fma``
+     - FP32 a*b+c, one rounding, 4 cycles, one issue a cycle
+     - 7,500 each
+   * - Divide and square root
+     - ``qp_divsqrt``
+     - a/b, 1/b, sqrt(a), correctly rounded, one at a time, at most 12 cycles
+     - 3,000
+   * - Constraint scan
+     - ``qp_scan``
+     - most violated slack, smallest multiplier ratio, 2 cycles after the last input
+     - 1,500
+   * - Sequencer
+     - ``qp_seq`` in ``qp_core``
+     - GI iteration, active set, addresses for all nine macros, Givens recurrence
+     - 5,500
+   * - Host interface
+     - ``qp_host_axi``, ``qp_host_regs``, ``qp_load``, ``qp_result``
+     - AXI4-Lite registers, load and result streams, interrupt, counters
+     - 4,000
+   * - Memory wrappers
+     - ``qp_sram_2p_512x32``, ``qp_sram_1p_512x64``, ``qp_sram_1p_512x32``
+     - one macro each, read data captured beside the macro
+     - 2,000
+
+The lane count is the top-level parameter ``LANES``. The requirements accept one to three lanes. We
+implement two, which is the plan's figure and the one the 6,000-cycle iteration bound was derived
+for. ``qp_core`` refuses any other value at elaboration, so a changed parameter cannot produce a
+silently wrong engine.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents
+   * - ``u_j_even``, ``u_j_odd``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - working factor J, column k in the even macro when k is even, word (k/2)*32 + row
+   * - ``u_r_even``, ``u_r_odd``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - triangular factor R as a full square, row i in the even macro when i is even, word
+       (i/2)*32 + column
+   * - ``u_h``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - J0 = L^-T, word row*16 + k holds columns 2k and 2k+1
+   * - ``u_c0``, ``u_c1``, ``u_c2``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - constraints 32c to 32c+31, word (p%16)*32 + j holds c_2p[j] and c_2p+1[j]
+   * - ``u_v``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - a, x, z, d, r, u, b, s, the active-set list and scalars
+
+Each wrapper ties the BIST inputs off, ties A_DLY and B_DLY to 1 as the macro datasheet asks, and
+captures read data in a register bank inside the wrapper, so a read takes two cycles. The capture
+register is placed within about 100 um of the macro's output pins with no logic between, because
+the macro leaves little of the cycle for the wire (see the timing budget below).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC clock
+     - Port
+     - Mode
+     - Period
+   * - ``clk``
+     - ``clk``
+     - func
+     - 8.695 ns
+   * - ``s_axi_aclk``
+     - ``s_axi_aclk``
+     - func
+     - 17.39 ns, waveform {0 8.695}
+   * - ``scan_clk``
+     - ``clk``
+     - shift
+     - 40 ns
+   * - ``scan_aclk``
+     - ``s_axi_aclk``
+     - shift
+     - 40 ns
+
+The AXI clock is divided from the core clock outside the block, with its rising edges aligned to
+the core clock's. We time the two clocks together as synchronous: there are no clock groups, and
+every path between them is an ordinary timed path. The pins may arrive skewed by up to 150 ps
+either way. The constraints add this to the setup and hold uncertainty between the two clocks, and
+:doc:`integration` states it as a limit for the top level.
+
+Both resets are active low. Each goes through ``qp_reset_sync``, two ordinary flops in its own
+domain, so assertion and release both reach the logic two cycles after the pin, on a clock edge.
+Nothing downstream sees an asynchronous edge, and the reset state that each domain sends to the
+other is a timed register output. In ``test_mode`` the synchronizer is bypassed and the tester
+drives the reset directly. Every transfer between the domains is a four-phase level handshake. Its
+rules, the minimum reset lengths and the first accepted transfer after each reset are given in
+:doc:`interface`.
+
+Modes and scan
+--------------
+
+The two modes are ``func`` and ``shift``. Case analysis holds ``scan_en`` and ``test_mode`` at 0 in
+``func`` and at 1 in ``shift``. The flow itself times with both left free, so that shift paths get
+hold repair too.
+
+Every flop is a scan flop. We stitch eight chains by location after global placement. Chains 0 to
+6 hold the core clock's flops and are balanced in length. Chain 7 holds only the AXI domain's flops
+(about 150), so that no chain crosses a clock. No chain ends on a synchronizer's first stage. Clock
+gates are ``sg13g2_slgcp_1`` inside ``qp_clock_gate``, with the test enable on ``scan_en``. In
+``shift`` the top level must drive ``s_axi_aclk`` at 25 MHz in phase with ``clk``, with its divider
+bypassed.
+
+Timing budget
+-------------
+
+The stage budget at the slow corner (1.08 V, 125 C) is derived as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - Period
+     - 8.695
+   * - Setup uncertainty
+     - -0.260
+   * - 5% late derate on a 7.5 ns path (cells and nets)
+     - -0.375
+   * - Clock-to-output of the launching flop
+     - -0.35
+   * - Scan mux and setup of the capturing flop
+     - -0.40
+   * - Logic and wire per stage
+     - about 7.3
+
+The lanes, the divide unit and the sequencer are pipelined to this budget. Each stage was sized for
+about 7.0 ns with ideal wires at trial synthesis, leaving the rest for placement.
+
+The SRAM read path is the tightest. At the slow corner the macros' clock-to-output is 6.56 to
+6.86 ns for the two-port macros and 6.4 to 6.7 ns for the single-port ones. That leaves 0.9 to
+1.2 ns for the wire to the capture register, whose net must also stay under the pin's 64 fF. The
+capture register therefore sits beside the macro, and the next stage gets a full cycle to cross the
+die to the operand selectors.
+
+The macros' input hold is also large (0.75 ns on A_ADDR and 0.91 ns on A_DIN at the slow corner,
+where hold is signed off as well). We build every macro's clock at least 0.6 ns ahead of the
+registers around it, as a measured tap off the trunk. The advance shortens the read path's clock
+skew penalty and covers most of the input hold together. The input setup side keeps over 5 ns.
+Hold buffers that remain are counted in the clock-tree run record.
+
+Placed timing, with scan flops, clock gates, 5% OCV and 260 ps uncertainty, must come within 5% of
+the period (worst setup slack at least -0.43 ns) before detailed routing is tried.
+
+Port budgets
+------------
+
+Every stream port and ``irq`` is registered at the boundary, with a two-entry skid buffer on each
+stream. The port budgets are the specification's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Base
+     - ECO
+   * - ``ld_valid``, ``ld_data``, ``ld_last`` in
+     - 3.5 ns
+     - 4.8 ns
+   * - ``ld_ready`` out
+     - 3.5 ns
+     - 4.3 ns
+   * - ``res_valid``, ``res_data``, ``res_last`` out
+     - 3.9 ns
+     - 4.8 ns
+   * - ``res_ready`` in
+     - 3.9 ns
+     - 3.9 ns
+   * - AXI4-Lite in and out, against ``s_axi_aclk``
+     - 7.0 ns
+     - 7.0 ns
+   * - ``irq`` out
+     - 3.9 ns
+     - 3.9 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` in func
+     - 3.5 ns
+     - 3.5 ns
+   * - every port in shift
+     - 10 ns of 40
+     - 10 ns of 40
+
+Inputs are driven by ``sg13g2_buf_2`` and outputs drive 20 fF in both modes. The base design closes
+the load and result paths against the ECO's budgets as well, so that the ECO is a pin move and a
+local repair.
+
+Floorplan
+---------
+
+The outline is derived from the synthesized area. The start utilization is the cell area at
+synthesis plus the macro area, over the core area less the keep-out, and it is 52%. Sign-off's
+``utilisation_pct`` divides the same area by the whole core, so it reads lower for the same
+floorplan. Both figures are reported by the floorplan stage and held by the floorplan check.
+
+With the plan's estimate of 560,000 um2 of cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Macro area (4 x 685.49 x 219.77, 4 x 784.48 x 191.34, 416.64 x 191.34)
+     - 1,282,728 um2
+   * - Cells plus macros
+     - 1,842,728 um2
+   * - Core less keep-out at 52%
+     - 3,543,700 um2
+   * - Die at 1.6:1, core inset 20 um
+     - about 2,568 x 1,605 um
+   * - Keep-out at the south-west corner
+     - 790 x 520 um, about a tenth of the die
+   * - Sign-off's utilisation_pct
+     - about 46.6%
+
+The measured outline, from the synthesized area of the frozen RTL, is given in the floorplan run
+record and replaces these figures.
+
+The macros are arranged from the data flow. Every macro has all its pins on one edge, and every
+macro faces the logic band between the rows.
+
+- ``C0``, ``C1`` and ``C2`` form the north row in R0, with their pins facing south. The constraint
+  scan reads them in turn, one 64-bit word a cycle.
+- ``V``, ``R_even`` and ``R_odd`` form a second row in R0, 100 um below the C row. The channel
+  holds a 40 um halo on C's pin edge, 50 um of rows for C's capture and write registers, and 10 um
+  above the R row's pinless edge. C's nets leave the channel at its west opening (250 um, west of
+  ``V``) and at its east opening, which joins the AXI channel.
+- ``H`` sits in MX directly above the keep-out, and ``J_even`` and ``J_odd`` form the south row in
+  MX, east of a free stretch of the south edge. Their pins face north into the logic band, where
+  the lanes and the sequencer sit between J and R, with the divide unit and the scan beside them and
+  the host interface towards the east.
+- Halos are 40 um on pin edges and 20 um between macros in a row. Soft placement blockages keep the
+  mouths of the channels free of unrelated logic.
+- The keep-out has no rows, no cells and no metal below Metal5. Metal5 and TopMetal1 straps may
+  cross it.
+
+Pins: the AXI4-Lite ports, ``irq``, ``clk`` and ``rst_n`` are on the north edge in the channel at
+the north-east corner. The load stream is on the west edge north of the keep-out, the result stream
+on the east edge, and the scan and test ports on the east edge south of the result stream. The
+south edge from the keep-out to ``J_even`` stays free of macros and pins for the ECO's load pins,
+with a routing path into the logic band. The load stream's boundary registers are placed near the
+keep-out's north-east corner, within reach of both pin sites.
+
+Power grid
+----------
+
+Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps running east-west across
+the core and over every macro, and TopMetal1 straps running north-south, which are the block's power
+pins. The macros' VDD!, VDDARRAY! and VSS! run north-south on Metal4 and are joined by the Metal5
+straps that cross them. There is no ring and nothing on TopMetal2, which belongs to the top level.
+
+The static drop limit is 3% per rail for the whole supply path. Because the drops of the levels
+add, we hold the block's own drop to 2% (21.6 mV at 1.08 V) and leave 1% for the top level's
+TopMetal2 grid and bumps. Sign-off is fed at the points where the top level's TopMetal2 straps
+cross the block's TopMetal1 pins, on a 100 um pitch, not over whole straps. The strap widths and
+pitches are derived in the power-grid run record from the block's estimated power.
+
+Clock trees
+-----------
+
+CTS builds two trees, one for ``clk`` and one for ``s_axi_aclk``. The fanout limit of the IHP
+library (8) binds the leaves, so the cluster size is at most 8. The SRAM clock pins are taken off
+the register tree and fed from a tap at least 0.6 ns earlier, measured after the tree is built.
+Registers on port paths are held near the mean arrival, as the port budgets count from it. The
+latency difference between the two trees is closed by the flow's setup and hold repair, since the
+clocks are timed as synchronous.
+
+ECO provisions
+--------------
+
+The ECO runs on the routed base database. It moves the four load pins to the south edge between
+the keep-out and ``J_even``, reads the tightened constraints, and repairs with the clock tree,
+macros, grid and all other pins locked. It touches under 3% of instances, and a moved flop stays on
+its clock leaf. The RTL does not change.
