@@ -1,0 +1,48 @@
+include = "signoff/oolong_qp.limits.toml"
+design = "design.json"
+patience = 3
+related_clocks = [["clk", "s_axi_aclk"], ["scan_clk", "scan_aclk"]]   # each pair from one source, rising edges aligned
+
+[files]
+synth = "build/oolong_qp/1_synth.v"
+odb = "build/oolong_qp/final.odb"
+gds = "build/oolong_qp/final.gds"
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/case_func.sdc", "constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement, and the RTL ties scan_out low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each sampled by the two flops of qp_reset_sync in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the synchronizers, so the tester drives the resets straight to their domains and holds them still while it shifts"
