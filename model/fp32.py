@@ -1,19 +1,3 @@
-"""Bit-exact FP32 arithmetic of the oolong-qp datapath.
-
-Every function takes and returns 32-bit integer encodings.  The rules are
-those of the hardware units:
-
-* round to nearest, ties to even, on the exact result with an unbounded
-  exponent, then flush to a signed zero when the rounded magnitude is below
-  2^-126 and give a signed infinity when it reaches 2^128
-* subnormal inputs are read as zeros of the same sign
-* any NaN input and every invalid operation give the quiet NaN 0x7FC00000
-* an exact zero sum is +0 unless both addends are -0
-
-A plain product is issued to the FMA as fma(a, b, 0x80000000), so that an
-exact zero product keeps its IEEE sign.  A sum is fma(a, 1.0, b).
-"""
-
 import math
 import random
 import struct
@@ -106,6 +90,9 @@ def round_pack(sign, mantissa, exponent, sticky=False):
 
 
 # ARITHMETIC
+# Every result is rounded to nearest even with an unbounded exponent, then
+# flushed to a signed zero below 2^-126 or taken to infinity at 2^128. A plain
+# product is issued as fma(a, b, -0) so that an exact zero keeps its sign.
 
 def fma(a, b, c):
     """round(a * b + c) with a single rounding."""

@@ -1,0 +1,372 @@
+// FP32 fused multiply-add lane, a * b + c with one rounding in four stages.
+module qp_fma (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        in_valid,
+  input  logic [31:0] a,
+  input  logic [31:0] b,
+  input  logic [31:0] c,
+  output logic        out_valid,
+  output logic [31:0] result
+);
+
+  // The sum is formed in a 76-bit window. The product sits in bits 47:0 and
+  // the addend, when not shifted, in bits 73:50. A larger addend is clamped
+  // there, which keeps the product below a quarter of its last place, so the
+  // rounded result is unchanged.
+
+  // STAGE 1: DECODE, PRODUCT TREE, ALIGNMENT AMOUNT
+  logic [7:0]  field_a;
+  logic [7:0]  field_b;
+  logic [7:0]  field_c;
+  logic        zero_a;
+  logic        zero_b;
+  logic        zero_c;
+  logic        inf_a;
+  logic        inf_b;
+  logic        inf_c;
+  logic        nan_a;
+  logic        nan_b;
+  logic        nan_c;
+  logic        sign_product;
+  logic        zero_product;
+  logic        inf_product;
+  logic [23:0] mantissa_a;
+  logic [23:0] mantissa_b;
+  logic [23:0] mantissa_c;
+  logic [75:0] product_sum;
+  logic [75:0] product_carry;
+  logic signed [10:0] shift_raw;
+  logic [6:0]  shift;
+  logic        use_product_exponent;
+  logic signed [10:0] base_exponent;
+  logic        invalid;
+  logic        any_nan;
+
+  assign field_a = a[30:23];
+  assign field_b = b[30:23];
+  assign field_c = c[30:23];
+  assign zero_a = (field_a == 8'd0);
+  assign zero_b = (field_b == 8'd0);
+  assign zero_c = (field_c == 8'd0);
+  assign inf_a = (field_a == 8'hFF) & (a[22:0] == 23'd0);
+  assign inf_b = (field_b == 8'hFF) & (b[22:0] == 23'd0);
+  assign inf_c = (field_c == 8'hFF) & (c[22:0] == 23'd0);
+  assign nan_a = (field_a == 8'hFF) & (a[22:0] != 23'd0);
+  assign nan_b = (field_b == 8'hFF) & (b[22:0] != 23'd0);
+  assign nan_c = (field_c == 8'hFF) & (c[22:0] != 23'd0);
+  assign sign_product = a[31] ^ b[31];
+  assign zero_product = zero_a | zero_b;
+  assign inf_product = inf_a | inf_b;
+
+  // special operands
+  assign invalid = (inf_a & zero_b) | (zero_a & inf_b) | (inf_product & inf_c & (sign_product ^ c[31]));
+  assign any_nan = nan_a | nan_b | nan_c | invalid;
+
+  // A zero or subnormal factor is not masked here, to keep the exponent
+  // decode out of the tree. Its product is cleared in the next stage.
+  assign mantissa_a = {1'b1, a[22:0]};
+  assign mantissa_b = {1'b1, b[22:0]};
+  assign mantissa_c = {~zero_c, c[22:0] & {23{~zero_c}}};
+
+  qp_mul24 #(
+    .WIDTH (76)
+  ) u_product (
+    .x     (mantissa_a),
+    .y     (mantissa_b),
+    .sum   (product_sum),
+    .carry (product_carry)
+  );
+
+  // addend shift right from its unshifted place, field_a + field_b - field_c - 100
+  assign shift_raw = 11'(field_a) + 11'(field_b) - 11'(field_c) - 11'sd100;
+  assign use_product_exponent = zero_c | (~zero_product & ~shift_raw[10]);
+
+  always_comb begin
+    if (zero_product | shift_raw[10]) begin
+      shift = 7'd0;
+    end
+    else if (shift_raw > 11'sd74) begin
+      shift = 7'd74;
+    end
+    else begin
+      shift = shift_raw[6:0];
+    end
+  end
+
+  // biased exponent of window bit 74
+  assign base_exponent = use_product_exponent ? (11'(field_a) + 11'(field_b) - 11'sd99) : (11'(field_c) + 11'sd1);
+
+  logic        stage1_valid;
+  logic [75:0] stage1_sum;
+  logic [75:0] stage1_carry;
+  logic [23:0] stage1_mantissa_c;
+  logic [6:0]  stage1_shift;
+  logic        stage1_subtract;
+  logic        stage1_sign_product;
+  logic        stage1_sign_c;
+  logic signed [10:0] stage1_base;
+  logic        stage1_zero_product;
+  logic        stage1_zero_sign;
+  logic        stage1_nan;
+  logic        stage1_inf;
+  logic        stage1_inf_sign;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+    end
+    else begin
+      stage1_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage1_sum <= product_sum;
+    stage1_carry <= product_carry;
+    stage1_mantissa_c <= mantissa_c;
+    stage1_shift <= shift;
+    stage1_subtract <= sign_product ^ c[31];
+    stage1_sign_product <= sign_product;
+    stage1_sign_c <= c[31];
+    stage1_base <= base_exponent;
+    stage1_zero_product <= zero_product;
+    stage1_zero_sign <= zero_product & zero_c & sign_product & c[31];
+    stage1_nan <= any_nan;
+    stage1_inf <= inf_product | inf_c;
+    stage1_inf_sign <= inf_product ? sign_product : c[31];
+  end
+
+  // STAGE 2: ALIGN ADDEND, COMPRESS, ADD
+  logic [73:0] aligned;
+  logic [4:0]  below_count;
+  logic [23:0] below_mask;
+  logic        align_sticky;
+  logic [75:0] addend;
+  logic [75:0] product_sum_kept;
+  logic [75:0] product_carry_kept;
+  logic [75:0] window_sum;
+  logic [75:0] window_carry;
+  logic        carry_in;
+  logic [75:0] total;
+  logic [75:0] total_plus_one;
+
+  assign aligned = {stage1_mantissa_c, 50'd0} >> stage1_shift;
+
+  // addend bits that fall below the window only set the sticky bit
+  assign below_count = (stage1_shift > 7'd50) ? 5'(stage1_shift - 7'd50) : 5'd0;
+  assign below_mask = ~(24'hFFFFFF << below_count);
+  assign align_sticky = |(stage1_mantissa_c & below_mask);
+
+  assign addend = {2'b00, aligned} ^ {76{stage1_subtract}};
+  assign product_sum_kept = stage1_sum & {76{~stage1_zero_product}};
+  assign product_carry_kept = stage1_carry & {76{~stage1_zero_product}};
+  assign window_sum = product_sum_kept ^ product_carry_kept ^ addend;
+  assign window_carry = ((product_sum_kept & product_carry_kept) | (addend & (product_sum_kept | product_carry_kept))) << 1;
+
+  // A subtracted addend with a sticky remainder keeps the ones' complement,
+  // because the missing +1 is taken by the fraction below the window.
+  assign carry_in = stage1_subtract & ~align_sticky;
+
+  qp_prefix_adder #(
+    .WIDTH (76)
+  ) u_adder (
+    .x              (window_sum),
+    .y              (window_carry),
+    .sum            (total),
+    .sum_plus_one   (total_plus_one),
+    .carry          (),
+    .carry_plus_one ()
+  );
+
+  logic        stage2_valid;
+  logic [75:0] stage2_signed_sum;
+  logic [74:0] stage2_total;
+  logic        stage2_sticky;
+  logic        stage2_sign_product;
+  logic        stage2_sign_c;
+  logic signed [10:0] stage2_base;
+  logic        stage2_zero_sign;
+  logic        stage2_nan;
+  logic        stage2_inf;
+  logic        stage2_inf_sign;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage2_valid <= 1'b0;
+    end
+    else begin
+      stage2_valid <= stage1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage2_signed_sum <= carry_in ? total_plus_one : total;
+    stage2_total <= total[74:0];
+    stage2_sticky <= align_sticky;
+    stage2_sign_product <= stage1_sign_product;
+    stage2_sign_c <= stage1_sign_c;
+    stage2_base <= stage1_base;
+    stage2_zero_sign <= stage1_zero_sign;
+    stage2_nan <= stage1_nan;
+    stage2_inf <= stage1_inf;
+    stage2_inf_sign <= stage1_inf_sign;
+  end
+
+  // STAGE 3: MAGNITUDE, LEADING AND TRAILING ZEROS
+  logic        negative;
+  logic [74:0] magnitude;
+  logic [74:0] reversed_sum;
+  logic [6:0]  zeros_positive;
+  logic [6:0]  zeros_negative;
+  logic [6:0]  trailing_zeros;
+  logic        sum_zero;
+
+  // a negative sum only arises with a carry in, where -(x + y + 1) = ~(x + y)
+  assign negative = stage2_signed_sum[75];
+  assign magnitude = negative ? ~stage2_total : stage2_signed_sum[74:0];
+
+  // Both counts run beside the sign select. Negation keeps the trailing
+  // zeros, so they are counted on the signed sum.
+  qp_lzc #(
+    .WIDTH (75)
+  ) u_zeros_positive (
+    .value    (stage2_signed_sum[74:0]),
+    .count    (zeros_positive),
+    .all_zero (sum_zero)
+  );
+
+  qp_lzc #(
+    .WIDTH (75)
+  ) u_zeros_negative (
+    .value    (~stage2_total),
+    .count    (zeros_negative),
+    .all_zero ()
+  );
+
+  always_comb begin
+    for (int i = 0; i < 75; i++) begin
+      reversed_sum[i] = stage2_signed_sum[74-i];
+    end
+  end
+
+  qp_lzc #(
+    .WIDTH (75)
+  ) u_trailing_zeros (
+    .value    (reversed_sum),
+    .count    (trailing_zeros),
+    .all_zero ()
+  );
+
+  // normalize here too, where the counts leave most of the cycle
+  logic [6:0]  leading_zeros;
+  logic [74:0] normalized;
+  logic [7:0]  trailing_span;
+  logic        low_sticky;
+
+  assign leading_zeros = negative ? zeros_negative : zeros_positive;
+  assign normalized = magnitude << leading_zeros;
+
+  // a one below the round bit exists when the lowest one lands under bit 50
+  assign trailing_span = 8'(trailing_zeros) + 8'(leading_zeros);
+  assign low_sticky = (trailing_span < 8'd50) | stage2_sticky;
+
+  logic        stage3_valid;
+  logic [24:0] stage3_normalized;
+  logic        stage3_sticky;
+  logic [6:0]  stage3_leading_zeros;
+  logic        stage3_exact_zero;
+  logic        stage3_sign;
+  logic signed [10:0] stage3_base;
+  logic        stage3_zero_sign;
+  logic        stage3_nan;
+  logic        stage3_inf;
+  logic        stage3_inf_sign;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage3_valid <= 1'b0;
+    end
+    else begin
+      stage3_valid <= stage2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage3_normalized <= normalized[74:50];
+    stage3_sticky <= low_sticky;
+    stage3_leading_zeros <= leading_zeros;
+    stage3_exact_zero <= sum_zero & ~stage2_sticky;
+    stage3_sign <= negative ? stage2_sign_c : stage2_sign_product;
+    stage3_base <= stage2_base;
+    stage3_zero_sign <= stage2_zero_sign;
+    stage3_nan <= stage2_nan;
+    stage3_inf <= stage2_inf;
+    stage3_inf_sign <= stage2_inf_sign;
+  end
+
+  // STAGE 4: ROUND, PACK
+  logic [23:0] mantissa;
+  logic [23:0] mantissa_plus_one;
+  logic        round_bit;
+  logic        round_up;
+  logic        mantissa_carry;
+  logic signed [10:0] field;
+  logic signed [10:0] field_plus_one;
+  logic        flush;
+  logic        overflow;
+  logic [31:0] packed_result;
+
+  assign mantissa = stage3_normalized[24:1];
+  assign round_bit = stage3_normalized[0];
+  assign mantissa_plus_one = mantissa + 24'd1;
+  assign round_up = round_bit & (stage3_sticky | mantissa[0]);
+  assign mantissa_carry = round_up & (&mantissa);
+
+  // exponent limits for both outcomes of the rounding carry
+  assign field = stage3_base - 11'(stage3_leading_zeros);
+  assign field_plus_one = field + 11'sd1;
+  assign flush = mantissa_carry ? (field_plus_one < 11'sd1) : (field < 11'sd1);
+  assign overflow = mantissa_carry ? (field_plus_one > 11'sd254) : (field > 11'sd254);
+
+  always_comb begin
+    if (stage3_nan) begin
+      packed_result = 32'h7FC00000;
+    end
+    else if (stage3_inf) begin
+      packed_result = {stage3_inf_sign, 31'h7F800000};
+    end
+    else if (stage3_exact_zero) begin
+      packed_result = {stage3_zero_sign, 31'd0};
+    end
+    else if (flush) begin
+      packed_result = {stage3_sign, 31'd0};
+    end
+    else if (overflow) begin
+      packed_result = {stage3_sign, 31'h7F800000};
+    end
+    else if (mantissa_carry) begin
+      packed_result = {stage3_sign, field_plus_one[7:0], 23'd0};
+    end
+    else if (round_up) begin
+      packed_result = {stage3_sign, field[7:0], mantissa_plus_one[22:0]};
+    end
+    else begin
+      packed_result = {stage3_sign, field[7:0], mantissa[22:0]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end
+    else begin
+      out_valid <= stage3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result <= packed_result;
+  end
+
+endmodule
