@@ -26,6 +26,7 @@ mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants
 
 -include flow/flow.mk
+-include flow/backend.mk
 
 # SIGN-OFF
 signoff: final
