@@ -69,13 +69,26 @@ module qp_fma (
   assign mantissa_b = {1'b1, b[22:0]};
   assign mantissa_c = {~zero_c, c[22:0] & {23{~zero_c}}};
 
+  logic [12:0] digit_one;
+  logic [12:0] digit_two;
+  logic [12:0] digit_negative;
+
+  qp_booth_recode u_recode (
+    .y        (mantissa_b),
+    .one      (digit_one),
+    .two      (digit_two),
+    .negative (digit_negative)
+  );
+
   qp_mul24 #(
     .WIDTH (76)
   ) u_product (
-    .x     (mantissa_a),
-    .y     (mantissa_b),
-    .sum   (product_sum),
-    .carry (product_carry)
+    .x        (mantissa_a),
+    .one      (digit_one),
+    .two      (digit_two),
+    .negative (digit_negative),
+    .sum      (product_sum),
+    .carry    (product_carry)
   );
 
   // addend shift right from its unshifted place, field_a + field_b - field_c - 100

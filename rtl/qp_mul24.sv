@@ -1,19 +1,31 @@
-// Radix-4 Booth product of two 24-bit magnitudes, left in carry-save form.
+// Radix-4 Booth product of a magnitude and a recoded 24-bit magnitude, left in carry-save form.
 module qp_mul24 #(
-  parameter int WIDTH = 50                // sum + carry equals x * y modulo 2^WIDTH
+  parameter int X_WIDTH = 24,             // multiplicand width
+  parameter int WIDTH = 50,               // sum + carry is kept modulo 2^WIDTH
+  parameter bit REMOVE_OFFSET = 1'b1      // clear to keep the fixed row offset in the sum
 ) (
-  input  logic [23:0]      x,             // multiplicand
-  input  logic [23:0]      y,             // multiplier, recoded
-  output logic [WIDTH-1:0] sum,
-  output logic [WIDTH-1:0] carry
+  input  logic [X_WIDTH-1:0] x,           // multiplicand
+  input  logic [12:0]        one,         // multiplier digits from qp_booth_recode
+  input  logic [12:0]        two,
+  input  logic [12:0]        negative,
+  output logic [WIDTH-1:0]   sum,
+  output logic [WIDTH-1:0]   carry
 );
 
-  // Each signed row i is stored as {~neg, row ^ neg}, which adds 2^(25+2i).
-  // The total of these offsets is removed by the constant row below.
-  localparam logic [WIDTH-1:0] OFFSET = WIDTH'(48'hAAAAAA000000);
-  localparam logic [WIDTH-1:0] CORRECTION = ~OFFSET + WIDTH'(1);
+  // Each signed row i is stored as {~neg, row ^ neg}, which adds
+  // 2^(X_WIDTH+1+2i). The constant row below removes the total, or it is left
+  // in when two equal trees are subtracted and the offsets cancel.
+  function automatic logic [WIDTH-1:0] row_offset();
+    logic [WIDTH-1:0] total;
+    total = '0;
+    for (int i = 0; i < 12; i++) begin
+      total = total + (WIDTH'(1) << (X_WIDTH + 1 + 2 * i));
+    end
+    return total;
+  endfunction
 
-  logic [25:0]      multiplier;
+  localparam logic [WIDTH-1:0] CORRECTION = ~row_offset() + WIDTH'(1);
+
   logic [WIDTH-1:0] rows [13];
   logic [WIDTH-1:0] level1 [9];
   logic [WIDTH-1:0] level2 [6];
@@ -21,30 +33,21 @@ module qp_mul24 #(
   logic [WIDTH-1:0] level4 [3];
   logic [WIDTH-1:0] level5 [2];
 
-  assign multiplier = {2'b00, y};
-
   // BOOTH ROWS
+  // The top digit of a 24-bit magnitude is 0 or 1, so its row is unsigned.
   always_comb begin
-    logic        previous;
-    logic        one;
-    logic        two;
-    logic        negative;
-    logic [24:0] magnitude;
-    logic [25:0] row;
-    for (int i = 0; i < 13; i++) begin
-      previous = (i == 0) ? 1'b0 : multiplier[2*i-1];
-      one = multiplier[2*i] ^ previous;
-      two = (multiplier[2*i+1] & ~multiplier[2*i] & ~previous) | (~multiplier[2*i+1] & multiplier[2*i] & previous);
-      negative = multiplier[2*i+1];
-      magnitude = ({25{one}} & {1'b0, x}) | ({25{two}} & {x, 1'b0});
-      row = {~negative, magnitude ^ {25{negative}}};
+    logic [X_WIDTH:0]   magnitude;
+    logic [X_WIDTH+1:0] row;
+    for (int i = 0; i < 12; i++) begin
+      magnitude = ({(X_WIDTH+1){one[i]}} & {1'b0, x}) | ({(X_WIDTH+1){two[i]}} & {x, 1'b0});
+      row = {~negative[i], magnitude ^ {(X_WIDTH+1){negative[i]}}};
       rows[i] = WIDTH'(row) << (2 * i);
     end
-    rows[12] = WIDTH'(multiplier[23] ? x : 24'd0) << 24;
+    rows[12] = WIDTH'(one[12] ? x : X_WIDTH'(0)) << 24;
 
     // the +1 of each negated row goes into a free slot of the next row
     for (int i = 0; i < 12; i++) begin
-      rows[i+1][2*i] = multiplier[2*i+1];
+      rows[i+1][2*i] = negative[i];
     end
   end
 
@@ -75,7 +78,13 @@ module qp_mul24 #(
   end
 
   // OFFSET REMOVAL
-  assign sum = level5[0] ^ level5[1] ^ CORRECTION;
-  assign carry = ((level5[0] & level5[1]) | (CORRECTION & (level5[0] | level5[1]))) << 1;
+  if (REMOVE_OFFSET) begin : g_remove_offset
+    assign sum = level5[0] ^ level5[1] ^ CORRECTION;
+    assign carry = ((level5[0] & level5[1]) | (CORRECTION & (level5[0] | level5[1]))) << 1;
+  end
+  else begin : g_keep_offset
+    assign sum = level5[0];
+    assign carry = level5[1];
+  end
 
 endmodule

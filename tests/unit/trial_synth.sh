@@ -14,7 +14,7 @@ mkdir -p "$out"
 export TMPDIR=/tmp
 
 sources=""
-for name in qp_fma qp_divsqrt qp_divsqrt_step qp_scan qp_mul24 qp_prefix_adder qp_lzc; do
+for name in qp_fma qp_divsqrt qp_divsqrt_step qp_scan qp_booth_recode qp_mul24 qp_prefix_adder qp_lzc; do
   if [ -f "$root/rtl/$name.sv" ]; then
     sources="$sources $root/rtl/$name.sv"
   fi
