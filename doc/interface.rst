@@ -285,7 +285,9 @@ high. ``s_axi_arready`` is high for one cycle, which begins at an edge at which 
 and samples ``s_axi_arvalid`` high but not both write valids. So when a complete write and a read
 are offered at the same edge, the write goes first and the read is taken after the write's
 response. A write address without its data does not hold up a read. The master must keep its
-valids high until they are taken, as AXI requires.
+valids high until they are taken, as AXI requires. The slave takes an access only at an edge at
+which it samples the valids high together with its ready, so a master that drops its valids in its
+own reset, while a ready is high, leaves no access behind.
 
 Each access is passed to the core over a four-phase level handshake. At the edge at which it takes
 an access, the slave raises its request and holds the request, the write flag, the word address,
@@ -516,11 +518,11 @@ R2.
 - The AXI slave sees the core in reset at every AXI edge from E3 through R2. ``s_axi_awready``,
   ``s_axi_wready`` and ``s_axi_arready`` are low in every ``s_axi_aclk`` cycle that begins at such
   an edge.
-- An access that the slave has taken but whose acknowledge it has not yet sampled when it first
-  sees the core in reset is answered with SLVERR, with read data 0. The slave drops its request at
-  that edge, before the core leaves reset, so the access is never performed after the reset. It
-  may have been performed just before it, but the reset clears everything it could have changed.
-  An access answered with OKAY was performed before the reset.
+- An access that the slave has taken and not yet answered when it first sees the core in reset is
+  answered with SLVERR and read data 0, even if it samples the acknowledge at that same edge. The
+  slave drops its request at that edge, before the core leaves reset, so the access is never
+  performed after the reset. It may have been performed just before it, but the reset clears
+  everything it could have changed. An access answered with OKAY was performed before the reset.
 
 After the release:
 
