@@ -88,6 +88,15 @@ def slack(problem, index, x):
     return acc
 
 
+def scan_order(m):
+    """Order in which the scan sees the constraints: groups of eight, even indices first."""
+    order = []
+    for group in range(0, m, 8):
+        order += [i for i in range(group, min(group + 8, m)) if i % 2 == 0]
+        order += [i for i in range(group, min(group + 8, m)) if i % 2 == 1]
+    return order
+
+
 def givens(stay, zero, carried_is_stay):
     """Scaled rotation that moves zero into stay.
 
@@ -157,7 +166,7 @@ class Solver:
 
         while status == STATUS_NONE:
             # SCAN
-            entries = [(i, slack(p, i, x)) for i in range(p.m) if not active[i]]
+            entries = [(i, slack(p, i, x)) for i in scan_order(p.m) if not active[i]]
             found, index, nan = F.scan_violation(p.tol_violation, entries)
             if nan:
                 status = STATUS_FAULT
