@@ -120,15 +120,15 @@ module qp_load (
   logic [7:0]  field_m;
   logic        fields_ok;
   logic [5:0]  n_plus_one;
-  logic [4:0]  n_pairs;
-  logic [5:0]  m_pairs;
-  logic [6:0]  pair_sum;
+  logic [4:0]  field_n_pairs;
+  logic [5:0]  field_m_pairs;
+  logic [6:0]  header_pair_sum;
   logic [12:0] beat_total;
   logic        header_valid;
 
   // HEADER CHECK
-  // The count is checked a cycle after the header is taken, from registered fields, so the
-  // product (n2 + m2) * (n + 1) = N has a cycle of its own.
+  // n2 + m2 is formed as the header is taken and the count is checked a cycle later, so the
+  // product (n2 + m2) * (n + 1) = N and its compare have a cycle of their own.
   assign field_n = head_data[45:40];
   assign field_m = head_data[39:32];
   assign fields_ok = (head_data[63:48] == 16'h51A0)
@@ -137,11 +137,10 @@ module qp_load (
                    && (field_m <= 8'd96)
                    && (head_data[31:12] == 20'd0);
 
+  assign field_n_pairs = 5'(({1'b0, field_n} + 7'd1) >> 1);
+  assign field_m_pairs = 6'(({1'b0, field_m[6:0]} + 8'd1) >> 1);
   assign n_plus_one = header_n + 6'd1;
-  assign n_pairs = n_plus_one[5:1];
-  assign m_pairs = 6'(({1'b0, header_m} + 8'd1) >> 1);
-  assign pair_sum = {2'd0, n_pairs} + {1'b0, m_pairs};
-  assign beat_total = pair_sum * n_plus_one;
+  assign beat_total = header_pair_sum * n_plus_one;
   assign header_valid = header_fields_ok && !header_last && (beat_total == {1'b0, header_count});
 
   // PAYLOAD WALK
@@ -223,6 +222,7 @@ module qp_load (
       header_n <= 6'd0;
       header_m <= 7'd0;
       header_count <= 12'd0;
+      header_pair_sum <= 7'd0;
       loaded_n <= 6'd0;
       loaded_m <= 7'd0;
       frame_error <= 1'b0;
@@ -236,6 +236,7 @@ module qp_load (
             header_n <= field_n;
             header_m <= field_m[6:0];
             header_count <= head_data[11:0];
+            header_pair_sum <= {2'd0, field_n_pairs} + {1'b0, field_m_pairs};
             state <= STATE_CHECK;
           end
         end
