@@ -212,17 +212,10 @@ module qp_divsqrt (
     end
   end
 
-  // RESIDUAL SIGN AND STICKY
-  // A negative residual means the result is partial_minus, and the remainder
-  // is then w + d for a quotient or w + 2 SM + 2^-27 for a root.
+  // RESIDUAL SIGN
+  // A negative residual means the result is partial_minus.
   logic [31:0] residual;
   logic        negative;
-  logic [31:0] correction;
-  logic [31:0] corrected_sum;
-  logic [31:0] corrected_carry;
-  logic        residual_zero;
-  logic        corrected_zero;
-  logic        remainder_sticky;
   logic [31:0] truncated;
 
   qp_prefix_adder #(
@@ -237,33 +230,27 @@ module qp_divsqrt (
   );
 
   assign negative = residual[31];
-  assign correction = root ? {partial_minus[30:0], 1'b0} | 32'd2 : divisor;
-  assign corrected_sum = residual_sum ^ residual_carry ^ correction;
-  assign corrected_carry = {(residual_sum[30:0] & residual_carry[30:0]) | (correction[30:0] & (residual_sum[30:0] | residual_carry[30:0])), 1'b0};
-
-  // x + y is zero exactly when each sum bit cancels the carry from below
-  assign residual_zero = ((residual_sum ^ residual_carry) == {residual_sum[30:0] | residual_carry[30:0], 1'b0});
-  assign corrected_zero = ((corrected_sum ^ corrected_carry) == {corrected_sum[30:0] | corrected_carry[30:0], 1'b0});
-  assign remainder_sticky = negative ? ~corrected_zero : ~residual_zero;
   assign truncated = negative ? partial_minus : partial;
 
   // ROUND AND PACK
+  // A scaled quotient is at most 2 - 2^-23 and a root below 2 - 2^-24, so
+  // rounding never carries out of the mantissa.
   logic [23:0] mantissa;
-  logic [23:0] mantissa_plus_one;
+  logic [22:0] mantissa_plus_one;
   logic        round_up;
-  logic        mantissa_carry;
-  logic signed [9:0] field_plus_one;
   logic        flush;
   logic        overflow;
   logic [31:0] packed_result;
 
   assign mantissa = truncated[27:4];
-  assign mantissa_plus_one = mantissa + 24'd1;
-  assign round_up = truncated[3] & ((|truncated[2:0]) | remainder_sticky | mantissa[0]);
-  assign mantissa_carry = round_up & (&mantissa);
-  assign field_plus_one = result_field + 10'sd1;
-  assign flush = mantissa_carry ? (field_plus_one < 10'sd1) : (result_field < 10'sd1);
-  assign overflow = mantissa_carry ? (field_plus_one > 10'sd254) : (result_field > 10'sd254);
+  assign mantissa_plus_one = mantissa[22:0] + 23'd1;
+
+  // An exact quotient or root has at most 24 significant bits, so a set round
+  // bit always has ones below it and never marks a tie. The remainder is
+  // therefore not needed for the sticky bit.
+  assign round_up = truncated[3];
+  assign flush = (result_field < 10'sd1);
+  assign overflow = (result_field > 10'sd254);
 
   always_comb begin
     if (result_special) begin
@@ -275,11 +262,8 @@ module qp_divsqrt (
     else if (overflow) begin
       packed_result = {result_sign, 31'h7F800000};
     end
-    else if (mantissa_carry) begin
-      packed_result = {result_sign, field_plus_one[7:0], 23'd0};
-    end
     else if (round_up) begin
-      packed_result = {result_sign, result_field[7:0], mantissa_plus_one[22:0]};
+      packed_result = {result_sign, result_field[7:0], mantissa_plus_one};
     end
     else begin
       packed_result = {result_sign, result_field[7:0], mantissa[22:0]};

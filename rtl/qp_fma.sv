@@ -93,7 +93,9 @@ module qp_fma (
 
   // addend shift right from its unshifted place, field_a + field_b - field_c - 100
   assign shift_raw = 11'(field_a) + 11'(field_b) - 11'(field_c) - 11'sd100;
-  assign use_product_exponent = zero_c | (~zero_product & ~shift_raw[10]);
+  // A zero addend with a negative shift leaves a product below 2^-150, which
+  // flushes from either base.
+  assign use_product_exponent = ~zero_product & ~shift_raw[10];
 
   always_comb begin
     if (zero_product | shift_raw[10]) begin
@@ -134,6 +136,8 @@ module qp_fma (
     end
   end
 
+  // An exact zero from a nonzero sum needs opposite signs, so the AND of the
+  // two signs is the IEEE sign of every exact zero.
   always_ff @(posedge clk) begin
     stage1_sum <= product_sum;
     stage1_carry <= product_carry;
@@ -144,7 +148,7 @@ module qp_fma (
     stage1_sign_c <= c[31];
     stage1_base <= base_exponent;
     stage1_zero_product <= zero_product;
-    stage1_zero_sign <= zero_product & zero_c & sign_product & c[31];
+    stage1_zero_sign <= sign_product & c[31];
     stage1_nan <= any_nan;
     stage1_inf <= inf_product | inf_c;
     stage1_inf_sign <= inf_product ? sign_product : c[31];
@@ -240,7 +244,8 @@ module qp_fma (
   assign magnitude = negative ? ~stage2_total : stage2_signed_sum[74:0];
 
   // Both counts run beside the sign select. Negation keeps the trailing
-  // zeros, so they are counted on the signed sum.
+  // zeros, so they are counted on the signed sum. A sticky addend only comes
+  // with a product far above it, so a zero sum is always exact.
   qp_lzc #(
     .WIDTH (75)
   ) u_zeros_positive (
@@ -309,7 +314,7 @@ module qp_fma (
     stage3_normalized <= normalized[74:50];
     stage3_sticky <= low_sticky;
     stage3_leading_zeros <= leading_zeros;
-    stage3_exact_zero <= sum_zero & ~stage2_sticky;
+    stage3_exact_zero <= sum_zero;
     stage3_sign <= negative ? stage2_sign_c : stage2_sign_product;
     stage3_base <= stage2_base;
     stage3_zero_sign <= stage2_zero_sign;
@@ -336,11 +341,11 @@ module qp_fma (
   assign round_up = round_bit & (stage3_sticky | mantissa[0]);
   assign mantissa_carry = round_up & (&mantissa);
 
-  // exponent limits for both outcomes of the rounding carry
   assign field = stage3_base - 11'(stage3_leading_zeros);
   assign field_plus_one = field + 11'sd1;
+  // a rounding carry out of field 254 packs as infinity by itself
   assign flush = mantissa_carry ? (field_plus_one < 11'sd1) : (field < 11'sd1);
-  assign overflow = mantissa_carry ? (field_plus_one > 11'sd254) : (field > 11'sd254);
+  assign overflow = (field > 11'sd254);
 
   always_comb begin
     if (stage3_nan) begin

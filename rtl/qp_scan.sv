@@ -24,6 +24,11 @@ module qp_scan (
   //
   // The compare with the best and the update of the best close in one cycle,
   // so the r operands are recoded for the Booth trees before that stage.
+  //
+  // mode and threshold are read with each entry and must hold from begin to
+  // the last entry. An entry may share its cycle with begin or finish. A NaN
+  // slack, a NaN r, or a NaN u beside an r above zero sets nan and is never
+  // kept.
 
   // STAGE A: CLASSIFY AND SCALE
   logic [31:0] ratio_b;

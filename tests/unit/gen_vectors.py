@@ -144,6 +144,15 @@ def write_fma(path, count, rng):
         (0x00800000, 0x3F800000, 0x80800001), (0x01000000, 0x3F800000, 0x80800000),
         (0x3F800000, 0x00000001, 0x3F800000), (0x00000001, 0x7F800000, 0x3F800000),
     ]
+    # addends whose low bits fall at the bottom edge of the sum window and
+    # decide between a tie and a value just above or below it
+    for a in (0x3F800000, 0x3F800002, 0x3FC00000, 0x3FFFFFFE):
+        for b in (0x3F800000, 0x40000000):
+            for shift in range(20, 80):
+                for fraction in (0x000001, 0x000003, 0x400001, 0x7FFFFF, 0x000000):
+                    for sign in (0, 1):
+                        field = 127 - shift
+                        directed.append((a, b, (sign << 31) | (field << 23) | fraction))
     kinds = [0, 1, 2, 2, 3, 3, 4, 5, 6, 7, 8, 8]
     with open(path, "w") as out:
         for a, b, c in directed:
