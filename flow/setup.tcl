@@ -1,0 +1,36 @@
+set_thread_count 5
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macro_names {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
+set out_dir $::env(OUT_DIR)
+set report_dir $::env(REPORT_DIR)
+file mkdir $out_dir $report_dir
+
+# CORNERS
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach name $macro_names {
+  read_liberty -corner slow $sram/lib/${name}_slow_1p08V_125C.lib
+  read_liberty -corner fast $sram/lib/${name}_fast_1p32V_m55C.lib
+}
+
+# LAYOUT VIEWS
+if {![info exists input_netlist]} {
+  read_db $out_dir/$input_db
+} else {
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
+  foreach name $macro_names {
+    read_lef $sram/lef/$name.lef
+  }
+  read_verilog $input_netlist
+  link_design oolong_qp
+}
+
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+if {![info exists input_netlist]} {
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+}
