@@ -1,0 +1,26 @@
+set input_db 3_scan.odb
+source $::env(FLOW_DIR)/setup.tcl
+set block [ord::get_db_block]
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# PORTS AND TIES
+buffer_ports
+repair_tie_fanout -separation 5 sg13g2_stdcell/sg13g2_tielo/L_LO
+repair_tie_fanout -separation 5 sg13g2_stdcell/sg13g2_tiehi/L_HI
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+
+# LEGAL PLACEMENT
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# PLACED TIMING
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/timing_report.tcl
+timing_report $report_dir/3_place_timing.txt
+
+write_db $out_dir/3_place.odb

@@ -1,0 +1,159 @@
+set input_db 2_pdn.odb
+source $::env(FLOW_DIR)/setup.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# GLOBAL PLACEMENT
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set options [list -skip_io -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1]
+if {$::env(PLACE_TIMING_DRIVEN)} {
+  lappend options -timing_driven
+}
+global_placement {*}$options
+
+# The load registers were held at the floorplan only to anchor this placement.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# SCAN FLOPS BY CLOCK
+proc clock_source {net} {
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp* $master]} {
+      return [clock_source [[$inst findITerm CLK] getNet]]
+    }
+    if {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
+      return [clock_source [[$inst findITerm A] getNet]]
+    }
+    error "clock net [$net getName] is driven by $master"
+  }
+  error "clock net [$net getName] has no driver"
+}
+
+# A reset synchronizer's first stage samples the reset pin directly, and a flop that drives a port
+# already has one; no chain may end on either.
+proc can_end_chain {inst} {
+  foreach bterm [[[$inst findITerm D] getNet] getBTerms] {
+    if {[$bterm getName] in {rst_n s_axi_aresetn}} {
+      return 0
+    }
+  }
+  set output [[$inst findITerm Q] getNet]
+  return [expr {$output eq "NULL" || [llength [$output getBTerms]] == 0}]
+}
+
+set core_flops {}
+set axi_flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCE] eq "NULL" || [string match *slgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set source [clock_source [[$inst findITerm CLK] getNet]]
+  switch $source {
+    clk {lappend core_flops $inst}
+    s_axi_aclk {lappend axi_flops $inst}
+    default {error "flop [$inst getName] is clocked from $source"}
+  }
+}
+
+# ORDER BY LOCATION
+# Each chain takes a vertical strip and runs through it in a serpentine of 40 um bands.
+proc location {inst} {
+  lassign [$inst getLocation] x y
+  return [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]]
+}
+
+proc serpentine {flops} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [location $inst] x y
+    set band [expr {int($y / 40.0)}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $along $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+set by_x {}
+foreach inst $core_flops {
+  lappend by_x [list [lindex [location $inst] 0] $inst]
+}
+set by_x [lsort -real -index 0 $by_x]
+set core_chains 7
+set count [llength $by_x]
+set chains {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set first [expr {$chain * $count / $core_chains}]
+  set last [expr {($chain + 1) * $count / $core_chains - 1}]
+  set strip {}
+  foreach item [lrange $by_x $first $last] {
+    lappend strip [lindex $item 1]
+  }
+  lappend chains [serpentine $strip]
+}
+lappend chains [serpentine $axi_flops]
+
+# STITCH
+set scan_enable [[$block findBTerm scan_en] getNet]
+set report [open $report_dir/3_scan_chains.txt w]
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set flops [lindex $chains $chain]
+  while {![can_end_chain [lindex $flops end]]} {
+    set flops [linsert [lrange $flops 0 end-1] 0 [lindex $flops end]]
+  }
+
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach inst $flops {
+    [$inst findITerm SCE] connect $scan_enable
+    [$inst findITerm SCD] connect $previous
+    set previous [[$inst findITerm Q] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_q_[$inst getId]"]
+      [$inst findITerm Q] connect $previous
+    }
+  }
+
+  # scan_out is tied low in the RTL; the port moves onto the last flop's output.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  $port disconnect
+  $port connect $previous
+
+  set lengths($chain) [llength $flops]
+  puts $report [format "chain %d  %5d flops  clock %-10s  first %s  last %s" $chain [llength $flops] \
+    [expr {$chain < $core_chains ? "clk" : "s_axi_aclk"}] [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+}
+close $report
+
+# Scan-out ports left the tie nets; any tie cell that now drives nothing goes.
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    set net [[lindex [$inst getITerms] 0] getNet]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
+foreach chain [lsort -integer [array names lengths]] {
+  puts "scan: chain $chain $lengths($chain) flops"
+}
+write_db $out_dir/3_scan.odb
