@@ -611,9 +611,7 @@ Where requests meet
 Integration limits
 ------------------
 
-- Every rising edge of ``s_axi_aclk`` must coincide with a rising edge of ``clk``. At the block's
-  pins the two clocks may be skewed by at most 150 ps either way. The block's constraints add this
-  to the uncertainty between the two clocks, and the top level must check that its clock tree
-  meets it.
-- In scan shift the top level drives ``s_axi_aclk`` at 25 MHz in phase with ``clk``, with its
-  divider bypassed. :doc:`integration` gives the rest.
+Every rising edge of ``s_axi_aclk`` must coincide with a rising edge of ``clk``. At the block's
+pins the two clocks may be skewed by at most 150 ps either way. The block's constraints add this to
+the uncertainty between the two clocks, and the top level must check that its clock tree meets it.
+The other rules for the top level are in :doc:`integration`.
