@@ -252,7 +252,11 @@ module qp_load (
             state <= STATE_PAYLOAD;
           end else begin
             frame_error <= 1'b1;
-            state <= header_last ? STATE_HEADER : STATE_DISCARD;
+            if (header_last) begin
+              state <= STATE_HEADER;
+            end else begin
+              state <= STATE_DISCARD;
+            end
           end
         end
 
@@ -265,7 +269,11 @@ module qp_load (
               state <= STATE_HEADER;
             end else if (finish_bad) begin
               frame_error <= 1'b1;
-              state <= head_last ? STATE_HEADER : STATE_DISCARD;
+              if (head_last) begin
+                state <= STATE_HEADER;
+              end else begin
+                state <= STATE_DISCARD;
+              end
             end else if (beat_done) begin
               if (part_end) begin
                 part <= part_t'(part + 2'd1);
