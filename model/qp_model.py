@@ -129,9 +129,16 @@ def rotate_pair(c, s, first, second):
 # SOLVER
 
 class Solver:
-    def __init__(self, problem):
+    def __init__(self, problem, log=None):
         self.p = problem
         self.fault = False
+        self.log = log
+
+    def record(self, address, value):
+        """Optional trace of the words written to V, in the order the engine writes them."""
+        if self.log is not None:
+            self.log.append((address, value))
+        return value
 
     def check(self, value):
         if not F.is_finite(value):
@@ -216,11 +223,11 @@ class Solver:
                 if not t2_infinite:
                     for row in range(n):
                         z = self.row_dot(row, d, q)
-                        x[row] = self.check(F.fma(t, z, x[row]))
+                        x[row] = self.record(32 + row, self.check(F.fma(t, z, x[row])))
                 minus_t = F.neg(t)
                 for j in range(q):
-                    u[j] = self.check(clamp(F.fma(minus_t, r[j], u[j])))
-                u_plus = self.check(clamp(F.fma(t, F.ONE, u_plus)))
+                    u[j] = self.record(160 + j, self.check(clamp(F.fma(minus_t, r[j], u[j]))))
+                u_plus = self.record(158, self.check(clamp(F.fma(t, F.ONE, u_plus))))
 
                 if full:
                     self.add(d, q, r_factor)

@@ -93,6 +93,7 @@ module qp_seq (
   localparam logic [8:0] V_TABLE_C = 9'd64;
   localparam logic [8:0] V_TABLE_H = 9'd128;
   localparam logic [8:0] V_U = 9'd160;
+  localparam logic [8:0] V_U_PLUS = 9'd158;           // u+ of the constraint being added
   localparam logic [8:0] V_B = 9'd192;
   localparam logic [8:0] V_LIST = 9'd384;
   localparam logic [3:0] SCRATCH_ROW_PAIR = 4'd15;  // R rows 30 and 31
@@ -397,14 +398,14 @@ module qp_seq (
   logic [2:0]  n_groups;                    // ceil(n/8)
   logic [3:0]  m_groups;                    // ceil(m/8)
   logic [5:0]  n_free;                      // n - q
-  logic [6:0]  row_group_cycles;
+  logic [7:0]  row_group_cycles;
   logic [5:0]  p_pair;
 
   assign n_pairs = (n + 6'd1) >> 1;
   assign n_groups = 3'((n + 6'd7) >> 3);
   assign m_groups = 4'((m + 7'd7) >> 3);
   assign n_free = n - q;
-  assign row_group_cycles = (n_free < 6'd3) ? 7'd21 : 7'({n_free, 2'b00}) + 7'd9;
+  assign row_group_cycles = (n_free < 6'd3) ? 8'd21 : 8'({n_free, 2'b00}) + 7'd9;
   assign p_pair = p[6:1];
 
   // RECURRENCE STATE
@@ -439,6 +440,7 @@ module qp_seq (
   logic [31:0] skip_bits;
   logic [31:0] ready_bits;
   logic        rec_need_carried_read;
+  logic [4:0]  rec_carried_word;            // register file word of the next carried element
   logic [11:0] clock_count;                 // free-running phase clock for timing rules
   logic [11:0] rec_last_start;
   logic        rec_started;
@@ -535,7 +537,7 @@ module qp_seq (
   logic [5:0]  dot_k1;
   logic [5:0]  row_r0;
   logic [5:0]  row_r1;
-  logic [6:0]  row_cycle;
+  logic [7:0]  row_cycle;
   logic [5:0]  row_step0;
   logic [5:0]  row_step1;
   logic [5:0]  row_k0;
@@ -562,12 +564,24 @@ module qp_seq (
   logic [6:0]  move_total;
   logic [8:0]  move_base;
   logic [5:0]  move_slot;
+  logic [8:0]  move_source;
+  logic [8:0]  move_target;
   logic        shift_empty;
 
   assign move_number = count_cycle[7:1];
   assign move_total = {q - 6'(drop_slot), 1'b0};
   assign move_base = move_number[0] ? V_U : V_LIST;
   assign move_slot = 6'((move_number + 7'd1) >> 1);
+
+  // u+ has its own word, so its move is a rewrite in place
+  always_comb begin
+    move_source = move_base + 9'(drop_slot) + 9'(move_slot);
+    move_target = move_source - 9'd1;
+    if (move_number[0] && 6'(drop_slot) + move_slot == q) begin
+      move_source = V_U_PLUS;
+      move_target = V_U_PLUS;
+    end
+  end
   assign shift_empty = (drop_slot == 5'd0) || (q < 6'd2) || (6'(drop_slot) > 6'(drop_last));
 
   always_comb begin
@@ -595,11 +609,11 @@ module qp_seq (
 
     dot_k0 = {count_group[2:0], count_slot, 1'b0};
     dot_k1 = dot_k0 + 6'd1;
-    row_cycle = count_beat;
+    row_cycle = count_cycle;
     row_r0 = {count_group[2:0], 1'b0, row_cycle[1:0]};
     row_r1 = {count_group[2:0], 1'b1, row_cycle[1:0]};
     row_step0 = 6'(row_cycle >> 2);
-    row_step1 = 6'((row_cycle - 7'd4) >> 2);
+    row_step1 = 6'((row_cycle - 8'd4) >> 2);
     row_k0 = q + row_step0;
     row_k1 = q + row_step1;
     scan_pair = {count_group[3:0], count_slot};
@@ -667,7 +681,8 @@ module qp_seq (
           if (count_beat == 7'(n - 6'd1)) begin
             gen_writeback[l].rf_write = 1'b1;
             gen_writeback[l].rf_word = (l == 0) ? dot_k0[4:0] : dot_k1[4:0];
-            if (phase == PH_DOT && ((l == 0) ? dot_k0 : dot_k1) < q) begin
+            // column q of R takes d1, except at q = n where no add can follow
+            if (phase == PH_DOT && ((l == 0) ? dot_k0 : dot_k1) < q && q != n) begin
               gen_writeback[l].memory = MEM_R;
               gen_writeback[l].address = {(l == 0) ? dot_k0[4:1] : dot_k1[4:1], q[4:0]};
               gen_writeback[l].pending = 1'b1;
@@ -681,7 +696,7 @@ module qp_seq (
       // z = J2 d2 AND THE x UPDATE
       PH_START_X, PH_STEP_X: begin
         // lane 0 chain steps
-        if (row_cycle < 7'({n_free, 2'b00})) begin
+        if (row_cycle < 8'({n_free, 2'b00})) begin
           gen_j_read[row_k0[0]] = 1'b1;
           gen_j_address[row_k0[0]] = {row_k0[4:1], row_r0[4:0]};
           gen_operands[0].a_select = row_k0[0] ? A_JO : A_JE;
@@ -691,7 +706,7 @@ module qp_seq (
           gen_writeback[0].valid = row_r0 < n;
         end
         // lane 1 chain steps, one column behind
-        if (row_cycle >= 7'd4 && row_cycle < 7'({n_free, 2'b00}) + 7'd4) begin
+        if (row_cycle >= 8'd4 && row_cycle < 8'({n_free, 2'b00}) + 8'd4) begin
           gen_j_read[row_k1[0]] = 1'b1;
           gen_j_address[row_k1[0]] = {row_k1[4:1], row_r1[4:0]};
           gen_operands[1].a_select = row_k1[0] ? A_JO : A_JE;
@@ -701,8 +716,8 @@ module qp_seq (
           gen_writeback[1].valid = row_r1 < n;
         end
         // lane 0 update
-        if (row_cycle >= 7'({n_free, 2'b00}) + 7'd1 && row_cycle < 7'({n_free, 2'b00}) + 7'd5) begin
-          row_r0 = {count_group[2:0], 1'b0, 2'(row_cycle - 7'({n_free, 2'b00}) - 7'd1)};
+        if (row_cycle >= 8'({n_free, 2'b00}) + 8'd1 && row_cycle < 8'({n_free, 2'b00}) + 8'd5) begin
+          row_r0 = {count_group[2:0], 1'b0, 2'(row_cycle - 8'({n_free, 2'b00}) - 8'd1)};
           gen_operands[0].a_select = (phase == PH_START_X) ? A_ONE : A_STEP;
           gen_operands[0].a_negate = (phase == PH_START_X);
           gen_operands[0].b_select = B_RESULT;
@@ -715,8 +730,8 @@ module qp_seq (
           gen_v_address = V_X + 9'(row_r0);
         end
         // lane 1 update
-        if (row_cycle >= 7'({n_free, 2'b00}) + 7'd5 && row_cycle < 7'({n_free, 2'b00}) + 7'd9) begin
-          row_r1 = {count_group[2:0], 1'b1, 2'(row_cycle - 7'({n_free, 2'b00}) - 7'd5)};
+        if (row_cycle >= 8'({n_free, 2'b00}) + 8'd5 && row_cycle < 8'({n_free, 2'b00}) + 8'd9) begin
+          row_r1 = {count_group[2:0], 1'b1, 2'(row_cycle - 8'({n_free, 2'b00}) - 8'd5)};
           gen_operands[1].a_select = (phase == PH_START_X) ? A_ONE : A_STEP;
           gen_operands[1].a_negate = (phase == PH_START_X);
           gen_operands[1].b_select = B_RESULT;
@@ -729,7 +744,7 @@ module qp_seq (
           gen_v_address = V_X + 9'(row_r1);
         end
         gen_advance = 1'b1;
-        gen_last = (count_group == 6'(n_groups - 3'd1)) && (row_cycle == row_group_cycles - 7'd1);
+        gen_last = (count_group == 6'(n_groups - 3'd1)) && (row_cycle == row_group_cycles - 8'd1);
       end
 
       // SLACKS OF ALL CONSTRAINTS
@@ -927,7 +942,7 @@ module qp_seq (
       PH_MULTIPLIERS: begin
         if (count_cycle < 8'd8 && count_index <= q) begin
           gen_v_read = 1'b1;
-          gen_v_address = V_U + 9'(count_index);
+          gen_v_address = (count_index == q) ? V_U_PLUS : (V_U + 9'(count_index));
           gen_operands[0].a_select = A_STEP;
           gen_operands[0].a_negate = (count_index != q);
           gen_operands[0].b_select = (count_index == q) ? B_ONE : B_RF;
@@ -935,7 +950,7 @@ module qp_seq (
           gen_operands[0].c_select = C_V;
           gen_writeback[0].valid = 1'b1;
           gen_writeback[0].memory = MEM_V;
-          gen_writeback[0].address = V_U + 9'(count_index);
+          gen_writeback[0].address = (count_index == q) ? V_U_PLUS : (V_U + 9'(count_index));
           gen_writeback[0].clamp = 1'b1;
           gen_writeback[0].check = 1'b1;
         end
@@ -1060,6 +1075,10 @@ module qp_seq (
       end
 
       PH_ADD_FINISH: begin
+        gen_v_read = 1'b1;
+        gen_v_address = V_U_PLUS;
+        gen_action.code = ACT_MOVE;
+        gen_action.argument = V_U + 9'(q);
         gen_operands[q[0]].a_select = A_CARRIED;
         gen_operands[q[0]].b_select = B_ONE;
         gen_operands[q[0]].c_select = C_NEG_ZERO;
@@ -1082,9 +1101,9 @@ module qp_seq (
             gen_action.code = ACT_CLEAR_ACTIVE;
           end
           else begin
-            gen_v_address = move_base + 9'(drop_slot) + 9'(move_slot);
+            gen_v_address = move_source;
             gen_action.code = ACT_MOVE;
-            gen_action.argument = move_base + 9'(drop_slot) + 9'(move_slot) - 9'd1;
+            gen_action.argument = move_target;
           end
         end
         gen_advance = 1'b1;
@@ -1255,8 +1274,8 @@ module qp_seq (
   always_comb begin
     square_index = rec_index;
     square_wanted = 1'b0;
-    if (!rec_done_all) begin
-      if (rec_square_state[rec_bank] == 2'd0) begin
+    if (!rec_done_all && !rec_need_carried_read) begin
+      if (rec_state == REC_WAIT && rec_square_state[rec_bank] == 2'd0 && (rec_drop || (rec_carried_valid && !is_zero(rec_carried)))) begin
         square_wanted = 1'b1;
       end
       else if (rec_has_next && rec_state != REC_WAIT && rec_square_state[~rec_bank] == 2'd0) begin
@@ -1301,7 +1320,7 @@ module qp_seq (
         rec_want = 1'b1;
         rec_issue_carried = 1'b1;
         rec_action.code = ACT_CARRIED;
-        rec_operands[0].rf_read = rec_drop ? drop_slot : 5'(n - 6'd1);
+        rec_operands[0].rf_read = rec_carried_word;
       end
       else if (rec_tail_active && rec_tail_state == TAIL_PRODUCTS
                && (!rec_drop || rec_tail_index == drop_last || rec_wy_state == WY_READY)) begin
@@ -1510,7 +1529,10 @@ module qp_seq (
     h_address_q <= gen_h_address;
     c_address_q <= gen_c_address;
     v_read_address_q <= gen_v_address;
-    stage1_c_macro <= gen_c_macro;
+    // the capture of C holds its last read, so the selected macro does too
+    if (gen_c_read) begin
+      stage1_c_macro <= gen_c_macro;
+    end
     stage2_c_macro <= stage1_c_macro;
     stage3_c_macro <= stage2_c_macro;
   end
@@ -1706,7 +1728,7 @@ module qp_seq (
       v_write_data_q <= v_read_data;
     end
     else if (phase == PH_SET_P) begin
-      v_write_address_q <= (count_cycle == 8'd0) ? (V_U + 9'(q)) : (V_LIST + 9'(q));
+      v_write_address_q <= (count_cycle == 8'd0) ? V_U_PLUS : (V_LIST + 9'(q));
       v_write_data_q <= (count_cycle == 8'd0) ? 32'd0 : {25'd0, p};
     end
     else if (wb[1].valid && wb[1].memory == MEM_V) begin
@@ -1921,6 +1943,7 @@ module qp_seq (
         rec_square_state[1] <= 2'd0;
         rec_carried_valid <= 1'b0;
         rec_need_carried_read <= 1'b1;
+        rec_carried_word <= rec_begin_drop ? drop_slot : 5'(n - 6'd1);
         rec_tail_active <= 1'b0;
         rec_skip_pending <= 1'b0;
         rec_wy_state <= WY_IDLE;
@@ -1957,8 +1980,12 @@ module qp_seq (
         end
 
         // pair complete: skip it or scale it
-        if (rec_state == REC_WAIT && rec_square_state[rec_bank] == 2'd2 && rec_carried_valid && !rec_done_all) begin
-          rec_square_state[rec_bank] <= 2'd0;
+        // An add skips on its carried element alone, a drop needs the fresh element read first.
+        if (rec_state == REC_WAIT && rec_carried_valid && !rec_done_all
+            && (rec_square_state[rec_bank] == 2'd2 || (!rec_drop && rec_skip))) begin
+          if (rec_drop || !rec_skip) begin
+            rec_square_state[rec_bank] <= 2'd0;
+          end
           if (rec_skip) begin
             skip_bits[rec_index] <= 1'b1;
             ready_bits[rec_index] <= 1'b1;
@@ -1972,7 +1999,10 @@ module qp_seq (
               rec_state <= REC_NEXT;
             end
             else begin
-              rec_carried <= rec_fresh[rec_bank];
+              // the carried element becomes d_(j-1) as it was
+              rec_carried_valid <= 1'b0;
+              rec_need_carried_read <= 1'b1;
+              rec_carried_word <= rec_index;
               if (rec_index == rec_last) begin
                 rec_done_all <= 1'b1;
               end
@@ -2415,12 +2445,9 @@ module qp_seq (
         end
 
         PH_START_X, PH_STEP_X: begin
-          if (count_beat == row_group_cycles - 7'd1) begin
-            count_beat <= 7'd0;
+          if (count_cycle == row_group_cycles - 8'd1) begin
+            count_cycle <= 8'd0;
             count_group <= count_group + 6'd1;
-          end
-          else begin
-            count_beat <= count_beat + 7'd1;
           end
           if (gen_last) begin
             phase <= PH_DRAIN;
