@@ -148,6 +148,7 @@ module qp_seq (
   localparam logic [4:0] B_RI = 5'd15;
   localparam logic [4:0] B_SCALED_Y = 5'd16;
   localparam logic [4:0] B_SCALED_Z = 5'd17;
+  localparam logic [4:0] B_DIVSQRT = 5'd18;
 
   // operand c sources
   localparam logic [2:0] C_NEG_ZERO = 3'd0;
@@ -156,7 +157,6 @@ module qp_seq (
   localparam logic [2:0] C_V = 3'd3;
   localparam logic [2:0] C_RF = 3'd4;
   localparam logic [2:0] C_SQUARE = 3'd5;
-  localparam logic [2:0] C_BX = 3'd6;
 
   // result destinations in memory
   localparam logic [1:0] MEM_NONE = 2'd0;
@@ -171,7 +171,6 @@ module qp_seq (
   localparam logic [3:0] CAP_SP = 4'd3;
   localparam logic [3:0] CAP_DEP = 4'd4;
   localparam logic [3:0] CAP_SQUARE = 4'd5;
-  localparam logic [3:0] CAP_BX = 4'd6;
   localparam logic [3:0] CAP_WY = 4'd7;
   localparam logic [3:0] CAP_CARRIED = 4'd8;
   localparam logic [3:0] CAP_COS = 4'd9;
@@ -432,9 +431,10 @@ module qp_seq (
   logic        rec_tail_bank;
   logic [1:0]  rec_tail_state;
   logic        rec_skip_pending;
-  logic [31:0] rec_bx;
+  logic        rec_recip_pending;
   logic [31:0] rec_wy;
   logic [2:0]  rec_wy_state;
+  logic [1:0]  rec_wy_timer;
   logic [31:0] rec_cos [2];
   logic [31:0] rec_sin [2];
   logic [31:0] skip_bits;
@@ -457,10 +457,9 @@ module qp_seq (
   localparam logic [1:0] TAIL_HEIGHT = 2'd3;
 
   localparam logic [2:0] WY_IDLE = 3'd0;
-  localparam logic [2:0] WY_BX_WAIT = 3'd1;
-  localparam logic [2:0] WY_BX_DONE = 3'd2;
   localparam logic [2:0] WY_WAIT = 3'd3;
   localparam logic [2:0] WY_READY = 3'd4;
+  localparam logic [2:0] WY_CHAIN = 3'd5;
 
   // requests of the recurrence to the generator
   logic        rec_want;
@@ -1315,7 +1314,46 @@ module qp_seq (
     rec_issue_below = 1'b0;
 
     if (rec_running) begin
-      if (rec_need_carried_read) begin
+      if (rec_drop && rec_wy_state == WY_CHAIN && rec_wy_timer == 2'd0) begin
+        // a Y - b X, chained four cycles after -b X on lane 1
+        rec_want = 1'b1;
+        rec_issue_wy = 1'b1;
+        rec_use_lane[1] = 1'b1;
+        rec_use_r[rec_fresh_row[0]] = 1'b1;
+        rec_r_read[rec_fresh_row[0]] = 1'b1;
+        rec_r_address[rec_fresh_row[0]] = {rec_fresh_row[4:1], rec_next_row};
+        rec_operands[1].a_select = A_SCALED_Y;
+        rec_operands[1].b_select = rec_fresh_row[0] ? B_RO : B_RE;
+        rec_operands[1].c_select = C_CHAIN;
+        rec_operands[1].bank = rec_bank;
+        rec_writeback[1].valid = 1'b1;
+        rec_writeback[1].capture = CAP_WY;
+      end
+      else if (rec_drop && rec_tail_active && rec_tail_state == TAIL_RECIP && rec_state == REC_NEXT
+          && divsqrt_remaining == 4'd4 && (rec_tail_index == drop_last || rec_wy_state == WY_READY)) begin
+        // Drop: the products are generated three cycles ahead, so that their operand select
+        // meets the reciprocal in its done cycle and the next diagonal is not delayed.
+        rec_want = 1'b1;
+        rec_issue_products = 1'b1;
+        rec_use_lane[0] = 1'b1;
+        rec_use_lane[1] = 1'b1;
+        rec_operands[1].a_select = A_SCALED_Z;
+        rec_operands[1].b_select = B_DIVSQRT;
+        rec_operands[1].c_select = C_NEG_ZERO;
+        rec_operands[1].bank = rec_tail_bank;
+        rec_writeback[1].valid = 1'b1;
+        rec_writeback[1].memory = MEM_R;
+        rec_writeback[1].address = {SCRATCH_ROW_PAIR, rec_tail_index};
+        rec_writeback[1].capture = CAP_SIN;
+        rec_writeback[1].bank = rec_tail_bank;
+        rec_operands[0].a_select = A_WY;
+        rec_operands[0].b_select = B_DIVSQRT;
+        rec_operands[0].c_select = C_NEG_ZERO;
+        rec_operands[0].bank = rec_tail_bank;
+        rec_writeback[0].valid = (rec_tail_index != drop_last);
+        rec_writeback[0].capture = CAP_CARRIED;
+      end
+      else if (rec_need_carried_read) begin
         // first carried element: d_(n-1) in an add, g_k in a drop
         rec_want = 1'b1;
         rec_issue_carried = 1'b1;
@@ -1416,22 +1454,6 @@ module qp_seq (
         rec_operands[1].c_select = C_NEG_ZERO;
         rec_operands[1].bank = rec_bank;
         rec_writeback[1].valid = 1'b1;
-        rec_writeback[1].capture = CAP_BX;
-      end
-      else if (rec_drop && rec_wy_state == WY_BX_DONE) begin
-        // a Y - b X
-        rec_want = 1'b1;
-        rec_issue_wy = 1'b1;
-        rec_use_lane[1] = 1'b1;
-        rec_use_r[rec_fresh_row[0]] = 1'b1;
-        rec_r_read[rec_fresh_row[0]] = 1'b1;
-        rec_r_address[rec_fresh_row[0]] = {rec_fresh_row[4:1], rec_next_row};
-        rec_operands[1].a_select = A_SCALED_Y;
-        rec_operands[1].b_select = rec_fresh_row[0] ? B_RO : B_RE;
-        rec_operands[1].c_select = C_BX;
-        rec_operands[1].bank = rec_bank;
-        rec_writeback[1].valid = 1'b1;
-        rec_writeback[1].capture = CAP_WY;
       end
       else if (square_wanted) begin
         // square of the fresh element, normalized
@@ -1635,6 +1657,7 @@ module qp_seq (
         B_RI:         operand_b[l] = rec_ri[o.bank];
         B_SCALED_Y:   operand_b[l] = rec_scaled_y[o.bank];
         B_SCALED_Z:   operand_b[l] = rec_scaled_z[o.bank];
+        B_DIVSQRT:    operand_b[l] = divsqrt_result;
         default:      operand_b[l] = FP_ONE;
       endcase
       case (o.c_select)
@@ -1643,7 +1666,6 @@ module qp_seq (
         C_V:          operand_c[l] = v_read_data;
         C_RF:         operand_c[l] = rf_data[l];
         C_SQUARE:     operand_c[l] = rec_square_adjusted;
-        C_BX:         operand_c[l] = rec_bx;
         default:      operand_c[l] = FP_NEG_ZERO;
       endcase
       operand_a[l][31] = operand_a[l][31] ^ o.a_negate;
@@ -1848,7 +1870,6 @@ module qp_seq (
           CAP_S2:      s2 <= lane_result[l];
           CAP_SP:      s_p <= lane_result[l];
           CAP_DEP:     dependence <= lane_result[l];
-          CAP_BX:      rec_bx <= lane_result[l];
           CAP_WY:      rec_wy <= lane_result[l];
           CAP_COS:     rec_cos[wb[l].bank] <= lane_result[l];
           CAP_SIN:     rec_sin[wb[l].bank] <= lane_result[l];
@@ -1885,6 +1906,17 @@ module qp_seq (
   logic signed [9:0] rec_fresh_exponent;
   logic        rec_skip;
 
+  // drop: the pair of the next rotation, scaled as its diagonal comes out of the lane
+  logic signed [9:0] next_e;
+  logic        next_scale_now;
+
+  always_comb begin
+    next_e = (exponent_of(lane0_result) > exponent_of(rec_fresh[~rec_bank])) ? exponent_of(lane0_result)
+                                                                             : exponent_of(rec_fresh[~rec_bank]);
+    next_scale_now = wb[0].valid && wb[0].capture == CAP_CARRIED && rec_has_next
+                     && rec_square_state[~rec_bank] == 2'd2 && !is_zero(rec_fresh[~rec_bank]);
+  end
+
   // the pair: y stays, z is zeroed
   always_comb begin
     if (rec_drop) begin
@@ -1913,6 +1945,7 @@ module qp_seq (
       rec_tail_active <= 1'b0;
       rec_tail_state <= TAIL_RECIP;
       rec_skip_pending <= 1'b0;
+      rec_recip_pending <= 1'b0;
       rec_wy_state <= WY_IDLE;
       rec_done_all <= 1'b0;
       rec_started <= 1'b0;
@@ -2063,9 +2096,15 @@ module qp_seq (
         end
 
         // tail of a rotation
-        if (rec_tail_active && rec_tail_state == TAIL_RECIP && divsqrt_done && rec_state != REC_ROOT) begin
+        if (rec_recip_start) begin
+          rec_recip_pending <= 1'b1;
+        end
+        if (rec_recip_pending && divsqrt_done) begin
+          rec_recip_pending <= 1'b0;
           rec_ri[rec_tail_bank] <= divsqrt_result;
-          rec_tail_state <= TAIL_PRODUCTS;
+          if (rec_tail_state == TAIL_RECIP) begin
+            rec_tail_state <= TAIL_PRODUCTS;
+          end
         end
         if (rec_grant && rec_issue_products) begin
           if (rec_drop) begin
@@ -2094,7 +2133,21 @@ module qp_seq (
           rec_carried <= lane0_result;
           rec_carried_valid <= 1'b1;
         end
-        if (rec_drop && rec_state == REC_NEXT && !rec_tail_active && (rec_carried_valid || !rec_has_next)) begin
+        if (rec_drop && rec_state == REC_NEXT && !rec_tail_active && next_scale_now) begin
+          // the next diagonal arrives and its pair is scaled in the same cycle
+          rec_carried <= lane0_result;
+          rec_carried_valid <= 1'b1;
+          rec_wy_state <= WY_IDLE;
+          rec_skip_pending <= 1'b0;
+          rec_index <= rec_step_next;
+          rec_square_state[~rec_bank] <= 2'd0;
+          rec_shift <= next_e;
+          rec_scaled_y[~rec_bank] <= scale(lane0_result, -11'(next_e));
+          rec_scaled_z[~rec_bank] <= scale(rec_fresh[~rec_bank], -11'(next_e));
+          rec_square_adjusted <= scale(rec_square[~rec_bank], 11'(exponent_of(rec_fresh[~rec_bank]) - next_e) <<< 1);
+          rec_state <= REC_SCALED;
+        end
+        else if (rec_drop && rec_state == REC_NEXT && !rec_tail_active && (rec_carried_valid || !rec_has_next)) begin
           rec_wy_state <= WY_IDLE;
           rec_skip_pending <= 1'b0;
           rec_state <= REC_WAIT;
@@ -2108,10 +2161,11 @@ module qp_seq (
 
         // drop: -b X, then a Y - b X
         if (rec_grant && rec_issue_bx) begin
-          rec_wy_state <= WY_BX_WAIT;
+          rec_wy_state <= WY_CHAIN;
+          rec_wy_timer <= 2'd3;
         end
-        if (wb[1].valid && wb[1].capture == CAP_BX) begin
-          rec_wy_state <= WY_BX_DONE;
+        if (rec_wy_state == WY_CHAIN && rec_wy_timer != 2'd0) begin
+          rec_wy_timer <= rec_wy_timer - 2'd1;
         end
         if (rec_grant && rec_issue_wy) begin
           rec_wy_state <= WY_WAIT;
