@@ -9,6 +9,9 @@ export NUM_CORES = 5
 # DESIGN
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
+# Storage other than the SRAM macros is meant as flops. The register file writes each word on its
+# own gated clock, which Yosys's memory mapper refuses, so arrays are not inferred as memories.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
 
 # SRAM MACROS
