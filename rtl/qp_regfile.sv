@@ -28,6 +28,8 @@ module qp_regfile (
 
   // WORDS
   for (genvar w = 0; w < 32; w++) begin : g_word
+    logic [31:0] value;
+
     qp_clock_gate u_gate (
       .clk         (clk),
       .enable      (word_enable[w]),
@@ -35,16 +37,11 @@ module qp_regfile (
       .gated_clk   (word_clock[w])
     );
 
-    if (w % 2 == 0) begin : g_even
-      always_ff @(posedge word_clock[w]) begin
-        words[w] <= write_even_data;
-      end
+    always_ff @(posedge word_clock[w]) begin
+      value <= (w % 2 == 0) ? write_even_data : write_odd_data;
     end
-    else begin : g_odd
-      always_ff @(posedge word_clock[w]) begin
-        words[w] <= write_odd_data;
-      end
-    end
+
+    assign words[w] = value;
   end
 
   // READ PORTS

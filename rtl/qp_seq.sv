@@ -525,13 +525,9 @@ module qp_seq (
   // PERFORMANCE
   logic [31:0] add_start;
 
-  // ==========================================================================
-  // GENERATOR
-  // ==========================================================================
+  // SIGNALS OF THE BLOCKS BELOW
   logic        gen_advance;                 // the phase's generator moves on this cycle
   logic        gen_last;                    // the phase's last generated cycle
-
-  // helpers for the generator
   logic [5:0]  dot_k0;
   logic [5:0]  dot_k1;
   logic [5:0]  row_r0;
@@ -555,10 +551,6 @@ module qp_seq (
   logic [4:0]  stream_row;
   logic [5:0]  final_column;
   logic [4:0]  drop_last;
-
-  assign drop_last = 5'(q - 6'd2);
-
-  // drop list moves
   logic [6:0]  move_number;
   logic [6:0]  move_total;
   logic [8:0]  move_base;
@@ -566,6 +558,84 @@ module qp_seq (
   logic [8:0]  move_source;
   logic [8:0]  move_target;
   logic        shift_empty;
+  logic [4:0]  rec_fresh_row;
+  logic [4:0]  rec_next_row;
+  logic [4:0]  rec_step_next;
+  logic        rec_has_next;
+  logic        rec_bank;
+  logic        rec_divsqrt_free_soon;
+  logic [3:0]  divsqrt_remaining;
+  logic        rec_x_ready;
+  logic [4:0]  square_index;
+  logic        square_bank;
+  logic        square_wanted;
+  logic [4:0]  square_row;
+  logic        j_read_enable_q [2];
+  logic [8:0]  j_read_address_q [2];
+  logic        r_read_enable_q [2];
+  logic [8:0]  r_read_address_q [2];
+  logic        h_enable_q;
+  logic [8:0]  h_address_q;
+  logic [2:0]  c_enable_q;
+  logic [8:0]  c_address_q;
+  logic        v_read_q;
+  logic [8:0]  v_read_address_q;
+  logic        v_write_q;
+  logic [8:0]  v_write_address_q;
+  logic [31:0] v_write_data_q;
+  logic        j_write_q [2];
+  logic [8:0]  j_write_address_q [2];
+  logic [31:0] j_write_data_q [2];
+  logic        r_write_q [2];
+  logic [8:0]  r_write_address_q [2];
+  logic [31:0] r_write_data_q [2];
+  logic [63:0] c_word;
+  logic [31:0] operand_a [2];
+  logic [31:0] operand_b [2];
+  logic [31:0] operand_c [2];
+  logic [31:0] lane_a_q [2];
+  logic [31:0] lane_b_q [2];
+  logic [31:0] lane_c_q [2];
+  logic        lane_chain_q [2];
+  logic        lane_valid_q [2];
+  logic [31:0] lane_result [2];
+  logic [31:0] result_clamped [2];
+  logic        scan_feed_lane;
+  logic        ds_start;
+  logic [1:0]  ds_op;
+  logic [31:0] ds_a;
+  logic [31:0] ds_b;
+  logic        rec_sum_due;
+  logic        rec_root_start;
+  logic        rec_recip_start;
+  logic        back_next_start;
+  logic signed [9:0] rec_e;
+  logic [31:0] rec_y;
+  logic [31:0] rec_z;
+  logic signed [9:0] rec_fresh_exponent;
+  logic        rec_skip;
+  logic signed [9:0] next_e;
+  logic        next_scale_now;
+  logic [3:0]  stream_units;
+  logic [4:0]  row_columns;
+  logic [3:0]  row_units;
+  logic        rec_begin;
+  logic        rec_begin_drop;
+  logic        rec_begin_empty;
+  logic        limit_reached;
+  logic        t2_le_t1;
+  logic        dependent;
+  logic        drain_end;
+
+  // ==========================================================================
+  // GENERATOR
+  // ==========================================================================
+
+  // helpers for the generator
+
+  assign drop_last = 5'(q - 6'd2);
+
+  // drop list moves
 
   assign move_number = count_cycle[7:1];
   assign move_total = {q - 6'(drop_slot), 1'b0};
@@ -1248,18 +1318,6 @@ module qp_seq (
   // ==========================================================================
   // The recurrence asks for one generator cycle at a time. In an add the column stream grants it
   // between units, in a drop every cycle it asks.
-  logic [4:0]  rec_fresh_row;
-  logic [4:0]  rec_next_row;
-  logic [4:0]  rec_step_next;
-  logic        rec_has_next;
-  logic        rec_bank;
-  logic        rec_divsqrt_free_soon;
-  logic [3:0]  divsqrt_remaining;
-  logic        rec_x_ready;
-  logic [4:0]  square_index;
-  logic        square_bank;
-  logic        square_wanted;
-  logic [4:0]  square_row;
 
   assign rec_bank = rec_index[0];
   assign rec_fresh_row = rec_index + 5'd1;
@@ -1486,25 +1544,6 @@ module qp_seq (
   // ==========================================================================
   // PIPELINE REGISTERS
   // ==========================================================================
-  logic        j_read_enable_q [2];
-  logic [8:0]  j_read_address_q [2];
-  logic        r_read_enable_q [2];
-  logic [8:0]  r_read_address_q [2];
-  logic        h_enable_q;
-  logic [8:0]  h_address_q;
-  logic [2:0]  c_enable_q;
-  logic [8:0]  c_address_q;
-  logic        v_read_q;
-  logic [8:0]  v_read_address_q;
-  logic        v_write_q;
-  logic [8:0]  v_write_address_q;
-  logic [31:0] v_write_data_q;
-  logic        j_write_q [2];
-  logic [8:0]  j_write_address_q [2];
-  logic [31:0] j_write_data_q [2];
-  logic        r_write_q [2];
-  logic [8:0]  r_write_address_q [2];
-  logic [31:0] r_write_data_q [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1590,16 +1629,6 @@ module qp_seq (
   // ==========================================================================
   // OPERAND SELECT (stage 3)
   // ==========================================================================
-  logic [63:0] c_word;
-  logic [31:0] operand_a [2];
-  logic [31:0] operand_b [2];
-  logic [31:0] operand_c [2];
-  logic [31:0] lane_a_q [2];
-  logic [31:0] lane_b_q [2];
-  logic [31:0] lane_c_q [2];
-  logic        lane_chain_q [2];
-  logic        lane_valid_q [2];
-  logic [31:0] lane_result [2];
 
   assign c_word = c_read_data[stage3_c_macro];
   assign lane_result[0] = lane0_result;
@@ -1707,8 +1736,6 @@ module qp_seq (
   // ==========================================================================
   // WRITE-BACK (result cycle)
   // ==========================================================================
-  logic [31:0] result_clamped [2];
-  logic        scan_feed_lane;
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
@@ -1790,14 +1817,6 @@ module qp_seq (
   // ==========================================================================
   // DIVIDE AND SQUARE ROOT CONTROL
   // ==========================================================================
-  logic        ds_start;
-  logic [1:0]  ds_op;
-  logic [31:0] ds_a;
-  logic [31:0] ds_b;
-  logic        rec_sum_due;
-  logic        rec_root_start;
-  logic        rec_recip_start;
-  logic        back_next_start;
 
   always_comb begin
     ds_start = 1'b0;
@@ -1900,15 +1919,8 @@ module qp_seq (
   // ==========================================================================
   // RECURRENCE
   // ==========================================================================
-  logic signed [9:0] rec_e;
-  logic [31:0] rec_y;
-  logic [31:0] rec_z;
-  logic signed [9:0] rec_fresh_exponent;
-  logic        rec_skip;
 
   // drop: the pair of the next rotation, scaled as its diagonal comes out of the lane
-  logic signed [9:0] next_e;
-  logic        next_scale_now;
 
   always_comb begin
     next_e = (exponent_of(lane0_result) > exponent_of(rec_fresh[~rec_bank])) ? exponent_of(lane0_result)
@@ -1953,6 +1965,22 @@ module qp_seq (
       skip_bits <= 32'd0;
       ready_bits <= 32'd0;
       perf_max_rotation_cycles <= 8'd0;
+      rec_carried <= 32'd0;
+      rec_height <= 32'd0;
+      rec_shift <= 10'sd0;
+      rec_square_adjusted <= 32'd0;
+      rec_tail_index <= 5'd0;
+      rec_tail_bank <= 1'b0;
+      rec_carried_word <= 5'd0;
+      rec_wy_timer <= 2'd0;
+      rec_last_start <= 12'd0;
+      for (int b = 0; b < 2; b++) begin
+        rec_fresh[b] <= 32'd0;
+        rec_square[b] <= 32'd0;
+        rec_scaled_y[b] <= 32'd0;
+        rec_scaled_z[b] <= 32'd0;
+        rec_ri[b] <= 32'd0;
+      end
     end
     else begin
       if (phase == PH_IDLE && start) begin
@@ -2189,9 +2217,6 @@ module qp_seq (
   // ==========================================================================
   // COLUMN STREAM
   // ==========================================================================
-  logic [3:0]  stream_units;
-  logic [4:0]  row_columns;
-  logic [3:0]  row_units;
 
   assign stream_units = 4'((n + 6'd3) >> 2);
   assign row_columns = drop_last - stream_index;
@@ -2313,6 +2338,9 @@ module qp_seq (
       x_time <= 12'd0;
       sweep_pop_time[0] <= 12'd0;
       sweep_pop_time[1] <= 12'd0;
+      for (int e = 0; e < 8; e++) begin
+        sweep_fifo[e] <= '0;
+      end
     end
     else if (phase == PH_DRAIN && drain_count == 5'd0 && phase_after == PH_DROP_ROTATE) begin
       sweep_head <= 3'd0;
@@ -2361,13 +2389,6 @@ module qp_seq (
   // ==========================================================================
   // PHASE CONTROL
   // ==========================================================================
-  logic        rec_begin;
-  logic        rec_begin_drop;
-  logic        rec_begin_empty;
-  logic        limit_reached;
-  logic        t2_le_t1;
-  logic        dependent;
-  logic        drain_end;
 
   assign drain_end = (phase == PH_DRAIN) && (drain_count == 5'd0);
   assign limit_reached = (perf_iterations == iteration_limit);
@@ -2413,6 +2434,10 @@ module qp_seq (
       t1_found <= 1'b0;
       full_step <= 1'b0;
       ratio_slot <= 5'd0;
+      tol_violation <= 32'd0;
+      tol_dependence <= 32'd0;
+      iteration_limit <= 16'd0;
+      step <= 32'd0;
     end
     else begin
       done <= 1'b0;
