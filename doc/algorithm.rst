@@ -36,7 +36,8 @@ constraint index and its multiplier u_k.
    drops slot k, and the solve goes back to 3 with the same p and its u+. There is no scan after
    a drop.
 7. At the end of every pass that added or dropped, a NaN or infinity written to x, u, J or R
-   during the solve so far ends it with a numerical fault. The same holds after step 1.
+   during the solve so far ends it with a numerical fault. The same holds after step 1. The d1
+   entries that a pass writes into column q of R count only when the pass adds.
 
 A multiplier clamped at 0 whose r_j is above zero gives t1 = 0 in the next pass, a zero step that
 drops it. Step lengths themselves are never tested for NaN or infinity: an infinite t2 is a
@@ -82,6 +83,11 @@ the entry of d.
 The comparisons of the sequencer (the dependence test and t2 <= t1) order FP32 values as
 sign-magnitude integers, with both zeros equal and the quiet NaN above positive infinity.
 
+The scan sees the inactive constraints in groups of eight (indices 8g to 8g+7), the four even
+indices of a group in increasing order before the four odd ones. A tie between two slacks keeps the
+one seen first, so this order decides which of two equally violated constraints is added. The
+ratio scan sees the slots in increasing order.
+
 Givens rotations
 ----------------
 
@@ -123,27 +129,32 @@ Micro-architecture
 
 Every operation is issued through one pipeline. A generator decides in cycle g which words the
 nine macros read and what each lane issues. The read address is registered in g+1, the macro
-output is captured in the wrapper in g+3, and the lane operand registers load in g+4, the issue
-cycle. The operand select in g+3 chooses among the nine capture registers, the two register file
-read ports, the scalar registers and the lane results. The result appears in g+8. It is written to
-the register file at the end of g+8, and to a macro through a write register in g+9.
+output is captured in the wrapper in g+3, and the lane operand registers load at the end of g+3,
+so the lane issues in g+4. The operand select in g+3 chooses among the nine capture registers, the
+two register file read ports, the scalar registers, the lane's own result and the divide output.
+The result appears in g+8. It is written to the register file at the end of g+8, and to a macro
+through a write register in g+9.
 
-A chained FMA takes its addend from the lane's own result through a bypass in front of the FMA's
-c input, so the next link of a chain issues exactly four cycles after the previous one. This mux
+A chained FMA takes its addend from the lane's own result through a 2-to-1 mux in front of the
+FMA's c input, so the next link of a chain issues exactly four cycles after the one before. This mux
 is the one level of logic between an operand register and ``qp_fma``. Each lane therefore
 interleaves four independent chains.
 
-Register file and lanes. The register file holds 32 words (d, later r in place of d1, or the
-carries of a drop). Lane 0 writes the even words and lane 1 the odd ones, and every word is a
-clock-gated group. Each lane has its own 32-to-1 read port. For the same reason lane 0 writes
-``J_even`` and ``R_even``, and lane 1 ``J_odd`` and ``R_odd``. Copies go through a lane as
-fma(v, 1, -0), which returns every value unchanged apart from NaN payloads and subnormals, both
-of which every later operation reads the same way.
+The register file holds 32 words (d, then r in place of d1, or the carries of a drop). Lane 0
+writes the even words and lane 1 the odd ones, and every word is a clock-gated group. Each lane has
+its own 32-to-1 read port. In the same way lane 0 writes ``J_even`` and ``R_even``, and lane 1
+``J_odd`` and ``R_odd``, so no write port has a data mux. Copies go through a lane as
+fma(v, 1, -0), which returns every value unchanged apart from NaN payloads and subnormals, both of
+which every later operation reads the same way.
+
+Between phases the pipeline drains for 12 cycles, so that every result of one phase is written
+before the next phase reads it.
 
 Phases
 ------
 
-The cycle counts are at n = 32, m = 96, q = 0, the worst case for an add.
+The figures below were measured in the RTL at n = 32, m = 96, q = 0, the worst case for an add.
+Each count includes the drain that follows the phase.
 
 .. list-table::
    :header-rows: 1
@@ -152,55 +163,75 @@ The cycle counts are at n = 32, m = 96, q = 0, the worst case for an add.
      - Lane work
      - Cycles
    * - scan
-     - 12 groups of 8 constraints (4 pairs from one C word a cycle, 4 chains a lane). Each group
-       opens with two beats that load -b from V, since the single-port V gives one word a cycle.
-     - 1,632
+     - 12 groups of 8 constraints, 4 pairs from one C word a cycle and 4 chains a lane. A group
+       takes n + 3 beats of 4 cycles: two beats load -b from the single-port V (lane 1, then
+       lane 0), and lane 1 ends with one hold operation fma(+0, -0, acc), so that the two lanes
+       hand their slacks to the scan in different cycles.
+     - 1,698
    * - d
-     - 4 groups of 8 columns. Both J macros are read at one address, lane 0 takes the even
-       column and lane 1 the odd one. c_p[r] is read from C once a beat.
-     - 520
+     - 4 groups of 8 columns. Both J macros are read at one address, lane 0 takes the even column
+       and lane 1 the odd one. c_p[r] is read from C once a beat. Entries below q also go to
+       column q of R.
+     - 527
    * - norms
-     - dd and s2 interleaved on lane 0, s_p on lane 1
-     - 140
+     - dd and s2 on lane 0, s_p on lane 1, n + 1 beats
+     - 144
    * - steps
-     - dependence, t2, back substitution, ratio scan, t1, decision
-     - 40
+     - dependence product, t2, back substitution, ratio scan, t1, decision
+     - 31
    * - z and x
      - 4 groups of 8 rows, lane 1 one column behind lane 0 so that each J macro gives one word a
-       cycle. Each row chain ends with fma(t, z_r, x_r).
-     - 590
+       cycle. Each row chain ends with fma(t, z_r, x_r), reading and writing x in V.
+     - 560
    * - multipliers
      - u_j from V, eight reads then eight writes
-     - 20
+     - 28
    * - add
-     - 31 rotations of 64 cycles on the lanes. The recurrence runs ahead and writes c and s to
-       scratch words of R. The column stream works in units of 8 cycles (four products, then
-       the four FMAs that take them) and gives the recurrence a cycle between units.
-     - 2,100
+     - 31 rotations of 64 cycles on the lanes. The recurrence runs ahead, writes c and s to scratch
+       words of R and takes a generator cycle between column units.
+     - 2,180
    * - total
-     -
-     - about 5,100 of 6,000
+     - scan start to the last write of the add
+     - 5,166 of 6,000
 
-The add recurrence needs the square root and the reciprocal one after the other (2L cycles, L the
-latency of ``qp_divsqrt``) and two register stages, so a new rotation starts every 2L + 2 cycles
-when the lanes let its sum of squares through. The lane operation that squares the carried element
-waits at most 8 cycles for the end of a column unit, which the interval absorbs. The drop
-recurrence also runs the reciprocal before the products that form the next diagonal, so its
-interval is 2L + 12 cycles. At L = 12 these are 26 and 36 cycles.
+At q > 0 the scan, z and add phases shrink and the back substitution grows (24 cycles a slot),
+so q = 0 stays the longest add. The longest add iteration over every case in ``tests/cases`` is
+5,166 cycles.
+
+Recurrence
+----------
+
+An add rotation needs its sum of squares (one FMA, 8 cycles through the pipeline), the square
+root and the reciprocal (11 cycles each in ``qp_divsqrt``), and the products c and s. The square
+root of the next rotation can start only when the reciprocal is done, and its sum of squares is
+timed so that it reaches the unit as the unit frees. The square of the fresh element is
+normalized (exponent field 127) and fetched one rotation ahead. Its product is scaled afterwards
+by 2^(2(E - e)), which gives the same bits as squaring the scaled element. The measured interval is
+22 to 28 cycles, the upper figure when the sum waits for the end of a column unit.
+
+A drop rotation has the products c, s and the next diagonal on its loop. They are generated three
+cycles before the reciprocal is done, so that their operand select meets its result. The term
+-b X is issued as soon as the carry sweep has written X, and a Y - b X follows four cycles later
+through the chain mux. The next pair is scaled in the cycle its diagonal leaves the lane. The
+loop is then 8 (sum) + 11 (root) + 11 (reciprocal) + 6 (products and scaling) = 36 cycles, the
+measured longest interval over all cases.
 
 Drop
 ----
 
 A drop runs in three parts, none of which counts toward the add figure:
 
-1. The active list and multipliers move down in V, and the carries g_c are loaded from row k of R
-   into the register file.
+1. The active list and the multipliers of slots k+1..q-1 move down in V, one word every two
+   cycles, and the active flag of the dropped constraint is cleared. The carries g_c are loaded
+   from row k of R into the register file, and rows 0..k-1 of R shift left from column k on.
 2. The recurrence runs beside a carry sweep. For each column the sweep issues the product -s g_c
-   into the register file and, seven cycles later, the FMA that completes the carry, so neither
-   operation depends on a bypass and the recurrence can take any cycle. The new carry is also
-   written to R[c][i+1], below the diagonal, where the third part finds it. c, s and h go to V.
-3. The column stream rotates J as in an add, and each row of R is finished from the saved carries,
-   followed by the shift of rows 0..k-1.
+   into the register file and, at least six cycles later, the FMA that completes the carry, so
+   neither operation depends on the chain mux and the recurrence can take any cycle. The two
+   halves are decoupled by an 8-entry queue. A product waits while the previous rotation's FMA for
+   its column is younger than six cycles. The new carry is also written below the diagonal of R,
+   at row c and column i+1, where the third part finds it. c and h go to V, s to ``R_odd``.
+3. The column stream rotates J as in an add, and each row of R is finished from the saved carries
+   and the row below.
 
 Performance counters
 --------------------
@@ -211,23 +242,50 @@ Performance counters
    * - Counter
      - Definition
    * - ``perf_cycles``
-     - cycles from the one after start to done
+     - busy cycles, from the one after start to done
    * - ``perf_iterations``
      - passes begun (see Solve)
    * - ``perf_adds``, ``perf_drops``
      - passes that ended in an add or a drop
    * - ``perf_max_add_cycles``
-     - the longest add iteration, from the first cycle of its scan (or of its d phase when the
-       pass follows a drop) to the last write of the add, inclusive
+     - the longest add iteration, from the first cycle of its scan (or of its d phase when the pass
+       follows a drop) to the cycle of the last write of the add (the write of R[q][q]), inclusive
    * - ``perf_max_rotation_cycles``
-     - the longest interval between the starts of two successive rotation recurrences of one add
-       or one drop, a start being the cycle that generates its sum of squares. Skipped rotations
-       have no start.
+     - the longest interval between the starts of two successive rotation recurrences of one add or
+       one drop, a start being the cycle that generates its sum of squares. Skipped rotations have
+       no start.
 
 Memory use
 ----------
 
-``V`` holds a (0..31), x (32..63), the drop table (c_i at 64+i, s_i at 96+i, h_i at 128+i), u
-(160..191), b (192..287) and the active list (384..415). During an add, c_j is kept at
-``R_even`` row 30 and s_j at ``R_odd`` row 31, column j-1, which are unused below the diagonal
-while no drop runs.
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Words
+     - Contents
+   * - ``V``
+     - 0..31, 32..63
+     - a, x
+   * - ``V``
+     - 64+i, 128+i
+     - c and h of drop rotation i
+   * - ``V``
+     - 158
+     - u+ of the constraint being added, moved to 160+q by the add
+   * - ``V``
+     - 160..191, 192..287, 384..416
+     - u of the active slots, b, the active list (slot q holds p during its passes)
+   * - ``R_even``
+     - row 30, column j-1
+     - c of add rotation j
+   * - ``R_odd``
+     - row 31, column j-1 (add) or i (drop)
+     - s of the rotation
+   * - ``R_even``, ``R_odd``
+     - row c, column i+1, below the diagonal
+     - carry g_c after drop rotation i
+
+The scratch words of R lie below the diagonal or beyond the active triangle while they are used.
+R[30][30] holds c of rotation 31 only in an add with q <= 29, and column q of R is written in the
+d phase only when q < n.
