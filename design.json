@@ -5,6 +5,7 @@
     "rtl/qp_reset_sync.sv",
     "rtl/qp_prefix_adder.sv",
     "rtl/qp_lzc.sv",
+    "rtl/qp_booth_recode.sv",
     "rtl/qp_mul24.sv",
     "rtl/qp_fma.sv",
     "rtl/qp_divsqrt_step.sv",
@@ -53,9 +54,20 @@
       "tb/oolong_qp_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=cases",
+      "+test=frames",
+      "+test=reload",
+      "+test=backpressure",
+      "+test=axi",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both",
+      "+test=reset_stream"
     ]
   },
   "spec": "doc/plan.rst",
