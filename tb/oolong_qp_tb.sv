@@ -52,7 +52,7 @@ module oolong_qp_tb;
     real period_ns;
     period_ns = 8.695;
     void'($value$plusargs("period_ns=%f", period_ns));
-    period_ps = longint'(period_ns * 1000.0 + 0.5);
+    period_ps = longint'(period_ns * 1000.0);
     high_ps = period_ps / 2;
     first_edge_ps = period_ps - high_ps;
     skew_ns = 1.0;
@@ -76,8 +76,23 @@ module oolong_qp_tb;
     return first_edge_ps + (number - 1) * period_ps;
   endfunction
 
+  // the product goes through a real variable: Verilator evaluates $realtime inside a cast as whole units
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0 + 0.5);
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  function automatic string place_name(input int placement);
+    if (placement == 0) return "before";
+    if (placement == 1) return "on";
+    return "after";
+  endfunction
+
+  function automatic string reset_name(input int kind);
+    if (kind == 0) return "core";
+    if (kind == 1) return "AXI";
+    return "core and AXI";
   endfunction
 
   function automatic bit is_axi_edge(input longint number);
@@ -284,7 +299,21 @@ module oolong_qp_tb;
   int          irq_rise_phase [2];         // irq rises seen at AXI edges and at middle edges
   logic        irq_before;
 
+  longint trace_from;
+  longint trace_to;
+  initial begin
+    trace_from = 0;
+    trace_to = -1;
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+  end
+
   always @(posedge clk) begin
+    if (core_edge >= trace_from && core_edge <= trace_to)
+      $display("edge %0d%s rst_n %b aresetn %b | aw %b%b w %b%b b %b%b%0d ar %b%b r %b%b%0d %h | ld %b%b%b res %b%b%b irq %b",
+               core_edge, core_edge[0] ? "A" : " ", rst_n, s_axi_aresetn, s_axi_awvalid, s_axi_awready, s_axi_wvalid, s_axi_wready,
+               s_axi_bvalid, s_axi_bready, s_axi_bresp, s_axi_arvalid, s_axi_arready, s_axi_rvalid, s_axi_rready, s_axi_rresp,
+               s_axi_rdata, ld_valid, ld_ready, ld_last, res_valid, res_ready, res_last, irq);
     core_hist[slot(core_edge)] <= {rst_n, ld_last, res_last, res_ready, res_valid, irq, ld_valid, ld_ready};
     rst_low_recent <= (rst_n !== 1'b1) ? 0 : rst_low_recent + 1;
 
@@ -640,6 +669,7 @@ module oolong_qp_tb;
 
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
                            output logic [1:0] resp, output longint taken, output bit complete);
+    if (!model_on) model_resume();
     wait (write_requests == write_served);
     write_address = address;
     write_data = data;
@@ -653,6 +683,7 @@ module oolong_qp_tb;
 
   task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] resp,
                           output longint taken, output bit complete);
+    if (!model_on) model_resume();
     wait (read_requests == read_served);
     read_address = address;
     read_requests++;
@@ -839,6 +870,25 @@ module oolong_qp_tb;
     wait (load_requests == load_served);
   endtask
 
+  // Offers one beat and withdraws it as soon as it is taken, in a process of its own.
+  longint offered_taken;
+
+  task automatic offer_beat(input logic [63:0] data, input logic last);
+    offered_taken = -1;
+    settle();
+    ld_valid = 1'b1;
+    ld_data = data;
+    ld_last = last;
+    fork
+      begin
+        do @(posedge clk); while (ld_ready !== 1'b1);
+        offered_taken = core_edge;
+        #(skew_ns);
+        idle_load_inputs();
+      end
+    join_none
+  endtask
+
   task automatic send_frame();
     send_beats(0, frame.size());
   endtask
@@ -983,6 +1033,7 @@ module oolong_qp_tb;
   // SOLVES
   longint solve_start;                      // X of the latest accepted start
   longint solve_done;                       // D of the latest solve
+  bit     solve_timed;                      // X and D of the latest solve are known
   longint result_last_edge;
 
   // Starts a solve of the loaded problem; the interrupt must be enabled for SOLVE_DONE only.
@@ -1000,6 +1051,7 @@ module oolong_qp_tb;
     do @(posedge clk); while (irq !== 1'b1 && core_edge < give_up);
     check(irq === 1'b1, $sformatf("%s: irq within %0d cycles of the start", what, limit_edges));
     solve_done = core_edge - 2;
+    solve_timed = 1'b1;
     #(skew_ns);
     check(first_core_high(solve_start + 1, solve_done, H_RES_VALID) < 0, {what, ": no result beat before the solve ends"});
   endtask
@@ -1049,7 +1101,8 @@ module oolong_qp_tb;
     // The engine counts from the cycle after its start to done; the ports show X and D, and the host's
     // own stages between them are a fixed offset, the same for every solve.
     reg_read(REG_PERF_CYCLES, cycles);
-    if (cycles_offset < 0) begin
+    if (!solve_timed) begin
+    end else if (cycles_offset < 0) begin
       cycles_offset = solve_done - solve_start - longint'(cycles);
       check(cycles_offset >= 0 && cycles_offset <= 4,
             $sformatf("%s: PERF_CYCLES %0d against %0d cycles at the ports from the START write to the end", what, cycles, solve_done - solve_start));
@@ -1137,7 +1190,10 @@ module oolong_qp_tb;
   endfunction
 
   task automatic drive_core_reset(input logic level, input longint number, input int placement);
+    check(placed_ps(number, placement) > now_ps(), $sformatf("bench placed the core reset pin change for edge %0d in time", number));
     wait_until_ps(placed_ps(number, placement));
+    if (level == 1'b0) model_on = 1'b0;
+    if (trace_to >= 0) $display("rst_n to %b at %0d ps for edge %0d at %0d ps, latest edge %0d", level, now_ps(), number, edge_ps(number), core_edge);
     rst_n = level;
     if (level == 1'b0) begin
       core_first_low[0] = sampled_first(number, placement, 1'b0);
@@ -1149,7 +1205,9 @@ module oolong_qp_tb;
   endtask
 
   task automatic drive_axi_reset(input logic level, input longint number, input int placement);
+    check(placed_ps(number, placement) > now_ps(), $sformatf("bench placed the AXI reset pin change for edge %0d in time", number));
     wait_until_ps(placed_ps(number, placement));
+    if (level == 1'b0) model_on = 1'b0;
     s_axi_aresetn = level;
     if (level == 1'b0) begin
       axi_first_low[0] = axi_sampled_first(number, placement, 1'b0);
@@ -1209,18 +1267,20 @@ module oolong_qp_tb;
   endtask
 
   // Both resets from time zero, then the first accesses exactly when the specification allows them.
+  // Both pins start high for a few edges and then fall, so that a reset that acts on its edge (an
+  // asynchronous clear from the synchronizer output) sees one whatever the flops start from.
   task automatic power_on_reset();
-    rst_n = 1'b0;
+    rst_n = 1'b1;
+    s_axi_aresetn = 1'b1;
+    drive_core_reset(1'b0, 3, AFTER);
     s_axi_aresetn = 1'b0;
-    core_first_low[0] = 1;
-    core_first_low[1] = 1;
-    axi_first_low[0] = 1;
-    axi_first_low[1] = 1;
-    wait_past(8);
+    axi_first_low[0] = 5;
+    axi_first_low[1] = 5;
+    wait_past(14);
     x_checks_core = 1'b1;
     x_checks_axi = 1'b1;
-    drive_core_reset(1'b1, 12, AFTER);
-    drive_axi_reset(1'b1, 13, AFTER);
+    drive_core_reset(1'b1, 18, AFTER);
+    drive_axi_reset(1'b1, 19, AFTER);
     core_state_reset();
     expect_core_reset_outputs("power-on reset");
     expect_axi_reset_outputs("power-on reset");
@@ -1601,6 +1661,19 @@ module oolong_qp_tb;
     solve_loaded(at, "after the long stall");
   endtask
 
+  // Takes every beat of the result frame but the last, and leaves the last one offered.
+  task automatic hold_last_beat();
+    res_ready_mode = 3;
+    settle();
+    forever begin
+      if (res_valid === 1'b1 && res_last === 1'b1) break;
+      res_ready = (res_valid === 1'b1 && res_last !== 1'b1);
+      @(posedge clk);
+      #(skew_ns);
+    end
+    res_ready = 1'b0;
+  endtask
+
   // AXI4-LITE
   task automatic test_axi();
     int          at;
@@ -1756,13 +1829,7 @@ module oolong_qp_tb;
 
     // a W1C of RESULT_SENT at the edge where the block sets it: set wins; a read of STATUS there sees the old value
     reg_write(REG_INT_ENABLE, 32'h8);
-    while (res_beats.size() == 0 || !(res_valid === 1'b1 && res_last === 1'b1)) begin
-      @(posedge clk);
-      #(skew_ns);
-      res_ready = (res_valid === 1'b1 && res_last !== 1'b1);
-      if (res_ready === 1'b1 || res_valid !== 1'b1) res_ready = res_valid !== 1'b1 ? 1'b0 : res_ready;
-    end
-    res_ready = 1'b0;
+    hold_last_beat();
     @(posedge s_axi_aclk);
     #(skew_ns);
     // the write is granted at the next AXI edge A0, taken at A0+2 and performed at A0+3 = L+1
@@ -1792,14 +1859,12 @@ module oolong_qp_tb;
     for (int phase = 0; phase < 2; phase++) begin
       for (int late = 0; late < 2; late++) begin
         logic [31:0] status;
+        reg_write(REG_INT_ENABLE, 32'h1);
         start_solve("status read at the end of a result frame");
         wait_solve_done("status read at the end of a result frame", 2000000);
-        while (!(res_valid === 1'b1 && res_last === 1'b1)) begin
-          @(posedge clk);
-          #(skew_ns);
-          res_ready = (res_valid === 1'b1 && res_last !== 1'b1);
-        end
-        res_ready = 1'b0;
+        reg_write(REG_INT_STATUS, 32'h1);
+        reg_write(REG_INT_ENABLE, 32'h8);
+        hold_last_beat();
         @(posedge s_axi_aclk);
         #(skew_ns);
         aim = core_edge + 2 + 3;
@@ -1833,12 +1898,14 @@ module oolong_qp_tb;
 
   // RESETS
   // A raw access: valids from now upto taken, ready for its response throughout, upto `stop` or a response.
-  task automatic raw_access(input bit is_write, input logic [11:0] address, input logic [31:0] data, input longint stop,
-                            output longint taken, output longint answered, output logic [1:0] resp, output logic [31:0] read_data);
+  task automatic raw_access(input bit is_write, input logic [11:0] address, input logic [31:0] data, input longint offer,
+                            input longint stop, output longint taken, output longint answered, output logic [1:0] resp,
+                            output logic [31:0] read_data);
     taken = -1;
     answered = -1;
     resp = 2'bxx;
     read_data = 32'hxxxx_xxxx;
+    while (core_edge < offer) @(posedge clk);
     settle();
     s_axi_bready = 1'b1;
     s_axi_rready = 1'b1;
@@ -1914,7 +1981,7 @@ module oolong_qp_tb;
       if (scene_resp !== SLVERR) return $sformatf("answered %b, expected SLVERR", scene_resp);
       if (scene_answered < scene_taken + 2 || scene_answered > r3 + 20) return $sformatf("SLVERR at %0d, expected by %0d", scene_answered, r3 + 20);
     end
-    if (scene_resp === SLVERR && scene_data !== 32'd0) return "SLVERR read data is not 0";
+    if (!is_write && scene_resp === SLVERR && scene_data !== 32'd0) return "SLVERR read data is not 0";
     if (!is_write && scene_resp === OKAY && scene_data !== (after ? TOL_RESET : scene_before))
       return $sformatf("read returned %h", scene_data);
     if (scene_after !== ((is_write && after) ? scene_value : TOL_RESET))
@@ -1944,8 +2011,8 @@ module oolong_qp_tb;
     string  what;
     string  verdict;
     longint stop;
-    what = $sformatf("core reset %s %0d edges from the grant, placed %s the edge", is_write ? "at a write" : "at a read",
-                     offset, placement == BEFORE ? "before" : placement == ON ? "on" : "after");
+    what = $sformatf("core reset at a %s %0d edges from the grant, placed %s the edge", is_write ? "write" : "read",
+                     offset, place_name(placement));
     // irq high before the reset, from a refused start
     scene_before = $urandom;
     scene_value = ~scene_before;
@@ -1958,10 +2025,10 @@ module oolong_qp_tb;
     model_on = 1'b0;
     @(posedge s_axi_aclk);
     #(skew_ns);
-    scene_grant = core_edge + 2;
+    scene_grant = core_edge + 12;
     stop = scene_grant + 80;
     fork
-      raw_access(is_write, REG_TOL_VIOLATION, scene_value, stop, scene_taken, scene_answered, scene_resp, scene_data);
+      raw_access(is_write, REG_TOL_VIOLATION, scene_value, scene_grant - 2, stop, scene_taken, scene_answered, scene_resp, scene_data);
       core_reset_pulse(scene_grant + offset, placement, CORE_RESET_EDGES, placement);
     join
     core_state_reset();
@@ -1971,13 +2038,13 @@ module oolong_qp_tb;
     verdict = judge_core_candidates(is_write);
     check(verdict == "", {what, ": ", verdict});
     if (is_write && scene_taken > core_first_high[0]) shadow_tol_violation = scene_value;
-    expect_reset_values_quick(what);
+    expect_reset_values_quick(what, 32'h0);
   endtask
 
   // the registers a core reset clears, with the access's own effect allowed for
-  task automatic expect_reset_values_quick(input string what);
+  task automatic expect_reset_values_quick(input string what, input logic [31:0] int_status);
     expect_reg(REG_STATUS, 32'd0, 32'hFFFF_FFFF, {what, ": STATUS"});
-    expect_reg(REG_INT_STATUS, 32'd0, 32'hFFFF_FFFF, {what, ": INT_STATUS"});
+    expect_reg(REG_INT_STATUS, int_status, 32'hFFFF_FFFF, {what, ": INT_STATUS"});
     expect_reg(REG_INT_ENABLE, 32'd0, 32'hFFFF_FFFF, {what, ": INT_ENABLE"});
     expect_reg(REG_SOLVE_COUNT, 32'd0, 32'hFFFF_FFFF, {what, ": SOLVE_COUNT"});
     expect_reg(REG_ITERATION_LIMIT, LIMIT_RESET, 32'hFFFF_FFFF, {what, ": ITERATION_LIMIT"});
@@ -1993,8 +2060,7 @@ module oolong_qp_tb;
     longint      expected [2];
     bit          hit;
     longint      mark;
-    what = $sformatf("first access after a %s reset placed %s the edge", kind == 0 ? "core" : kind == 1 ? "AXI" : "core and AXI",
-                     placement == BEFORE ? "before" : placement == ON ? "on" : "after");
+    what = $sformatf("first access after a %s reset placed %s the edge", reset_name(kind), place_name(placement));
     model_on = 1'b0;
     @(posedge clk);
     #(skew_ns);
@@ -2007,8 +2073,10 @@ module oolong_qp_tb;
         if (kind != 0) axi_reset_pulse(mark, placement, AXI_RESET_EDGES, placement);
       end
       begin
-        // valids and ld_valid offered from inside the reset
-        core_wait(4);
+        // valids and ld_valid offered from inside the reset, once it certainly acts
+        if (kind != 1) while (core_edge < sampled_first(mark, placement, 1'b1) + 3) @(posedge clk);
+        if (kind != 0) while (core_edge < axi_sampled_first(mark, placement, 1'b1) + 4) @(posedge clk);
+        #(skew_ns);
         if (kind != 1) begin
           ld_valid = 1'b1;
           ld_data = 64'hFFFF_0000_0000_0000;
@@ -2021,7 +2089,7 @@ module oolong_qp_tb;
             idle_load_inputs();
           end
         join_none
-        raw_access(1'b0, REG_ID, 32'd0, mark + 80, taken, answered, resp, data);
+        raw_access(1'b0, REG_ID, 32'd0, core_edge, mark + 80, taken, answered, resp, data);
         check(resp === OKAY && data === ID_VALUE, {what, ": the first read after the reset returns ID"});
       end
     join
@@ -2056,8 +2124,9 @@ module oolong_qp_tb;
   endtask
 
   // The outcome of an access met by an AXI reset, for one choice of F1 and G1; "" when consistent.
-  // kind 0 writes INT_ENABLE, 1 writes START, 2 reads TOL_VIOLATION.
+  // kind 0 writes INT_ENABLE, 1 writes START, 2 reads INT_ENABLE.
   longint scene_probe_taken;
+  bit     scene_first_over;
   int     scene_solves;
 
   function automatic string judge_axi_access(input int kind, input longint f1, input longint g1);
@@ -2100,26 +2169,29 @@ module oolong_qp_tb;
     logic [1:0]  resp;
     logic [31:0] data;
     logic [31:0] count;
-    what = $sformatf("AXI reset at %s %0d edges from the grant, placed %s the edge",
-                     kind == 0 ? "an INT_ENABLE write" : kind == 1 ? "a START write" : "a read", offset,
-                     placement == BEFORE ? "before" : placement == ON ? "on" : "after");
-    scene_before = kind == 2 ? $urandom : {28'd0, 4'($urandom)} & 32'hE;
+    what = $sformatf("AXI reset at access kind %0d (0 INT_ENABLE write, 1 START, 2 read) %0d edges from the grant, placed %s the edge",
+                     kind, offset, place_name(placement));
+    // INT_ENABLE is the register written or read, with SOLVE_DONE kept clear so irq stays low
+    scene_before = {28'd0, 4'($urandom)} & 32'hE;
     scene_value = kind == 1 ? 32'h1 : {28'd0, ~scene_before[3:0]} & 32'hE;
-    if (kind == 2) reg_write(REG_TOL_VIOLATION, scene_before);
-    reg_write(REG_INT_ENABLE, kind == 1 ? 32'h0 : scene_before);
+    reg_write(REG_INT_ENABLE, kind == 1 ? 32'h1 : scene_before);
     reg_read(REG_SOLVE_COUNT, count);
     model_on = 1'b0;
     @(posedge s_axi_aclk);
     #(skew_ns);
-    scene_grant = core_edge + 2;
+    scene_grant = core_edge + 12;
+    scene_first_over = 1'b0;
     fork
       begin
-        raw_access(kind != 2, kind == 0 ? REG_INT_ENABLE : kind == 1 ? REG_CONTROL : REG_TOL_VIOLATION, scene_value,
-                   scene_grant + offset + 6, scene_taken, scene_answered, scene_resp, scene_data);
+        raw_access(kind != 2, kind == 1 ? REG_CONTROL : REG_INT_ENABLE, scene_value,
+                   scene_grant - 2, scene_grant + offset + 6, scene_taken, scene_answered, scene_resp, scene_data);
+        scene_first_over = 1'b1;
       end
       begin
         axi_reset_pulse(scene_grant + offset, placement, AXI_RESET_EDGES, placement);
-        raw_access(1'b0, REG_ID, 32'd0, core_edge + 40, scene_probe_taken, answered, resp, data);
+        wait (scene_first_over);
+        check(core_edge < axi_first_high[0] + 4, {what, ": bench offers the first access after the reset before G3"});
+        raw_access(1'b0, REG_ID, 32'd0, core_edge, core_edge + 40, scene_probe_taken, answered, resp, data);
         check(resp === OKAY && data === ID_VALUE, {what, ": ID read after the reset"});
       end
     join
@@ -2131,9 +2203,11 @@ module oolong_qp_tb;
       scene_solves = int'(data - count);
       if (scene_solves == 1) begin
         solves++;
-        solve_start = -1;
+        solve_start = scene_taken + 1;
         wait_solve_done(what, 200000);
         receive_result(record, what);
+        last_termination = status_of(record);
+        last_active = q_of(record);
         reg_read(REG_INT_STATUS, data);
         check(data === 32'h9, {what, ": the start was performed once (no START_REFUSED)"});
         reg_write(REG_INT_STATUS, 32'hF);
@@ -2207,7 +2281,7 @@ module oolong_qp_tb;
     mark = core_edge + 6;
     fork
       send_frame();
-      raw_access(1'b0, REG_STATUS, 32'd0, mark + 60, taken, answered, resp, data);
+      raw_access(1'b0, REG_STATUS, 32'd0, core_edge, mark + 60, taken, answered, resp, data);
       core_reset_pulse(mark, AFTER, CORE_RESET_EDGES, BEFORE);
     join
     core_state_reset();
@@ -2271,46 +2345,60 @@ module oolong_qp_tb;
     expect_config("configuration kept across AXI resets");
   endtask
 
-  // Random register writes, a partly loaded frame, maybe a solve, then a reset of either or both domains.
+  // Random register writes with a partly loaded frame or a solve in progress, then a reset of either
+  // or both domains, at the minimum length or longer.
   task automatic test_reset_both();
     int at;
-    int big;
     read_cases("tests/cases/review.hex");
     at = smallest_record();
     for (int placement = BEFORE; placement <= AFTER; placement++) first_access_after_reset(2, placement);
+    load_record(at, "problem for the random-state rounds");
     for (int round = 0; round < 12; round++) begin
       int          which;
+      bit          solving;
       int          beats;
       longint      mark;
       int          core_length;
       int          axi_length;
       int          placement;
       string       what;
+      logic [31:0] data;
       which = round % 3;
+      solving = ((round / 3) % 2) == 1;
       placement = int'($urandom_range(2, 0));
       core_length = CORE_RESET_EDGES + (round < 6 ? 0 : int'($urandom_range(20, 0)));
       axi_length = AXI_RESET_EDGES + (round < 6 ? 0 : int'($urandom_range(10, 0)));
-      what = $sformatf("random state, round %0d, %s reset", round, which == 0 ? "core" : which == 1 ? "AXI" : "core and AXI");
-      // random state
+      what = $sformatf("random state, round %0d, %s reset %s", round, reset_name(which), solving ? "in a solve" : "in a load");
       axi_delay_max = 2;
       axi_ready_max = 2;
       axi_order = -1;
+      if (!loaded) load_record(at, what);
+      if (solving) begin
+        reg_write(REG_TOL_VIOLATION, tol_violation(at));
+        reg_write(REG_TOL_DEPENDENCE, tol_dependence(at));
+        reg_write(REG_ITERATION_LIMIT, {16'd0, limit_of(at)});
+        reg_write(REG_INT_ENABLE, 32'h1);
+        res_ready_mode = 2;
+        start_solve(what);
+        solve_timed = 1'b0;
+      end
+      // random writes; a START is refused, as the result frame is held pending or nothing is loaded
       for (int i = 0; i < 6; i++) begin
         case ($urandom_range(4, 0))
           0: reg_write(REG_INT_ENABLE, $urandom);
           1: reg_write(REG_TOL_VIOLATION, $urandom);
           2: reg_write(REG_TOL_DEPENDENCE, $urandom);
           3: reg_write(REG_ITERATION_LIMIT, $urandom);
-          default: reg_write(REG_CONTROL, 32'h1);
+          default: if (solving) reg_write(REG_CONTROL, 32'h1);
         endcase
       end
-      frame_of_record(at);
-      beats = int'($urandom_range(frame.size() - 2, 1));
-      send_beats(0, beats);
-      ld_valid = 1'b1;
-      ld_data = frame[beats][63:0];
-      ld_last = frame[beats][64];
-      model_on = 1'b0;
+      if (!solving) begin
+        frame_of_record(at);
+        beats = int'($urandom_range(frame.size() - 2, 1));
+        send_beats(0, beats);
+        loaded = 1'b0;
+        offer_beat(frame[beats][63:0], frame[beats][64]);
+      end
       @(posedge clk);
       #(skew_ns);
       mark = core_edge + 2;
@@ -2322,7 +2410,11 @@ module oolong_qp_tb;
           if (which != 0) axi_reset_pulse(mark, placement, axi_length, placement);
         end
       join
-      idle_load_inputs();
+      if (!solving) begin
+        // the beat offered through the reset is taken after it, or before a reset of the AXI side alone
+        while (offered_taken < 0) @(posedge clk);
+        #(skew_ns);
+      end
       if (which != 1) begin
         expect_core_reset_outputs(what);
         core_state_reset();
@@ -2330,22 +2422,36 @@ module oolong_qp_tb;
       if (which != 0) expect_axi_reset_outputs(what);
       model_resume();
       if (which != 1) begin
-        expect_reset_values_quick(what);
+        // a payload beat taken first after a core reset starts a bad frame
+        expect_reset_values_quick(what, (!solving && offered_taken > core_first_high[0]) ? 32'h2 : 32'h0);
         expect_config(what);
-        // the beat offered through the reset was the rest of a cut frame: discarded through ld_last
-        frame_of_record(at);
-        send_beats(beats + 1, frame.size() - beats - 1);
-        core_wait(LOAD_CHECK_EDGES + 2);
-        expect_reg(REG_STATUS, 32'd0, 32'h0000_0002, {what, ": LOADED clear after a cut frame"});
-        reg_write(REG_INT_STATUS, 32'hF);
+        res_ready_mode = 1;
+        core_wait(300);
+        foreach (res_beats[i]) check(res_beats[i][64] === 1'b0, {what, ": no whole result frame from a solve stopped by the reset"});
+        res_beats.delete();
+        res_beat_edges.delete();
+        if (!solving) begin
+          // the rest of the cut frame is discarded through its ld_last
+          frame_of_record(at);
+          send_beats(beats + 1, frame.size() - beats - 1);
+          core_wait(LOAD_CHECK_EDGES + 2);
+          expect_reg(REG_STATUS, 32'd0, 32'h0000_0002, {what, ": LOADED clear after a cut frame"});
+        end
       end else begin
         expect_config(what);
-        frame_of_record(at);
-        send_beats(beats, frame.size() - beats);
+        if (solving) begin
+          res_ready_mode = 1;
+          receive_result(at, what);
+          expect_solve_registers(at, what);
+        end else begin
+          frame_of_record(at);
+          send_beats(beats + 1, frame.size() - beats - 1);
+          expect_frame_outcome(what);
+        end
       end
-      reg_write(REG_INT_ENABLE, 32'h1);
       reg_write(REG_INT_STATUS, 32'hF);
-      load_record(at, what);
+      reg_write(REG_INT_ENABLE, 32'h1);
+      if (!loaded) load_record(at, what);
       solve_loaded(at, what);
     end
   endtask
@@ -2411,7 +2517,7 @@ module oolong_qp_tb;
       res_ready_percent = 40;
       start_solve(what);
       wait_solve_done(what, 2000000);
-      cut = 1 + round;
+      cut = 1 + round % (result_length(at) - 1);
       while (res_beats.size() < cut) @(posedge clk);
       #(skew_ns);
       core_reset_pulse(core_edge + 1, round, CORE_RESET_EDGES, round);
@@ -2422,7 +2528,7 @@ module oolong_qp_tb;
       foreach (res_beats[i]) check(res_beats[i][64] === 1'b0, {what, ": no res_last in the cut frame"});
       res_beats.delete();
       res_beat_edges.delete();
-      expect_reset_values_quick(what);
+      expect_reset_values_quick(what, 32'h0);
       reg_write(REG_INT_ENABLE, 32'h1);
       load_record(at, what);
       solve_loaded(at, what);
@@ -2465,8 +2571,8 @@ module oolong_qp_tb;
     test_over = 1'b0;
     min_checks = 50;
     hist_first = 1;
-    rst_n = 1'b0;
-    s_axi_aresetn = 1'b0;
+    rst_n = 1'b1;
+    s_axi_aresetn = 1'b1;
     s_axi_awvalid = 1'b0;
     s_axi_awaddr = 12'd0;
     s_axi_wvalid = 1'b0;
