@@ -59,7 +59,8 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=cases",
+      "+test=cases +file=review",
+      "+test=cases +file=numerics",
       "+test=frames",
       "+test=reload",
       "+test=backpressure",
