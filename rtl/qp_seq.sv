@@ -100,6 +100,7 @@ module qp_seq (
 
   localparam int DRAIN_CYCLES = 11;
   localparam int DIVSQRT_LATENCY = 11;
+  localparam int BACK_FRAME_END = DIVSQRT_LATENCY + 17;
 
   // operand a sources
   localparam logic [4:0] A_ZERO = 5'd0;
@@ -450,6 +451,7 @@ module qp_seq (
   localparam logic [2:0] REC_SUM = 3'd2;
   localparam logic [2:0] REC_ROOT = 3'd3;
   localparam logic [2:0] REC_NEXT = 3'd4;
+  localparam logic [2:0] REC_STARTING = 3'd5;       // the square root's registered start
 
   localparam logic [1:0] TAIL_RECIP = 2'd0;
   localparam logic [1:0] TAIL_PRODUCTS = 2'd1;
@@ -690,7 +692,7 @@ module qp_seq (
     scan_odd = {scan_pair, 1'b1};
     scan_j = 6'(count_beat - 7'd2);
     back_j = count_index;
-    back_pair = 6'(count_cycle - 8'(DIVSQRT_LATENCY + 1));
+    back_pair = 6'(count_cycle - 8'(DIVSQRT_LATENCY + 2));
     back_below = back_j - 6'd1;
     back_i0 = back_j - 6'd1 - {back_pair[4:0], 1'b0};
     back_i1 = back_j - 6'd2 - {back_pair[4:0], 1'b0};
@@ -930,8 +932,8 @@ module qp_seq (
       end
 
       // BACK SUBSTITUTION, ONE DIVIDE EVERY 24 CYCLES
-      // Each divide starts at count 3, r_j is written from count L and the updates of the
-      // rows above go out from count L+1, two a cycle (L the divide latency).
+      // Each divide starts at count 4, r_j is written from count L+1 and the updates of the
+      // rows above go out from count L+2, two a cycle (L the divide latency).
       PH_BACK: begin
         if (q != 6'd0) begin
           if (count_cycle == 8'd0 && back_j == q - 6'd1) begin
@@ -941,7 +943,7 @@ module qp_seq (
             gen_action.code = ACT_DIVIDE_FIRST;
             gen_action.select = back_j[0];
           end
-          if (count_cycle == 8'(DIVSQRT_LATENCY)) begin
+          if (count_cycle == 8'(DIVSQRT_LATENCY + 1)) begin
             gen_operands[back_j[0]].a_select = A_DIVSQRT;
             gen_operands[back_j[0]].b_select = B_ONE;
             gen_operands[back_j[0]].c_select = C_NEG_ZERO;
@@ -955,7 +957,7 @@ module qp_seq (
               gen_action.select = back_below[0];
             end
           end
-          if (count_cycle > 8'(DIVSQRT_LATENCY) && count_cycle <= 8'(DIVSQRT_LATENCY + 16)) begin
+          if (count_cycle > 8'(DIVSQRT_LATENCY + 1) && count_cycle <= 8'(DIVSQRT_LATENCY + 17)) begin
             if (back_j >= 6'd1 + {back_pair[4:0], 1'b0}) begin
               gen_r_read[back_i0[0]] = 1'b1;
               gen_r_address[back_i0[0]] = {back_i0[4:1], back_j[4:0]};
@@ -984,7 +986,7 @@ module qp_seq (
           end
         end
         gen_advance = 1'b1;
-        gen_last = (q == 6'd0) || ((back_j == 6'd0) && (count_cycle == 8'(DIVSQRT_LATENCY)));
+        gen_last = (q == 6'd0) || ((back_j == 6'd0) && (count_cycle == 8'(DIVSQRT_LATENCY + 1)));
       end
 
       // RATIO SCAN FEED
@@ -1324,7 +1326,7 @@ module qp_seq (
   assign rec_next_row = rec_index + 5'd2;
   assign rec_step_next = rec_drop ? (rec_index + 5'd1) : (rec_index - 5'd1);
   assign rec_has_next = (rec_index != rec_last);
-  assign rec_divsqrt_free_soon = (divsqrt_remaining <= 4'd9);
+  assign rec_divsqrt_free_soon = (divsqrt_remaining <= 4'd10) && !divsqrt_start;
   assign rec_x_ready = (rec_index == drop_slot) || (x_valid && x_row == rec_index - 5'd1 && (clock_count - x_time >= 12'd6));
 
   // the square of the fresh element is fetched for this rotation, or one ahead
@@ -1791,26 +1793,50 @@ module qp_seq (
   end
 
   // SCAN PORT
+  // The inputs are registered here, because the scan classifies and scales them at once.
+  logic        feed_valid;
+  logic [6:0]  feed_index;
+  logic [31:0] feed_a;
+  logic [31:0] feed_b;
+
   always_comb begin
-    scan_threshold = tol_violation;
-    scan_in_valid = 1'b0;
-    scan_in_index = 7'd0;
-    scan_in_a = lane0_result;
-    scan_in_b = rf_data[0];
+    feed_valid = 1'b0;
+    feed_index = 7'd0;
+    feed_a = lane0_result;
+    feed_b = rf_data[0];
     if (stage3_action.code == ACT_RATIO) begin
-      scan_in_valid = 1'b1;
-      scan_in_index = stage3_action.argument[6:0];
-      scan_in_a = v_read_data;
+      feed_valid = 1'b1;
+      feed_index = stage3_action.argument[6:0];
+      feed_a = v_read_data;
     end
     else if (wb[0].valid && wb[0].scan) begin
-      scan_in_valid = !active[wb[0].address[6:0]];
-      scan_in_index = wb[0].address[6:0];
-      scan_in_a = lane0_result;
+      feed_valid = !active[wb[0].address[6:0]];
+      feed_index = wb[0].address[6:0];
+      feed_a = lane0_result;
     end
     else if (scan_feed_lane) begin
-      scan_in_valid = !active[wb[1].address[6:0]];
-      scan_in_index = wb[1].address[6:0];
-      scan_in_a = lane1_result;
+      feed_valid = !active[wb[1].address[6:0]];
+      feed_index = wb[1].address[6:0];
+      feed_a = lane1_result;
+    end
+  end
+
+  assign scan_threshold = tol_violation;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_in_valid <= 1'b0;
+      scan_in_index <= 7'd0;
+      scan_in_a <= 32'd0;
+      scan_in_b <= 32'd0;
+    end
+    else begin
+      scan_in_valid <= feed_valid;
+      if (feed_valid) begin
+        scan_in_index <= feed_index;
+        scan_in_a <= feed_a;
+        scan_in_b <= feed_b;
+      end
     end
   end
 
@@ -1836,7 +1862,7 @@ module qp_seq (
       ds_a = rf_data[0];
       ds_b = stage3_action.select ? r_read_data[1] : r_read_data[0];
     end
-    if (phase == PH_BACK && count_cycle == 8'd27) begin
+    if (phase == PH_BACK && count_cycle == 8'(BACK_FRAME_END)) begin
       back_next_start = 1'b1;
       ds_start = 1'b1;
       ds_a = back_acc;
@@ -1861,16 +1887,30 @@ module qp_seq (
     end
   end
 
-  assign divsqrt_start = ds_start;
-  assign divsqrt_op = ds_op;
-  assign divsqrt_a = ds_a;
-  assign divsqrt_b = ds_b;
+  // The operands are registered here, because the unit's first stage decodes them at once.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divsqrt_start <= 1'b0;
+      divsqrt_op <= 2'd0;
+      divsqrt_a <= 32'd0;
+      divsqrt_b <= 32'd0;
+    end
+    else begin
+      divsqrt_start <= ds_start;
+      if (ds_start) begin
+        divsqrt_op <= ds_op;
+        divsqrt_a <= ds_a;
+        divsqrt_b <= ds_b;
+      end
+    end
+  end
 
+  // cycles until the unit is done, counted from the registered start
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       divsqrt_remaining <= 4'd0;
     end
-    else if (ds_start) begin
+    else if (divsqrt_start) begin
       divsqrt_remaining <= 4'(DIVSQRT_LATENCY);
     end
     else if (divsqrt_remaining != 4'd0) begin
@@ -2091,9 +2131,12 @@ module qp_seq (
           rec_started <= 1'b1;
           rec_last_start <= clock_count;
         end
+        if (rec_state == REC_STARTING) begin
+          rec_state <= REC_ROOT;
+        end
         if (rec_state == REC_SUM) begin
           if (rec_timer == 4'd0) begin
-            rec_state <= REC_ROOT;
+            rec_state <= REC_STARTING;
           end
           else begin
             rec_timer <= rec_timer - 4'd1;
@@ -2202,12 +2245,8 @@ module qp_seq (
           rec_wy_state <= WY_READY;
         end
 
-        if (rec_done_all && !rec_tail_active && !rec_need_carried_read && rec_carried_valid
-            && rec_state != REC_SUM && rec_state != REC_ROOT) begin
-          rec_running <= 1'b0;
-        end
-        if (rec_done_all && rec_drop && !rec_tail_active && !rec_need_carried_read
-            && rec_state != REC_SUM && rec_state != REC_ROOT) begin
+        if (rec_done_all && !rec_tail_active && !rec_need_carried_read && (rec_carried_valid || rec_drop)
+            && rec_state != REC_SUM && rec_state != REC_STARTING && rec_state != REC_ROOT) begin
           rec_running <= 1'b0;
         end
       end
@@ -2640,7 +2679,7 @@ module qp_seq (
             scan_mode <= 1'b1;
           end
           else begin
-            if (count_cycle == 8'd27) begin
+            if (count_cycle == 8'(BACK_FRAME_END)) begin
               count_cycle <= 8'd4;
               count_index <= count_index - 6'd1;
             end
