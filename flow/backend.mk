@@ -1,0 +1,46 @@
+# CLOCK TREE, ROUTING, FINISH
+BACKEND_OUT ?= build/oolong_qp
+BACKEND_REPORTS ?= build/flow/reports
+BACKEND_LOGS ?= build/flow/logs
+BACKEND_SDC ?= constraints/func.sdc
+BACKEND_THREADS ?= 8
+
+# Each stage runs in its own openroad session with eight threads and logs its wall time and peak memory.
+define backend_stage
+	@mkdir -p $(BACKEND_LOGS) $(BACKEND_REPORTS) $(BACKEND_OUT)
+	FLOW_DIR=flow OUT_DIR=$(BACKEND_OUT) REPORT_DIR=$(BACKEND_REPORTS) FLOW_SDC=$(BACKEND_SDC) \
+	  BACKEND_THREADS=$(BACKEND_THREADS) $(2) /usr/bin/time -f "stage $(1): wall %e s, peak %M kB" \
+	  openroad -no_init -exit flow/$(1).tcl > $(BACKEND_LOGS)/$(1).log 2>&1 || { tail -30 $(BACKEND_LOGS)/$(1).log; exit 1; }
+	@tail -1 $(BACKEND_LOGS)/$(1).log
+endef
+
+.PHONY: cts route final signoff-run check-clocks scan-sim xprop
+
+cts: $(BACKEND_OUT)/4_cts.odb
+route: $(BACKEND_OUT)/5_route.odb
+final: $(BACKEND_OUT)/final.odb $(BACKEND_OUT)/final.gds
+
+$(BACKEND_OUT)/4_cts.odb: $(BACKEND_OUT)/3_place.odb flow/cts.tcl flow/setup.tcl $(BACKEND_SDC)
+	$(call backend_stage,cts)
+
+$(BACKEND_OUT)/5_route.odb: $(BACKEND_OUT)/4_cts.odb flow/route.tcl
+	$(call backend_stage,route)
+
+$(BACKEND_OUT)/final.gds: $(BACKEND_OUT)/final.odb
+$(BACKEND_OUT)/final.odb: $(BACKEND_OUT)/5_route.odb flow/finish.tcl
+	$(call backend_stage,finish)
+
+# CHECKS OF OUR OWN
+check-clocks: $(BACKEND_OUT)/4_cts.odb
+	CLOCK_DB=$< CLOCK_SDC="constraints/case_func.sdc constraints/func.sdc" CLOCK_REPORT=$(BACKEND_REPORTS)/4_cts_clocks.txt \
+	  openroad -no_init -exit scripts/check_clocks.tcl > $(BACKEND_LOGS)/check_clocks.log 2>&1; \
+	  status=$$?; grep '^clocks:' $(BACKEND_LOGS)/check_clocks.log; exit $$status
+
+scan-sim: $(BACKEND_OUT)/final.odb
+	scripts/scan_shift_sim.sh $(BACKEND_OUT)/6_final.v $(BACKEND_OUT)/final.odb
+
+xprop:
+	scripts/xprop_sim.sh
+
+signoff-run: final
+	signoff run $(CONFIG) -j $(BACKEND_THREADS) --out build/signoff/full

@@ -1,0 +1,133 @@
+set input_db 4_cts.odb
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/timing_report.tcl
+set_thread_count $::env(BACKEND_THREADS)
+set block [ord::get_db_block]
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# test_mode is held low while repairing. Its reset bypass is live only in shift, where the raw
+# resets have 30 ns, and the functional 5 ns bound would otherwise buffer every reset net.
+set_case_analysis 0 [get_ports test_mode]
+set_propagated_clock [all_clocks]
+set period 8.695
+
+proc report_corners {label} {
+  set lines {}
+  foreach corner {slow fast} {
+    foreach {check side} {setup -max hold -min} {
+      lappend lines [format "%-16s %-5s %-5s WNS %7.3f ns  TNS %9.3f ns" $label $corner $check \
+        [sta::worst_slack $side -corner $corner] [sta::total_negative_slack $side -corner $corner]]
+    }
+  }
+  foreach line $lines {
+    puts "route: $line"
+    puts $::summary $line
+  }
+}
+
+# Overflow is read from the router's congestion report, one marker per congested gcell edge.
+proc overflow_count {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set count 0
+  set in [open $file]
+  while {[gets $in line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $in
+  return $count
+}
+
+set summary [open $report_dir/5_route.txt w]
+
+# GLOBAL ROUTE
+# Signals and clocks stay on Metal2 to Metal5 and pins on Metal1. Metal2 and Metal3 are derated
+# most, because they carry the pin access under the rows, and the router's first passes were
+# quickest with them held back.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set congestion $report_dir/5_congestion.rpt
+global_route -congestion_iterations 50 -congestion_report_file $congestion -allow_congestion -verbose
+set overflow [overflow_count $congestion]
+puts $summary "global route overflow markers $overflow"
+estimate_parasitics -global_routing
+report_corners "global route"
+
+# REPAIR AT GLOBAL ROUTE
+repair_design
+repair_timing -setup -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 0.05 -max_utilization 70
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+set overflow [overflow_count $congestion]
+estimate_parasitics -global_routing
+report_corners "repaired"
+
+# ANTENNAS
+# Diodes go in where the router's estimate shows a gate over the ratio, with a 30% margin for the
+# detailed router's own wiring.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+global_connect
+check_placement
+set overflow [overflow_count $congestion]
+puts $summary "overflow markers after repair $overflow"
+write_db $out_dir/5_1_grt.odb
+write_guides $out_dir/5_1_grt.guide
+timing_report $report_dir/5_1_grt_timing.txt
+
+# GATE
+# Detailed routing starts only with no overflow and setup within 5% of the period. ROUTE_ANYWAY=1
+# routes a database that misses them, so that sign-off can see every class of violation.
+set wns [sta::worst_slack -max -corner slow]
+if {$overflow > 0 || $wns < -0.05 * $period} {
+  set message [format "route: %d overflow markers and setup WNS %.3f ns" $overflow $wns]
+  if {![info exists ::env(ROUTE_ANYWAY)] || $::env(ROUTE_ANYWAY) ne "1"} {
+    close $summary
+    error "$message, not routed"
+  }
+  puts "$message, routed on request"
+  puts $summary "$message, routed on request"
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $report_dir/5_route_drc.rpt \
+  -output_maze $report_dir/5_route_maze.log \
+  -bottom_routing_layer Metal1 \
+  -top_routing_layer Metal5 \
+  -droute_end_iter 64 \
+  -verbose 1
+
+# Antenna violations that the detailed router leaves get diodes and a further route, at most twice.
+for {set round 0} {$round < 2 && [check_antennas -report_file $report_dir/5_route_antenna_$round.log] > 0} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  global_connect
+  detailed_route -output_drc $report_dir/5_route_drc.rpt \
+    -bottom_routing_layer Metal1 \
+    -top_routing_layer Metal5 \
+    -droute_end_iter 64 \
+    -verbose 1
+}
+set antennas [check_antennas -report_file $report_dir/5_route_antenna.log]
+
+set markers 0
+if {[file exists $report_dir/5_route_drc.rpt]} {
+  set in [open $report_dir/5_route_drc.rpt]
+  while {[gets $in line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $in
+}
+puts $summary "detailed route violations $markers"
+puts $summary "antenna violations $antennas"
+close $summary
+
+write_db $out_dir/5_route.odb
