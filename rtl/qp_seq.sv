@@ -395,17 +395,42 @@ module qp_seq (
 
   // DERIVED SIZES
   logic [5:0]  n_pairs;                     // ceil(n/2)
+  logic [4:0]  drop_last;                   // q - 2, the last drop rotation
   logic [2:0]  n_groups;                    // ceil(n/8)
   logic [3:0]  m_groups;                    // ceil(m/8)
   logic [5:0]  n_free;                      // n - q
   logic [7:0]  row_group_cycles;
   logic [5:0]  p_pair;
 
-  assign n_pairs = (n + 6'd1) >> 1;
-  assign n_groups = 3'((n + 6'd7) >> 3);
-  assign m_groups = 4'((m + 7'd7) >> 3);
-  assign n_free = n - q;
-  assign row_group_cycles = (n_free < 6'd3) ? 8'd21 : 8'({n_free, 2'b00}) + 7'd9;
+  // Sizes derived from n, m and q are registered: they change only between phases.
+  logic [5:0]  next_n;
+  logic [6:0]  next_m;
+  logic [5:0]  next_q;
+  logic [5:0]  next_free;
+
+  assign next_n = (phase == PH_IDLE) ? cfg_n : n;
+  assign next_m = (phase == PH_IDLE) ? cfg_m : m;
+  assign next_q = (phase == PH_IDLE) ? 6'd0 : q;
+  assign next_free = next_n - next_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      n_pairs <= 6'd0;
+      n_groups <= 3'd0;
+      m_groups <= 4'd0;
+      n_free <= 6'd0;
+      row_group_cycles <= 8'd0;
+      drop_last <= 5'd0;
+    end
+    else begin
+      n_pairs <= (next_n + 6'd1) >> 1;
+      n_groups <= 3'((next_n + 6'd7) >> 3);
+      m_groups <= 4'((next_m + 7'd7) >> 3);
+      n_free <= next_free;
+      row_group_cycles <= (next_free < 6'd3) ? 8'd21 : 8'({next_free, 2'b00}) + 8'd9;
+      drop_last <= 5'(next_q - 6'd2);
+    end
+  end
   assign p_pair = p[6:1];
 
   // RECURRENCE STATE
@@ -502,6 +527,10 @@ module qp_seq (
   } sweep_entry_t;
 
   sweep_entry_t sweep_fifo [8];
+  sweep_entry_t sweep_staged;                // entry on its way into the queue
+  logic        sweep_push;
+  sweep_entry_t sweep_first;                 // oldest entry, queued or staged
+  logic        sweep_first_valid;
   logic [2:0]  sweep_head;
   logic [2:0]  sweep_tail;
   logic [3:0]  sweep_count;
@@ -552,7 +581,6 @@ module qp_seq (
   logic [4:0]  rot_second;
   logic [4:0]  stream_row;
   logic [5:0]  final_column;
-  logic [4:0]  drop_last;
   logic [6:0]  move_number;
   logic [6:0]  move_total;
   logic [8:0]  move_base;
@@ -635,7 +663,6 @@ module qp_seq (
 
   // helpers for the generator
 
-  assign drop_last = 5'(q - 6'd2);
 
   // drop list moves
 
@@ -1255,11 +1282,11 @@ module qp_seq (
           end
         end
         // A: the product -s g_c
-        if (!sweep_done && ready_bits[sweep_row] && sweep_count < 4'd8) begin
+        if (!sweep_done && ready_bits[sweep_row] && (sweep_count < 4'd7 || (sweep_count == 4'd7 && !sweep_push))) begin
           logic a_clear;
           logic a_lane_free;
-          if (sweep_count != 4'd0 && sweep_fifo[sweep_head].row == sweep_row - 5'd1) begin
-            a_clear = (sweep_fifo[sweep_head].column >= sweep_column + 5'd7) && (sweep_fifo[sweep_head].column > sweep_column);
+          if (sweep_first_valid && sweep_first.row == sweep_row - 5'd1) begin
+            a_clear = (sweep_first.column >= sweep_column + 5'd7) && (sweep_first.column > sweep_column);
           end
           else begin
             a_clear = (sweep_row == drop_slot) || (clock_count - sweep_pop_time[~sweep_row[0]] >= 12'd6);
@@ -2364,6 +2391,9 @@ module qp_seq (
   // ==========================================================================
   // CARRY SWEEP
   // ==========================================================================
+  assign sweep_first = (sweep_count != 4'd0) ? sweep_fifo[sweep_head] : sweep_staged;
+  assign sweep_first_valid = (sweep_count != 4'd0) || sweep_push;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_head <= 3'd0;
@@ -2380,6 +2410,8 @@ module qp_seq (
       for (int e = 0; e < 8; e++) begin
         sweep_fifo[e] <= '0;
       end
+      sweep_push <= 1'b0;
+      sweep_staged <= '0;
     end
     else if (phase == PH_DRAIN && drain_count == 5'd0 && phase_after == PH_DROP_ROTATE) begin
       sweep_head <= 3'd0;
@@ -2391,6 +2423,7 @@ module qp_seq (
       x_valid <= 1'b0;
       sweep_pop_time[0] <= clock_count - 12'd16;
       sweep_pop_time[1] <= clock_count - 12'd16;
+      sweep_push <= 1'b0;
     end
     else if (phase == PH_DROP_ROTATE) begin
       if (sweep_issue_b) begin
@@ -2402,12 +2435,14 @@ module qp_seq (
           x_time <= clock_count;
         end
       end
+      // a new entry waits one cycle in a staging register before it enters the queue
+      sweep_push <= sweep_issue_a && (sweep_column <= drop_last);
+      sweep_staged <= '{skip: skip_bits[sweep_row], row: sweep_row, column: sweep_column, time_issued: clock_count};
+      if (sweep_push) begin
+        sweep_fifo[sweep_tail] <= sweep_staged;
+        sweep_tail <= sweep_tail + 3'd1;
+      end
       if (sweep_issue_a) begin
-        if (sweep_column <= drop_last) begin
-          sweep_fifo[sweep_tail] <= '{skip: skip_bits[sweep_row], row: sweep_row, column: sweep_column,
-                                      time_issued: clock_count};
-          sweep_tail <= sweep_tail + 3'd1;
-        end
         if (sweep_column >= drop_last) begin
           if (sweep_row == drop_last) begin
             sweep_done <= 1'b1;
@@ -2421,7 +2456,7 @@ module qp_seq (
           sweep_column <= sweep_column + 5'd1;
         end
       end
-      sweep_count <= sweep_count + 4'(sweep_issue_a && sweep_column <= drop_last) - 4'(sweep_issue_b);
+      sweep_count <= sweep_count + 4'(sweep_push) - 4'(sweep_issue_b);
     end
   end
 
@@ -2815,7 +2850,7 @@ module qp_seq (
         end
 
         PH_DROP_ROTATE: begin
-          if (!rec_running && sweep_done && sweep_count == 4'd0) begin
+          if (!rec_running && sweep_done && sweep_count == 4'd0 && !sweep_push) begin
             phase <= PH_DRAIN;
             phase_after <= PH_DROP_STREAM;
             drain_count <= 5'(DRAIN_CYCLES);
