@@ -509,9 +509,10 @@ R2.
 - ``INT_STATUS``, ``INT_ENABLE``, the tolerances, ``ITERATION_LIMIT``, ``SOLVE_COUNT``, ``STATUS``
   and the performance counters return to their reset values. ``LOADED`` is cleared, so a start is
   refused until a new frame has been loaded.
-- ``ld_ready``, ``res_valid``, ``res_last`` and ``irq`` are low from edge E3. A load frame that was
-  not complete is lost, and a result frame that was being sent stops where it is, without
-  ``res_last``. The sink must drop such a partial frame.
+- ``ld_ready``, ``res_valid``, ``res_last`` and ``irq`` are cleared at edge E3, so they are sampled
+  low from E4 on. A transfer can still be taken at E3 or before, so a result frame whose last beat
+  goes out by E3 is complete. A load frame that was not complete is lost, and a result frame that
+  was being sent stops where it is, without ``res_last``. The sink must drop such a partial frame.
 - The load stream's buffer is emptied. The first beat taken after the reset is treated as a header,
   so the rest of a frame cut by the reset is discarded through its ``ld_last`` and flagged as a bad
   frame (see `Load stream`_).
