@@ -926,6 +926,11 @@ module oolong_qp_tb;
   function automatic logic [15:0] adds_of(input int at);  return cases[at + 4][63:48]; endfunction
   function automatic logic [15:0] drops_of(input int at); return cases[at + 4][47:32]; endfunction
   function automatic logic [31:0] flags_of(input int at); return cases[at + 4][31:0]; endfunction
+  // a solve takes under 6,000 cycles an iteration at full size, so a hang is caught within a few iterations' time
+  function automatic longint solve_limit(input int at);
+    return 20000 + 8000 * (longint'(iterations_of(at)) + 1);
+  endfunction
+
   function automatic logic [63:0] load_beat(input int at, input int i);   return cases[at + 8 + i]; endfunction
   function automatic logic [63:0] result_beat(input int at, input int i); return cases[at + 8 + load_length(at) + i]; endfunction
 
@@ -1138,7 +1143,7 @@ module oolong_qp_tb;
     reg_write(REG_TOL_DEPENDENCE, tol_dependence(at));
     reg_write(REG_ITERATION_LIMIT, {16'd0, limit_of(at)});
     start_solve(what);
-    wait_solve_done(what, 2000000);
+    wait_solve_done(what, solve_limit(at));
     expect_solve_registers(at, what);
     receive_result(at, what);
     // ld_ready low from X through one cycle after the last result beat
@@ -1351,7 +1356,7 @@ module oolong_qp_tb;
     reg_write(REG_TOL_DEPENDENCE, tol_dependence(at));
     reg_write(REG_ITERATION_LIMIT, {16'd0, limit_of(at)});
     start_solve(what);
-    wait_solve_done(what, 2000000);
+    wait_solve_done(what, solve_limit(at));
     expect_solve_registers(at, what);
     receive_result(at, what);
     expect_core_level(solve_start + 1, result_last_edge + 1, H_LD_READY, 1'b0, {what, ": ld_ready low during the solve and the result frame"});
@@ -1473,7 +1478,7 @@ module oolong_qp_tb;
     reg_write(REG_ITERATION_LIMIT, {16'd0, limit_of(big)});
     start_solve("start during a solve");
     expect_refused_start("start during a solve", 1'b1, 1'b0);
-    wait_solve_done("start during a solve", 2000000);
+    wait_solve_done("start during a solve", solve_limit(big));
     expect_solve_registers(big, "start during a solve");
     receive_result(big, "start during a solve");
     clear_interrupts(4'b1001);
@@ -1481,7 +1486,7 @@ module oolong_qp_tb;
     // a start while the result frame is pending: refused, the frame goes out unchanged
     res_ready_mode = 2;
     start_solve("start while the result is pending");
-    wait_solve_done("start while the result is pending", 2000000);
+    wait_solve_done("start while the result is pending", solve_limit(big));
     core_wait(20);
     expect_reg(REG_STATUS, status_word(1'b0, 1'b1), 32'hFFFF_FFFF, "result pending");
     expect_refused_start("start while the result is pending", 1'b0, 1'b1);
@@ -1573,7 +1578,7 @@ module oolong_qp_tb;
         send_frame();
       end
       begin
-        wait_solve_done("start one edge before a header", 2000000);
+        wait_solve_done("start one edge before a header", solve_limit(first));
         receive_result(first, "start one edge before a header");
       end
     join
@@ -1633,7 +1638,7 @@ module oolong_qp_tb;
     // res_ready held low for over 1 ms, with a START and a waiting load frame during it
     res_ready_mode = 2;
     start_solve("long result stall");
-    wait_solve_done("long result stall", 2000000);
+    wait_solve_done("long result stall", solve_limit(at));
     stall_from = core_edge;
     frame_of_record(at);
     fork
@@ -1822,7 +1827,7 @@ module oolong_qp_tb;
     start_solve("first of two starts");
     write_start(performed);
     check(performed == solve_start + 8, "two START writes back to back");
-    wait_solve_done("back-to-back starts", 2000000);
+    wait_solve_done("back-to-back starts", solve_limit(at));
     expect_solve_registers(at, "back-to-back starts");
     expect_reg(REG_INT_STATUS, 32'h5, 32'hFFFF_FFFF, "the second START was refused once, the first solved");
     reg_write(REG_INT_STATUS, 32'h5);
@@ -1861,7 +1866,7 @@ module oolong_qp_tb;
         logic [31:0] status;
         reg_write(REG_INT_ENABLE, 32'h1);
         start_solve("status read at the end of a result frame");
-        wait_solve_done("status read at the end of a result frame", 2000000);
+        wait_solve_done("status read at the end of a result frame", solve_limit(at));
         reg_write(REG_INT_STATUS, 32'h1);
         reg_write(REG_INT_ENABLE, 32'h8);
         hold_last_beat();
@@ -2204,7 +2209,7 @@ module oolong_qp_tb;
       if (scene_solves == 1) begin
         solves++;
         solve_start = scene_taken + 1;
-        wait_solve_done(what, 200000);
+        wait_solve_done(what, solve_limit(record));
         receive_result(record, what);
         last_termination = status_of(record);
         last_active = q_of(record);
@@ -2329,7 +2334,7 @@ module oolong_qp_tb;
     #(skew_ns);
     axi_reset_pulse(core_edge + 2, BEFORE, AXI_RESET_EDGES, BEFORE);
     model_resume();
-    wait_solve_done("AXI reset in a solve", 2000000);
+    wait_solve_done("AXI reset in a solve", solve_limit(at));
     model_on = 1'b0;
     fork
       begin
@@ -2516,7 +2521,7 @@ module oolong_qp_tb;
       res_ready_mode = 1;
       res_ready_percent = 40;
       start_solve(what);
-      wait_solve_done(what, 2000000);
+      wait_solve_done(what, solve_limit(at));
       cut = 1 + round % (result_length(at) - 1);
       while (res_beats.size() < cut) @(posedge clk);
       #(skew_ns);
