@@ -26,6 +26,8 @@ proc cell_area {} {
 }
 
 # SYNTHESIZED AREA
+# ABC's buffers are stripped before anything else; the outline counts the cells without them and
+# repair inserts what the placed wires need.
 lassign [cell_area] synth_cells synth_buffers synth_area
 remove_buffers
 lassign [cell_area] cells buffers cell_area
@@ -400,7 +402,8 @@ foreach {label value} [list \
 }
 foreach role {c0 c1 c2 v r_even r_odd h j_even j_odd} {
   set inst [find_macro $role]
-  puts $report [format "%-8s %-40s %-3s %s" $role [$inst getName] [$inst getOrient] $macro_box($role)]
+  puts $report [format "%-8s %-40s %-3s %8.2f %8.2f %8.2f %8.2f" $role [$inst getName] [$inst getOrient] \
+    {*}$macro_box($role)]
 }
 close $report
 

@@ -8,9 +8,10 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FLOW_SDC ?= constraints/func.sdc
 PLACE_DENSITY ?= 0.55
 PLACE_TIMING_DRIVEN ?= 0
+PLACE_REPAIR_TIMING ?= 0
 
 export FLOW_DIR := flow
-export OUT_DIR REPORT_DIR FLOW_SDC PLACE_DENSITY PLACE_TIMING_DRIVEN
+export OUT_DIR REPORT_DIR FLOW_SDC PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_REPAIR_TIMING
 
 SETUP := flow/setup.tcl $(FLOW_SDC)
 
@@ -22,12 +23,12 @@ define stage
 	@tail -1 $(LOG_DIR)/$(1).log
 endef
 
-.PHONY: synth floorplan pdn scan place check-floorplan early place-image
+.PHONY: synth floorplan pdn scan place check-floorplan early place-image congestion
 
 # SYNTHESIS
 synth: $(OUT_DIR)/1_synth.v
 
-$(OUT_DIR)/1_synth.v: $(RTL_FILES) flow/config.mk $(FLOW_SDC)
+$(OUT_DIR)/1_synth.v: $(RTL_FILES) flow/config.mk flow/synth.tcl $(FLOW_SDC)
 	@mkdir -p $(LOG_DIR) $(OUT_DIR)
 	/usr/bin/time -f "stage synth: wall %e s, peak %M kB" \
 	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
@@ -64,6 +65,10 @@ check-floorplan: $(OUT_DIR)/3_place.odb
 
 early: $(OUT_DIR)/3_place.odb
 	signoff run signoff/oolong_qp.toml --early $<
+
+# ROUTING ESTIMATE AT PLACEMENT
+congestion: $(OUT_DIR)/3_place.odb flow/congestion.tcl
+	$(call stage,congestion)
 
 # LAYOUT PICTURE
 place-image: $(OUT_DIR)/3_place.odb

@@ -12,6 +12,11 @@ repair_tie_fanout -separation 5 sg13g2_stdcell/sg13g2_tiehi/L_HI
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
+# SETUP REPAIR
+if {$::env(PLACE_REPAIR_TIMING)} {
+  repair_timing -setup -skip_last_gasp -max_passes 10 -repair_tns 50
+}
+
 # LEGAL PLACEMENT
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -1,0 +1,97 @@
+Runs
+====
+
+Every run that decided something is listed here, failed ones too. Timing is setup at the slow corner
+in the functional mode (``scan_en`` and ``test_mode`` at 0) with 5% OCV, 260 ps uncertainty and ideal
+clocks. Hold is not judged before the clock tree. Overflow is the global-route estimate read at
+placement. Area is the placed design area, macros included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS ns
+     - TNS ns
+     - Hold
+     - Overflow
+     - DRC
+     - Area um2
+     - Record
+   * - dev-1
+     - development netlist, 28,500 cells, nine wrappers
+     - pdn (PDN-0179)
+     -
+     -
+     -
+     -
+     -
+     -
+     - pdn_channels.rst
+   * - dev-2
+     - same
+     - scan (GPL-0305)
+     -
+     -
+     -
+     -
+     -
+     -
+     - load_fence.rst
+   * - dev-3
+     - same
+     - place
+     - -3.61
+     - -730.5
+     - not run
+     - not run
+     - not run
+     - 1,772,656
+     -
+   * - rtl-1
+     - RTL e473649
+     - synth (``check -assert``)
+     -
+     -
+     -
+     -
+     -
+     -
+     - synth_memory.rst
+   * - rtl-2
+     - RTL 3e78b09
+     - place
+     - -14.95
+     - -10,585.9
+     - not run
+     - not run
+     - not run
+     - not kept
+     -
+   * - rtl-3
+     - RTL with the declaration fixes, before f8158a8
+     - place
+     - -15.18
+     - -8,303.4
+     - not run
+     - not run
+     - not run
+     - 2,170,436
+     -
+   * - rtl-4
+     - RTL f8158a8
+     - place, congestion
+     - -10.83
+     - -7,702.9
+     - not run
+     - 74
+     - not run
+     - 2,194,257
+     - place_rtl.rst
+
+The development netlist had the contract's ports, the nine SRAM wrappers and placeholder logic. It
+served only to bring up the stages before the RTL elaborated and is not part of the project.
+
+The grid's widths and pitches and its static drop are derived in ``pdn.rst``. The placement picture
+is ``place.png``.
