@@ -1,7 +1,8 @@
 Runs
 ====
 
-Every run that decided something is listed here, failed ones too. Timing is setup at the slow corner
+Every run that decided something is listed here, failed ones too. The RTL was still landing, so
+some runs took the working tree between two commits; those are named by the time of synthesis. Timing is setup at the slow corner
 in the functional mode (``scan_en`` and ``test_mode`` at 0) with 5% OCV, 260 ps uncertainty and ideal
 clocks. Hold is not judged before the clock tree. Overflow is the global-route estimate read at
 placement. Area is the placed design area, macros included.
@@ -50,7 +51,7 @@ placement. Area is the placed design area, macros included.
      - 1,772,656
      -
    * - rtl-1
-     - RTL e473649
+     - RTL working tree at 21:24, after 3e78b09
      - synth (``check -assert``)
      -
      -
@@ -60,7 +61,7 @@ placement. Area is the placed design area, macros included.
      -
      - synth_memory.rst
    * - rtl-2
-     - RTL 3e78b09
+     - RTL working tree at 21:26, after 3e78b09
      - place
      - -14.95
      - -10,585.9
@@ -70,7 +71,7 @@ placement. Area is the placed design area, macros included.
      - not kept
      -
    * - rtl-3
-     - RTL with the declaration fixes, before f8158a8
+     - RTL f8158a8
      - place
      - -15.18
      - -8,303.4
@@ -80,7 +81,7 @@ placement. Area is the placed design area, macros included.
      - 2,170,436
      -
    * - rtl-4
-     - RTL f8158a8
+     - RTL working tree at 21:53, after f8158a8
      - place, congestion
      - -10.83
      - -7,702.9

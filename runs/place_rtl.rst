@@ -1,7 +1,7 @@
 First placements of the RTL
 ===========================
 
-These runs take the RTL as committed at f8158a8 through synthesis, floorplan, grid, scan and
+These runs take the RTL in the working tree at 21:53, after commit f8158a8, through synthesis, floorplan, grid, scan and
 placement with ``make place``, then read the routing estimate with ``make congestion``. They
 decide the outline and show where the placed timing stands against the 5% gate (worst setup slack
 at least -0.43 ns).
