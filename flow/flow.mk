@@ -6,12 +6,13 @@ REPORT_DIR ?= $(FLOW_WORK)/reports
 LOG_DIR ?= $(FLOW_WORK)/logs
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FLOW_SDC ?= constraints/func.sdc
+FLOW_THREADS ?= 5
 PLACE_DENSITY ?= 0.55
 PLACE_TIMING_DRIVEN ?= 0
 PLACE_REPAIR_TIMING ?= 0
 
 export FLOW_DIR := flow
-export OUT_DIR REPORT_DIR FLOW_SDC PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_REPAIR_TIMING
+export OUT_DIR REPORT_DIR FLOW_SDC FLOW_THREADS PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_REPAIR_TIMING
 
 SETUP := flow/setup.tcl $(FLOW_SDC)
 
@@ -36,6 +37,7 @@ $(OUT_DIR)/1_synth.v: $(RTL_FILES) flow/config.mk flow/synth.tcl $(FLOW_SDC)
 	  SDC_FILE=$(abspath $(FLOW_SDC)) synth > $(LOG_DIR)/synth.log 2>&1 || { tail -30 $(LOG_DIR)/synth.log; exit 1; }
 	@tail -1 $(LOG_DIR)/synth.log
 	cp $(FLOW_WORK)/orfs/results/ihp-sg13g2/oolong_qp/base/1_2_yosys.v $@
+	{ git log -1 --format='rtl at %h' -- rtl; git status --short rtl; } > $(REPORT_DIR)/1_synth_rtl.txt
 
 # FLOORPLAN, GRID, SCAN AND PLACEMENT
 floorplan: $(OUT_DIR)/2_floorplan.odb
