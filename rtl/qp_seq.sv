@@ -513,7 +513,6 @@ module qp_seq (
   logic        rec_issue_carried;
 
   // DIVIDE AND SQUARE ROOT USE
-  logic        divsqrt_busy_flag;
   logic [31:0] diagonal_hold;
   logic [31:0] back_acc;
   logic [31:0] root_j;
@@ -559,6 +558,12 @@ module qp_seq (
   // SIGNALS OF THE BLOCKS BELOW
   logic        gen_advance;                 // the phase's generator moves on this cycle
   logic        gen_last;                    // the phase's last generated cycle
+  logic        first_is_mine;               // this lane computes the first column of the pair
+  logic [4:0]  b_row;
+  logic [4:0]  b_column;
+  logic [4:0]  below_row;
+  logic        a_clear;
+  logic        a_lane_free;
   logic [5:0]  dot_k0;
   logic [5:0]  dot_k1;
   logic [5:0]  row_r0;
@@ -635,10 +640,7 @@ module qp_seq (
   logic [1:0]  ds_op;
   logic [31:0] ds_a;
   logic [31:0] ds_b;
-  logic        rec_sum_due;
-  logic        rec_root_start;
   logic        rec_recip_start;
-  logic        back_next_start;
   logic signed [9:0] rec_e;
   logic [31:0] rec_y;
   logic [31:0] rec_z;
@@ -701,6 +703,12 @@ module qp_seq (
     gen_v_address = 9'd0;
     gen_advance = 1'b0;
     gen_last = 1'b0;
+    first_is_mine = 1'b0;
+    b_row = 5'd0;
+    b_column = 5'd0;
+    below_row = 5'd0;
+    a_clear = 1'b0;
+    a_lane_free = 1'b0;
     rec_grant = 1'b0;
     sweep_issue_a = 1'b0;
     sweep_issue_b = 1'b0;
@@ -1104,7 +1112,6 @@ module qp_seq (
           else begin
             // column units: four products from the first column, then four FMAs with the second
             for (int l = 0; l < 2; l++) begin
-              logic first_is_mine;
               first_is_mine = (rot_first[0] == 1'(l));
               if (stream_cycle[2] == 1'b0) begin
                 gen_j_read[rot_first[0]] = 1'b1;
@@ -1250,9 +1257,6 @@ module qp_seq (
         sweep_issue_a = 1'b0;
         // B: the FMA that completes a carry (or copies the row below after a skip)
         if (sweep_count != 4'd0) begin
-          logic [4:0] b_row;
-          logic [4:0] b_column;
-          logic [4:0] below_row;
           b_row = sweep_fifo[sweep_head].row;
           b_column = sweep_fifo[sweep_head].column;
           below_row = b_row + 5'd1;
@@ -1283,8 +1287,6 @@ module qp_seq (
         end
         // A: the product -s g_c
         if (!sweep_done && ready_bits[sweep_row] && (sweep_count < 4'd7 || (sweep_count == 4'd7 && !sweep_push))) begin
-          logic a_clear;
-          logic a_lane_free;
           if (sweep_first_valid && sweep_first.row == sweep_row - 5'd1) begin
             a_clear = (sweep_first.column >= sweep_column + 5'd7) && (sweep_first.column > sweep_column);
           end
@@ -1876,9 +1878,7 @@ module qp_seq (
     ds_op = 2'd0;
     ds_a = 32'd0;
     ds_b = 32'd0;
-    rec_root_start = 1'b0;
     rec_recip_start = 1'b0;
-    back_next_start = 1'b0;
     if (phase == PH_T2 && count_cycle == 8'd0 && !dependent) begin
       ds_start = 1'b1;
       ds_a = {~s_p[31], s_p[30:0]};
@@ -1890,7 +1890,6 @@ module qp_seq (
       ds_b = stage3_action.select ? r_read_data[1] : r_read_data[0];
     end
     if (phase == PH_BACK && count_cycle == 8'(BACK_FRAME_END)) begin
-      back_next_start = 1'b1;
       ds_start = 1'b1;
       ds_a = back_acc;
       ds_b = diagonal_hold;
@@ -1901,7 +1900,6 @@ module qp_seq (
       ds_b = rf_data[0];
     end
     if (rec_running && rec_state == REC_SUM && rec_timer == 4'd0) begin
-      rec_root_start = 1'b1;
       ds_start = 1'b1;
       ds_op = 2'd2;
       ds_a = lane0_result;
