@@ -147,6 +147,11 @@ its own 32-to-1 read port. In the same way lane 0 writes ``J_even`` and ``R_even
 fma(v, 1, -0), which returns every value unchanged apart from NaN payloads and subnormals, both of
 which every later operation reads the same way.
 
+The operands of ``qp_divsqrt`` and the inputs of ``qp_scan`` are registered in the sequencer,
+because both units decode their inputs in their first stage. A divide or square root therefore
+starts one cycle after the sequencer decides it, and the scan sees a slack one cycle after the lane
+returns it.
+
 Between phases the pipeline drains for 12 cycles, so that every result of one phase is written
 before the next phase reads it.
 
@@ -178,7 +183,7 @@ Each count includes the drain that follows the phase.
      - 144
    * - steps
      - dependence product, t2, back substitution, ratio scan, t1, decision
-     - 31
+     - 34
    * - z and x
      - 4 groups of 8 rows, lane 1 one column behind lane 0 so that each J macro gives one word a
        cycle. Each row chain ends with fma(t, z_r, x_r), reading and writing x in V.
@@ -192,28 +197,29 @@ Each count includes the drain that follows the phase.
      - 2,180
    * - total
      - scan start to the last write of the add
-     - 5,166 of 6,000
+     - 5,169 of 6,000
 
 At q > 0 the scan, z and add phases shrink and the back substitution grows (24 cycles a slot),
 so q = 0 stays the longest add. The longest add iteration over every case in ``tests/cases`` is
-5,166 cycles.
+5,169 cycles.
 
 Recurrence
 ----------
 
 An add rotation needs its sum of squares (one FMA, 8 cycles through the pipeline), the square
-root and the reciprocal (11 cycles each in ``qp_divsqrt``), and the products c and s. The square
-root of the next rotation can start only when the reciprocal is done, and its sum of squares is
-timed so that it reaches the unit as the unit frees. The square of the fresh element is
-normalized (exponent field 127) and fetched one rotation ahead. Its product is scaled afterwards
-by 2^(2(E - e)), which gives the same bits as squaring the scaled element. The measured interval is
-22 to 28 cycles, the upper figure when the sum waits for the end of a column unit.
+root and the reciprocal (11 cycles each in ``qp_divsqrt``, plus the operand register), and the
+products c and s. The square root of the next rotation can start only when the reciprocal is done,
+and its sum of squares is timed so that it reaches the unit as the unit frees. The square of the
+fresh element is normalized (exponent field 127) and fetched one rotation ahead. Its product is
+scaled afterwards by 2^(2(E - e)), which gives the same bits as squaring the scaled element. The
+measured interval is 23 to 28 cycles, the upper figure when the sum waits for the end of a column
+unit.
 
 A drop rotation has the products c, s and the next diagonal on its loop. They are generated three
 cycles before the reciprocal is done, so that their operand select meets its result. The term
 -b X is issued as soon as the carry sweep has written X, and a Y - b X follows four cycles later
 through the chain mux. The next pair is scaled in the cycle its diagonal leaves the lane. The
-loop is then 8 (sum) + 11 (root) + 11 (reciprocal) + 6 (products and scaling) = 36 cycles, the
+loop is then 8 (sum) + 12 (root) + 12 (reciprocal) + 6 (products and scaling) = 38 cycles, the
 measured longest interval over all cases.
 
 Drop
@@ -248,8 +254,9 @@ Performance counters
    * - ``perf_adds``, ``perf_drops``
      - passes that ended in an add or a drop
    * - ``perf_max_add_cycles``
-     - the longest add iteration, from the first cycle of its scan (or of its d phase when the pass
-       follows a drop) to the cycle of the last write of the add (the write of R[q][q]), inclusive
+     - the longest add iteration, from the first cycle of its scan (or, when the pass follows a
+       drop, from the cycle after the drop finishes, two cycles before its d phase) to the cycle
+       of the last write of the add (the write of R[q][q]), inclusive
    * - ``perf_max_rotation_cycles``
      - the longest interval between the starts of two successive rotation recurrences of one add or
        one drop, a start being the cycle that generates its sum of squares. Skipped rotations have
