@@ -1690,6 +1690,8 @@ module oolong_qp_tb;
     longint      aim;
     bit          complete;
     logic [11:0] unmapped [8];
+    int          same_edge_reads;
+    same_edge_reads = 0;
     unmapped = '{12'h024, 12'h028, 12'h03C, 12'h058, 12'h07C, 12'h100, 12'h800, 12'hFFC};
     read_cases("tests/cases/review.hex");
     at = smallest_record();
@@ -1889,7 +1891,10 @@ module oolong_qp_tb;
         join
         receive_result(at, "status read at the end of a result frame");
         check(last_taken + 1 == aim, "the STATUS read was performed at the aimed edge");
-        if (result_last_edge + 1 == aim) check(status[2] === 1'b1, "a read at the edge where RESULT_PENDING falls returns it high");
+        if (result_last_edge + 1 == aim) begin
+          check(status[2] === 1'b1, "a read at the edge where RESULT_PENDING falls returns it high");
+          same_edge_reads++;
+        end
         if (result_last_edge + 1 < aim) check(status[2] === 1'b0, "a read after RESULT_PENDING fell returns it low");
         expect_core_level(result_last_edge + 3, result_last_edge + 3, H_IRQ, 1'b1, "irq two cycles after RESULT_SENT");
         expect_core_level(result_last_edge + 2, result_last_edge + 2, H_IRQ, 1'b0, "irq not before RESULT_SENT is set");
@@ -1897,6 +1902,7 @@ module oolong_qp_tb;
       end
     end
     res_ready_mode = 0;
+    check(same_edge_reads > 0, "a STATUS read met the edge where RESULT_PENDING falls");
     check(irq_rise_phase[0] > 0 && irq_rise_phase[1] > 0,
           $sformatf("irq rose at AXI edges (%0d) and at middle edges (%0d)", irq_rise_phase[1], irq_rise_phase[0]));
   endtask
@@ -1959,6 +1965,9 @@ module oolong_qp_tb;
   bit          scene_irq_high;             // irq was high before the reset
 
   // The outcome of an access met by a core reset, for one choice of E1 and R1; "" when consistent.
+  int outcome_seen [6];                     // okay, SLVERR, either, granted after the reset, performed, not performed
+  int judged_outcome;
+
   function automatic string judge_core_access(input bit is_write, input longint e1, input longint r1);
     longint e3;
     longint r2;
@@ -1976,6 +1985,7 @@ module oolong_qp_tb;
     after = grant > r2;
     if (scene_taken != grant + 2) return $sformatf("taken at %0d, expected %0d", scene_taken, grant + 2);
     a2 = scene_taken + 2;
+    judged_outcome = after ? 3 : a2 < seen ? 0 : (a2 == seen && scene_taken + 1 < e3) ? 2 : 1;
     if (after || a2 < seen) begin
       if (scene_answered != scene_taken + 4 || scene_resp !== OKAY)
         return $sformatf("answered %b at %0d, expected OKAY at %0d", scene_resp, scene_answered, scene_taken + 4);
@@ -2042,6 +2052,7 @@ module oolong_qp_tb;
     wait_past(core_first_high[1] + 12);
     verdict = judge_core_candidates(is_write);
     check(verdict == "", {what, ": ", verdict});
+    if (verdict == "") outcome_seen[judged_outcome]++;
     if (is_write && scene_taken > core_first_high[0]) shadow_tol_violation = scene_value;
     expect_reset_values_quick(what, 32'h0);
   endtask
@@ -2148,6 +2159,7 @@ module oolong_qp_tb;
     taken = scene_grant < f3 ? scene_grant + 2 : -1;
     if (scene_taken != taken) return $sformatf("taken at %0d, expected %0d", scene_taken, taken);
     performed = taken >= 0 && taken <= f1;
+    judged_outcome = performed ? 4 : 5;
     if (performed && taken + 4 < f3) begin
       if (scene_answered != taken + 4 || scene_resp !== OKAY) return $sformatf("answered %b at %0d, expected OKAY at %0d", scene_resp, scene_answered, taken + 4);
     end else if (performed && taken + 4 == f3) begin
@@ -2223,6 +2235,7 @@ module oolong_qp_tb;
       for (int j = 0; j < 2; j++) begin
         string one;
         one = judge_axi_access(kind, axi_first_low[i], axi_first_high[j]);
+        if (one == "" && verdict != "ok") outcome_seen[judged_outcome]++;
         if (one == "") verdict = "ok";
         else if (verdict == "") verdict = one;
       end
@@ -2241,6 +2254,9 @@ module oolong_qp_tb;
         core_reset_during_access(1'b0, offset, placement);
       end
     end
+    check(outcome_seen[0] > 0 && outcome_seen[1] > 0 && outcome_seen[2] > 0 && outcome_seen[3] > 0,
+          $sformatf("the sweep met OKAY (%0d), SLVERR (%0d), either (%0d) and after-reset grants (%0d)",
+                    outcome_seen[0], outcome_seen[1], outcome_seen[2], outcome_seen[3]));
     core_reset_mid_solve(at);
   endtask
 
@@ -2262,6 +2278,8 @@ module oolong_qp_tb;
         axi_reset_during_access(1, offset, placement, at);
       end
     end
+    check(outcome_seen[4] > 0 && outcome_seen[5] > 0,
+          $sformatf("the sweep met performed (%0d) and dropped (%0d) accesses", outcome_seen[4], outcome_seen[5]));
     axi_reset_mid_traffic(at);
   endtask
 
@@ -2613,6 +2631,8 @@ module oolong_qp_tb;
     irq_before = 1'b0;
     max_add_cycles = 0;
     cycles_offset = -1;
+    solve_timed = 1'b0;
+    foreach (outcome_seen[i]) outcome_seen[i] = 0;
     max_rotation_cycles = 0;
     full_size_solves = 0;
     last_taken = -1;
@@ -2622,7 +2642,17 @@ module oolong_qp_tb;
       if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     end
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    watchdog_edges = 4000000;
+    // about twice each run's length, so that a hang costs little
+    case (test_name)
+      "workload": watchdog_edges = 900000;
+      "cases": watchdog_edges = 400000;
+      "frames": watchdog_edges = 80000;
+      "backpressure": watchdog_edges = 240000;
+      "reset_core": watchdog_edges = 60000;
+      "reset_axi": watchdog_edges = 40000;
+      "reset_both": watchdog_edges = 30000;
+      default: watchdog_edges = 20000;
+    endcase
     void'($value$plusargs("watchdog=%d", watchdog_edges));
     power_on_reset();
     model_resume();
