@@ -1,0 +1,67 @@
+# oolong-qp
+
+oolong-qp is a quadratic-program solver block for a vehicle-motion controller. It solves a strictly
+convex QP with up to 32 variables and 96 inequality constraints in FP32 by the Goldfarb-Idnani dual
+active-set method, once per 1 ms control period. It has two FP32 FMA lanes, a divide and square-root
+unit, a constraint scan and a sequencer that keeps both factors current with Givens rotations. The
+host sees an AXI4-Lite register slave, a 64-bit load stream, a 64-bit result stream and one
+interrupt. The block is laid out flat as `oolong_qp` in IHP SG13G2 at 115 MHz with nine kit SRAMs.
+
+<img src="runs/place.png" width="480" alt="placed oolong_qp: C row north, V and R below it, H above the keep-out, J row south">
+
+The picture is the first placement of the full RTL (run rtl-4 in `runs/README.rst`).
+
+## State
+
+The design is **not signed off**. The RTL is complete at full size and passes its testbench. The
+flow runs through global placement, but placed timing is far from the period (see the table), so
+clock tree, routing and sign-off have not been run on the real design. Every open item is listed
+in `signoff/pending` and below.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Add-constraint iteration, n = 32, m = 96 | at most 6,000 cycles | 5,169 cycles | bench `test=workload`, RTL at a423627 |
+| Givens recurrence, one rotation to the next | at most 40 cycles | 38 cycles | bench `test=workload`, RTL at a423627 |
+| Cells at synthesis (without ABC buffers) | 62,000 (93,000 allowed) | 53,828 | rtl-4 |
+| Start utilization, core less keep-out | 52% | 51.97% | rtl-4 |
+| Outline | about 1.6:1 | 2,666.40 x 1,666.98 um | rtl-4 |
+| Placed setup slack, slow corner | at least -0.43 ns before routing | -10.83 ns | rtl-4 |
+| Clock 115 MHz, setup and hold signed off | 8.695 ns | not routed yet | |
+| Static IR drop per rail | 3% | not run | |
+
+## Use
+
+Tools the project needs: the `signoff` command (version 1.6d), OpenROAD-flow-scripts with the IHP
+SG13G2 platform, OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout and Python 3.
+The kit is read from `$PDK_ROOT/ihp-sg13g2`.
+
+The test command, which CI runs, is
+
+    make test
+
+It checks the FP32 model, runs the unit testbenches of the FP units, and runs `signoff` on the
+lock, the design description, the top-level testbench and its mutants. `make ci` adds the flow
+through global placement, `signoff run --early` on the placed database and the floorplan check.
+`make signoff` builds the whole base level to GDS and runs every sign-off check. It takes hours and
+runs outside CI.
+
+Make `build/` a link to a scratch folder before the first run. Every result is rebuilt from the
+committed files.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | the top-level testbench |
+| `model/` | the FP32 model and the solver model that writes the test cases |
+| `tests/cases/` | test cases written by `model/gen_cases.py` |
+| `tests/unit/` | unit testbenches of the FMA, the divide unit and the scan |
+| `constraints/` | SDC by mode (`func`, `shift`) |
+| `flow/` | synthesis settings and the Tcl stages from floorplan to GDS |
+| `scripts/` | the project's own checks (floorplan targets, clocks, scan shift, four-state simulation) |
+| `signoff/` | sign-off configuration and the specification's locked limits |
+| `doc/` | specification (`plan.rst`, `algorithm.rst`), `interface.rst`, `integration.rst`, `design_review.rst` |
+| `runs/` | run table, run records and pictures |
+
+The design is flat, so there is no flat-timing script across a hierarchy.
