@@ -328,7 +328,8 @@ module oolong_qp_tb;
       if (ld_last === 1'b1) ld_last_taken_edge <= core_edge;
     end
 
-    if (res_valid === 1'b1 && res_ready === 1'b1) begin
+    // outputs before the first reset acts are not judged
+    if (x_checks_core && res_valid === 1'b1 && res_ready === 1'b1) begin
       res_beats.push_back({res_last, res_data});
       res_beat_edges.push_back(core_edge);
       res_beats_taken <= res_beats_taken + 1;
@@ -1289,6 +1290,7 @@ module oolong_qp_tb;
     core_state_reset();
     expect_core_reset_outputs("power-on reset");
     expect_axi_reset_outputs("power-on reset");
+    check(res_beats.size() == 0, "no result beat after the power-on reset");
   endtask
 
   // BENCH TESTS
