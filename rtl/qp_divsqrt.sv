@@ -100,8 +100,15 @@ module qp_divsqrt (
   logic [31:0] initial_partial;
   logic [31:0] initial_partial_minus;
   logic signed [9:0] initial_field;
+  logic signed [9:0] quotient_field;
+  logic signed [9:0] quotient_field_less;
+  logic [31:0] initial_position;
 
   assign a_smaller = (mantissa_a < mantissa_b);
+
+  // both exponents are formed ahead of the mantissa compare
+  assign quotient_field = 10'(field_a) - 10'(field_b) + 10'sd127;
+  assign quotient_field_less = 10'(field_a) - 10'(field_b) + 10'sd126;
 
   // an odd unbiased exponent (even field) takes m / 2
   assign odd_exponent = ~field_a[0];
@@ -111,15 +118,28 @@ module qp_divsqrt (
       initial_residual = odd_exponent ? {4'hF, mantissa_a, 4'd0} : {4'hF, 1'b0, mantissa_a, 3'd0};
       initial_partial = 32'h10000000;
       initial_partial_minus = 32'd0;
+      initial_position = 32'h08000000;
       initial_field = 10'((11'(field_a) + 11'd127) >> 1);
     end
     else begin
       initial_residual = a_smaller ? {4'd0, mantissa_a, 4'd0} : {5'd0, mantissa_a, 3'd0};
-      initial_partial = 32'd0;
-      initial_partial_minus = 32'hF0000000;
-      initial_field = 10'(field_a) - 10'(field_b) + 10'sd127 - 10'(a_smaller);
+      initial_partial = {5'd0, mantissa_b, 3'd0};
+      initial_partial_minus = {5'd0, mantissa_b, 3'd0};
+      initial_position = 32'd0;
+      initial_field = a_smaller ? quotient_field_less : quotient_field;
     end
   end
+
+  // FIRST DIGIT
+  // The initial residual has no carry part, so its estimate is its own top
+  // bits. Every later digit is selected one step ahead inside the steps.
+  logic [4:0] initial_estimate;
+  logic       initial_up;
+  logic       initial_down;
+
+  assign initial_estimate = initial_residual[30:26];
+  assign initial_up = ~initial_estimate[4];
+  assign initial_down = initial_estimate[4] & (initial_estimate != 5'b11111);
 
   // CONTROL
   logic       running;
@@ -152,13 +172,22 @@ module qp_divsqrt (
   assign busy = running | finishing;
 
   // RECURRENCE
+  // A divide holds half the divisor in both partial roots with no position
+  // bit, so the square root's terms reduce to the divisor and the steps need
+  // no mode select. Its quotient is converted from each cycle's three digits
+  // in the cycle after, the last three only in the rounding cycle.
   logic        root;
   logic [31:0] residual_sum;
   logic [31:0] residual_carry;
   logic [31:0] partial;
   logic [31:0] partial_minus;
   logic [31:0] position;
-  logic [31:0] divisor;
+  logic [23:0] quotient;
+  logic [23:0] quotient_minus;           // quotient less one
+  logic [2:0]  chunk_up;
+  logic [2:0]  chunk_down;
+  logic [26:0] chunk_quotient;
+  logic [26:0] chunk_quotient_minus;
   logic        result_sign;
   logic signed [9:0] result_field;
   logic        result_special;
@@ -167,56 +196,106 @@ module qp_divsqrt (
   logic [31:0] step_carry [STEPS+1];
   logic [31:0] step_partial [STEPS+1];
   logic [31:0] step_partial_minus [STEPS+1];
+  logic        step_up [STEPS+1];
+  logic        step_down [STEPS+1];
+  logic        first_up;
+  logic        first_down;
 
   assign step_sum[0] = residual_sum;
   assign step_carry[0] = residual_carry;
   assign step_partial[0] = partial;
   assign step_partial_minus[0] = partial_minus;
+  assign step_up[0] = first_up;
+  assign step_down[0] = first_down;
 
   for (genvar s = 0; s < STEPS; s++) begin : g_step
     qp_divsqrt_step u_step (
-      .root                (root),
       .residual_sum        (step_sum[s]),
       .residual_carry      (step_carry[s]),
       .partial             (step_partial[s]),
       .partial_minus       (step_partial_minus[s]),
       .position            (position >> s),
-      .divisor             (divisor),
+      .digit_up            (step_up[s]),
+      .digit_down          (step_down[s]),
       .residual_sum_next   (step_sum[s+1]),
       .residual_carry_next (step_carry[s+1]),
       .partial_next        (step_partial[s+1]),
-      .partial_minus_next  (step_partial_minus[s+1])
+      .partial_minus_next  (step_partial_minus[s+1]),
+      .next_up             (step_up[s+1]),
+      .next_down           (step_down[s+1])
     );
+  end
+
+  // QUOTIENT CONVERSION
+  // Three digits form a value from -7 to 7 that is appended to the quotient,
+  // or to the quotient less one when it is negative.
+  logic signed [4:0] chunk_value;
+  logic [2:0]        chunk_low;
+  logic [2:0]        chunk_low_minus;
+
+  assign chunk_value = 5'sd4 * $signed({4'd0, chunk_up[2]}) - 5'sd4 * $signed({4'd0, chunk_down[2]})
+                     + 5'sd2 * $signed({4'd0, chunk_up[1]}) - 5'sd2 * $signed({4'd0, chunk_down[1]})
+                     + $signed({4'd0, chunk_up[0]}) - $signed({4'd0, chunk_down[0]});
+  assign chunk_low = chunk_value[2:0];
+  assign chunk_low_minus = chunk_value[2:0] - 3'd1;
+  assign chunk_quotient = {(chunk_value[4] ? quotient_minus : quotient), chunk_low};
+  assign chunk_quotient_minus = {((chunk_value < 5'sd1) ? quotient_minus : quotient), chunk_low_minus};
+
+  // The recurrence registers take the step outputs while running and the
+  // initial values otherwise, so they need no enable. Each group of about 16
+  // bits has its own copy of the running flag to keep the select fanout low.
+  localparam int GROUPS = 12;
+
+  (* keep *) logic [GROUPS-1:0] advance;
+  logic [GROUPS-1:0]            advance_next;
+
+  assign advance_next = {GROUPS{(start & ~busy) | (running & (cycle != LAST_CYCLE))}};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      advance <= '0;
+    end
+    else begin
+      advance <= advance_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    residual_sum[31:16] <= advance[0] ? step_sum[STEPS][31:16] : initial_residual[31:16];
+    residual_sum[15:0] <= advance[1] ? step_sum[STEPS][15:0] : initial_residual[15:0];
+    residual_carry[31:16] <= advance[2] ? step_carry[STEPS][31:16] : 16'd0;
+    residual_carry[15:0] <= advance[3] ? step_carry[STEPS][15:0] : 16'd0;
+    partial[31:16] <= advance[4] ? step_partial[STEPS][31:16] : initial_partial[31:16];
+    partial[15:0] <= advance[5] ? step_partial[STEPS][15:0] : initial_partial[15:0];
+    partial_minus[31:16] <= advance[6] ? step_partial_minus[STEPS][31:16] : initial_partial_minus[31:16];
+    partial_minus[15:0] <= advance[7] ? step_partial_minus[STEPS][15:0] : initial_partial_minus[15:0];
+    position <= advance[8] ? (position >> STEPS) : initial_position;
+    quotient <= advance[9] ? chunk_quotient[23:0] : 24'd0;
+    quotient_minus <= advance[10] ? chunk_quotient_minus[23:0] : 24'hFFFFFF;
+    chunk_up <= advance[11] ? {step_up[0], step_up[1], step_up[2]} : 3'd0;
+    chunk_down <= advance[11] ? {step_down[0], step_down[1], step_down[2]} : 3'd0;
+    first_up <= advance[11] ? step_up[STEPS] : initial_up;
+    first_down <= advance[11] ? step_down[STEPS] : initial_down;
   end
 
   always_ff @(posedge clk) begin
     if (start & ~busy) begin
       root <= root_op;
-      residual_sum <= initial_residual;
-      residual_carry <= 32'd0;
-      partial <= initial_partial;
-      partial_minus <= initial_partial_minus;
-      position <= 32'h08000000;
-      divisor <= {4'd0, mantissa_b, 4'd0};
       result_sign <= sign;
       result_field <= initial_field;
       result_special <= special;
       result_special_value <= special_value;
     end
-    else if (running) begin
-      residual_sum <= step_sum[STEPS];
-      residual_carry <= step_carry[STEPS];
-      partial <= step_partial[STEPS];
-      partial_minus <= step_partial_minus[STEPS];
-      position <= position >> STEPS;
-    end
   end
 
   // RESIDUAL SIGN
-  // A negative residual means the result is partial_minus.
+  // A negative residual means the result is partial_minus, or the quotient
+  // less one unit in its last digit. Both are rounded and packed while the
+  // sign is resolved.
   logic [31:0] residual;
   logic        negative;
-  logic [31:0] truncated;
+  logic [31:0] truncated [2];
+  logic [31:0] packed_result [2];
 
   qp_prefix_adder #(
     .WIDTH (32)
@@ -230,49 +309,50 @@ module qp_divsqrt (
   );
 
   assign negative = residual[31];
-  assign truncated = negative ? partial_minus : partial;
+  assign truncated[0] = root ? partial : {4'd0, chunk_quotient, 1'b0};
+  assign truncated[1] = root ? partial_minus : {4'd0, chunk_quotient_minus, 1'b0};
 
   // ROUND AND PACK
   // A scaled quotient is at most 2 - 2^-23 and a root below 2 - 2^-24, so
   // rounding never carries out of the mantissa.
-  logic [23:0] mantissa;
-  logic [22:0] mantissa_plus_one;
-  logic        round_up;
-  logic        flush;
-  logic        overflow;
-  logic [31:0] packed_result;
-
-  assign mantissa = truncated[27:4];
-  assign mantissa_plus_one = mantissa[22:0] + 23'd1;
-
   // An exact quotient or root has at most 24 significant bits, so a set round
   // bit always has ones below it and never marks a tie. The remainder is
   // therefore not needed for the sticky bit.
-  assign round_up = truncated[3];
+  logic        flush;
+  logic        overflow;
+
   assign flush = (result_field < 10'sd1);
   assign overflow = (result_field > 10'sd254);
 
-  always_comb begin
-    if (result_special) begin
-      packed_result = result_special_value;
-    end
-    else if (flush) begin
-      packed_result = {result_sign, 31'd0};
-    end
-    else if (overflow) begin
-      packed_result = {result_sign, 31'h7F800000};
-    end
-    else if (round_up) begin
-      packed_result = {result_sign, result_field[7:0], mantissa_plus_one};
-    end
-    else begin
-      packed_result = {result_sign, result_field[7:0], mantissa[22:0]};
+  for (genvar k = 0; k < 2; k++) begin : g_round
+    logic [22:0] mantissa;
+    logic [22:0] mantissa_plus_one;
+
+    assign mantissa = truncated[k][26:4];
+    assign mantissa_plus_one = mantissa + 23'd1;
+
+    always_comb begin
+      if (result_special) begin
+        packed_result[k] = result_special_value;
+      end
+      else if (flush) begin
+        packed_result[k] = {result_sign, 31'd0};
+      end
+      else if (overflow) begin
+        packed_result[k] = {result_sign, 31'h7F800000};
+      end
+      else if (truncated[k][3]) begin
+        packed_result[k] = {result_sign, result_field[7:0], mantissa_plus_one};
+      end
+      else begin
+        packed_result[k] = {result_sign, result_field[7:0], mantissa};
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (finishing) begin
-      result <= packed_result;
+      result <= negative ? packed_result[1] : packed_result[0];
     end
   end
 
