@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by reviewers who had only the
-requirements and the plan. Each row below gives the failing case they showed, its severity, the fix
-now in the specification, and the test or run that covers it. The last column says whether that
-test or run has been run on the design and passed; a row that is not yet covered says so.
+The plan was reviewed twice, each time by reviewers who had only the requirements and the plan.
+Each row gives the failing case they showed, its severity, the fix now in the specification, and
+the test or run that covers it. The last column gives the state of that test or run in the CI run
+of the commit that carries this table (``make ci``: testbench, mutants, flow through placement and
+``signoff run --early``). Rows whose run needs the clock tree or routing are not covered yet.
 
 First review
 ------------
@@ -25,34 +26,36 @@ First review
      - serious
      - After a drop the solver returns to d = J^T n_p with the same p and its partial multiplier;
        only an add leads to a scan.
-     - case ``drop_two_variables`` in ``tests/cases/review.hex``, bench run ``test=review``; KKT
-       check in the model
-     - see runs/
+     - case "drop then same p" in ``tests/cases/review.hex`` (bench run ``test=cases +file=review``);
+       KKT check in ``model/gen_cases.py``
+     - passed
    * - 2
      - n = 1 with x >= 1 and -x >= -0.5, and with 10x >= 10 then x >= 2: both divide by
        z^T n_p = 0 and end in a fault.
      - serious
      - t2 is infinite when q = n or the dependence test holds, t1 is infinite with no r_j > 0, and
        infeasible means both are; the fault test covers x, u, J and R only.
-     - cases ``qn_infeasible``, ``qn_feasible``, ``duplicate_row`` and ``infeasible_full``, bench
-       run ``test=review``
-     - see runs/
+     - cases "q=n infeasible", "q=n partial step", "duplicated rows", "parallel row" and "random
+       n32 m96 infeasible" in ``review.hex`` (bench run ``test=cases +file=review``)
+     - passed
    * - 3
      - Diagonal J0 and one bound as the first add: 25 of 31 rotations compute 0/0 and write NaN into
        J. Magnitudes beyond 2^-63 and 2^64 flush or overflow when squared.
      - serious
      - A rotation whose element to zero is exactly 0 is skipped. Each pair is scaled by a power of
        two before squaring.
-     - cases ``diagonal_bound``, ``tiny_entries`` and ``huge_entries``, bench run ``test=review``
-     - see runs/
+     - cases "diagonal J0 single bound" in ``review.hex``, "rows scaled 1e+30", "rows scaled 1e-30"
+       and "tiny pairs in d" in ``numerics.hex`` (bench runs ``test=cases``)
+     - passed
    * - 4
      - A core reset after an accepted AXI write left BVALID low for ever, or replayed the write. An
        AXI reset after an odd number of accesses left toggles unequal.
      - serious
      - Four-phase level handshake. Each side sees the other's synchronized reset. On a core reset
        the slave withdraws its request and answers every accepted access with SLVERR.
-     - bench runs ``test=core_reset``, ``test=axi_reset`` and ``test=both_resets``
-     - see runs/
+     - bench runs ``test=reset_core``, ``test=reset_axi``, ``test=reset_both`` and
+       ``test=reset_stream``
+     - passed
    * - 5
      - s_axi_aresetn falling just before a core edge cleared request, address and data flops at
        different times, so the core could take a torn address.
@@ -61,7 +64,7 @@ First review
        synchronized reset.
      - the reset runs of row 4 with the edge before, on and after each clock edge; the crossing
        check of sign-off
-     - see runs/
+     - bench passed; crossing check not yet run
    * - 6
      - An 80 um channel between stacked rows with 40 um halos on both sides left no rows, so C's
        read nets would run 340 to 690 um.
@@ -70,13 +73,13 @@ First review
        edge.
      - floorplan stage and ``scripts/check_floorplan.py``; capture register distance in the
        placement record; electrical check at sign-off
-     - see runs/
+     - channel built and held by the floorplan check; capture distance and electrical check not yet run
    * - 7
      - The drop recurrence passed through the R update and took 42 cycles against the fixed 40.
      - moderate
      - The recurrence computes the next R element itself during the square root (35 cycles).
      - workload with drops, figure ``rotation_cycles`` of bench run ``test=workload``
-     - see runs/
+     - passed (38 cycles)
    * - 8
      - A one-cycle strobe crossing 2:1 is seen twice (start or W1C acts twice) and a one-cycle
        event can miss the AXI edge.
@@ -84,13 +87,13 @@ First review
      - Only held levels cross.
      - back-to-back writes to START and INT_STATUS, interrupts in both core phases, bench run
        ``test=axi``
-     - see runs/
+     - passed
    * - 9
      - d and n_p both live need 64 words in a 32-word register file.
      - moderate
      - n_p is read from C, and z^T n_p is taken as d2.d2.
      - synthesis cell count of ``qp_seq`` against its estimate (runs/)
-     - see runs/
+     - passed (qp_seq count in runs/README.rst)
    * - 10
      - SRAM input hold at the slow corner (A_DIN 0.91 ns, A_ADDR 0.75 ns) was not budgeted, about
        530 hold cells.
@@ -103,40 +106,40 @@ First review
      - moderate
      - Header beat with code, n, m and count; after a reset, beats are discarded through ld_last
        unless the first is a valid header; start refused until a complete load.
-     - bench run ``test=core_reset`` (reset in mid-load and mid-result)
-     - see runs/
+     - bench runs ``test=reset_core`` and ``test=reset_stream`` (reset in mid-load and mid-result)
+     - passed
    * - 12
      - A start or a load while results were pending overwrote them.
      - moderate
      - ld_ready low during a solve and while a result frame is pending; start refused until the
        frame has gone.
      - bench run ``test=backpressure`` (res_ready held low over 1 ms with START written)
-     - see runs/
+     - passed
    * - 13
      - qp_scan gave no result on an empty stream, and a NaN passed silently.
      - moderate
      - Done strobe on an empty stream, found and NaN flags, extended-exponent compare.
-     - cases ``m_zero`` and ``nan_in_b``; scan unit test in ``tests/unit``
-     - see runs/
+     - cases "m=0" and "NaN in b" in ``numerics.hex``; scan unit test in ``tests/unit``
+     - passed
    * - 14
      - Near-tied multipliers went negative by rounding and the next step ran backwards.
      - moderate
      - Updated multipliers are clamped at 0; a zero multiplier with r_j > 0 is a zero step.
-     - case ``tied_multipliers``, bench run ``test=review``
-     - see runs/
+     - cases "tied multipliers exact" and "tied multipliers near" in ``review.hex``
+     - passed
    * - 15
      - Ports constrained in one mode only, so check_setup failed in both.
      - moderate
      - Every port has a delay in both modes; resets bounded in both modes.
      - ``signoff run --early`` in CI, both modes
-     - see runs/
+     - passed at placement in CI
    * - 16
      - The add-iteration table left out about 180 cycles.
      - minor
      - Table corrected to about 4,970 cycles.
      - figure ``add_iteration_cycles`` of bench run ``test=workload`` against the table in
        :doc:`algorithm`
-     - see runs/
+     - passed (5,169 cycles)
    * - 17
      - The two-port macros' clock-to-output is 6.56 to 6.86 ns, not 6.4 to 6.7.
      - minor
@@ -149,7 +152,7 @@ First review
      - minor
      - Both are stated and reported; the project's own check holds the 52%.
      - floorplan stage report and ``scripts/check_floorplan.py``
-     - see runs/
+     - passed
    * - 19
      - Chain 7 cannot be balanced with chains 0 to 6, and s_axi_aclk in shift depends on the top
        level.
@@ -180,7 +183,7 @@ Second review
      - "Problem loaded" is cleared when a header beat is taken and set again only when that frame
        completes. A start in the same core cycle as a header beat is refused.
      - bench run ``test=reload``
-     - see runs/
+     - passed
    * - R2
      - n = 1, G = 1e7, a = 0, x >= 1, tolerance 1e-6: d2.d2 = 1e-7 against |n_p|^2 = 1 made t2
        infinite and the problem infeasible; with G = 1e-4 I a dependent constraint passed as
@@ -188,8 +191,8 @@ Second review
      - serious
      - d2.d2 is compared with the tolerance times d.d over the whole of d, which scales with the
        inverse Hessian as d2.d2 does.
-     - case ``scaled_hessian`` in ``tests/cases/review.hex``
-     - see runs/
+     - case "stiff hessian x>=1" in ``review.hex`` (bench run ``test=cases +file=review``)
+     - passed
    * - R3
      - An asynchronous reset assertion changed the "ignore request" gating inside the other
        domain's setup window, so part of a tolerance write could load.
@@ -197,7 +200,7 @@ Second review
      - Assertion is synchronized too, by two ordinary flops in each domain, and only their output
        is used or sent across.
      - reset runs of row 4; crossing check of sign-off
-     - see runs/
+     - bench passed; crossing check not yet run
    * - R4
      - With s_axi_aclk arriving 200 ps after clk at the block, a core-to-AXI path repaired to zero
        hold slack fails by 150 ps.
