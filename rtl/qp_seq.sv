@@ -529,6 +529,8 @@ module qp_seq (
   sweep_entry_t sweep_staged;                // entry on its way into the queue
   logic        sweep_push;
   sweep_entry_t sweep_first;                 // oldest entry, queued or staged
+  sweep_entry_t sweep_urgent;                // first column of a row, ahead of the queue
+  logic        sweep_urgent_valid;
   logic        sweep_first_valid;
   logic [2:0]  sweep_head;
   logic [2:0]  sweep_tail;
@@ -536,7 +538,9 @@ module qp_seq (
   logic [4:0]  sweep_row;                   // A cursor row i
   logic [4:0]  sweep_column;                // A cursor column
   logic        sweep_done;
-  logic [11:0] sweep_pop_time [2];
+  logic [11:0] sweep_pop_time [2];          // last pop of a row of each parity
+  logic [4:0]  sweep_pop_row [2];
+  logic [4:0]  sweep_pop_column [2];
   logic [4:0]  x_row;                       // row of the last first-column pop
   logic        x_valid;
   logic [11:0] x_time;
@@ -564,6 +568,10 @@ module qp_seq (
   logic [4:0]  below_row;
   logic        a_clear;
   logic        a_lane_free;
+  logic        a_room;
+  logic        b_from_urgent;
+  logic        b_ready;
+  sweep_entry_t b_entry;
   logic [5:0]  dot_k0;
   logic [5:0]  dot_k1;
   logic [5:0]  row_r0;
@@ -709,6 +717,10 @@ module qp_seq (
     below_row = 5'd0;
     a_clear = 1'b0;
     a_lane_free = 1'b0;
+    a_room = 1'b0;
+    b_from_urgent = 1'b0;
+    b_ready = 1'b0;
+    b_entry = '0;
     rec_grant = 1'b0;
     sweep_issue_a = 1'b0;
     sweep_issue_b = 1'b0;
@@ -1256,44 +1268,54 @@ module qp_seq (
         sweep_issue_b = 1'b0;
         sweep_issue_a = 1'b0;
         // B: the FMA that completes a carry (or copies the row below after a skip)
-        if (sweep_count != 4'd0) begin
-          b_row = sweep_fifo[sweep_head].row;
-          b_column = sweep_fifo[sweep_head].column;
-          below_row = b_row + 5'd1;
-          if ((sweep_fifo[sweep_head].skip || (clock_count - sweep_fifo[sweep_head].time_issued >= 12'd6))
-              && !(rec_want && rec_use_lane[b_column[0]])
-              && !(rec_want && rec_use_r[below_row[0]])) begin
-            sweep_issue_b = 1'b1;
-            gen_r_read[below_row[0]] = 1'b1;
-            gen_r_address[below_row[0]] = {below_row[4:1], 5'(b_column + 5'd1)};
-            if (sweep_fifo[sweep_head].skip) begin
-              gen_operands[b_column[0]].a_select = below_row[0] ? A_RO : A_RE;
-              gen_operands[b_column[0]].b_select = B_ONE;
-              gen_operands[b_column[0]].c_select = C_NEG_ZERO;
-            end
-            else begin
-              gen_operands[b_column[0]].a_select = A_COS;
-              gen_operands[b_column[0]].b_select = below_row[0] ? B_RO : B_RE;
-              gen_operands[b_column[0]].c_select = C_RF;
-              gen_operands[b_column[0]].rf_read = b_column;
-              gen_operands[b_column[0]].bank = b_row[0];
-            end
-            gen_writeback[b_column[0]].valid = 1'b1;
-            gen_writeback[b_column[0]].rf_write = 1'b1;
-            gen_writeback[b_column[0]].rf_word = b_column;
-            gen_writeback[b_column[0]].memory = MEM_R;
-            gen_writeback[b_column[0]].address = {b_column[4:1], 5'(b_row + 5'd1)};
+        // The first column of a row waits in its own slot and goes ahead of the queue, because
+        // the recurrence needs it as X; only the row above's FMA for that column must precede it.
+        b_from_urgent = sweep_urgent_valid
+                        && (sweep_urgent.skip || (clock_count - sweep_urgent.time_issued >= 12'd6))
+                        && !(sweep_first_valid && sweep_first.row == sweep_urgent.row - 5'd1
+                             && sweep_first.column <= sweep_urgent.column);
+        b_entry = b_from_urgent ? sweep_urgent : sweep_fifo[sweep_head];
+        b_ready = b_from_urgent
+                  || (sweep_count != 4'd0 && (b_entry.skip || (clock_count - b_entry.time_issued >= 12'd6)));
+        b_row = b_entry.row;
+        b_column = b_entry.column;
+        below_row = b_row + 5'd1;
+        if (b_ready && !(rec_want && rec_use_lane[b_column[0]]) && !(rec_want && rec_use_r[below_row[0]])) begin
+          sweep_issue_b = 1'b1;
+          gen_r_read[below_row[0]] = 1'b1;
+          gen_r_address[below_row[0]] = {below_row[4:1], 5'(b_column + 5'd1)};
+          if (b_entry.skip) begin
+            gen_operands[b_column[0]].a_select = below_row[0] ? A_RO : A_RE;
+            gen_operands[b_column[0]].b_select = B_ONE;
+            gen_operands[b_column[0]].c_select = C_NEG_ZERO;
           end
+          else begin
+            gen_operands[b_column[0]].a_select = A_COS;
+            gen_operands[b_column[0]].b_select = below_row[0] ? B_RO : B_RE;
+            gen_operands[b_column[0]].c_select = C_RF;
+            gen_operands[b_column[0]].rf_read = b_column;
+            gen_operands[b_column[0]].bank = b_row[0];
+          end
+          gen_writeback[b_column[0]].valid = 1'b1;
+          gen_writeback[b_column[0]].rf_write = 1'b1;
+          gen_writeback[b_column[0]].rf_word = b_column;
+          gen_writeback[b_column[0]].memory = MEM_R;
+          gen_writeback[b_column[0]].address = {b_column[4:1], 5'(b_row + 5'd1)};
         end
         // A: the product -s g_c
-        if (!sweep_done && ready_bits[sweep_row] && (sweep_count < 4'd7 || (sweep_count == 4'd7 && !sweep_push))) begin
+        a_room = (sweep_column == sweep_row + 5'd2) ? !sweep_urgent_valid
+                                                     : (sweep_count < 4'd7 || (sweep_count == 4'd7 && !sweep_push));
+        if (!sweep_done && ready_bits[sweep_row] && a_room) begin
           if (sweep_first_valid && sweep_first.row == sweep_row - 5'd1) begin
             a_clear = (sweep_first.column >= sweep_column + 5'd7) && (sweep_first.column > sweep_column);
           end
           else begin
-            a_clear = (sweep_row == drop_slot) || (clock_count - sweep_pop_time[~sweep_row[0]] >= 12'd6);
+            // Row i-1 pops its columns in order, so six pops above column c are as good as six cycles.
+            a_clear = (sweep_row == drop_slot) || (sweep_pop_row[~sweep_row[0]] != sweep_row - 5'd1)
+                      || (sweep_pop_column[~sweep_row[0]] >= sweep_column + 5'd6)
+                      || (clock_count - sweep_pop_time[~sweep_row[0]] >= 12'd6);
           end
-          a_lane_free = !(rec_want && rec_use_lane[sweep_column[0]]) && !(sweep_issue_b && sweep_fifo[sweep_head].column[0] == sweep_column[0]);
+          a_lane_free = !(rec_want && rec_use_lane[sweep_column[0]]) && !(sweep_issue_b && b_column[0] == sweep_column[0]);
           if (sweep_column > drop_last) begin
             a_clear = 1'b1;
             a_lane_free = 1'b1;
@@ -2405,11 +2427,17 @@ module qp_seq (
       x_time <= 12'd0;
       sweep_pop_time[0] <= 12'd0;
       sweep_pop_time[1] <= 12'd0;
+      sweep_pop_row[0] <= 5'd0;
+      sweep_pop_row[1] <= 5'd0;
+      sweep_pop_column[0] <= 5'd0;
+      sweep_pop_column[1] <= 5'd0;
       for (int e = 0; e < 8; e++) begin
         sweep_fifo[e] <= '0;
       end
       sweep_push <= 1'b0;
       sweep_staged <= '0;
+      sweep_urgent_valid <= 1'b0;
+      sweep_urgent <= '0;
     end
     else if (phase == PH_DRAIN && drain_count == 5'd0 && phase_after == PH_DROP_ROTATE) begin
       sweep_head <= 3'd0;
@@ -2421,20 +2449,34 @@ module qp_seq (
       x_valid <= 1'b0;
       sweep_pop_time[0] <= clock_count - 12'd16;
       sweep_pop_time[1] <= clock_count - 12'd16;
+      sweep_pop_row[0] <= 5'd31;
+      sweep_pop_row[1] <= 5'd31;
       sweep_push <= 1'b0;
+      sweep_urgent_valid <= 1'b0;
     end
     else if (phase == PH_DROP_ROTATE) begin
       if (sweep_issue_b) begin
-        sweep_head <= sweep_head + 3'd1;
-        sweep_pop_time[sweep_fifo[sweep_head].row[0]] <= clock_count;
-        if (sweep_fifo[sweep_head].column == sweep_fifo[sweep_head].row + 5'd2) begin
+        if (b_from_urgent) begin
+          sweep_urgent_valid <= 1'b0;
+        end
+        else begin
+          sweep_head <= sweep_head + 3'd1;
+        end
+        sweep_pop_time[b_row[0]] <= clock_count;
+        sweep_pop_row[b_row[0]] <= b_row;
+        sweep_pop_column[b_row[0]] <= b_column;
+        if (b_column == b_row + 5'd2) begin
           x_valid <= 1'b1;
-          x_row <= sweep_fifo[sweep_head].row;
+          x_row <= b_row;
           x_time <= clock_count;
         end
       end
+      if (sweep_issue_a && sweep_column <= drop_last && sweep_column == sweep_row + 5'd2) begin
+        sweep_urgent_valid <= 1'b1;
+        sweep_urgent <= '{skip: skip_bits[sweep_row], row: sweep_row, column: sweep_column, time_issued: clock_count};
+      end
       // a new entry waits one cycle in a staging register before it enters the queue
-      sweep_push <= sweep_issue_a && (sweep_column <= drop_last);
+      sweep_push <= sweep_issue_a && (sweep_column <= drop_last) && (sweep_column != sweep_row + 5'd2);
       sweep_staged <= '{skip: skip_bits[sweep_row], row: sweep_row, column: sweep_column, time_issued: clock_count};
       if (sweep_push) begin
         sweep_fifo[sweep_tail] <= sweep_staged;
@@ -2454,7 +2496,7 @@ module qp_seq (
           sweep_column <= sweep_column + 5'd1;
         end
       end
-      sweep_count <= sweep_count + 4'(sweep_push) - 4'(sweep_issue_b);
+      sweep_count <= sweep_count + 4'(sweep_push) - 4'(sweep_issue_b && !b_from_urgent);
     end
   end
 
@@ -2848,7 +2890,7 @@ module qp_seq (
         end
 
         PH_DROP_ROTATE: begin
-          if (!rec_running && sweep_done && sweep_count == 4'd0 && !sweep_push) begin
+          if (!rec_running && sweep_done && sweep_count == 4'd0 && !sweep_push && !sweep_urgent_valid) begin
             phase <= PH_DRAIN;
             phase_after <= PH_DROP_STREAM;
             drain_count <= 5'(DRAIN_CYCLES);
