@@ -2545,7 +2545,11 @@ module oolong_qp_tb;
       cut = 1 + round % (result_length(at) - 1);
       while (res_beats.size() < cut) @(posedge clk);
       #(skew_ns);
+      // the sink stops taking beats, so the frame is certainly cut by the reset
+      res_ready_mode = 3;
+      res_ready = 1'b0;
       core_reset_pulse(core_edge + 1, round, CORE_RESET_EDGES, round);
+      res_ready_mode = 1;
       expect_core_reset_outputs(what);
       core_state_reset();
       core_wait(10);
