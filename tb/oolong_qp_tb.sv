@@ -1967,7 +1967,7 @@ module oolong_qp_tb;
   bit          scene_irq_high;             // irq was high before the reset
 
   // The outcome of an access met by a core reset, for one choice of E1 and R1; "" when consistent.
-  int outcome_seen [6];                     // okay, SLVERR, either, granted after the reset, performed, not performed
+  int outcome_seen [6];                     // OKAY, SLVERR, SLVERR though performed, granted after the reset, performed, dropped
   int judged_outcome;
 
   function automatic string judge_core_access(input bit is_write, input longint e1, input longint r1);
@@ -1991,10 +1991,9 @@ module oolong_qp_tb;
     if (after || a2 < seen) begin
       if (scene_answered != scene_taken + 4 || scene_resp !== OKAY)
         return $sformatf("answered %b at %0d, expected OKAY at %0d", scene_resp, scene_answered, scene_taken + 4);
-    end else if (a2 == seen && scene_taken + 1 < e3) begin
-      // performed, and the slave sees the acknowledge and the reset at one edge: either answer
-      if (scene_answered < scene_taken + 4 || scene_answered > r3 + 20) return $sformatf("answered at %0d", scene_answered);
     end else begin
+      // also when the access was performed and the slave samples the acknowledge at the edge where it
+      // first sees the reset
       if (scene_resp !== SLVERR) return $sformatf("answered %b, expected SLVERR", scene_resp);
       if (scene_answered < scene_taken + 2 || scene_answered > r3 + 20) return $sformatf("SLVERR at %0d, expected by %0d", scene_answered, r3 + 20);
     end
@@ -2257,7 +2256,7 @@ module oolong_qp_tb;
       end
     end
     check(outcome_seen[0] > 0 && outcome_seen[1] > 0 && outcome_seen[2] > 0 && outcome_seen[3] > 0,
-          $sformatf("the sweep met OKAY (%0d), SLVERR (%0d), either (%0d) and after-reset grants (%0d)",
+          $sformatf("the sweep met OKAY (%0d), SLVERR (%0d), SLVERR after the acknowledge (%0d) and after-reset grants (%0d)",
                     outcome_seen[0], outcome_seen[1], outcome_seen[2], outcome_seen[3]));
     core_reset_mid_solve(at);
   endtask
