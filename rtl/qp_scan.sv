@@ -22,15 +22,18 @@ module qp_scan (
   // exponents are ordered by the exponents and equal exponents by the
   // products. Infinity ranks as 2^128 and subnormals as zero.
   //
-  // The compare with the best and the update of the best close in one cycle,
-  // so the r operands are recoded for the Booth trees before that stage.
+  // An entry is multiplied against both ratios it can meet in the next cycle,
+  // the entry ahead of it and the best so far, so the loop through the best
+  // only selects between two finished compares. The best is kept one cycle
+  // late: it is the entry two ahead when that one was taken, and the held
+  // best otherwise.
   //
   // mode and threshold are read with each entry and must hold from begin to
   // the last entry. An entry may share its cycle with begin or finish. A NaN
   // slack, a NaN r, or a NaN u beside an r above zero sets nan and is never
   // kept.
 
-  // STAGE A: CLASSIFY AND SCALE
+  // STAGE A: CLASSIFY
   logic [31:0] ratio_b;
   logic [7:0]  field_u;
   logic [7:0]  field_r;
@@ -86,30 +89,187 @@ module qp_scan (
   assign u_smaller = (mantissa_u < mantissa_r);
   assign counts = mode ? positive_r : below_limit;
 
-  logic [12:0] digit_one;
-  logic [12:0] digit_two;
-  logic [12:0] digit_negative;
+  // RECODED MANTISSAS
+  // The raw mantissas of a new entry are the multiplicands, and the entries it
+  // meets supply the recoded digits from their registers.
+  logic [12:0] u_one;
+  logic [12:0] u_two;
+  logic [12:0] u_negative;
+  logic [12:0] r_one;
+  logic [12:0] r_two;
+  logic [12:0] r_negative;
 
-  qp_booth_recode u_recode (
-    .y        (mantissa_r),
-    .one      (digit_one),
-    .two      (digit_two),
-    .negative (digit_negative)
+  qp_booth_recode u_recode_u (
+    .y        (mantissa_u),
+    .one      (u_one),
+    .two      (u_two),
+    .negative (u_negative)
   );
 
+  qp_booth_recode u_recode_r (
+    .y        (mantissa_r),
+    .one      (r_one),
+    .two      (r_two),
+    .negative (r_negative)
+  );
+
+  // ENTRY AND BEST REGISTERS
   logic        entry1_valid;
   logic        entry1_begin;
   logic        entry1_finish;
   logic [6:0]  entry1_index;
-  logic [24:0] entry1_u;                  // scaled u mantissa
-  logic [12:0] entry1_r_one;              // recoded r mantissa
-  logic [12:0] entry1_r_two;
-  logic [12:0] entry1_r_negative;
+  logic        entry1_eligible;
+  logic        entry1_nan;
+  logic [38:0] entry1_u_digits;           // one, two, negative of the u mantissa
+  logic [38:0] entry1_r_digits;
+  logic        entry1_u_doubled;
   logic signed [9:0] entry1_exponent;     // exponent of the scaled ratio
   logic        entry1_negative;
   logic        entry1_zero;
-  logic        entry1_eligible;
-  logic        entry1_nan;
+
+  logic [38:0] entry2_u_digits;           // the entry before, one cycle on
+  logic [38:0] entry2_r_digits;
+  logic        entry2_u_doubled;
+  logic signed [9:0] entry2_exponent;
+  logic        entry2_negative;
+  logic        entry2_zero;
+
+  logic [38:0] held_u_digits;             // the best unless took is set
+  logic [38:0] held_r_digits;
+  logic        held_u_doubled;
+  logic signed [9:0] held_exponent;
+  logic        held_negative;
+  logic        held_zero;
+
+  logic [38:0] best_u_digits;
+  logic [38:0] best_r_digits;
+  logic        best_u_doubled;
+  logic signed [9:0] best_exponent;
+  logic        best_negative;
+  logic        best_zero;
+
+  logic [3:0]  took_copy;                 // one copy for each quarter of the best
+
+  assign best_u_digits[19:0] = took_copy[0] ? entry2_u_digits[19:0] : held_u_digits[19:0];
+  assign best_u_digits[38:20] = took_copy[1] ? entry2_u_digits[38:20] : held_u_digits[38:20];
+  assign best_r_digits[19:0] = took_copy[2] ? entry2_r_digits[19:0] : held_r_digits[19:0];
+  assign best_r_digits[38:20] = took_copy[3] ? entry2_r_digits[38:20] : held_r_digits[38:20];
+  assign best_u_doubled = took_copy[0] ? entry2_u_doubled : held_u_doubled;
+  assign best_exponent = took_copy[1] ? entry2_exponent : held_exponent;
+  assign best_negative = took_copy[2] ? entry2_negative : held_negative;
+  assign best_zero = took_copy[3] ? entry2_zero : held_zero;
+
+  // STAGE A: PRODUCTS AGAINST THE ENTRY AHEAD AND THE BEST
+  // Candidate 0 is the entry ahead, candidate 1 the best. Each product is
+  // doubled after its tree when its u was doubled.
+  logic [38:0] other_u_digits [2];
+  logic [38:0] other_r_digits [2];
+  logic        other_u_doubled [2];
+  logic signed [9:0] other_exponent [2];
+  logic        other_negative [2];
+  logic        other_zero [2];
+  logic signed [9:0] new_exponent;
+  logic signed [9:0] field_difference;
+  logic [50:0] difference_sum [2];
+  logic [50:0] difference_carry [2];
+  logic        class_less [2];
+  logic        both_positive [2];
+  logic        both_negative [2];
+  logic        exponent_less [2];
+  logic        exponent_equal [2];
+
+  assign other_u_digits[0] = entry1_u_digits;
+  assign other_r_digits[0] = entry1_r_digits;
+  assign other_u_doubled[0] = entry1_u_doubled;
+  assign other_exponent[0] = entry1_exponent;
+  assign other_negative[0] = entry1_negative;
+  assign other_zero[0] = entry1_zero;
+  assign other_u_digits[1] = best_u_digits;
+  assign other_r_digits[1] = best_r_digits;
+  assign other_u_doubled[1] = best_u_doubled;
+  assign other_exponent[1] = best_exponent;
+  assign other_negative[1] = best_negative;
+  assign other_zero[1] = best_zero;
+  // An entry that is not valid is never compared, so each copy of u_smaller
+  // differs there by its own input bit and synthesis keeps the copies apart.
+  logic [7:0]  doubled_copy;
+
+  assign doubled_copy = {8{u_smaller}} | ({8{~in_valid}} & in_b[7:0]);
+  assign field_difference = 10'(field_u) - 10'(field_r);
+  assign new_exponent = field_difference - 10'(u_smaller);
+
+  for (genvar k = 0; k < 2; k++) begin : g_candidate
+    logic [50:0] new_sum;
+    logic [50:0] new_carry;
+    logic [50:0] new_sum_scaled;
+    logic [50:0] new_carry_scaled;
+    logic [50:0] old_sum;
+    logic [50:0] old_carry;
+    logic [50:0] old_sum_scaled;
+    logic [50:0] old_carry_scaled;
+    logic [50:0] partial_sum;
+    logic [50:0] partial_carry;
+
+    // u_new r_other and r_new u_other
+    qp_mul24 #(
+      .X_WIDTH       (24),
+      .WIDTH         (51),
+      .REMOVE_OFFSET (1'b1)
+    ) u_new_product (
+      .x        (mantissa_u),
+      .one      (other_r_digits[k][38:26]),
+      .two      (other_r_digits[k][25:13]),
+      .negative (other_r_digits[k][12:0]),
+      .sum      (new_sum),
+      .carry    (new_carry)
+    );
+
+    qp_mul24 #(
+      .X_WIDTH       (24),
+      .WIDTH         (51),
+      .REMOVE_OFFSET (1'b1)
+    ) u_other_product (
+      .x        (mantissa_r),
+      .one      (other_u_digits[k][38:26]),
+      .two      (other_u_digits[k][25:13]),
+      .negative (other_u_digits[k][12:0]),
+      .sum      (old_sum),
+      .carry    (old_carry)
+    );
+
+    assign new_sum_scaled[25:0] = doubled_copy[4*k] ? {new_sum[24:0], 1'b0} : new_sum[25:0];
+    assign new_sum_scaled[50:26] = doubled_copy[4*k+1] ? new_sum[49:25] : new_sum[50:26];
+    assign new_carry_scaled[25:0] = doubled_copy[4*k+2] ? {new_carry[24:0], 1'b0} : new_carry[25:0];
+    assign new_carry_scaled[50:26] = doubled_copy[4*k+3] ? new_carry[49:25] : new_carry[50:26];
+    assign old_sum_scaled = other_u_doubled[k] ? {old_sum[49:0], 1'b0} : old_sum;
+    assign old_carry_scaled = other_u_doubled[k] ? {old_carry[49:0], 1'b0} : old_carry;
+
+    // new - other as new_sum + new_carry + ~old_sum + ~old_carry + 2, one +1 in each free low bit
+    assign partial_sum = new_sum_scaled ^ new_carry_scaled ^ ~old_sum_scaled;
+    assign partial_carry = {(new_sum_scaled[49:0] & new_carry_scaled[49:0]) | (~old_sum_scaled[49:0] & (new_sum_scaled[49:0] | new_carry_scaled[49:0])), 1'b1};
+    assign difference_sum[k] = partial_sum ^ partial_carry ^ ~old_carry_scaled;
+    assign difference_carry[k] = {(partial_sum[49:0] & partial_carry[49:0]) | (~old_carry_scaled[49:0] & (partial_sum[49:0] | partial_carry[49:0])), 1'b1};
+
+    // sign classes order negative, zero, positive
+    assign class_less[k] = (negative_u & ~other_negative[k]) | (zero_u & ~other_negative[k] & ~other_zero[k]);
+    assign both_positive[k] = ~negative_u & ~zero_u & ~other_negative[k] & ~other_zero[k];
+    assign both_negative[k] = negative_u & other_negative[k];
+
+    // the exponents are compared before the mantissa compare settles
+    logic signed [10:0] exponent_gap;
+
+    assign exponent_gap = 11'(field_difference) - 11'(other_exponent[k]);
+    assign exponent_less[k] = u_smaller ? (exponent_gap < 11'sd1) : (exponent_gap < 11'sd0);
+    assign exponent_equal[k] = u_smaller ? (exponent_gap == 11'sd1) : (exponent_gap == 11'sd0);
+  end
+
+  logic [50:0] entry1_difference_sum [2];
+  logic [50:0] entry1_difference_carry [2];
+  logic [1:0]  entry1_class_less;
+  logic [1:0]  entry1_both_positive;
+  logic [1:0]  entry1_both_negative;
+  logic [1:0]  entry1_exponent_less;
+  logic [1:0]  entry1_exponent_equal;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -126,125 +286,92 @@ module qp_scan (
 
   always_ff @(posedge clk) begin
     entry1_index <= in_index;
-    entry1_u <= u_smaller ? {mantissa_u, 1'b0} : {1'b0, mantissa_u};
-    entry1_r_one <= digit_one;
-    entry1_r_two <= digit_two;
-    entry1_r_negative <= digit_negative;
-    entry1_exponent <= 10'(field_u) - 10'(field_r) - 10'(u_smaller);
-    entry1_negative <= negative_u;
-    entry1_zero <= zero_u;
     entry1_eligible <= counts & ~nan_u;
     entry1_nan <= nan_r | (positive_r & nan_u);
+    entry1_u_digits <= {u_one, u_two, u_negative};
+    entry1_r_digits <= {r_one, r_two, r_negative};
+    entry1_u_doubled <= u_smaller;
+    entry1_exponent <= new_exponent;
+    entry1_negative <= negative_u;
+    entry1_zero <= zero_u;
+    for (int k = 0; k < 2; k++) begin
+      entry1_difference_sum[k] <= difference_sum[k];
+      entry1_difference_carry[k] <= difference_carry[k];
+      entry1_class_less[k] <= class_less[k];
+      entry1_both_positive[k] <= both_positive[k];
+      entry1_both_negative[k] <= both_negative[k];
+      entry1_exponent_less[k] <= exponent_less[k];
+      entry1_exponent_equal[k] <= exponent_equal[k];
+    end
   end
 
-  // STAGE B: COMPARE WITH THE BEST AND UPDATE IT
-  logic [24:0] best_u;
-  logic [12:0] best_r_one;
-  logic [12:0] best_r_two;
-  logic [12:0] best_r_negative;
-  logic signed [9:0] best_exponent;
-  logic        best_negative;
-  logic        best_zero;
+  // STAGE B: SELECT THE COMPARE AND UPDATE THE BEST
+  // took says the entry ahead was kept, so it is the best this entry meets.
   logic        best_found;
   logic [6:0]  best_index;
   logic        seen_nan;
+  logic        took;
+  logic [1:0]  less_than;
 
-  logic [50:0] new_sum;
-  logic [50:0] new_carry;
-  logic [50:0] old_sum;
-  logic [50:0] old_carry;
-  logic [50:0] partial_sum;
-  logic [50:0] partial_carry;
-  logic [50:0] difference_sum;
-  logic [50:0] difference_carry;
-  logic [50:0] difference;
+  for (genvar k = 0; k < 2; k++) begin : g_compare
+    logic [50:0] difference;
+    logic        difference_negative;
+    logic        difference_zero;
 
-  // u_new r_best and u_best r_new, whose fixed row offsets cancel in the difference
-  qp_mul24 #(
-    .X_WIDTH       (25),
-    .WIDTH         (51),
-    .REMOVE_OFFSET (1'b0)
-  ) u_new_product (
-    .x        (entry1_u),
-    .one      (best_r_one),
-    .two      (best_r_two),
-    .negative (best_r_negative),
-    .sum      (new_sum),
-    .carry    (new_carry)
-  );
+    qp_prefix_adder #(
+      .WIDTH (51)
+    ) u_difference (
+      .x              (entry1_difference_sum[k]),
+      .y              (entry1_difference_carry[k]),
+      .sum            (difference),
+      .sum_plus_one   (),
+      .carry          (),
+      .carry_plus_one ()
+    );
 
-  qp_mul24 #(
-    .X_WIDTH       (25),
-    .WIDTH         (51),
-    .REMOVE_OFFSET (1'b0)
-  ) u_best_product (
-    .x        (best_u),
-    .one      (entry1_r_one),
-    .two      (entry1_r_two),
-    .negative (entry1_r_negative),
-    .sum      (old_sum),
-    .carry    (old_carry)
-  );
+    // x + y is zero exactly when each sum bit cancels the carry from below
+    assign difference_negative = difference[50];
+    assign difference_zero = ((entry1_difference_sum[k] ^ entry1_difference_carry[k])
+                             == {entry1_difference_sum[k][49:0] | entry1_difference_carry[k][49:0], 1'b0});
 
-  // new - best as new_sum + new_carry + ~old_sum + ~old_carry + 2, one +1 in each free low bit
-  assign partial_sum = new_sum ^ new_carry ^ ~old_sum;
-  assign partial_carry = {(new_sum[49:0] & new_carry[49:0]) | (~old_sum[49:0] & (new_sum[49:0] | new_carry[49:0])), 1'b1};
-  assign difference_sum = partial_sum ^ partial_carry ^ ~old_carry;
-  assign difference_carry = {(partial_sum[49:0] & partial_carry[49:0]) | (~old_carry[49:0] & (partial_sum[49:0] | partial_carry[49:0])), 1'b1};
+    assign less_than[k] = entry1_class_less[k]
+                        | (entry1_both_positive[k] & (entry1_exponent_less[k] | (entry1_exponent_equal[k] & difference_negative)))
+                        | (entry1_both_negative[k] & ((~entry1_exponent_less[k] & ~entry1_exponent_equal[k])
+                                                      | (entry1_exponent_equal[k] & ~difference_negative & ~difference_zero)));
+  end
 
-  qp_prefix_adder #(
-    .WIDTH (51)
-  ) u_difference (
-    .x              (difference_sum),
-    .y              (difference_carry),
-    .sum            (difference),
-    .sum_plus_one   (),
-    .carry          (),
-    .carry_plus_one ()
-  );
-
-  logic        difference_negative;
-  logic        difference_zero;
-  logic        class_less;
-  logic        both_positive;
-  logic        both_negative;
-  logic        exponent_less;
-  logic        exponent_equal;
   logic        less;
   logic        found_before;
   logic        nan_before;
   logic        take;
 
-  // x + y is zero exactly when each sum bit cancels the carry from below
-  assign difference_negative = difference[50];
-  assign difference_zero = ((difference_sum ^ difference_carry) == {difference_sum[49:0] | difference_carry[49:0], 1'b0});
-
-  // sign classes order negative, zero, positive
-  assign class_less = (entry1_negative & ~best_negative) | (entry1_zero & ~best_negative & ~best_zero);
-  assign both_positive = ~entry1_negative & ~entry1_zero & ~best_negative & ~best_zero;
-  assign both_negative = entry1_negative & best_negative;
-  assign exponent_less = (entry1_exponent < best_exponent);
-  assign exponent_equal = (entry1_exponent == best_exponent);
-
-  assign less = class_less
-              | (both_positive & (exponent_less | (exponent_equal & difference_negative)))
-              | (both_negative & ((~exponent_less & ~exponent_equal) | (exponent_equal & ~difference_negative & ~difference_zero)));
+  assign less = took ? less_than[0] : less_than[1];
 
   // a begin restarts the search with the entry that carries it
   assign found_before = best_found & ~entry1_begin;
   assign nan_before = seen_nan & ~entry1_begin;
   assign take = entry1_valid & entry1_eligible & (~found_before | less);
 
+  // The best only counts once an entry was kept. Until then each copy of took
+  // follows its own index bit, so synthesis keeps the copies apart.
+  logic [3:0]  take_copy;
+
+  assign take_copy = {4{take}} | ({4{~found_before & ~take}} & entry1_index[3:0]);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       best_found <= 1'b0;
       best_index <= 7'd0;
       seen_nan <= 1'b0;
+      took <= 1'b0;
+      took_copy <= 4'd0;
       done <= 1'b0;
     end
     else begin
       best_found <= found_before | take;
       seen_nan <= nan_before | (entry1_valid & entry1_nan);
+      took <= take;
+      took_copy <= take_copy;
       done <= entry1_finish;
       if (take) begin
         best_index <= entry1_index;
@@ -253,15 +380,18 @@ module qp_scan (
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      best_u <= entry1_u;
-      best_r_one <= entry1_r_one;
-      best_r_two <= entry1_r_two;
-      best_r_negative <= entry1_r_negative;
-      best_exponent <= entry1_exponent;
-      best_negative <= entry1_negative;
-      best_zero <= entry1_zero;
-    end
+    entry2_u_digits <= entry1_u_digits;
+    entry2_r_digits <= entry1_r_digits;
+    entry2_u_doubled <= entry1_u_doubled;
+    entry2_exponent <= entry1_exponent;
+    entry2_negative <= entry1_negative;
+    entry2_zero <= entry1_zero;
+    held_u_digits <= best_u_digits;
+    held_r_digits <= best_r_digits;
+    held_u_doubled <= best_u_doubled;
+    held_exponent <= best_exponent;
+    held_negative <= best_negative;
+    held_zero <= best_zero;
   end
 
   assign found = best_found;
