@@ -15,7 +15,7 @@ module qp_fma (
   // there, which keeps the product below a quarter of its last place, so the
   // rounded result is unchanged.
 
-  // STAGE 1: DECODE, PRODUCT TREE, ALIGNMENT AMOUNT
+  // STAGE 1: DECODE, PRODUCT TREE, ADDEND ALIGNMENT
   logic [7:0]  field_a;
   logic [7:0]  field_b;
   logic [7:0]  field_c;
@@ -64,7 +64,7 @@ module qp_fma (
   assign any_nan = nan_a | nan_b | nan_c | invalid;
 
   // A zero or subnormal factor is not masked here, to keep the exponent
-  // decode out of the tree. Its product is cleared in the next stage.
+  // decode out of the tree. Its product is cleared at the foot of the tree.
   assign mantissa_a = {1'b1, a[22:0]};
   assign mantissa_b = {1'b1, b[22:0]};
   assign mantissa_c = {~zero_c, c[22:0] & {23{~zero_c}}};
@@ -97,31 +97,71 @@ module qp_fma (
   // flushes from either base.
   assign use_product_exponent = ~zero_product & ~shift_raw[10];
 
-  always_comb begin
-    if (zero_product | shift_raw[10]) begin
-      shift = 7'd0;
-    end
-    else if (shift_raw > 11'sd74) begin
-      shift = 7'd74;
-    end
-    else begin
-      shift = shift_raw[6:0];
-    end
-  end
+  // The shifter takes the low bits of the raw amount as they leave the adder,
+  // and the clamps are applied after it: no shift, or 74 and more, which
+  // leaves nothing in the window.
+  logic        keep_place;
+  logic        beyond;
+
+  assign keep_place = zero_product | shift_raw[10];
+  assign beyond = (shift_raw > 11'sd74);
+  assign shift = shift_raw[6:0];
 
   // biased exponent of window bit 74
   assign base_exponent = use_product_exponent ? (11'(field_a) + 11'(field_b) - 11'sd99) : (11'(field_c) + 11'sd1);
 
+  // The addend is aligned beside the tree, and a zero product is cleared
+  // at the foot of the tree.
+  logic [73:0] aligned;
+  logic [4:0]  below_count;
+  logic [23:0] below_mask;
+  logic        align_sticky;
+  logic        subtract;
+  logic [75:0] addend;
+  logic [75:0] product_sum_kept;
+  logic [75:0] product_carry_kept;
+
+  logic [73:0] shifted;
+
+  assign shifted = {mantissa_c, 50'd0} >> shift;
+
+  // A zero addend aligns to zero under either clamp, so each quarter's copy of
+  // the clamps differs there by its own addend bit and synthesis keeps the
+  // copies apart.
+  logic [3:0]  keep_copy;
+  logic [3:0]  beyond_copy;
+
+  assign keep_copy = {4{keep_place}} | ({4{zero_c}} & c[3:0]);
+  assign beyond_copy = {4{beyond}} | ({4{zero_c}} & c[7:4]);
+
+  for (genvar q = 0; q < 4; q++) begin : g_clamp
+    localparam int LOW = 19 * q;
+    localparam int HIGH = (q == 3) ? 73 : 19 * q + 18;
+    logic [73:0] unshifted;
+
+    assign unshifted = {mantissa_c, 50'd0};
+    assign aligned[HIGH:LOW] = keep_copy[q] ? unshifted[HIGH:LOW] : (beyond_copy[q] ? '0 : shifted[HIGH:LOW]);
+  end
+
+  // addend bits that fall below the window only set the sticky bit
+  assign below_count = (shift > 7'd50) ? 5'(shift - 7'd50) : 5'd0;
+  assign below_mask = ~(24'hFFFFFF << below_count);
+  assign align_sticky = ~keep_place & (beyond ? (mantissa_c != 24'd0) : |(mantissa_c & below_mask));
+
+  assign subtract = sign_product ^ c[31];
+  assign addend = {2'b00, aligned} ^ {76{subtract}};
+  assign product_sum_kept = product_sum & {76{~zero_product}};
+  assign product_carry_kept = product_carry & {76{~zero_product}};
+
   logic        stage1_valid;
   logic [75:0] stage1_sum;
   logic [75:0] stage1_carry;
-  logic [23:0] stage1_mantissa_c;
-  logic [6:0]  stage1_shift;
-  logic        stage1_subtract;
+  logic [75:0] stage1_addend;
+  logic        stage1_carry_in;
+  logic        stage1_sticky;
   logic        stage1_sign_product;
   logic        stage1_sign_c;
   logic signed [10:0] stage1_base;
-  logic        stage1_zero_product;
   logic        stage1_zero_sign;
   logic        stage1_nan;
   logic        stage1_inf;
@@ -139,51 +179,31 @@ module qp_fma (
   // An exact zero from a nonzero sum needs opposite signs, so the AND of the
   // two signs is the IEEE sign of every exact zero.
   always_ff @(posedge clk) begin
-    stage1_sum <= product_sum;
-    stage1_carry <= product_carry;
-    stage1_mantissa_c <= mantissa_c;
-    stage1_shift <= shift;
-    stage1_subtract <= sign_product ^ c[31];
+    stage1_sum <= product_sum_kept;
+    stage1_carry <= product_carry_kept;
+    stage1_addend <= addend;
+    stage1_carry_in <= subtract & ~align_sticky;
+    stage1_sticky <= align_sticky;
     stage1_sign_product <= sign_product;
     stage1_sign_c <= c[31];
     stage1_base <= base_exponent;
-    stage1_zero_product <= zero_product;
     stage1_zero_sign <= sign_product & c[31];
     stage1_nan <= any_nan;
     stage1_inf <= inf_product | inf_c;
     stage1_inf_sign <= inf_product ? sign_product : c[31];
   end
 
-  // STAGE 2: ALIGN ADDEND, COMPRESS, ADD
-  logic [73:0] aligned;
-  logic [4:0]  below_count;
-  logic [23:0] below_mask;
-  logic        align_sticky;
-  logic [75:0] addend;
-  logic [75:0] product_sum_kept;
-  logic [75:0] product_carry_kept;
+  // STAGE 2: COMPRESS AND ADD
   logic [75:0] window_sum;
   logic [75:0] window_carry;
-  logic        carry_in;
   logic [75:0] total;
   logic [75:0] total_plus_one;
 
-  assign aligned = {stage1_mantissa_c, 50'd0} >> stage1_shift;
-
-  // addend bits that fall below the window only set the sticky bit
-  assign below_count = (stage1_shift > 7'd50) ? 5'(stage1_shift - 7'd50) : 5'd0;
-  assign below_mask = ~(24'hFFFFFF << below_count);
-  assign align_sticky = |(stage1_mantissa_c & below_mask);
-
-  assign addend = {2'b00, aligned} ^ {76{stage1_subtract}};
-  assign product_sum_kept = stage1_sum & {76{~stage1_zero_product}};
-  assign product_carry_kept = stage1_carry & {76{~stage1_zero_product}};
-  assign window_sum = product_sum_kept ^ product_carry_kept ^ addend;
-  assign window_carry = ((product_sum_kept & product_carry_kept) | (addend & (product_sum_kept | product_carry_kept))) << 1;
+  assign window_sum = stage1_sum ^ stage1_carry ^ stage1_addend;
+  assign window_carry = ((stage1_sum & stage1_carry) | (stage1_addend & (stage1_sum | stage1_carry))) << 1;
 
   // A subtracted addend with a sticky remainder keeps the ones' complement,
   // because the missing +1 is taken by the fraction below the window.
-  assign carry_in = stage1_subtract & ~align_sticky;
 
   qp_prefix_adder #(
     .WIDTH (76)
@@ -196,6 +216,14 @@ module qp_fma (
     .carry_plus_one ()
   );
 
+  // The magnitude of a NaN result is not used, so each copy of the sign
+  // differs there by its own addend bit and synthesis keeps the copies apart.
+  logic [75:0] signed_sum;
+  logic [3:0]  negative_copy;
+
+  assign signed_sum = stage1_carry_in ? total_plus_one : total;
+  assign negative_copy = {4{signed_sum[75]}} | ({4{stage1_nan}} & stage1_addend[3:0]);
+
   logic        stage2_valid;
   logic [75:0] stage2_signed_sum;
   logic [74:0] stage2_total;
@@ -205,6 +233,7 @@ module qp_fma (
   logic signed [10:0] stage2_base;
   logic        stage2_zero_sign;
   logic        stage2_nan;
+  logic [3:0]  stage2_negative_copy;      // the sign of the sum, for the magnitude select
   logic        stage2_inf;
   logic        stage2_inf_sign;
 
@@ -218,14 +247,15 @@ module qp_fma (
   end
 
   always_ff @(posedge clk) begin
-    stage2_signed_sum <= carry_in ? total_plus_one : total;
+    stage2_signed_sum <= signed_sum;
     stage2_total <= total[74:0];
-    stage2_sticky <= align_sticky;
+    stage2_sticky <= stage1_sticky;
     stage2_sign_product <= stage1_sign_product;
     stage2_sign_c <= stage1_sign_c;
     stage2_base <= stage1_base;
     stage2_zero_sign <= stage1_zero_sign;
     stage2_nan <= stage1_nan;
+    stage2_negative_copy <= negative_copy;
     stage2_inf <= stage1_inf;
     stage2_inf_sign <= stage1_inf_sign;
   end
@@ -241,7 +271,10 @@ module qp_fma (
 
   // a negative sum only arises with a carry in, where -(x + y + 1) = ~(x + y)
   assign negative = stage2_signed_sum[75];
-  assign magnitude = negative ? ~stage2_total : stage2_signed_sum[74:0];
+  assign magnitude[18:0] = stage2_negative_copy[0] ? ~stage2_total[18:0] : stage2_signed_sum[18:0];
+  assign magnitude[37:19] = stage2_negative_copy[1] ? ~stage2_total[37:19] : stage2_signed_sum[37:19];
+  assign magnitude[56:38] = stage2_negative_copy[2] ? ~stage2_total[56:38] : stage2_signed_sum[56:38];
+  assign magnitude[74:57] = stage2_negative_copy[3] ? ~stage2_total[74:57] : stage2_signed_sum[74:57];
 
   // Both counts run beside the sign select. Negation keeps the trailing
   // zeros, so they are counted on the signed sum. A sticky addend only comes
