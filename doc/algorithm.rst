@@ -233,8 +233,10 @@ A drop runs in three parts, none of which counts toward the add figure:
 2. The recurrence runs beside a carry sweep. For each column the sweep issues the product -s g_c
    into the register file and, at least six cycles later, the FMA that completes the carry, so
    neither operation depends on the chain mux and the recurrence can take any cycle. The two
-   halves are decoupled by an 8-entry queue. A product waits while the previous rotation's FMA for
-   its column is younger than six cycles. The new carry is also written below the diagonal of R,
+   halves are decoupled by an 8-entry queue. The first column of each row, which the recurrence
+   needs as X, waits in a slot of its own and goes ahead of the queue. A product waits until the
+   previous rotation's FMA for its column is six cycles old, which is also the case once six
+   higher columns of that row have gone out. The new carry is also written below the diagonal of R,
    at row c and column i+1, where the third part finds it. c and h go to V, s to ``R_odd``.
 3. The column stream rotates J as in an add, and each row of R is finished from the saved carries
    and the row below.
