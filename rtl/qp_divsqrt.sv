@@ -200,6 +200,10 @@ module qp_divsqrt (
   logic        step_down [STEPS+1];
   logic        first_up;
   logic        first_down;
+  logic        first_up_wide;            // the same digit for the low bits
+  localparam int GROUPS = 12;
+  logic [GROUPS-1:0] advance;            // running, one copy for each register group
+  logic        first_down_wide;
 
   assign step_sum[0] = residual_sum;
   assign step_carry[0] = residual_carry;
@@ -207,6 +211,18 @@ module qp_divsqrt (
   assign step_partial_minus[0] = partial_minus;
   assign step_up[0] = first_up;
   assign step_down[0] = first_down;
+
+  // The first digit comes from two registers, one for the top bits and the
+  // next select and one for the low bits.
+  logic        wide_up [STEPS];
+  logic        wide_down [STEPS];
+
+  assign wide_up[0] = first_up_wide;
+  assign wide_down[0] = first_down_wide;
+  for (genvar s = 1; s < STEPS; s++) begin : g_wide
+    assign wide_up[s] = step_up[s];
+    assign wide_down[s] = step_down[s];
+  end
 
   for (genvar s = 0; s < STEPS; s++) begin : g_step
     qp_divsqrt_step u_step (
@@ -217,6 +233,8 @@ module qp_divsqrt (
       .position            (position >> s),
       .digit_up            (step_up[s]),
       .digit_down          (step_down[s]),
+      .wide_up             (wide_up[s]),
+      .wide_down           (wide_down[s]),
       .residual_sum_next   (step_sum[s+1]),
       .residual_carry_next (step_carry[s+1]),
       .partial_next        (step_partial[s+1]),
@@ -244,12 +262,13 @@ module qp_divsqrt (
   // The recurrence registers take the step outputs while running and the
   // initial values otherwise, so they need no enable. Each group of about 16
   // bits has its own copy of the running flag to keep the select fanout low.
-  localparam int GROUPS = 12;
+  // What the registers take in the rounding cycle is never used, so there each
+  // copy follows its own bit of the residual and synthesis keeps the copies
+  // apart.
+  logic [GROUPS-1:0] advance_next;
 
-  (* keep *) logic [GROUPS-1:0] advance;
-  logic [GROUPS-1:0]            advance_next;
-
-  assign advance_next = {GROUPS{(start & ~busy) | (running & (cycle != LAST_CYCLE))}};
+  assign advance_next = {GROUPS{(start & ~busy) | (running & (cycle != LAST_CYCLE))}}
+                      | ({GROUPS{running & (cycle == LAST_CYCLE)}} & residual_sum[GROUPS-1:0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -276,6 +295,8 @@ module qp_divsqrt (
     chunk_down <= advance[11] ? {step_down[0], step_down[1], step_down[2]} : 3'd0;
     first_up <= advance[11] ? step_up[STEPS] : initial_up;
     first_down <= advance[11] ? step_down[STEPS] : initial_down;
+    first_up_wide <= (start & ~busy) ? initial_up : step_up[STEPS];
+    first_down_wide <= (start & ~busy) ? initial_down : step_down[STEPS];
   end
 
   always_ff @(posedge clk) begin

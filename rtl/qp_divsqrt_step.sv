@@ -7,6 +7,8 @@ module qp_divsqrt_step (
   input  logic [31:0] position,           // one-hot weight of the digit taken here, 0 in a divide
   input  logic        digit_up,           // digit of this step, selected by the step before
   input  logic        digit_down,
+  input  logic        wide_up,            // the same digit, driving the bits below 20
+  input  logic        wide_down,
   output logic [31:0] residual_sum_next,
   output logic [31:0] residual_carry_next,
   output logic [31:0] partial_next,
@@ -30,15 +32,26 @@ module qp_divsqrt_step (
   assign term_up = ~({partial[30:0], 1'b0} | position);
   assign term_down = {partial_minus[30:0], 1'b0} | position | {position[30:0], 1'b0};
 
+  // The top bits decide the next digits and take the digit from its own
+  // register in the first step, where the low bits take a copy.
   always_comb begin
     if (digit_up) begin
-      term = term_up;
+      term[31:20] = term_up[31:20];
     end
     else if (digit_down) begin
-      term = term_down;
+      term[31:20] = term_down[31:20];
     end
     else begin
-      term = 32'd0;
+      term[31:20] = 12'd0;
+    end
+    if (wide_up) begin
+      term[19:0] = term_up[19:0];
+    end
+    else if (wide_down) begin
+      term[19:0] = term_down[19:0];
+    end
+    else begin
+      term[19:0] = 20'd0;
     end
   end
 
@@ -98,16 +111,28 @@ module qp_divsqrt_step (
   // ON-THE-FLY CONVERSION
   always_comb begin
     if (digit_up) begin
-      partial_next = partial | position;
-      partial_minus_next = partial;
+      partial_next[31:20] = partial[31:20] | position[31:20];
+      partial_minus_next[31:20] = partial[31:20];
     end
     else if (digit_down) begin
-      partial_next = partial_minus | position;
-      partial_minus_next = partial_minus;
+      partial_next[31:20] = partial_minus[31:20] | position[31:20];
+      partial_minus_next[31:20] = partial_minus[31:20];
     end
     else begin
-      partial_next = partial;
-      partial_minus_next = partial_minus | position;
+      partial_next[31:20] = partial[31:20];
+      partial_minus_next[31:20] = partial_minus[31:20] | position[31:20];
+    end
+    if (wide_up) begin
+      partial_next[19:0] = partial[19:0] | position[19:0];
+      partial_minus_next[19:0] = partial[19:0];
+    end
+    else if (wide_down) begin
+      partial_next[19:0] = partial_minus[19:0] | position[19:0];
+      partial_minus_next[19:0] = partial_minus[19:0];
+    end
+    else begin
+      partial_next[19:0] = partial[19:0];
+      partial_minus_next[19:0] = partial_minus[19:0] | position[19:0];
     end
   end
 
