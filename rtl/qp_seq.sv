@@ -293,22 +293,23 @@ module qp_seq (
   logic [5:0]  count_index;
 
   // PIPELINE
-  operands_t   gen_operands [2];
-  writeback_t  gen_writeback [2];
+  operands_t [1:0] gen_operands;
+  writeback_t [1:0] gen_writeback;
   action_t     gen_action;
   logic [1:0]  gen_c_macro;
 
-  operands_t   stage1_operands [2];
-  operands_t   stage2_operands [2];
-  operands_t   stage3_operands [2];
-  writeback_t  stage_writeback [2][8];
+  operands_t [1:0] stage1_operands;
+  operands_t [1:0] stage2_operands;
+  operands_t [1:0] stage3_operands;
+  logic [$bits(writeback_t)-1:0] stage_writeback [2][8];
+  writeback_t [1:0] stage2_writeback;              // issue-stage view of the write-back fields
   action_t     stage1_action;
   action_t     stage2_action;
   action_t     stage3_action;
   logic [1:0]  stage1_c_macro;
   logic [1:0]  stage2_c_macro;
   logic [1:0]  stage3_c_macro;
-  writeback_t  wb [2];
+  writeback_t [1:0] wb;
 
   // memory read requests from the generator
   logic        gen_j_read [2];
@@ -324,15 +325,23 @@ module qp_seq (
 
   // REGISTER FILE
   logic [31:0] rf_data [2];
+  logic [4:0]  rf_word_full [2];
+  logic [3:0]  rf_word_even;
+  logic [3:0]  rf_word_odd;
+
+  assign rf_word_full[0] = wb[0].rf_word;
+  assign rf_word_full[1] = wb[1].rf_word;
+  assign rf_word_even = rf_word_full[0][4:1];
+  assign rf_word_odd = rf_word_full[1][4:1];
 
   qp_regfile u_regfile (
     .clk             (clk),
     .scan_en         (scan_en),
     .write_even      (wb[0].valid & wb[0].rf_write),
-    .write_even_word (wb[0].rf_word[4:1]),
+    .write_even_word (rf_word_even),
     .write_even_data (lane0_result),
     .write_odd       (wb[1].valid & wb[1].rf_write),
-    .write_odd_word  (wb[1].rf_word[4:1]),
+    .write_odd_word  (rf_word_odd),
     .write_odd_data  (lane1_result),
     .read_address_0  (stage3_operands[0].rf_read),
     .read_data_0     (rf_data[0]),
@@ -492,8 +501,8 @@ module qp_seq (
   logic        rec_want;
   logic        rec_use_lane [2];
   logic        rec_use_r [2];
-  operands_t   rec_operands [2];
-  writeback_t  rec_writeback [2];
+  operands_t [1:0] rec_operands;
+  writeback_t [1:0] rec_writeback;
   action_t     rec_action;
   logic        rec_r_read [2];
   logic [8:0]  rec_r_address [2];
@@ -525,7 +534,8 @@ module qp_seq (
     logic [11:0] time_issued;
   } sweep_entry_t;
 
-  sweep_entry_t sweep_fifo [8];
+  logic [$bits(sweep_entry_t)-1:0] sweep_fifo [8];
+  sweep_entry_t sweep_head_entry;
   sweep_entry_t sweep_staged;                // entry on its way into the queue
   logic        sweep_push;
   sweep_entry_t sweep_first;                 // oldest entry, queued or staged
@@ -640,6 +650,7 @@ module qp_seq (
   logic [31:0] lane_b_q [2];
   logic [31:0] lane_c_q [2];
   logic        lane_chain_q [2];
+  logic        operand_chain [2];
   logic        lane_valid_q [2];
   logic [31:0] lane_result [2];
   logic [31:0] result_clamped [2];
@@ -694,8 +705,18 @@ module qp_seq (
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      gen_operands[l] = '0;
-      gen_writeback[l] = '0;
+      if (l == 0) begin
+        gen_operands[0] = '0;
+      end
+      else begin
+        gen_operands[1] = '0;
+      end
+      if (l == 0) begin
+        gen_writeback[0] = '0;
+      end
+      else begin
+        gen_writeback[1] = '0;
+      end
       gen_j_read[l] = 1'b0;
       gen_j_address[l] = 9'd0;
       gen_r_read[l] = 1'b0;
@@ -787,23 +808,73 @@ module qp_seq (
           end
         end
         for (int l = 0; l < 2; l++) begin
-          gen_operands[l].a_select = (l == 0) ? A_JE : A_JO;
-          if (phase == PH_START_DOT) begin
-            gen_operands[l].b_select = B_V;
+          if (l == 0) begin
+            gen_operands[0].a_select = (l == 0) ? A_JE : A_JO;
           end
           else begin
-            gen_operands[l].b_select = p[0] ? B_CH : B_CL;
+            gen_operands[1].a_select = (l == 0) ? A_JE : A_JO;
           end
-          gen_operands[l].c_select = (count_beat == 7'd0) ? C_NEG_ZERO : C_CHAIN;
-          gen_writeback[l].valid = ((l == 0) ? dot_k0 : dot_k1) < n;
+          if (phase == PH_START_DOT) begin
+            if (l == 0) begin
+              gen_operands[0].b_select = B_V;
+            end
+            else begin
+              gen_operands[1].b_select = B_V;
+            end
+          end
+          else begin
+            if (l == 0) begin
+              gen_operands[0].b_select = p[0] ? B_CH : B_CL;
+            end
+            else begin
+              gen_operands[1].b_select = p[0] ? B_CH : B_CL;
+            end
+          end
+          if (l == 0) begin
+            gen_operands[0].c_select = (count_beat == 7'd0) ? C_NEG_ZERO : C_CHAIN;
+          end
+          else begin
+            gen_operands[1].c_select = (count_beat == 7'd0) ? C_NEG_ZERO : C_CHAIN;
+          end
+          if (l == 0) begin
+            gen_writeback[0].valid = ((l == 0) ? dot_k0 : dot_k1) < n;
+          end
+          else begin
+            gen_writeback[1].valid = ((l == 0) ? dot_k0 : dot_k1) < n;
+          end
           if (count_beat == 7'(n - 6'd1)) begin
-            gen_writeback[l].rf_write = 1'b1;
-            gen_writeback[l].rf_word = (l == 0) ? dot_k0[4:0] : dot_k1[4:0];
+            if (l == 0) begin
+              gen_writeback[0].rf_write = 1'b1;
+            end
+            else begin
+              gen_writeback[1].rf_write = 1'b1;
+            end
+            if (l == 0) begin
+              gen_writeback[0].rf_word = (l == 0) ? dot_k0[4:0] : dot_k1[4:0];
+            end
+            else begin
+              gen_writeback[1].rf_word = (l == 0) ? dot_k0[4:0] : dot_k1[4:0];
+            end
             // column q of R takes d1, except at q = n where no add can follow
             if (phase == PH_DOT && ((l == 0) ? dot_k0 : dot_k1) < q && q != n) begin
-              gen_writeback[l].memory = MEM_R;
-              gen_writeback[l].address = {(l == 0) ? dot_k0[4:1] : dot_k1[4:1], q[4:0]};
-              gen_writeback[l].pending = 1'b1;
+              if (l == 0) begin
+                gen_writeback[0].memory = MEM_R;
+              end
+              else begin
+                gen_writeback[1].memory = MEM_R;
+              end
+              if (l == 0) begin
+                gen_writeback[0].address = {(l == 0) ? dot_k0[4:1] : dot_k1[4:1], q[4:0]};
+              end
+              else begin
+                gen_writeback[1].address = {(l == 0) ? dot_k0[4:1] : dot_k1[4:1], q[4:0]};
+              end
+              if (l == 0) begin
+                gen_writeback[0].pending = 1'b1;
+              end
+              else begin
+                gen_writeback[1].pending = 1'b1;
+              end
             end
           end
         end
@@ -991,12 +1062,42 @@ module qp_seq (
             gen_action.select = back_j[0];
           end
           if (count_cycle == 8'(DIVSQRT_LATENCY + 1)) begin
-            gen_operands[back_j[0]].a_select = A_DIVSQRT;
-            gen_operands[back_j[0]].b_select = B_ONE;
-            gen_operands[back_j[0]].c_select = C_NEG_ZERO;
-            gen_writeback[back_j[0]].valid = 1'b1;
-            gen_writeback[back_j[0]].rf_write = 1'b1;
-            gen_writeback[back_j[0]].rf_word = back_j[4:0];
+            if (back_j[0] == 1'b0) begin
+              gen_operands[0].a_select = A_DIVSQRT;
+            end
+            else begin
+              gen_operands[1].a_select = A_DIVSQRT;
+            end
+            if (back_j[0] == 1'b0) begin
+              gen_operands[0].b_select = B_ONE;
+            end
+            else begin
+              gen_operands[1].b_select = B_ONE;
+            end
+            if (back_j[0] == 1'b0) begin
+              gen_operands[0].c_select = C_NEG_ZERO;
+            end
+            else begin
+              gen_operands[1].c_select = C_NEG_ZERO;
+            end
+            if (back_j[0] == 1'b0) begin
+              gen_writeback[0].valid = 1'b1;
+            end
+            else begin
+              gen_writeback[1].valid = 1'b1;
+            end
+            if (back_j[0] == 1'b0) begin
+              gen_writeback[0].rf_write = 1'b1;
+            end
+            else begin
+              gen_writeback[1].rf_write = 1'b1;
+            end
+            if (back_j[0] == 1'b0) begin
+              gen_writeback[0].rf_word = back_j[4:0];
+            end
+            else begin
+              gen_writeback[1].rf_word = back_j[4:0];
+            end
             if (back_j != 6'd0) begin
               gen_r_read[back_below[0]] = 1'b1;
               gen_r_address[back_below[0]] = {back_below[4:1], back_below[4:0]};
@@ -1008,27 +1109,112 @@ module qp_seq (
             if (back_j >= 6'd1 + {back_pair[4:0], 1'b0}) begin
               gen_r_read[back_i0[0]] = 1'b1;
               gen_r_address[back_i0[0]] = {back_i0[4:1], back_j[4:0]};
-              gen_operands[back_i0[0]].a_select = A_ROOT_J;
-              gen_operands[back_i0[0]].a_negate = 1'b1;
-              gen_operands[back_i0[0]].b_select = back_i0[0] ? B_RO : B_RE;
-              gen_operands[back_i0[0]].c_select = C_RF;
-              gen_operands[back_i0[0]].rf_read = back_i0[4:0];
-              gen_writeback[back_i0[0]].valid = 1'b1;
-              gen_writeback[back_i0[0]].rf_write = 1'b1;
-              gen_writeback[back_i0[0]].rf_word = back_i0[4:0];
-              gen_writeback[back_i0[0]].capture = (back_pair == 6'd0) ? CAP_ACC : CAP_NONE;
+              if (back_i0[0] == 1'b0) begin
+                gen_operands[0].a_select = A_ROOT_J;
+              end
+              else begin
+                gen_operands[1].a_select = A_ROOT_J;
+              end
+              if (back_i0[0] == 1'b0) begin
+                gen_operands[0].a_negate = 1'b1;
+              end
+              else begin
+                gen_operands[1].a_negate = 1'b1;
+              end
+              if (back_i0[0] == 1'b0) begin
+                gen_operands[0].b_select = back_i0[0] ? B_RO : B_RE;
+              end
+              else begin
+                gen_operands[1].b_select = back_i0[0] ? B_RO : B_RE;
+              end
+              if (back_i0[0] == 1'b0) begin
+                gen_operands[0].c_select = C_RF;
+              end
+              else begin
+                gen_operands[1].c_select = C_RF;
+              end
+              if (back_i0[0] == 1'b0) begin
+                gen_operands[0].rf_read = back_i0[4:0];
+              end
+              else begin
+                gen_operands[1].rf_read = back_i0[4:0];
+              end
+              if (back_i0[0] == 1'b0) begin
+                gen_writeback[0].valid = 1'b1;
+              end
+              else begin
+                gen_writeback[1].valid = 1'b1;
+              end
+              if (back_i0[0] == 1'b0) begin
+                gen_writeback[0].rf_write = 1'b1;
+              end
+              else begin
+                gen_writeback[1].rf_write = 1'b1;
+              end
+              if (back_i0[0] == 1'b0) begin
+                gen_writeback[0].rf_word = back_i0[4:0];
+              end
+              else begin
+                gen_writeback[1].rf_word = back_i0[4:0];
+              end
+              if (back_i0[0] == 1'b0) begin
+                gen_writeback[0].capture = (back_pair == 6'd0) ? CAP_ACC : CAP_NONE;
+              end
+              else begin
+                gen_writeback[1].capture = (back_pair == 6'd0) ? CAP_ACC : CAP_NONE;
+              end
             end
             if (back_j >= 6'd2 + {back_pair[4:0], 1'b0}) begin
               gen_r_read[back_i1[0]] = 1'b1;
               gen_r_address[back_i1[0]] = {back_i1[4:1], back_j[4:0]};
-              gen_operands[back_i1[0]].a_select = A_ROOT_J;
-              gen_operands[back_i1[0]].a_negate = 1'b1;
-              gen_operands[back_i1[0]].b_select = back_i1[0] ? B_RO : B_RE;
-              gen_operands[back_i1[0]].c_select = C_RF;
-              gen_operands[back_i1[0]].rf_read = back_i1[4:0];
-              gen_writeback[back_i1[0]].valid = 1'b1;
-              gen_writeback[back_i1[0]].rf_write = 1'b1;
-              gen_writeback[back_i1[0]].rf_word = back_i1[4:0];
+              if (back_i1[0] == 1'b0) begin
+                gen_operands[0].a_select = A_ROOT_J;
+              end
+              else begin
+                gen_operands[1].a_select = A_ROOT_J;
+              end
+              if (back_i1[0] == 1'b0) begin
+                gen_operands[0].a_negate = 1'b1;
+              end
+              else begin
+                gen_operands[1].a_negate = 1'b1;
+              end
+              if (back_i1[0] == 1'b0) begin
+                gen_operands[0].b_select = back_i1[0] ? B_RO : B_RE;
+              end
+              else begin
+                gen_operands[1].b_select = back_i1[0] ? B_RO : B_RE;
+              end
+              if (back_i1[0] == 1'b0) begin
+                gen_operands[0].c_select = C_RF;
+              end
+              else begin
+                gen_operands[1].c_select = C_RF;
+              end
+              if (back_i1[0] == 1'b0) begin
+                gen_operands[0].rf_read = back_i1[4:0];
+              end
+              else begin
+                gen_operands[1].rf_read = back_i1[4:0];
+              end
+              if (back_i1[0] == 1'b0) begin
+                gen_writeback[0].valid = 1'b1;
+              end
+              else begin
+                gen_writeback[1].valid = 1'b1;
+              end
+              if (back_i1[0] == 1'b0) begin
+                gen_writeback[0].rf_write = 1'b1;
+              end
+              else begin
+                gen_writeback[1].rf_write = 1'b1;
+              end
+              if (back_i1[0] == 1'b0) begin
+                gen_writeback[0].rf_word = back_i1[4:0];
+              end
+              else begin
+                gen_writeback[1].rf_word = back_i1[4:0];
+              end
             end
           end
         end
@@ -1108,13 +1294,48 @@ module qp_seq (
           // final diagonal of a dropped row
           gen_v_read = 1'b1;
           gen_v_address = V_TABLE_H + 9'(stream_index);
-          gen_operands[stream_index[0]].a_select = A_V;
-          gen_operands[stream_index[0]].b_select = B_ONE;
-          gen_operands[stream_index[0]].c_select = C_NEG_ZERO;
-          gen_writeback[stream_index[0]].valid = 1'b1;
-          gen_writeback[stream_index[0]].memory = MEM_R;
-          gen_writeback[stream_index[0]].address = {stream_index[4:1], stream_index};
-          gen_writeback[stream_index[0]].check = 1'b1;
+          if (stream_index[0] == 1'b0) begin
+            gen_operands[0].a_select = A_V;
+          end
+          else begin
+            gen_operands[1].a_select = A_V;
+          end
+          if (stream_index[0] == 1'b0) begin
+            gen_operands[0].b_select = B_ONE;
+          end
+          else begin
+            gen_operands[1].b_select = B_ONE;
+          end
+          if (stream_index[0] == 1'b0) begin
+            gen_operands[0].c_select = C_NEG_ZERO;
+          end
+          else begin
+            gen_operands[1].c_select = C_NEG_ZERO;
+          end
+          if (stream_index[0] == 1'b0) begin
+            gen_writeback[0].valid = 1'b1;
+          end
+          else begin
+            gen_writeback[1].valid = 1'b1;
+          end
+          if (stream_index[0] == 1'b0) begin
+            gen_writeback[0].memory = MEM_R;
+          end
+          else begin
+            gen_writeback[1].memory = MEM_R;
+          end
+          if (stream_index[0] == 1'b0) begin
+            gen_writeback[0].address = {stream_index[4:1], stream_index};
+          end
+          else begin
+            gen_writeback[1].address = {stream_index[4:1], stream_index};
+          end
+          if (stream_index[0] == 1'b0) begin
+            gen_writeback[0].check = 1'b1;
+          end
+          else begin
+            gen_writeback[1].check = 1'b1;
+          end
           gen_advance = 1'b1;
         end
         else if (stream_part == 3'd2) begin
@@ -1128,23 +1349,83 @@ module qp_seq (
               if (stream_cycle[2] == 1'b0) begin
                 gen_j_read[rot_first[0]] = 1'b1;
                 gen_j_address[rot_first[0]] = {rot_first[4:1], stream_row};
-                gen_operands[l].a_select = first_is_mine ? A_COS : A_SIN;
-                gen_operands[l].a_negate = !first_is_mine;
-                gen_operands[l].b_select = rot_first[0] ? B_JO : B_JE;
-                gen_operands[l].c_select = C_NEG_ZERO;
+                if (l == 0) begin
+                  gen_operands[0].a_select = first_is_mine ? A_COS : A_SIN;
+                end
+                else begin
+                  gen_operands[1].a_select = first_is_mine ? A_COS : A_SIN;
+                end
+                if (l == 0) begin
+                  gen_operands[0].a_negate = !first_is_mine;
+                end
+                else begin
+                  gen_operands[1].a_negate = !first_is_mine;
+                end
+                if (l == 0) begin
+                  gen_operands[0].b_select = rot_first[0] ? B_JO : B_JE;
+                end
+                else begin
+                  gen_operands[1].b_select = rot_first[0] ? B_JO : B_JE;
+                end
+                if (l == 0) begin
+                  gen_operands[0].c_select = C_NEG_ZERO;
+                end
+                else begin
+                  gen_operands[1].c_select = C_NEG_ZERO;
+                end
               end
               else begin
                 gen_j_read[rot_second[0]] = 1'b1;
                 gen_j_address[rot_second[0]] = {rot_second[4:1], stream_row};
-                gen_operands[l].a_select = first_is_mine ? A_SIN : A_COS;
-                gen_operands[l].b_select = rot_second[0] ? B_JO : B_JE;
-                gen_operands[l].c_select = C_CHAIN;
-                gen_writeback[l].memory = MEM_J;
-                gen_writeback[l].address = first_is_mine ? {rot_first[4:1], stream_row} : {rot_second[4:1], stream_row};
-                gen_writeback[l].check = 1'b1;
+                if (l == 0) begin
+                  gen_operands[0].a_select = first_is_mine ? A_SIN : A_COS;
+                end
+                else begin
+                  gen_operands[1].a_select = first_is_mine ? A_SIN : A_COS;
+                end
+                if (l == 0) begin
+                  gen_operands[0].b_select = rot_second[0] ? B_JO : B_JE;
+                end
+                else begin
+                  gen_operands[1].b_select = rot_second[0] ? B_JO : B_JE;
+                end
+                if (l == 0) begin
+                  gen_operands[0].c_select = C_CHAIN;
+                end
+                else begin
+                  gen_operands[1].c_select = C_CHAIN;
+                end
+                if (l == 0) begin
+                  gen_writeback[0].memory = MEM_J;
+                end
+                else begin
+                  gen_writeback[1].memory = MEM_J;
+                end
+                if (l == 0) begin
+                  gen_writeback[0].address = first_is_mine ? {rot_first[4:1], stream_row} : {rot_second[4:1], stream_row};
+                end
+                else begin
+                  gen_writeback[1].address = first_is_mine ? {rot_first[4:1], stream_row} : {rot_second[4:1], stream_row};
+                end
+                if (l == 0) begin
+                  gen_writeback[0].check = 1'b1;
+                end
+                else begin
+                  gen_writeback[1].check = 1'b1;
+                end
               end
-              gen_operands[l].bank = stream_bank;
-              gen_writeback[l].valid = 6'(stream_row) < n;
+              if (l == 0) begin
+                gen_operands[0].bank = stream_bank;
+              end
+              else begin
+                gen_operands[1].bank = stream_bank;
+              end
+              if (l == 0) begin
+                gen_writeback[0].valid = 6'(stream_row) < n;
+              end
+              else begin
+                gen_writeback[1].valid = 6'(stream_row) < n;
+              end
             end
             gen_advance = 1'b1;
           end
@@ -1155,38 +1436,128 @@ module qp_seq (
             if (stream_index == drop_slot) begin
               gen_r_read[drop_slot[0]] = 1'b1;
               gen_r_address[drop_slot[0]] = {drop_slot[4:1], 5'(final_column + 6'd1)};
-              gen_operands[stream_index[0]].a_select = drop_slot[0] ? A_RO : A_RE;
-              gen_operands[stream_index[0]].b_select = drop_slot[0] ? B_RO : B_RE;
+              if (stream_index[0] == 1'b0) begin
+                gen_operands[0].a_select = drop_slot[0] ? A_RO : A_RE;
+              end
+              else begin
+                gen_operands[1].a_select = drop_slot[0] ? A_RO : A_RE;
+              end
+              if (stream_index[0] == 1'b0) begin
+                gen_operands[0].b_select = drop_slot[0] ? B_RO : B_RE;
+              end
+              else begin
+                gen_operands[1].b_select = drop_slot[0] ? B_RO : B_RE;
+              end
             end
             else begin
               gen_r_read[final_column[0]] = 1'b1;
               gen_r_address[final_column[0]] = {final_column[4:1], stream_index};
-              gen_operands[stream_index[0]].a_select = final_column[0] ? A_RO : A_RE;
-              gen_operands[stream_index[0]].b_select = final_column[0] ? B_RO : B_RE;
+              if (stream_index[0] == 1'b0) begin
+                gen_operands[0].a_select = final_column[0] ? A_RO : A_RE;
+              end
+              else begin
+                gen_operands[1].a_select = final_column[0] ? A_RO : A_RE;
+              end
+              if (stream_index[0] == 1'b0) begin
+                gen_operands[0].b_select = final_column[0] ? B_RO : B_RE;
+              end
+              else begin
+                gen_operands[1].b_select = final_column[0] ? B_RO : B_RE;
+              end
             end
             if (skip_bits[stream_index]) begin
-              gen_operands[stream_index[0]].b_select = B_ONE;
-              gen_writeback[stream_index[0]].memory = MEM_R;
-              gen_writeback[stream_index[0]].address = {stream_index[4:1], final_column[4:0]};
-              gen_writeback[stream_index[0]].check = 1'b1;
+              if (stream_index[0] == 1'b0) begin
+                gen_operands[0].b_select = B_ONE;
+              end
+              else begin
+                gen_operands[1].b_select = B_ONE;
+              end
+              if (stream_index[0] == 1'b0) begin
+                gen_writeback[0].memory = MEM_R;
+              end
+              else begin
+                gen_writeback[1].memory = MEM_R;
+              end
+              if (stream_index[0] == 1'b0) begin
+                gen_writeback[0].address = {stream_index[4:1], final_column[4:0]};
+              end
+              else begin
+                gen_writeback[1].address = {stream_index[4:1], final_column[4:0]};
+              end
+              if (stream_index[0] == 1'b0) begin
+                gen_writeback[0].check = 1'b1;
+              end
+              else begin
+                gen_writeback[1].check = 1'b1;
+              end
             end
             else begin
-              gen_operands[stream_index[0]].a_select = A_COS;
+              if (stream_index[0] == 1'b0) begin
+                gen_operands[0].a_select = A_COS;
+              end
+              else begin
+                gen_operands[1].a_select = A_COS;
+              end
             end
-            gen_operands[stream_index[0]].c_select = C_NEG_ZERO;
+            if (stream_index[0] == 1'b0) begin
+              gen_operands[0].c_select = C_NEG_ZERO;
+            end
+            else begin
+              gen_operands[1].c_select = C_NEG_ZERO;
+            end
           end
           else begin
             gen_r_read[rot_second[0]] = 1'b1;
             gen_r_address[rot_second[0]] = {rot_second[4:1], 5'(final_column + 6'd1)};
-            gen_operands[stream_index[0]].a_select = A_SIN;
-            gen_operands[stream_index[0]].b_select = rot_second[0] ? B_RO : B_RE;
-            gen_operands[stream_index[0]].c_select = C_CHAIN;
-            gen_writeback[stream_index[0]].memory = MEM_R;
-            gen_writeback[stream_index[0]].address = {stream_index[4:1], final_column[4:0]};
-            gen_writeback[stream_index[0]].check = 1'b1;
+            if (stream_index[0] == 1'b0) begin
+              gen_operands[0].a_select = A_SIN;
+            end
+            else begin
+              gen_operands[1].a_select = A_SIN;
+            end
+            if (stream_index[0] == 1'b0) begin
+              gen_operands[0].b_select = rot_second[0] ? B_RO : B_RE;
+            end
+            else begin
+              gen_operands[1].b_select = rot_second[0] ? B_RO : B_RE;
+            end
+            if (stream_index[0] == 1'b0) begin
+              gen_operands[0].c_select = C_CHAIN;
+            end
+            else begin
+              gen_operands[1].c_select = C_CHAIN;
+            end
+            if (stream_index[0] == 1'b0) begin
+              gen_writeback[0].memory = MEM_R;
+            end
+            else begin
+              gen_writeback[1].memory = MEM_R;
+            end
+            if (stream_index[0] == 1'b0) begin
+              gen_writeback[0].address = {stream_index[4:1], final_column[4:0]};
+            end
+            else begin
+              gen_writeback[1].address = {stream_index[4:1], final_column[4:0]};
+            end
+            if (stream_index[0] == 1'b0) begin
+              gen_writeback[0].check = 1'b1;
+            end
+            else begin
+              gen_writeback[1].check = 1'b1;
+            end
           end
-          gen_operands[stream_index[0]].bank = stream_bank;
-          gen_writeback[stream_index[0]].valid = (final_column <= 6'(drop_last)) && !(skip_bits[stream_index] && stream_cycle[2]);
+          if (stream_index[0] == 1'b0) begin
+            gen_operands[0].bank = stream_bank;
+          end
+          else begin
+            gen_operands[1].bank = stream_bank;
+          end
+          if (stream_index[0] == 1'b0) begin
+            gen_writeback[0].valid = (final_column <= 6'(drop_last)) && !(skip_bits[stream_index] && stream_cycle[2]);
+          end
+          else begin
+            gen_writeback[1].valid = (final_column <= 6'(drop_last)) && !(skip_bits[stream_index] && stream_cycle[2]);
+          end
           gen_advance = 1'b1;
         end
       end
@@ -1196,13 +1567,48 @@ module qp_seq (
         gen_v_address = V_U_PLUS;
         gen_action.code = ACT_MOVE;
         gen_action.argument = V_U + 9'(q);
-        gen_operands[q[0]].a_select = A_CARRIED;
-        gen_operands[q[0]].b_select = B_ONE;
-        gen_operands[q[0]].c_select = C_NEG_ZERO;
-        gen_writeback[q[0]].valid = 1'b1;
-        gen_writeback[q[0]].memory = MEM_R;
-        gen_writeback[q[0]].address = {q[4:1], q[4:0]};
-        gen_writeback[q[0]].check = 1'b1;
+        if (q[0] == 1'b0) begin
+          gen_operands[0].a_select = A_CARRIED;
+        end
+        else begin
+          gen_operands[1].a_select = A_CARRIED;
+        end
+        if (q[0] == 1'b0) begin
+          gen_operands[0].b_select = B_ONE;
+        end
+        else begin
+          gen_operands[1].b_select = B_ONE;
+        end
+        if (q[0] == 1'b0) begin
+          gen_operands[0].c_select = C_NEG_ZERO;
+        end
+        else begin
+          gen_operands[1].c_select = C_NEG_ZERO;
+        end
+        if (q[0] == 1'b0) begin
+          gen_writeback[0].valid = 1'b1;
+        end
+        else begin
+          gen_writeback[1].valid = 1'b1;
+        end
+        if (q[0] == 1'b0) begin
+          gen_writeback[0].memory = MEM_R;
+        end
+        else begin
+          gen_writeback[1].memory = MEM_R;
+        end
+        if (q[0] == 1'b0) begin
+          gen_writeback[0].address = {q[4:1], q[4:0]};
+        end
+        else begin
+          gen_writeback[1].address = {q[4:1], q[4:0]};
+        end
+        if (q[0] == 1'b0) begin
+          gen_writeback[0].check = 1'b1;
+        end
+        else begin
+          gen_writeback[1].check = 1'b1;
+        end
         gen_advance = 1'b1;
         gen_last = 1'b1;
       end
@@ -1232,12 +1638,42 @@ module qp_seq (
         if (q >= 6'd2 && count_index <= 6'(drop_last)) begin
           gen_r_read[drop_slot[0]] = 1'b1;
           gen_r_address[drop_slot[0]] = {drop_slot[4:1], 5'(count_index + 6'd1)};
-          gen_operands[count_index[0]].a_select = drop_slot[0] ? A_RO : A_RE;
-          gen_operands[count_index[0]].b_select = B_ONE;
-          gen_operands[count_index[0]].c_select = C_NEG_ZERO;
-          gen_writeback[count_index[0]].valid = 1'b1;
-          gen_writeback[count_index[0]].rf_write = 1'b1;
-          gen_writeback[count_index[0]].rf_word = count_index[4:0];
+          if (count_index[0] == 1'b0) begin
+            gen_operands[0].a_select = drop_slot[0] ? A_RO : A_RE;
+          end
+          else begin
+            gen_operands[1].a_select = drop_slot[0] ? A_RO : A_RE;
+          end
+          if (count_index[0] == 1'b0) begin
+            gen_operands[0].b_select = B_ONE;
+          end
+          else begin
+            gen_operands[1].b_select = B_ONE;
+          end
+          if (count_index[0] == 1'b0) begin
+            gen_operands[0].c_select = C_NEG_ZERO;
+          end
+          else begin
+            gen_operands[1].c_select = C_NEG_ZERO;
+          end
+          if (count_index[0] == 1'b0) begin
+            gen_writeback[0].valid = 1'b1;
+          end
+          else begin
+            gen_writeback[1].valid = 1'b1;
+          end
+          if (count_index[0] == 1'b0) begin
+            gen_writeback[0].rf_write = 1'b1;
+          end
+          else begin
+            gen_writeback[1].rf_write = 1'b1;
+          end
+          if (count_index[0] == 1'b0) begin
+            gen_writeback[0].rf_word = count_index[4:0];
+          end
+          else begin
+            gen_writeback[1].rf_word = count_index[4:0];
+          end
         end
         gen_advance = 1'b1;
         gen_last = (q < 6'd2) || (count_index >= 6'(drop_last));
@@ -1248,13 +1684,48 @@ module qp_seq (
         if (!shift_empty) begin
           gen_r_read[count_beat[0]] = 1'b1;
           gen_r_address[count_beat[0]] = {count_beat[4:1], 5'(count_index + 6'd1)};
-          gen_operands[count_beat[0]].a_select = count_beat[0] ? A_RO : A_RE;
-          gen_operands[count_beat[0]].b_select = B_ONE;
-          gen_operands[count_beat[0]].c_select = C_NEG_ZERO;
-          gen_writeback[count_beat[0]].valid = 1'b1;
-          gen_writeback[count_beat[0]].memory = MEM_R;
-          gen_writeback[count_beat[0]].address = {count_beat[4:1], count_index[4:0]};
-          gen_writeback[count_beat[0]].check = 1'b1;
+          if (count_beat[0] == 1'b0) begin
+            gen_operands[0].a_select = count_beat[0] ? A_RO : A_RE;
+          end
+          else begin
+            gen_operands[1].a_select = count_beat[0] ? A_RO : A_RE;
+          end
+          if (count_beat[0] == 1'b0) begin
+            gen_operands[0].b_select = B_ONE;
+          end
+          else begin
+            gen_operands[1].b_select = B_ONE;
+          end
+          if (count_beat[0] == 1'b0) begin
+            gen_operands[0].c_select = C_NEG_ZERO;
+          end
+          else begin
+            gen_operands[1].c_select = C_NEG_ZERO;
+          end
+          if (count_beat[0] == 1'b0) begin
+            gen_writeback[0].valid = 1'b1;
+          end
+          else begin
+            gen_writeback[1].valid = 1'b1;
+          end
+          if (count_beat[0] == 1'b0) begin
+            gen_writeback[0].memory = MEM_R;
+          end
+          else begin
+            gen_writeback[1].memory = MEM_R;
+          end
+          if (count_beat[0] == 1'b0) begin
+            gen_writeback[0].address = {count_beat[4:1], count_index[4:0]};
+          end
+          else begin
+            gen_writeback[1].address = {count_beat[4:1], count_index[4:0]};
+          end
+          if (count_beat[0] == 1'b0) begin
+            gen_writeback[0].check = 1'b1;
+          end
+          else begin
+            gen_writeback[1].check = 1'b1;
+          end
         end
         gen_advance = 1'b1;
         gen_last = shift_empty || ((count_beat == 7'(drop_slot) - 7'd1) && (count_index >= 6'(drop_last)));
@@ -1274,7 +1745,7 @@ module qp_seq (
                         && (sweep_urgent.skip || (clock_count - sweep_urgent.time_issued >= 12'd6))
                         && !(sweep_first_valid && sweep_first.row == sweep_urgent.row - 5'd1
                              && sweep_first.column <= sweep_urgent.column);
-        b_entry = b_from_urgent ? sweep_urgent : sweep_fifo[sweep_head];
+        b_entry = b_from_urgent ? sweep_urgent : sweep_head_entry;
         b_ready = b_from_urgent
                   || (sweep_count != 4'd0 && (b_entry.skip || (clock_count - b_entry.time_issued >= 12'd6)));
         b_row = b_entry.row;
@@ -1285,22 +1756,87 @@ module qp_seq (
           gen_r_read[below_row[0]] = 1'b1;
           gen_r_address[below_row[0]] = {below_row[4:1], 5'(b_column + 5'd1)};
           if (b_entry.skip) begin
-            gen_operands[b_column[0]].a_select = below_row[0] ? A_RO : A_RE;
-            gen_operands[b_column[0]].b_select = B_ONE;
-            gen_operands[b_column[0]].c_select = C_NEG_ZERO;
+            if (b_column[0] == 1'b0) begin
+              gen_operands[0].a_select = below_row[0] ? A_RO : A_RE;
+            end
+            else begin
+              gen_operands[1].a_select = below_row[0] ? A_RO : A_RE;
+            end
+            if (b_column[0] == 1'b0) begin
+              gen_operands[0].b_select = B_ONE;
+            end
+            else begin
+              gen_operands[1].b_select = B_ONE;
+            end
+            if (b_column[0] == 1'b0) begin
+              gen_operands[0].c_select = C_NEG_ZERO;
+            end
+            else begin
+              gen_operands[1].c_select = C_NEG_ZERO;
+            end
           end
           else begin
-            gen_operands[b_column[0]].a_select = A_COS;
-            gen_operands[b_column[0]].b_select = below_row[0] ? B_RO : B_RE;
-            gen_operands[b_column[0]].c_select = C_RF;
-            gen_operands[b_column[0]].rf_read = b_column;
-            gen_operands[b_column[0]].bank = b_row[0];
+            if (b_column[0] == 1'b0) begin
+              gen_operands[0].a_select = A_COS;
+            end
+            else begin
+              gen_operands[1].a_select = A_COS;
+            end
+            if (b_column[0] == 1'b0) begin
+              gen_operands[0].b_select = below_row[0] ? B_RO : B_RE;
+            end
+            else begin
+              gen_operands[1].b_select = below_row[0] ? B_RO : B_RE;
+            end
+            if (b_column[0] == 1'b0) begin
+              gen_operands[0].c_select = C_RF;
+            end
+            else begin
+              gen_operands[1].c_select = C_RF;
+            end
+            if (b_column[0] == 1'b0) begin
+              gen_operands[0].rf_read = b_column;
+            end
+            else begin
+              gen_operands[1].rf_read = b_column;
+            end
+            if (b_column[0] == 1'b0) begin
+              gen_operands[0].bank = b_row[0];
+            end
+            else begin
+              gen_operands[1].bank = b_row[0];
+            end
           end
-          gen_writeback[b_column[0]].valid = 1'b1;
-          gen_writeback[b_column[0]].rf_write = 1'b1;
-          gen_writeback[b_column[0]].rf_word = b_column;
-          gen_writeback[b_column[0]].memory = MEM_R;
-          gen_writeback[b_column[0]].address = {b_column[4:1], 5'(b_row + 5'd1)};
+          if (b_column[0] == 1'b0) begin
+            gen_writeback[0].valid = 1'b1;
+          end
+          else begin
+            gen_writeback[1].valid = 1'b1;
+          end
+          if (b_column[0] == 1'b0) begin
+            gen_writeback[0].rf_write = 1'b1;
+          end
+          else begin
+            gen_writeback[1].rf_write = 1'b1;
+          end
+          if (b_column[0] == 1'b0) begin
+            gen_writeback[0].rf_word = b_column;
+          end
+          else begin
+            gen_writeback[1].rf_word = b_column;
+          end
+          if (b_column[0] == 1'b0) begin
+            gen_writeback[0].memory = MEM_R;
+          end
+          else begin
+            gen_writeback[1].memory = MEM_R;
+          end
+          if (b_column[0] == 1'b0) begin
+            gen_writeback[0].address = {b_column[4:1], 5'(b_row + 5'd1)};
+          end
+          else begin
+            gen_writeback[1].address = {b_column[4:1], 5'(b_row + 5'd1)};
+          end
         end
         // A: the product -s g_c
         a_room = (sweep_column == sweep_row + 5'd2) ? !sweep_urgent_valid
@@ -1323,15 +1859,60 @@ module qp_seq (
           if (a_clear && (a_lane_free || skip_bits[sweep_row])) begin
             sweep_issue_a = 1'b1;
             if (sweep_column <= drop_last && !skip_bits[sweep_row]) begin
-              gen_operands[sweep_column[0]].a_select = A_SIN;
-              gen_operands[sweep_column[0]].a_negate = 1'b1;
-              gen_operands[sweep_column[0]].b_select = B_RF;
-              gen_operands[sweep_column[0]].rf_read = sweep_column;
-              gen_operands[sweep_column[0]].c_select = C_NEG_ZERO;
-              gen_operands[sweep_column[0]].bank = sweep_row[0];
-              gen_writeback[sweep_column[0]].valid = 1'b1;
-              gen_writeback[sweep_column[0]].rf_write = 1'b1;
-              gen_writeback[sweep_column[0]].rf_word = sweep_column;
+              if (sweep_column[0] == 1'b0) begin
+                gen_operands[0].a_select = A_SIN;
+              end
+              else begin
+                gen_operands[1].a_select = A_SIN;
+              end
+              if (sweep_column[0] == 1'b0) begin
+                gen_operands[0].a_negate = 1'b1;
+              end
+              else begin
+                gen_operands[1].a_negate = 1'b1;
+              end
+              if (sweep_column[0] == 1'b0) begin
+                gen_operands[0].b_select = B_RF;
+              end
+              else begin
+                gen_operands[1].b_select = B_RF;
+              end
+              if (sweep_column[0] == 1'b0) begin
+                gen_operands[0].rf_read = sweep_column;
+              end
+              else begin
+                gen_operands[1].rf_read = sweep_column;
+              end
+              if (sweep_column[0] == 1'b0) begin
+                gen_operands[0].c_select = C_NEG_ZERO;
+              end
+              else begin
+                gen_operands[1].c_select = C_NEG_ZERO;
+              end
+              if (sweep_column[0] == 1'b0) begin
+                gen_operands[0].bank = sweep_row[0];
+              end
+              else begin
+                gen_operands[1].bank = sweep_row[0];
+              end
+              if (sweep_column[0] == 1'b0) begin
+                gen_writeback[0].valid = 1'b1;
+              end
+              else begin
+                gen_writeback[1].valid = 1'b1;
+              end
+              if (sweep_column[0] == 1'b0) begin
+                gen_writeback[0].rf_write = 1'b1;
+              end
+              else begin
+                gen_writeback[1].rf_write = 1'b1;
+              end
+              if (sweep_column[0] == 1'b0) begin
+                gen_writeback[0].rf_word = sweep_column;
+              end
+              else begin
+                gen_writeback[1].rf_word = sweep_column;
+              end
             end
           end
         end
@@ -1345,8 +1926,18 @@ module qp_seq (
     if (rec_grant) begin
       for (int l = 0; l < 2; l++) begin
         if (rec_use_lane[l]) begin
-          gen_operands[l] = rec_operands[l];
-          gen_writeback[l] = rec_writeback[l];
+          if (l == 0) begin
+            gen_operands[0] = rec_operands[0];
+          end
+          else begin
+            gen_operands[1] = rec_operands[1];
+          end
+          if (l == 0) begin
+            gen_writeback[0] = rec_writeback[0];
+          end
+          else begin
+            gen_writeback[1] = rec_writeback[1];
+          end
         end
         if (rec_r_read[l]) begin
           gen_r_read[l] = 1'b1;
@@ -1636,10 +2227,10 @@ module qp_seq (
     for (int l = 0; l < 2; l++) begin
       j_read_address_q[l] <= gen_j_address[l];
       r_read_address_q[l] <= gen_r_address[l];
-      stage1_operands[l] <= gen_operands[l];
-      stage2_operands[l] <= stage1_operands[l];
-      stage3_operands[l] <= stage2_operands[l];
     end
+    stage1_operands <= gen_operands;
+    stage2_operands <= stage1_operands;
+    stage3_operands <= stage2_operands;
     h_address_q <= gen_h_address;
     c_address_q <= gen_c_address;
     v_read_address_q <= gen_v_address;
@@ -1653,6 +2244,8 @@ module qp_seq (
 
   assign wb[0] = stage_writeback[0][7];
   assign wb[1] = stage_writeback[1][7];
+  assign stage2_writeback[0] = stage_writeback[0][2];
+  assign stage2_writeback[1] = stage_writeback[1][2];
 
   // MACRO PORTS
   always_comb begin
@@ -1690,7 +2283,8 @@ module qp_seq (
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       operands_t o;
-      o = stage3_operands[l];
+      o = (l == 0) ? stage3_operands[0] : stage3_operands[1];
+      operand_chain[l] = (o.c_select == C_CHAIN);
       case (o.a_select)
         A_ZERO:       operand_a[l] = 32'd0;
         A_ONE:        operand_a[l] = FP_ONE;
@@ -1761,8 +2355,8 @@ module qp_seq (
       lane_valid_q[1] <= 1'b0;
     end
     else begin
-      lane_valid_q[0] <= stage_writeback[0][2].valid;
-      lane_valid_q[1] <= stage_writeback[1][2].valid;
+      lane_valid_q[0] <= stage2_writeback[0].valid;
+      lane_valid_q[1] <= stage2_writeback[1].valid;
     end
   end
 
@@ -1771,7 +2365,7 @@ module qp_seq (
       lane_a_q[l] <= operand_a[l];
       lane_b_q[l] <= operand_b[l];
       lane_c_q[l] <= operand_c[l];
-      lane_chain_q[l] <= (stage3_operands[l].c_select == C_CHAIN);
+      lane_chain_q[l] <= operand_chain[l];
     end
   end
 
@@ -2411,7 +3005,8 @@ module qp_seq (
   // ==========================================================================
   // CARRY SWEEP
   // ==========================================================================
-  assign sweep_first = (sweep_count != 4'd0) ? sweep_fifo[sweep_head] : sweep_staged;
+  assign sweep_head_entry = sweep_fifo[sweep_head];
+  assign sweep_first = (sweep_count != 4'd0) ? sweep_head_entry : sweep_staged;
   assign sweep_first_valid = (sweep_count != 4'd0) || sweep_push;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -2473,11 +3068,11 @@ module qp_seq (
       end
       if (sweep_issue_a && sweep_column <= drop_last && sweep_column == sweep_row + 5'd2) begin
         sweep_urgent_valid <= 1'b1;
-        sweep_urgent <= '{skip: skip_bits[sweep_row], row: sweep_row, column: sweep_column, time_issued: clock_count};
+        sweep_urgent <= {skip_bits[sweep_row], sweep_row, sweep_column, clock_count};
       end
       // a new entry waits one cycle in a staging register before it enters the queue
       sweep_push <= sweep_issue_a && (sweep_column <= drop_last) && (sweep_column != sweep_row + 5'd2);
-      sweep_staged <= '{skip: skip_bits[sweep_row], row: sweep_row, column: sweep_column, time_issued: clock_count};
+      sweep_staged <= {skip_bits[sweep_row], sweep_row, sweep_column, clock_count};
       if (sweep_push) begin
         sweep_fifo[sweep_tail] <= sweep_staged;
         sweep_tail <= sweep_tail + 3'd1;
@@ -2632,7 +3227,12 @@ module qp_seq (
           end
           if (gen_last) begin
             phase <= PH_DRAIN;
-            phase_after <= (phase == PH_START_DOT) ? PH_START_X : PH_NORMS;
+            if ((phase == PH_START_DOT)) begin
+              phase_after <= PH_START_X;
+            end
+            else begin
+              phase_after <= PH_NORMS;
+            end
             drain_count <= 5'(DRAIN_CYCLES);
           end
         end
@@ -2644,7 +3244,12 @@ module qp_seq (
           end
           if (gen_last) begin
             phase <= PH_DRAIN;
-            phase_after <= (phase == PH_START_X) ? PH_SCAN : PH_MULTIPLIERS;
+            if ((phase == PH_START_X)) begin
+              phase_after <= PH_SCAN;
+            end
+            else begin
+              phase_after <= PH_MULTIPLIERS;
+            end
             drain_count <= 5'(DRAIN_CYCLES);
           end
         end
@@ -2815,7 +3420,12 @@ module qp_seq (
           count_beat <= 7'd0;
           count_cycle <= 8'd0;
           count_index <= 6'd0;
-          phase <= t2_infinite ? PH_MULTIPLIERS : PH_STEP_X;
+          if (t2_infinite) begin
+            phase <= PH_MULTIPLIERS;
+          end
+          else begin
+            phase <= PH_STEP_X;
+          end
         end
 
         PH_MULTIPLIERS: begin
@@ -2827,7 +3437,12 @@ module qp_seq (
           end
           if (gen_last) begin
             phase <= PH_DRAIN;
-            phase_after <= full_step ? PH_ADD : PH_DROP_LIST;
+            if (full_step) begin
+              phase_after <= PH_ADD;
+            end
+            else begin
+              phase_after <= PH_DROP_LIST;
+            end
             drain_count <= 5'(DRAIN_CYCLES);
             drop_slot <= ratio_slot;
           end
@@ -2836,7 +3451,12 @@ module qp_seq (
         PH_ADD, PH_DROP_STREAM: begin
           if (stream_done && !rec_running) begin
             phase <= PH_DRAIN;
-            phase_after <= (phase == PH_ADD) ? PH_ADD_FINISH : PH_DROP_FINISH;
+            if ((phase == PH_ADD)) begin
+              phase_after <= PH_ADD_FINISH;
+            end
+            else begin
+              phase_after <= PH_DROP_FINISH;
+            end
             drain_count <= 5'(DRAIN_CYCLES);
           end
         end
