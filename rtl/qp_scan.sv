@@ -170,8 +170,10 @@ module qp_scan (
   logic        other_zero [2];
   logic signed [9:0] new_exponent;
   logic signed [9:0] field_difference;
-  logic [50:0] difference_sum [2];
-  logic [50:0] difference_carry [2];
+  logic [50:0] new_sum [2];
+  logic [50:0] new_carry [2];
+  logic [50:0] old_sum_scaled [2];
+  logic [50:0] old_carry_scaled [2];
   logic        class_less [2];
   logic        both_positive [2];
   logic        both_negative [2];
@@ -192,23 +194,15 @@ module qp_scan (
   assign other_zero[1] = best_zero;
   // An entry that is not valid is never compared, so each copy of u_smaller
   // differs there by its own input bit and synthesis keeps the copies apart.
-  logic [7:0]  doubled_copy;
+  logic [15:0] doubled_copy;
 
-  assign doubled_copy = {8{u_smaller}} | ({8{~in_valid}} & in_b[7:0]);
+  assign doubled_copy = {16{u_smaller}} | ({16{~in_valid}} & in_b[15:0]);
   assign field_difference = 10'(field_u) - 10'(field_r);
   assign new_exponent = field_difference - 10'(u_smaller);
 
   for (genvar k = 0; k < 2; k++) begin : g_candidate
-    logic [50:0] new_sum;
-    logic [50:0] new_carry;
-    logic [50:0] new_sum_scaled;
-    logic [50:0] new_carry_scaled;
     logic [50:0] old_sum;
     logic [50:0] old_carry;
-    logic [50:0] old_sum_scaled;
-    logic [50:0] old_carry_scaled;
-    logic [50:0] partial_sum;
-    logic [50:0] partial_carry;
 
     // u_new r_other and r_new u_other
     qp_mul24 #(
@@ -220,8 +214,8 @@ module qp_scan (
       .one      (other_r_digits[k][38:26]),
       .two      (other_r_digits[k][25:13]),
       .negative (other_r_digits[k][12:0]),
-      .sum      (new_sum),
-      .carry    (new_carry)
+      .sum      (new_sum[k]),
+      .carry    (new_carry[k])
     );
 
     qp_mul24 #(
@@ -237,18 +231,9 @@ module qp_scan (
       .carry    (old_carry)
     );
 
-    assign new_sum_scaled[25:0] = doubled_copy[4*k] ? {new_sum[24:0], 1'b0} : new_sum[25:0];
-    assign new_sum_scaled[50:26] = doubled_copy[4*k+1] ? new_sum[49:25] : new_sum[50:26];
-    assign new_carry_scaled[25:0] = doubled_copy[4*k+2] ? {new_carry[24:0], 1'b0} : new_carry[25:0];
-    assign new_carry_scaled[50:26] = doubled_copy[4*k+3] ? new_carry[49:25] : new_carry[50:26];
-    assign old_sum_scaled = other_u_doubled[k] ? {old_sum[49:0], 1'b0} : old_sum;
-    assign old_carry_scaled = other_u_doubled[k] ? {old_carry[49:0], 1'b0} : old_carry;
-
-    // new - other as new_sum + new_carry + ~old_sum + ~old_carry + 2, one +1 in each free low bit
-    assign partial_sum = new_sum_scaled ^ new_carry_scaled ^ ~old_sum_scaled;
-    assign partial_carry = {(new_sum_scaled[49:0] & new_carry_scaled[49:0]) | (~old_sum_scaled[49:0] & (new_sum_scaled[49:0] | new_carry_scaled[49:0])), 1'b1};
-    assign difference_sum[k] = partial_sum ^ partial_carry ^ ~old_carry_scaled;
-    assign difference_carry[k] = {(partial_sum[49:0] & partial_carry[49:0]) | (~old_carry_scaled[49:0] & (partial_sum[49:0] | partial_carry[49:0])), 1'b1};
+    // the new product is doubled in the next stage
+    assign old_sum_scaled[k] = other_u_doubled[k] ? {old_sum[49:0], 1'b0} : old_sum;
+    assign old_carry_scaled[k] = other_u_doubled[k] ? {old_carry[49:0], 1'b0} : old_carry;
 
     // sign classes order negative, zero, positive
     assign class_less[k] = (negative_u & ~other_negative[k]) | (zero_u & ~other_negative[k] & ~other_zero[k]);
@@ -263,8 +248,11 @@ module qp_scan (
     assign exponent_equal[k] = u_smaller ? (exponent_gap == 11'sd1) : (exponent_gap == 11'sd0);
   end
 
-  logic [50:0] entry1_difference_sum [2];
-  logic [50:0] entry1_difference_carry [2];
+  logic [50:0] entry1_new_sum [2];
+  logic [50:0] entry1_new_carry [2];
+  logic [50:0] entry1_old_sum [2];
+  logic [50:0] entry1_old_carry [2];
+  logic [15:0] entry1_doubled_copy;
   logic [1:0]  entry1_class_less;
   logic [1:0]  entry1_both_positive;
   logic [1:0]  entry1_both_negative;
@@ -294,9 +282,12 @@ module qp_scan (
     entry1_exponent <= new_exponent;
     entry1_negative <= negative_u;
     entry1_zero <= zero_u;
+    entry1_doubled_copy <= doubled_copy;
     for (int k = 0; k < 2; k++) begin
-      entry1_difference_sum[k] <= difference_sum[k];
-      entry1_difference_carry[k] <= difference_carry[k];
+      entry1_new_sum[k] <= new_sum[k];
+      entry1_new_carry[k] <= new_carry[k];
+      entry1_old_sum[k] <= old_sum_scaled[k];
+      entry1_old_carry[k] <= old_carry_scaled[k];
       entry1_class_less[k] <= class_less[k];
       entry1_both_positive[k] <= both_positive[k];
       entry1_both_negative[k] <= both_negative[k];
@@ -314,15 +305,36 @@ module qp_scan (
   logic [1:0]  less_than;
 
   for (genvar k = 0; k < 2; k++) begin : g_compare
+    logic [50:0] new_sum_scaled;
+    logic [50:0] new_carry_scaled;
+    logic [50:0] partial_sum;
+    logic [50:0] partial_carry;
+    logic [50:0] difference_sum;
+    logic [50:0] difference_carry;
     logic [50:0] difference;
     logic        difference_negative;
     logic        difference_zero;
 
+    assign new_sum_scaled[12:0] = entry1_doubled_copy[8*k] ? {entry1_new_sum[k][11:0], 1'b0} : entry1_new_sum[k][12:0];
+    assign new_sum_scaled[25:13] = entry1_doubled_copy[8*k+1] ? entry1_new_sum[k][24:12] : entry1_new_sum[k][25:13];
+    assign new_sum_scaled[38:26] = entry1_doubled_copy[8*k+2] ? entry1_new_sum[k][37:25] : entry1_new_sum[k][38:26];
+    assign new_sum_scaled[50:39] = entry1_doubled_copy[8*k+3] ? entry1_new_sum[k][49:38] : entry1_new_sum[k][50:39];
+    assign new_carry_scaled[12:0] = entry1_doubled_copy[8*k+4] ? {entry1_new_carry[k][11:0], 1'b0} : entry1_new_carry[k][12:0];
+    assign new_carry_scaled[25:13] = entry1_doubled_copy[8*k+5] ? entry1_new_carry[k][24:12] : entry1_new_carry[k][25:13];
+    assign new_carry_scaled[38:26] = entry1_doubled_copy[8*k+6] ? entry1_new_carry[k][37:25] : entry1_new_carry[k][38:26];
+    assign new_carry_scaled[50:39] = entry1_doubled_copy[8*k+7] ? entry1_new_carry[k][49:38] : entry1_new_carry[k][50:39];
+
+    // new - other as new_sum + new_carry + ~old_sum + ~old_carry + 2, one +1 in each free low bit
+    assign partial_sum = new_sum_scaled ^ new_carry_scaled ^ ~entry1_old_sum[k];
+    assign partial_carry = {(new_sum_scaled[49:0] & new_carry_scaled[49:0]) | (~entry1_old_sum[k][49:0] & (new_sum_scaled[49:0] | new_carry_scaled[49:0])), 1'b1};
+    assign difference_sum = partial_sum ^ partial_carry ^ ~entry1_old_carry[k];
+    assign difference_carry = {(partial_sum[49:0] & partial_carry[49:0]) | (~entry1_old_carry[k][49:0] & (partial_sum[49:0] | partial_carry[49:0])), 1'b1};
+
     qp_prefix_adder #(
       .WIDTH (51)
     ) u_difference (
-      .x              (entry1_difference_sum[k]),
-      .y              (entry1_difference_carry[k]),
+      .x              (difference_sum),
+      .y              (difference_carry),
       .sum            (difference),
       .sum_plus_one   (),
       .carry          (),
@@ -331,8 +343,7 @@ module qp_scan (
 
     // x + y is zero exactly when each sum bit cancels the carry from below
     assign difference_negative = difference[50];
-    assign difference_zero = ((entry1_difference_sum[k] ^ entry1_difference_carry[k])
-                             == {entry1_difference_sum[k][49:0] | entry1_difference_carry[k][49:0], 1'b0});
+    assign difference_zero = ((difference_sum ^ difference_carry) == {difference_sum[49:0] | difference_carry[49:0], 1'b0});
 
     assign less_than[k] = entry1_class_less[k]
                         | (entry1_both_positive[k] & (entry1_exponent_less[k] | (entry1_exponent_equal[k] & difference_negative)))
