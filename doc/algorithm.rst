@@ -122,7 +122,8 @@ is produced inside the recurrence as fma(a, Y, -b X) * ri, with X = g_(i+1) befo
 Y = H[i+1][i+1], so that the recurrence never waits for the column stream. Columns i and i+1 of J
 are rotated with the same c and s. A skipped rotation keeps the row (R'[i][c] = g_c) and takes
 row i+1 unchanged as the new carry. Rows 0..k-1 of R shift left by one column from column k on.
-The active list and the multipliers of slots k+1..q move down by one slot.
+The list entries of slots k+1..q (slot q holds p) and the multipliers of slots k+1..q-1 move
+down by one slot. u+ keeps its own word in ``V``.
 
 Micro-architecture
 ------------------
