@@ -26,6 +26,7 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 export CORNERS = slow fast
 
 # SYNTHESIS
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
 # Mapping is done against the slow corner, where setup is signed off.
 export LIB_FILES = $(SLOW_LIB_FILES)
 export ABC_CLOCK_PERIOD_IN_PS = 8695
