@@ -286,9 +286,6 @@ module oolong_qp_tb;
   // STREAM AND INTERRUPT MONITOR
   logic [64:0] res_beats [$];              // {res_last, res_data} in arrival order
   longint      res_beat_edges [$];
-  longint      ld_beats_taken;
-  longint      ld_last_taken_edge;
-  longint      res_beats_taken;
   bit          x_checks_core;
   bit          x_checks_axi;
   logic        res_valid_before;
@@ -323,16 +320,11 @@ module oolong_qp_tb;
       if (res_valid === 1'b1) check(!$isunknown({res_last, res_data}), "res_data and res_last are known while res_valid");
     end
 
-    if (ld_valid === 1'b1 && ld_ready === 1'b1) begin
-      ld_beats_taken <= ld_beats_taken + 1;
-      if (ld_last === 1'b1) ld_last_taken_edge <= core_edge;
-    end
 
     // outputs before the first reset acts are not judged
     if (x_checks_core && res_valid === 1'b1 && res_ready === 1'b1) begin
       res_beats.push_back({res_last, res_data});
       res_beat_edges.push_back(core_edge);
-      res_beats_taken <= res_beats_taken + 1;
     end
 
     // a beat offered and not taken is held unchanged, unless the core reset has cleared the port
@@ -369,7 +361,6 @@ module oolong_qp_tb;
   logic        expect_bvalid;
   logic        expect_rvalid;
   logic [1:0]  expect_resp;
-  int          model_accesses;
 
   logic        bvalid_before;
   logic        bready_before;
@@ -378,8 +369,6 @@ module oolong_qp_tb;
   logic        rready_before;
   logic [33:0] rbeat_before;
 
-  longint      axi_write_edges [$];        // AXI edges at which writes were taken
-  longint      axi_read_edges [$];
 
   function automatic bit mapped(input logic [11:0] address);
     int word;
@@ -408,8 +397,6 @@ module oolong_qp_tb;
             "s_axi_awready and s_axi_wready take address and data at the same edge");
       check(s_axi_awready === s_axi_wready, "s_axi_awready and s_axi_wready are high together");
     end
-    if (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1) axi_write_edges.push_back(core_edge);
-    if (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1) axi_read_edges.push_back(core_edge);
 
     // a response offered and not taken is held unchanged, unless the AXI reset has cleared the slave
     if (x_checks_axi && aresetn_low_recent > 3 && s_axi_aresetn === 1'b1) begin
@@ -465,14 +452,8 @@ module oolong_qp_tb;
         end
         M_WAIT_W: model_state = M_RESP_W;
         M_WAIT_R: model_state = M_RESP_R;
-        M_RESP_W: if (s_axi_bready === 1'b1) begin
-          model_state = M_IDLE;
-          model_accesses++;
-        end
-        M_RESP_R: if (s_axi_rready === 1'b1) begin
-          model_state = M_IDLE;
-          model_accesses++;
-        end
+        M_RESP_W: if (s_axi_bready === 1'b1) model_state = M_IDLE;
+        M_RESP_R: if (s_axi_rready === 1'b1) model_state = M_IDLE;
         default: model_state = M_IDLE;
       endcase
       expect_awready = (model_state == M_GRANT_W);
@@ -504,7 +485,6 @@ module oolong_qp_tb;
   int axi_delay_max;                       // longest random wait before AW, W or AR is offered
   int axi_ready_max;                       // longest random wait before s_axi_bready or s_axi_rready
   int axi_order;                           // -1 random, 0 together, 1 address first, 2 data first
-  bit axi_abort;                           // set by a reset run to abandon accesses in flight
 
   // leave an edge's time step, so that inputs never change at an edge
   task automatic settle();
@@ -547,7 +527,7 @@ module oolong_qp_tb;
         if (address_wait > 0) axi_wait(address_wait);
         s_axi_awaddr = address;
         s_axi_awvalid = 1'b1;
-        while (address_at < 0 && !axi_abort) begin
+        while (address_at < 0) begin
           @(posedge s_axi_aclk);
           if (s_axi_awready === 1'b1) address_at = core_edge;
         end
@@ -560,7 +540,7 @@ module oolong_qp_tb;
         s_axi_wdata = data;
         s_axi_wstrb = strobes;
         s_axi_wvalid = 1'b1;
-        while (data_at < 0 && !axi_abort) begin
+        while (data_at < 0) begin
           @(posedge s_axi_aclk);
           if (s_axi_wready === 1'b1) data_at = core_edge;
         end
@@ -576,7 +556,7 @@ module oolong_qp_tb;
       if (ready_wait > 0) axi_wait(ready_wait);
       s_axi_bready = 1'b1;
       got = 1'b0;
-      while (!got && !axi_abort) begin
+      while (!got) begin
         @(posedge s_axi_aclk);
         if (s_axi_bvalid === 1'b1) begin
           got = 1'b1;
@@ -604,7 +584,7 @@ module oolong_qp_tb;
     if (address_wait > 0) axi_wait(address_wait);
     s_axi_araddr = address;
     s_axi_arvalid = 1'b1;
-    while (taken < 0 && !axi_abort) begin
+    while (taken < 0) begin
       @(posedge s_axi_aclk);
       if (s_axi_arready === 1'b1) taken = core_edge;
     end
@@ -615,7 +595,7 @@ module oolong_qp_tb;
       if (ready_wait > 0) axi_wait(ready_wait);
       s_axi_rready = 1'b1;
       got = 1'b0;
-      while (!got && !axi_abort) begin
+      while (!got) begin
         @(posedge s_axi_aclk);
         if (s_axi_rvalid === 1'b1) begin
           got = 1'b1;
@@ -818,6 +798,27 @@ module oolong_qp_tb;
     end
   end
 
+  // Edges at which the specification lets ld_ready stay low beyond the buffer's own two cycles.
+  longint hold_from [$];
+  longint hold_to [$];
+  longint solve_hold_from;                 // open hold of the running solve and its result frame, or -1
+
+  function automatic void hold_window(input longint from, input longint upto);
+    hold_from.push_back(from);
+    hold_to.push_back(upto);
+  endfunction
+
+  function automatic void close_solve_hold(input longint upto);
+    if (solve_hold_from >= 0) hold_window(solve_hold_from, upto);
+    solve_hold_from = -1;
+  endfunction
+
+  function automatic bit load_held(input longint number);
+    if (solve_hold_from >= 0 && number >= solve_hold_from) return 1'b1;
+    foreach (hold_from[i]) if (number >= hold_from[i] && number <= hold_to[i]) return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic idle_load_inputs();
     ld_valid = 1'b0;
     ld_data = {$urandom, $urandom};
@@ -826,7 +827,9 @@ module oolong_qp_tb;
 
   // Offers the beats of frame[first .. first+count-1] and returns once the last of them is taken.
   task automatic send_beats_body(input int first, input int count);
-    int gap;
+    int     gap;
+    int     run;
+    longint offered;
     settle();
     for (int i = first; i < first + count; i++) begin
       gap = 0;
@@ -838,11 +841,18 @@ module oolong_qp_tb;
       ld_valid = 1'b1;
       ld_data = frame[i][63:0];
       ld_last = frame[i][64];
+      offered = core_edge + 1;
       do @(posedge clk); while (ld_ready !== 1'b1);
       if (i == 0) frame_first_edge = core_edge;
       frame_last_edge = core_edge;
       #(skew_ns);
       idle_load_inputs();
+      // a held ld_valid sees ld_ready within two cycles unless a documented hold applies
+      run = 0;
+      for (longint e = offered; e < frame_last_edge; e++) begin
+        run = load_held(e) ? 0 : run + 1;
+        check(run <= 2, $sformatf("ld_ready low for %0d cycles at edge %0d with ld_valid held and no hold in force", run, e));
+      end
     end
   endtask
 
@@ -1021,6 +1031,7 @@ module oolong_qp_tb;
   task automatic write_start(output longint performed);
     reg_write(REG_CONTROL, 32'd1);
     performed = last_taken + 1;
+    hold_window(performed + 1, performed + 1);
   endtask
 
   // A refused start: START_REFUSED at X+1, ld_ready low for the cycle after X, nothing else.
@@ -1047,6 +1058,7 @@ module oolong_qp_tb;
     logic [31:0] data;
     write_start(solve_start);
     solves++;
+    solve_hold_from = solve_start + 1;
     expect_core_level(solve_start + 1, solve_start + 1, H_LD_READY, 1'b0, {what, ": ld_ready low after an accepted start"});
   endtask
 
@@ -1080,6 +1092,7 @@ module oolong_qp_tb;
       check(beat[63:0] === wanted, $sformatf("%s: result beat %0d is %h, expected %h", what, i, beat[63:0], wanted));
       check(beat[64] === (i == count - 1), $sformatf("%s: res_last on beat %0d is %b", what, i, beat[64]));
     end
+    close_solve_hold(result_last_edge + 1);
     core_wait(3);
     check(res_beats.size() == 0, $sformatf("%s: no beat after res_last (%0d more)", what, res_beats.size()));
     res_beats.delete();
@@ -1234,6 +1247,9 @@ module oolong_qp_tb;
     if (release_placement == AFTER) release_edge = release_edge - 1;
     drive_core_reset(1'b1, release_edge, release_placement);
     check(core_first_high[0] - core_first_low[1] >= length, "bench placed a core reset of the minimum length");
+    // a solve stops at the reset; ld_ready may be low from E1 through R3
+    close_solve_hold(core_first_high[1] + 2);
+    hold_window(core_first_low[0], core_first_high[1] + 2);
   endtask
 
   task automatic axi_reset_pulse(input longint number, input int placement, input int length, input int release_placement);
@@ -2222,6 +2238,7 @@ module oolong_qp_tb;
       if (scene_solves == 1) begin
         solves++;
         solve_start = scene_taken + 1;
+        solve_hold_from = solve_start + 1;
         wait_solve_done(what, solve_limit(record));
         receive_result(record, what);
         last_termination = status_of(record);
@@ -2620,15 +2637,11 @@ module oolong_qp_tb;
     x_checks_axi = 1'b0;
     model_on = 1'b0;
     model_state = M_IDLE;
-    model_accesses = 0;
     axi_delay_max = 0;
     axi_ready_max = 0;
     axi_order = 0;
-    axi_abort = 1'b0;
     ld_gap_max = 0;
     ld_gap_percent = 0;
-    ld_beats_taken = 0;
-    res_beats_taken = 0;
     rst_low_recent = 0;
     aresetn_low_recent = 0;
     irq_rise_phase[0] = 0;
@@ -2636,6 +2649,7 @@ module oolong_qp_tb;
     irq_before = 1'b0;
     max_add_cycles = 0;
     cycles_offset = -1;
+    solve_hold_from = -1;
     solve_timed = 1'b0;
     foreach (outcome_seen[i]) outcome_seen[i] = 0;
     max_rotation_cycles = 0;
