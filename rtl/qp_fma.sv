@@ -64,7 +64,7 @@ module qp_fma (
   assign any_nan = nan_a | nan_b | nan_c | invalid;
 
   // A zero or subnormal factor is not masked here, to keep the exponent
-  // decode out of the tree. Its product is cleared at the foot of the tree.
+  // decode out of the tree. Its product is cleared in the next stage.
   assign mantissa_a = {1'b1, a[22:0]};
   assign mantissa_b = {1'b1, b[22:0]};
   assign mantissa_c = {~zero_c, c[22:0] & {23{~zero_c}}};
@@ -110,17 +110,14 @@ module qp_fma (
   // biased exponent of window bit 74
   assign base_exponent = use_product_exponent ? (11'(field_a) + 11'(field_b) - 11'sd99) : (11'(field_c) + 11'sd1);
 
-  // The addend is aligned beside the tree, and a zero product is cleared
-  // at the foot of the tree.
+  // The addend is aligned beside the tree.
   logic [73:0] aligned;
   logic [4:0]  below_count;
   logic [23:0] below_mask;
   logic        align_sticky;
   logic        subtract;
   logic [75:0] addend;
-  logic [75:0] product_sum_kept;
-  logic [75:0] product_carry_kept;
-
+  logic [3:0]  clear_copy;
   logic [73:0] shifted;
 
   assign shifted = {mantissa_c, 50'd0} >> shift;
@@ -150,8 +147,11 @@ module qp_fma (
 
   assign subtract = sign_product ^ c[31];
   assign addend = {2'b00, aligned} ^ {76{subtract}};
-  assign product_sum_kept = product_sum & {76{~zero_product}};
-  assign product_carry_kept = product_carry & {76{~zero_product}};
+
+  // The sum of a NaN result is not used, so each copy of the zero product
+  // flag differs there by its own operand bit and synthesis keeps the copies
+  // apart.
+  assign clear_copy = {4{zero_product}} | ({4{any_nan}} & a[3:0]);
 
   logic        stage1_valid;
   logic [75:0] stage1_sum;
@@ -159,6 +159,7 @@ module qp_fma (
   logic [75:0] stage1_addend;
   logic        stage1_carry_in;
   logic        stage1_sticky;
+  logic [3:0]  stage1_clear_copy;         // the product is zero, one copy for each quarter
   logic        stage1_sign_product;
   logic        stage1_sign_c;
   logic signed [10:0] stage1_base;
@@ -179,8 +180,9 @@ module qp_fma (
   // An exact zero from a nonzero sum needs opposite signs, so the AND of the
   // two signs is the IEEE sign of every exact zero.
   always_ff @(posedge clk) begin
-    stage1_sum <= product_sum_kept;
-    stage1_carry <= product_carry_kept;
+    stage1_sum <= product_sum;
+    stage1_carry <= product_carry;
+    stage1_clear_copy <= clear_copy;
     stage1_addend <= addend;
     stage1_carry_in <= subtract & ~align_sticky;
     stage1_sticky <= align_sticky;
@@ -199,8 +201,15 @@ module qp_fma (
   logic [75:0] total;
   logic [75:0] total_plus_one;
 
-  assign window_sum = stage1_sum ^ stage1_carry ^ stage1_addend;
-  assign window_carry = ((stage1_sum & stage1_carry) | (stage1_addend & (stage1_sum | stage1_carry))) << 1;
+  logic [75:0] product_sum_kept;
+  logic [75:0] product_carry_kept;
+
+  assign product_sum_kept[37:0] = stage1_sum[37:0] & {38{~stage1_clear_copy[0]}};
+  assign product_sum_kept[75:38] = stage1_sum[75:38] & {38{~stage1_clear_copy[1]}};
+  assign product_carry_kept[37:0] = stage1_carry[37:0] & {38{~stage1_clear_copy[2]}};
+  assign product_carry_kept[75:38] = stage1_carry[75:38] & {38{~stage1_clear_copy[3]}};
+  assign window_sum = product_sum_kept ^ product_carry_kept ^ stage1_addend;
+  assign window_carry = ((product_sum_kept & product_carry_kept) | (stage1_addend & (product_sum_kept | product_carry_kept))) << 1;
 
   // A subtracted addend with a sticky remainder keeps the ones' complement,
   // because the missing +1 is taken by the fraction below the window.
