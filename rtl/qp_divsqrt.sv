@@ -224,23 +224,24 @@ module qp_divsqrt (
     assign wide_down[s] = step_down[s];
   end
 
-  for (genvar s = 0; s < STEPS; s++) begin : g_step
+  genvar step;
+  for (step = 0; step < STEPS; step++) begin : g_step
     qp_divsqrt_step u_step (
-      .residual_sum        (step_sum[s]),
-      .residual_carry      (step_carry[s]),
-      .partial             (step_partial[s]),
-      .partial_minus       (step_partial_minus[s]),
-      .position            (position >> s),
-      .digit_up            (step_up[s]),
-      .digit_down          (step_down[s]),
-      .wide_up             (wide_up[s]),
-      .wide_down           (wide_down[s]),
-      .residual_sum_next   (step_sum[s+1]),
-      .residual_carry_next (step_carry[s+1]),
-      .partial_next        (step_partial[s+1]),
-      .partial_minus_next  (step_partial_minus[s+1]),
-      .next_up             (step_up[s+1]),
-      .next_down           (step_down[s+1])
+      .residual_sum        (step_sum[step]),
+      .residual_carry      (step_carry[step]),
+      .partial             (step_partial[step]),
+      .partial_minus       (step_partial_minus[step]),
+      .position            (position >> step),
+      .digit_up            (step_up[step]),
+      .digit_down          (step_down[step]),
+      .wide_up             (wide_up[step]),
+      .wide_down           (wide_down[step]),
+      .residual_sum_next   (step_sum[step+1]),
+      .residual_carry_next (step_carry[step+1]),
+      .partial_next        (step_partial[step+1]),
+      .partial_minus_next  (step_partial_minus[step+1]),
+      .next_up             (step_up[step+1]),
+      .next_down           (step_down[step+1])
     );
   end
 
