@@ -1770,15 +1770,15 @@ module oolong_qp_tb;
       end
     end
 
-    // write and read offered together, and a write address alone beside a read
-    for (int i = 0; i < 24; i++) begin
+    // write and read offered together, a write address alone beside a read, and a read a cycle ahead
+    for (int i = 0; i < 32; i++) begin
       logic [31:0] read_data;
       logic [1:0]  read_resp;
       longint      read_taken;
       longint      write_taken;
       bit          read_complete;
       int          pattern;
-      pattern = i % 3;
+      pattern = i % 4;
       axi_delay_max = 0;
       axi_ready_max = i % 4;
       axi_order = pattern == 2 ? 1 : 0;
@@ -1787,6 +1787,7 @@ module oolong_qp_tb;
       #(skew_ns);
       fork
         begin
+          if (pattern == 3) axi_wait(1);
           axi_write(REG_TOL_DEPENDENCE, value, 4'hF, resp, write_taken, complete);
           shadow_write(REG_TOL_DEPENDENCE, value, 4'hF);
         end
@@ -1801,6 +1802,7 @@ module oolong_qp_tb;
         check(read_data === value, "the read after the write returns the new value");
       end
       if (pattern == 2) check(read_taken < write_taken, "a write address without its data does not hold up a read");
+      if (pattern == 3) check(read_taken < write_taken, "a read offered a cycle ahead of a write goes first");
     end
     axi_order = 0;
     axi_ready_max = 0;
@@ -2275,7 +2277,31 @@ module oolong_qp_tb;
     check(outcome_seen[0] > 0 && outcome_seen[1] > 0 && outcome_seen[2] > 0 && outcome_seen[3] > 0,
           $sformatf("the sweep met OKAY (%0d), SLVERR (%0d), SLVERR after the acknowledge (%0d) and after-reset grants (%0d)",
                     outcome_seen[0], outcome_seen[1], outcome_seen[2], outcome_seen[3]));
+    test_mode_reset();
     core_reset_mid_solve(at);
+  endtask
+
+  // With test_mode high the synchronizer is bypassed: the pin clears ld_ready at the first edge
+  // that samples it low, where the synchronized reset takes until E3.
+  task automatic test_mode_reset();
+    longint mark;
+    model_on = 1'b0;
+    @(posedge clk);
+    #(skew_ns);
+    check(ld_ready === 1'b1, "ld_ready high before the test_mode reset");
+    test_mode = 1'b1;
+    mark = core_edge + 2;
+    drive_core_reset(1'b0, mark, AFTER);
+    drive_core_reset(1'b1, mark + 2, AFTER);
+    core_wait(2);
+    test_mode = 1'b0;
+    expect_core_level(mark + 2, mark + 3, H_LD_READY, 1'b0, "ld_ready cleared at the pin's first low edge with test_mode high");
+    core_state_reset();
+    // leave through an ordinary reset, so that the synchronizer holds a known state again
+    @(posedge clk);
+    #(skew_ns);
+    core_reset_pulse(core_edge + 2, BEFORE, CORE_RESET_EDGES, BEFORE);
+    expect_reset_values_quick("after the test_mode reset", 32'h0);
   endtask
 
   task automatic test_reset_axi();
