@@ -573,6 +573,8 @@ module qp_seq (
   logic        gen_advance;                 // the phase's generator moves on this cycle
   logic        gen_last;                    // the phase's last generated cycle
   logic        first_is_mine;               // this lane computes the first column of the pair
+  operands_t   op_build;                    // one lane's operation, placed on its lane at once
+  writeback_t  wb_build;
   logic [4:0]  b_row;
   logic [4:0]  b_column;
   logic [4:0]  below_row;
@@ -705,18 +707,8 @@ module qp_seq (
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      if (l == 0) begin
-        gen_operands[0] = '0;
-      end
-      else begin
-        gen_operands[1] = '0;
-      end
-      if (l == 0) begin
-        gen_writeback[0] = '0;
-      end
-      else begin
-        gen_writeback[1] = '0;
-      end
+      gen_operands[l] = '0;
+      gen_writeback[l] = '0;
       gen_j_read[l] = 1'b0;
       gen_j_address[l] = 9'd0;
       gen_r_read[l] = 1'b0;
@@ -733,6 +725,8 @@ module qp_seq (
     gen_advance = 1'b0;
     gen_last = 1'b0;
     first_is_mine = 1'b0;
+    op_build = '0;
+    wb_build = '0;
     b_row = 5'd0;
     b_column = 5'd0;
     below_row = 5'd0;
@@ -808,75 +802,29 @@ module qp_seq (
           end
         end
         for (int l = 0; l < 2; l++) begin
-          if (l == 0) begin
-            gen_operands[0].a_select = (l == 0) ? A_JE : A_JO;
-          end
-          else begin
-            gen_operands[1].a_select = (l == 0) ? A_JE : A_JO;
-          end
+          op_build = '0;
+          wb_build = '0;
+          op_build.a_select = (l == 0) ? A_JE : A_JO;
           if (phase == PH_START_DOT) begin
-            if (l == 0) begin
-              gen_operands[0].b_select = B_V;
-            end
-            else begin
-              gen_operands[1].b_select = B_V;
-            end
+            op_build.b_select = B_V;
           end
           else begin
-            if (l == 0) begin
-              gen_operands[0].b_select = p[0] ? B_CH : B_CL;
-            end
-            else begin
-              gen_operands[1].b_select = p[0] ? B_CH : B_CL;
-            end
+            op_build.b_select = p[0] ? B_CH : B_CL;
           end
-          if (l == 0) begin
-            gen_operands[0].c_select = (count_beat == 7'd0) ? C_NEG_ZERO : C_CHAIN;
-          end
-          else begin
-            gen_operands[1].c_select = (count_beat == 7'd0) ? C_NEG_ZERO : C_CHAIN;
-          end
-          if (l == 0) begin
-            gen_writeback[0].valid = ((l == 0) ? dot_k0 : dot_k1) < n;
-          end
-          else begin
-            gen_writeback[1].valid = ((l == 0) ? dot_k0 : dot_k1) < n;
-          end
+          op_build.c_select = (count_beat == 7'd0) ? C_NEG_ZERO : C_CHAIN;
+          wb_build.valid = ((l == 0) ? dot_k0 : dot_k1) < n;
           if (count_beat == 7'(n - 6'd1)) begin
-            if (l == 0) begin
-              gen_writeback[0].rf_write = 1'b1;
-            end
-            else begin
-              gen_writeback[1].rf_write = 1'b1;
-            end
-            if (l == 0) begin
-              gen_writeback[0].rf_word = (l == 0) ? dot_k0[4:0] : dot_k1[4:0];
-            end
-            else begin
-              gen_writeback[1].rf_word = (l == 0) ? dot_k0[4:0] : dot_k1[4:0];
-            end
+            wb_build.rf_write = 1'b1;
+            wb_build.rf_word = (l == 0) ? dot_k0[4:0] : dot_k1[4:0];
             // column q of R takes d1, except at q = n where no add can follow
             if (phase == PH_DOT && ((l == 0) ? dot_k0 : dot_k1) < q && q != n) begin
-              if (l == 0) begin
-                gen_writeback[0].memory = MEM_R;
-              end
-              else begin
-                gen_writeback[1].memory = MEM_R;
-              end
-              if (l == 0) begin
-                gen_writeback[0].address = {(l == 0) ? dot_k0[4:1] : dot_k1[4:1], q[4:0]};
-              end
-              else begin
-                gen_writeback[1].address = {(l == 0) ? dot_k0[4:1] : dot_k1[4:1], q[4:0]};
-              end
-              if (l == 0) begin
-                gen_writeback[0].pending = 1'b1;
-              end
-              else begin
-                gen_writeback[1].pending = 1'b1;
-              end
+              wb_build.memory = MEM_R;
+              wb_build.address = {(l == 0) ? dot_k0[4:1] : dot_k1[4:1], q[4:0]};
+              wb_build.pending = 1'b1;
             end
           end
+          gen_operands[l] = op_build;
+          gen_writeback[l] = wb_build;
         end
         gen_advance = 1'b1;
         gen_last = (count_group == 6'(n_groups - 3'd1)) && (count_beat == 7'(n - 6'd1)) && (count_slot == 2'd3);
@@ -1062,159 +1010,56 @@ module qp_seq (
             gen_action.select = back_j[0];
           end
           if (count_cycle == 8'(DIVSQRT_LATENCY + 1)) begin
-            if (back_j[0] == 1'b0) begin
-              gen_operands[0].a_select = A_DIVSQRT;
-            end
-            else begin
-              gen_operands[1].a_select = A_DIVSQRT;
-            end
-            if (back_j[0] == 1'b0) begin
-              gen_operands[0].b_select = B_ONE;
-            end
-            else begin
-              gen_operands[1].b_select = B_ONE;
-            end
-            if (back_j[0] == 1'b0) begin
-              gen_operands[0].c_select = C_NEG_ZERO;
-            end
-            else begin
-              gen_operands[1].c_select = C_NEG_ZERO;
-            end
-            if (back_j[0] == 1'b0) begin
-              gen_writeback[0].valid = 1'b1;
-            end
-            else begin
-              gen_writeback[1].valid = 1'b1;
-            end
-            if (back_j[0] == 1'b0) begin
-              gen_writeback[0].rf_write = 1'b1;
-            end
-            else begin
-              gen_writeback[1].rf_write = 1'b1;
-            end
-            if (back_j[0] == 1'b0) begin
-              gen_writeback[0].rf_word = back_j[4:0];
-            end
-            else begin
-              gen_writeback[1].rf_word = back_j[4:0];
-            end
+            op_build = '0;
+            wb_build = '0;
+            op_build.a_select = A_DIVSQRT;
+            op_build.b_select = B_ONE;
+            op_build.c_select = C_NEG_ZERO;
+            wb_build.valid = 1'b1;
+            wb_build.rf_write = 1'b1;
+            wb_build.rf_word = back_j[4:0];
             if (back_j != 6'd0) begin
               gen_r_read[back_below[0]] = 1'b1;
               gen_r_address[back_below[0]] = {back_below[4:1], back_below[4:0]};
               gen_action.code = ACT_DIAGONAL;
               gen_action.select = back_below[0];
             end
+            gen_operands[back_j[0]] = op_build;
+            gen_writeback[back_j[0]] = wb_build;
           end
           if (count_cycle > 8'(DIVSQRT_LATENCY + 1) && count_cycle <= 8'(DIVSQRT_LATENCY + 17)) begin
             if (back_j >= 6'd1 + {back_pair[4:0], 1'b0}) begin
+              op_build = '0;
+              wb_build = '0;
               gen_r_read[back_i0[0]] = 1'b1;
               gen_r_address[back_i0[0]] = {back_i0[4:1], back_j[4:0]};
-              if (back_i0[0] == 1'b0) begin
-                gen_operands[0].a_select = A_ROOT_J;
-              end
-              else begin
-                gen_operands[1].a_select = A_ROOT_J;
-              end
-              if (back_i0[0] == 1'b0) begin
-                gen_operands[0].a_negate = 1'b1;
-              end
-              else begin
-                gen_operands[1].a_negate = 1'b1;
-              end
-              if (back_i0[0] == 1'b0) begin
-                gen_operands[0].b_select = back_i0[0] ? B_RO : B_RE;
-              end
-              else begin
-                gen_operands[1].b_select = back_i0[0] ? B_RO : B_RE;
-              end
-              if (back_i0[0] == 1'b0) begin
-                gen_operands[0].c_select = C_RF;
-              end
-              else begin
-                gen_operands[1].c_select = C_RF;
-              end
-              if (back_i0[0] == 1'b0) begin
-                gen_operands[0].rf_read = back_i0[4:0];
-              end
-              else begin
-                gen_operands[1].rf_read = back_i0[4:0];
-              end
-              if (back_i0[0] == 1'b0) begin
-                gen_writeback[0].valid = 1'b1;
-              end
-              else begin
-                gen_writeback[1].valid = 1'b1;
-              end
-              if (back_i0[0] == 1'b0) begin
-                gen_writeback[0].rf_write = 1'b1;
-              end
-              else begin
-                gen_writeback[1].rf_write = 1'b1;
-              end
-              if (back_i0[0] == 1'b0) begin
-                gen_writeback[0].rf_word = back_i0[4:0];
-              end
-              else begin
-                gen_writeback[1].rf_word = back_i0[4:0];
-              end
-              if (back_i0[0] == 1'b0) begin
-                gen_writeback[0].capture = (back_pair == 6'd0) ? CAP_ACC : CAP_NONE;
-              end
-              else begin
-                gen_writeback[1].capture = (back_pair == 6'd0) ? CAP_ACC : CAP_NONE;
-              end
+              op_build.a_select = A_ROOT_J;
+              op_build.a_negate = 1'b1;
+              op_build.b_select = back_i0[0] ? B_RO : B_RE;
+              op_build.c_select = C_RF;
+              op_build.rf_read = back_i0[4:0];
+              wb_build.valid = 1'b1;
+              wb_build.rf_write = 1'b1;
+              wb_build.rf_word = back_i0[4:0];
+              wb_build.capture = (back_pair == 6'd0) ? CAP_ACC : CAP_NONE;
+              gen_operands[back_i0[0]] = op_build;
+              gen_writeback[back_i0[0]] = wb_build;
             end
             if (back_j >= 6'd2 + {back_pair[4:0], 1'b0}) begin
+              op_build = '0;
+              wb_build = '0;
               gen_r_read[back_i1[0]] = 1'b1;
               gen_r_address[back_i1[0]] = {back_i1[4:1], back_j[4:0]};
-              if (back_i1[0] == 1'b0) begin
-                gen_operands[0].a_select = A_ROOT_J;
-              end
-              else begin
-                gen_operands[1].a_select = A_ROOT_J;
-              end
-              if (back_i1[0] == 1'b0) begin
-                gen_operands[0].a_negate = 1'b1;
-              end
-              else begin
-                gen_operands[1].a_negate = 1'b1;
-              end
-              if (back_i1[0] == 1'b0) begin
-                gen_operands[0].b_select = back_i1[0] ? B_RO : B_RE;
-              end
-              else begin
-                gen_operands[1].b_select = back_i1[0] ? B_RO : B_RE;
-              end
-              if (back_i1[0] == 1'b0) begin
-                gen_operands[0].c_select = C_RF;
-              end
-              else begin
-                gen_operands[1].c_select = C_RF;
-              end
-              if (back_i1[0] == 1'b0) begin
-                gen_operands[0].rf_read = back_i1[4:0];
-              end
-              else begin
-                gen_operands[1].rf_read = back_i1[4:0];
-              end
-              if (back_i1[0] == 1'b0) begin
-                gen_writeback[0].valid = 1'b1;
-              end
-              else begin
-                gen_writeback[1].valid = 1'b1;
-              end
-              if (back_i1[0] == 1'b0) begin
-                gen_writeback[0].rf_write = 1'b1;
-              end
-              else begin
-                gen_writeback[1].rf_write = 1'b1;
-              end
-              if (back_i1[0] == 1'b0) begin
-                gen_writeback[0].rf_word = back_i1[4:0];
-              end
-              else begin
-                gen_writeback[1].rf_word = back_i1[4:0];
-              end
+              op_build.a_select = A_ROOT_J;
+              op_build.a_negate = 1'b1;
+              op_build.b_select = back_i1[0] ? B_RO : B_RE;
+              op_build.c_select = C_RF;
+              op_build.rf_read = back_i1[4:0];
+              wb_build.valid = 1'b1;
+              wb_build.rf_write = 1'b1;
+              wb_build.rf_word = back_i1[4:0];
+              gen_operands[back_i1[0]] = op_build;
+              gen_writeback[back_i1[0]] = wb_build;
             end
           end
         end
@@ -1291,52 +1136,21 @@ module qp_seq (
           end
         end
         else if (stream_part == 3'd1) begin
+          op_build = '0;
+          wb_build = '0;
           // final diagonal of a dropped row
           gen_v_read = 1'b1;
           gen_v_address = V_TABLE_H + 9'(stream_index);
-          if (stream_index[0] == 1'b0) begin
-            gen_operands[0].a_select = A_V;
-          end
-          else begin
-            gen_operands[1].a_select = A_V;
-          end
-          if (stream_index[0] == 1'b0) begin
-            gen_operands[0].b_select = B_ONE;
-          end
-          else begin
-            gen_operands[1].b_select = B_ONE;
-          end
-          if (stream_index[0] == 1'b0) begin
-            gen_operands[0].c_select = C_NEG_ZERO;
-          end
-          else begin
-            gen_operands[1].c_select = C_NEG_ZERO;
-          end
-          if (stream_index[0] == 1'b0) begin
-            gen_writeback[0].valid = 1'b1;
-          end
-          else begin
-            gen_writeback[1].valid = 1'b1;
-          end
-          if (stream_index[0] == 1'b0) begin
-            gen_writeback[0].memory = MEM_R;
-          end
-          else begin
-            gen_writeback[1].memory = MEM_R;
-          end
-          if (stream_index[0] == 1'b0) begin
-            gen_writeback[0].address = {stream_index[4:1], stream_index};
-          end
-          else begin
-            gen_writeback[1].address = {stream_index[4:1], stream_index};
-          end
-          if (stream_index[0] == 1'b0) begin
-            gen_writeback[0].check = 1'b1;
-          end
-          else begin
-            gen_writeback[1].check = 1'b1;
-          end
+          op_build.a_select = A_V;
+          op_build.b_select = B_ONE;
+          op_build.c_select = C_NEG_ZERO;
+          wb_build.valid = 1'b1;
+          wb_build.memory = MEM_R;
+          wb_build.address = {stream_index[4:1], stream_index};
+          wb_build.check = 1'b1;
           gen_advance = 1'b1;
+          gen_operands[stream_index[0]] = op_build;
+          gen_writeback[stream_index[0]] = wb_build;
         end
         else if (stream_part == 3'd2) begin
           if (stream_cycle == 3'd0 && phase == PH_ADD && rec_want) begin
@@ -1345,272 +1159,99 @@ module qp_seq (
           else begin
             // column units: four products from the first column, then four FMAs with the second
             for (int l = 0; l < 2; l++) begin
+              op_build = '0;
+              wb_build = '0;
               first_is_mine = (rot_first[0] == 1'(l));
               if (stream_cycle[2] == 1'b0) begin
                 gen_j_read[rot_first[0]] = 1'b1;
                 gen_j_address[rot_first[0]] = {rot_first[4:1], stream_row};
-                if (l == 0) begin
-                  gen_operands[0].a_select = first_is_mine ? A_COS : A_SIN;
-                end
-                else begin
-                  gen_operands[1].a_select = first_is_mine ? A_COS : A_SIN;
-                end
-                if (l == 0) begin
-                  gen_operands[0].a_negate = !first_is_mine;
-                end
-                else begin
-                  gen_operands[1].a_negate = !first_is_mine;
-                end
-                if (l == 0) begin
-                  gen_operands[0].b_select = rot_first[0] ? B_JO : B_JE;
-                end
-                else begin
-                  gen_operands[1].b_select = rot_first[0] ? B_JO : B_JE;
-                end
-                if (l == 0) begin
-                  gen_operands[0].c_select = C_NEG_ZERO;
-                end
-                else begin
-                  gen_operands[1].c_select = C_NEG_ZERO;
-                end
+                op_build.a_select = first_is_mine ? A_COS : A_SIN;
+                op_build.a_negate = !first_is_mine;
+                op_build.b_select = rot_first[0] ? B_JO : B_JE;
+                op_build.c_select = C_NEG_ZERO;
               end
               else begin
                 gen_j_read[rot_second[0]] = 1'b1;
                 gen_j_address[rot_second[0]] = {rot_second[4:1], stream_row};
-                if (l == 0) begin
-                  gen_operands[0].a_select = first_is_mine ? A_SIN : A_COS;
-                end
-                else begin
-                  gen_operands[1].a_select = first_is_mine ? A_SIN : A_COS;
-                end
-                if (l == 0) begin
-                  gen_operands[0].b_select = rot_second[0] ? B_JO : B_JE;
-                end
-                else begin
-                  gen_operands[1].b_select = rot_second[0] ? B_JO : B_JE;
-                end
-                if (l == 0) begin
-                  gen_operands[0].c_select = C_CHAIN;
-                end
-                else begin
-                  gen_operands[1].c_select = C_CHAIN;
-                end
-                if (l == 0) begin
-                  gen_writeback[0].memory = MEM_J;
-                end
-                else begin
-                  gen_writeback[1].memory = MEM_J;
-                end
-                if (l == 0) begin
-                  gen_writeback[0].address = first_is_mine ? {rot_first[4:1], stream_row} : {rot_second[4:1], stream_row};
-                end
-                else begin
-                  gen_writeback[1].address = first_is_mine ? {rot_first[4:1], stream_row} : {rot_second[4:1], stream_row};
-                end
-                if (l == 0) begin
-                  gen_writeback[0].check = 1'b1;
-                end
-                else begin
-                  gen_writeback[1].check = 1'b1;
-                end
+                op_build.a_select = first_is_mine ? A_SIN : A_COS;
+                op_build.b_select = rot_second[0] ? B_JO : B_JE;
+                op_build.c_select = C_CHAIN;
+                wb_build.memory = MEM_J;
+                wb_build.address = first_is_mine ? {rot_first[4:1], stream_row} : {rot_second[4:1], stream_row};
+                wb_build.check = 1'b1;
               end
-              if (l == 0) begin
-                gen_operands[0].bank = stream_bank;
-              end
-              else begin
-                gen_operands[1].bank = stream_bank;
-              end
-              if (l == 0) begin
-                gen_writeback[0].valid = 6'(stream_row) < n;
-              end
-              else begin
-                gen_writeback[1].valid = 6'(stream_row) < n;
-              end
+              op_build.bank = stream_bank;
+              wb_build.valid = 6'(stream_row) < n;
+              gen_operands[l] = op_build;
+              gen_writeback[l] = wb_build;
             end
             gen_advance = 1'b1;
           end
         end
         else if (stream_part == 3'd3) begin
+          op_build = '0;
+          wb_build = '0;
           // finished row of a drop: products of the saved carries, then FMAs with the row below
           if (stream_cycle[2] == 1'b0) begin
             if (stream_index == drop_slot) begin
               gen_r_read[drop_slot[0]] = 1'b1;
               gen_r_address[drop_slot[0]] = {drop_slot[4:1], 5'(final_column + 6'd1)};
-              if (stream_index[0] == 1'b0) begin
-                gen_operands[0].a_select = drop_slot[0] ? A_RO : A_RE;
-              end
-              else begin
-                gen_operands[1].a_select = drop_slot[0] ? A_RO : A_RE;
-              end
-              if (stream_index[0] == 1'b0) begin
-                gen_operands[0].b_select = drop_slot[0] ? B_RO : B_RE;
-              end
-              else begin
-                gen_operands[1].b_select = drop_slot[0] ? B_RO : B_RE;
-              end
+              op_build.a_select = drop_slot[0] ? A_RO : A_RE;
+              op_build.b_select = drop_slot[0] ? B_RO : B_RE;
             end
             else begin
               gen_r_read[final_column[0]] = 1'b1;
               gen_r_address[final_column[0]] = {final_column[4:1], stream_index};
-              if (stream_index[0] == 1'b0) begin
-                gen_operands[0].a_select = final_column[0] ? A_RO : A_RE;
-              end
-              else begin
-                gen_operands[1].a_select = final_column[0] ? A_RO : A_RE;
-              end
-              if (stream_index[0] == 1'b0) begin
-                gen_operands[0].b_select = final_column[0] ? B_RO : B_RE;
-              end
-              else begin
-                gen_operands[1].b_select = final_column[0] ? B_RO : B_RE;
-              end
+              op_build.a_select = final_column[0] ? A_RO : A_RE;
+              op_build.b_select = final_column[0] ? B_RO : B_RE;
             end
             if (skip_bits[stream_index]) begin
-              if (stream_index[0] == 1'b0) begin
-                gen_operands[0].b_select = B_ONE;
-              end
-              else begin
-                gen_operands[1].b_select = B_ONE;
-              end
-              if (stream_index[0] == 1'b0) begin
-                gen_writeback[0].memory = MEM_R;
-              end
-              else begin
-                gen_writeback[1].memory = MEM_R;
-              end
-              if (stream_index[0] == 1'b0) begin
-                gen_writeback[0].address = {stream_index[4:1], final_column[4:0]};
-              end
-              else begin
-                gen_writeback[1].address = {stream_index[4:1], final_column[4:0]};
-              end
-              if (stream_index[0] == 1'b0) begin
-                gen_writeback[0].check = 1'b1;
-              end
-              else begin
-                gen_writeback[1].check = 1'b1;
-              end
+              op_build.b_select = B_ONE;
+              wb_build.memory = MEM_R;
+              wb_build.address = {stream_index[4:1], final_column[4:0]};
+              wb_build.check = 1'b1;
             end
             else begin
-              if (stream_index[0] == 1'b0) begin
-                gen_operands[0].a_select = A_COS;
-              end
-              else begin
-                gen_operands[1].a_select = A_COS;
-              end
+              op_build.a_select = A_COS;
             end
-            if (stream_index[0] == 1'b0) begin
-              gen_operands[0].c_select = C_NEG_ZERO;
-            end
-            else begin
-              gen_operands[1].c_select = C_NEG_ZERO;
-            end
+            op_build.c_select = C_NEG_ZERO;
           end
           else begin
             gen_r_read[rot_second[0]] = 1'b1;
             gen_r_address[rot_second[0]] = {rot_second[4:1], 5'(final_column + 6'd1)};
-            if (stream_index[0] == 1'b0) begin
-              gen_operands[0].a_select = A_SIN;
-            end
-            else begin
-              gen_operands[1].a_select = A_SIN;
-            end
-            if (stream_index[0] == 1'b0) begin
-              gen_operands[0].b_select = rot_second[0] ? B_RO : B_RE;
-            end
-            else begin
-              gen_operands[1].b_select = rot_second[0] ? B_RO : B_RE;
-            end
-            if (stream_index[0] == 1'b0) begin
-              gen_operands[0].c_select = C_CHAIN;
-            end
-            else begin
-              gen_operands[1].c_select = C_CHAIN;
-            end
-            if (stream_index[0] == 1'b0) begin
-              gen_writeback[0].memory = MEM_R;
-            end
-            else begin
-              gen_writeback[1].memory = MEM_R;
-            end
-            if (stream_index[0] == 1'b0) begin
-              gen_writeback[0].address = {stream_index[4:1], final_column[4:0]};
-            end
-            else begin
-              gen_writeback[1].address = {stream_index[4:1], final_column[4:0]};
-            end
-            if (stream_index[0] == 1'b0) begin
-              gen_writeback[0].check = 1'b1;
-            end
-            else begin
-              gen_writeback[1].check = 1'b1;
-            end
+            op_build.a_select = A_SIN;
+            op_build.b_select = rot_second[0] ? B_RO : B_RE;
+            op_build.c_select = C_CHAIN;
+            wb_build.memory = MEM_R;
+            wb_build.address = {stream_index[4:1], final_column[4:0]};
+            wb_build.check = 1'b1;
           end
-          if (stream_index[0] == 1'b0) begin
-            gen_operands[0].bank = stream_bank;
-          end
-          else begin
-            gen_operands[1].bank = stream_bank;
-          end
-          if (stream_index[0] == 1'b0) begin
-            gen_writeback[0].valid = (final_column <= 6'(drop_last)) && !(skip_bits[stream_index] && stream_cycle[2]);
-          end
-          else begin
-            gen_writeback[1].valid = (final_column <= 6'(drop_last)) && !(skip_bits[stream_index] && stream_cycle[2]);
-          end
+          op_build.bank = stream_bank;
+          wb_build.valid = (final_column <= 6'(drop_last)) && !(skip_bits[stream_index] && stream_cycle[2]);
           gen_advance = 1'b1;
+          gen_operands[stream_index[0]] = op_build;
+          gen_writeback[stream_index[0]] = wb_build;
         end
       end
 
       PH_ADD_FINISH: begin
+        op_build = '0;
+        wb_build = '0;
         gen_v_read = 1'b1;
         gen_v_address = V_U_PLUS;
         gen_action.code = ACT_MOVE;
         gen_action.argument = V_U + 9'(q);
-        if (q[0] == 1'b0) begin
-          gen_operands[0].a_select = A_CARRIED;
-        end
-        else begin
-          gen_operands[1].a_select = A_CARRIED;
-        end
-        if (q[0] == 1'b0) begin
-          gen_operands[0].b_select = B_ONE;
-        end
-        else begin
-          gen_operands[1].b_select = B_ONE;
-        end
-        if (q[0] == 1'b0) begin
-          gen_operands[0].c_select = C_NEG_ZERO;
-        end
-        else begin
-          gen_operands[1].c_select = C_NEG_ZERO;
-        end
-        if (q[0] == 1'b0) begin
-          gen_writeback[0].valid = 1'b1;
-        end
-        else begin
-          gen_writeback[1].valid = 1'b1;
-        end
-        if (q[0] == 1'b0) begin
-          gen_writeback[0].memory = MEM_R;
-        end
-        else begin
-          gen_writeback[1].memory = MEM_R;
-        end
-        if (q[0] == 1'b0) begin
-          gen_writeback[0].address = {q[4:1], q[4:0]};
-        end
-        else begin
-          gen_writeback[1].address = {q[4:1], q[4:0]};
-        end
-        if (q[0] == 1'b0) begin
-          gen_writeback[0].check = 1'b1;
-        end
-        else begin
-          gen_writeback[1].check = 1'b1;
-        end
+        op_build.a_select = A_CARRIED;
+        op_build.b_select = B_ONE;
+        op_build.c_select = C_NEG_ZERO;
+        wb_build.valid = 1'b1;
+        wb_build.memory = MEM_R;
+        wb_build.address = {q[4:1], q[4:0]};
+        wb_build.check = 1'b1;
         gen_advance = 1'b1;
         gen_last = 1'b1;
+        gen_operands[q[0]] = op_build;
+        gen_writeback[q[0]] = wb_build;
       end
 
       // ACTIVE LIST AND MULTIPLIERS MOVE DOWN, ONE WORD EVERY TWO CYCLES
@@ -1636,44 +1277,18 @@ module qp_seq (
       // CARRIES FROM ROW k
       PH_DROP_LOAD: begin
         if (q >= 6'd2 && count_index <= 6'(drop_last)) begin
+          op_build = '0;
+          wb_build = '0;
           gen_r_read[drop_slot[0]] = 1'b1;
           gen_r_address[drop_slot[0]] = {drop_slot[4:1], 5'(count_index + 6'd1)};
-          if (count_index[0] == 1'b0) begin
-            gen_operands[0].a_select = drop_slot[0] ? A_RO : A_RE;
-          end
-          else begin
-            gen_operands[1].a_select = drop_slot[0] ? A_RO : A_RE;
-          end
-          if (count_index[0] == 1'b0) begin
-            gen_operands[0].b_select = B_ONE;
-          end
-          else begin
-            gen_operands[1].b_select = B_ONE;
-          end
-          if (count_index[0] == 1'b0) begin
-            gen_operands[0].c_select = C_NEG_ZERO;
-          end
-          else begin
-            gen_operands[1].c_select = C_NEG_ZERO;
-          end
-          if (count_index[0] == 1'b0) begin
-            gen_writeback[0].valid = 1'b1;
-          end
-          else begin
-            gen_writeback[1].valid = 1'b1;
-          end
-          if (count_index[0] == 1'b0) begin
-            gen_writeback[0].rf_write = 1'b1;
-          end
-          else begin
-            gen_writeback[1].rf_write = 1'b1;
-          end
-          if (count_index[0] == 1'b0) begin
-            gen_writeback[0].rf_word = count_index[4:0];
-          end
-          else begin
-            gen_writeback[1].rf_word = count_index[4:0];
-          end
+          op_build.a_select = drop_slot[0] ? A_RO : A_RE;
+          op_build.b_select = B_ONE;
+          op_build.c_select = C_NEG_ZERO;
+          wb_build.valid = 1'b1;
+          wb_build.rf_write = 1'b1;
+          wb_build.rf_word = count_index[4:0];
+          gen_operands[count_index[0]] = op_build;
+          gen_writeback[count_index[0]] = wb_build;
         end
         gen_advance = 1'b1;
         gen_last = (q < 6'd2) || (count_index >= 6'(drop_last));
@@ -1682,50 +1297,19 @@ module qp_seq (
       // ROWS ABOVE k SHIFT LEFT FROM COLUMN k
       PH_DROP_SHIFT: begin
         if (!shift_empty) begin
+          op_build = '0;
+          wb_build = '0;
           gen_r_read[count_beat[0]] = 1'b1;
           gen_r_address[count_beat[0]] = {count_beat[4:1], 5'(count_index + 6'd1)};
-          if (count_beat[0] == 1'b0) begin
-            gen_operands[0].a_select = count_beat[0] ? A_RO : A_RE;
-          end
-          else begin
-            gen_operands[1].a_select = count_beat[0] ? A_RO : A_RE;
-          end
-          if (count_beat[0] == 1'b0) begin
-            gen_operands[0].b_select = B_ONE;
-          end
-          else begin
-            gen_operands[1].b_select = B_ONE;
-          end
-          if (count_beat[0] == 1'b0) begin
-            gen_operands[0].c_select = C_NEG_ZERO;
-          end
-          else begin
-            gen_operands[1].c_select = C_NEG_ZERO;
-          end
-          if (count_beat[0] == 1'b0) begin
-            gen_writeback[0].valid = 1'b1;
-          end
-          else begin
-            gen_writeback[1].valid = 1'b1;
-          end
-          if (count_beat[0] == 1'b0) begin
-            gen_writeback[0].memory = MEM_R;
-          end
-          else begin
-            gen_writeback[1].memory = MEM_R;
-          end
-          if (count_beat[0] == 1'b0) begin
-            gen_writeback[0].address = {count_beat[4:1], count_index[4:0]};
-          end
-          else begin
-            gen_writeback[1].address = {count_beat[4:1], count_index[4:0]};
-          end
-          if (count_beat[0] == 1'b0) begin
-            gen_writeback[0].check = 1'b1;
-          end
-          else begin
-            gen_writeback[1].check = 1'b1;
-          end
+          op_build.a_select = count_beat[0] ? A_RO : A_RE;
+          op_build.b_select = B_ONE;
+          op_build.c_select = C_NEG_ZERO;
+          wb_build.valid = 1'b1;
+          wb_build.memory = MEM_R;
+          wb_build.address = {count_beat[4:1], count_index[4:0]};
+          wb_build.check = 1'b1;
+          gen_operands[count_beat[0]] = op_build;
+          gen_writeback[count_beat[0]] = wb_build;
         end
         gen_advance = 1'b1;
         gen_last = shift_empty || ((count_beat == 7'(drop_slot) - 7'd1) && (count_index >= 6'(drop_last)));
@@ -1752,91 +1336,30 @@ module qp_seq (
         b_column = b_entry.column;
         below_row = b_row + 5'd1;
         if (b_ready && !(rec_want && rec_use_lane[b_column[0]]) && !(rec_want && rec_use_r[below_row[0]])) begin
+          op_build = '0;
+          wb_build = '0;
           sweep_issue_b = 1'b1;
           gen_r_read[below_row[0]] = 1'b1;
           gen_r_address[below_row[0]] = {below_row[4:1], 5'(b_column + 5'd1)};
           if (b_entry.skip) begin
-            if (b_column[0] == 1'b0) begin
-              gen_operands[0].a_select = below_row[0] ? A_RO : A_RE;
-            end
-            else begin
-              gen_operands[1].a_select = below_row[0] ? A_RO : A_RE;
-            end
-            if (b_column[0] == 1'b0) begin
-              gen_operands[0].b_select = B_ONE;
-            end
-            else begin
-              gen_operands[1].b_select = B_ONE;
-            end
-            if (b_column[0] == 1'b0) begin
-              gen_operands[0].c_select = C_NEG_ZERO;
-            end
-            else begin
-              gen_operands[1].c_select = C_NEG_ZERO;
-            end
+            op_build.a_select = below_row[0] ? A_RO : A_RE;
+            op_build.b_select = B_ONE;
+            op_build.c_select = C_NEG_ZERO;
           end
           else begin
-            if (b_column[0] == 1'b0) begin
-              gen_operands[0].a_select = A_COS;
-            end
-            else begin
-              gen_operands[1].a_select = A_COS;
-            end
-            if (b_column[0] == 1'b0) begin
-              gen_operands[0].b_select = below_row[0] ? B_RO : B_RE;
-            end
-            else begin
-              gen_operands[1].b_select = below_row[0] ? B_RO : B_RE;
-            end
-            if (b_column[0] == 1'b0) begin
-              gen_operands[0].c_select = C_RF;
-            end
-            else begin
-              gen_operands[1].c_select = C_RF;
-            end
-            if (b_column[0] == 1'b0) begin
-              gen_operands[0].rf_read = b_column;
-            end
-            else begin
-              gen_operands[1].rf_read = b_column;
-            end
-            if (b_column[0] == 1'b0) begin
-              gen_operands[0].bank = b_row[0];
-            end
-            else begin
-              gen_operands[1].bank = b_row[0];
-            end
+            op_build.a_select = A_COS;
+            op_build.b_select = below_row[0] ? B_RO : B_RE;
+            op_build.c_select = C_RF;
+            op_build.rf_read = b_column;
+            op_build.bank = b_row[0];
           end
-          if (b_column[0] == 1'b0) begin
-            gen_writeback[0].valid = 1'b1;
-          end
-          else begin
-            gen_writeback[1].valid = 1'b1;
-          end
-          if (b_column[0] == 1'b0) begin
-            gen_writeback[0].rf_write = 1'b1;
-          end
-          else begin
-            gen_writeback[1].rf_write = 1'b1;
-          end
-          if (b_column[0] == 1'b0) begin
-            gen_writeback[0].rf_word = b_column;
-          end
-          else begin
-            gen_writeback[1].rf_word = b_column;
-          end
-          if (b_column[0] == 1'b0) begin
-            gen_writeback[0].memory = MEM_R;
-          end
-          else begin
-            gen_writeback[1].memory = MEM_R;
-          end
-          if (b_column[0] == 1'b0) begin
-            gen_writeback[0].address = {b_column[4:1], 5'(b_row + 5'd1)};
-          end
-          else begin
-            gen_writeback[1].address = {b_column[4:1], 5'(b_row + 5'd1)};
-          end
+          wb_build.valid = 1'b1;
+          wb_build.rf_write = 1'b1;
+          wb_build.rf_word = b_column;
+          wb_build.memory = MEM_R;
+          wb_build.address = {b_column[4:1], 5'(b_row + 5'd1)};
+          gen_operands[b_column[0]] = op_build;
+          gen_writeback[b_column[0]] = wb_build;
         end
         // A: the product -s g_c
         a_room = (sweep_column == sweep_row + 5'd2) ? !sweep_urgent_valid
@@ -1859,60 +1382,19 @@ module qp_seq (
           if (a_clear && (a_lane_free || skip_bits[sweep_row])) begin
             sweep_issue_a = 1'b1;
             if (sweep_column <= drop_last && !skip_bits[sweep_row]) begin
-              if (sweep_column[0] == 1'b0) begin
-                gen_operands[0].a_select = A_SIN;
-              end
-              else begin
-                gen_operands[1].a_select = A_SIN;
-              end
-              if (sweep_column[0] == 1'b0) begin
-                gen_operands[0].a_negate = 1'b1;
-              end
-              else begin
-                gen_operands[1].a_negate = 1'b1;
-              end
-              if (sweep_column[0] == 1'b0) begin
-                gen_operands[0].b_select = B_RF;
-              end
-              else begin
-                gen_operands[1].b_select = B_RF;
-              end
-              if (sweep_column[0] == 1'b0) begin
-                gen_operands[0].rf_read = sweep_column;
-              end
-              else begin
-                gen_operands[1].rf_read = sweep_column;
-              end
-              if (sweep_column[0] == 1'b0) begin
-                gen_operands[0].c_select = C_NEG_ZERO;
-              end
-              else begin
-                gen_operands[1].c_select = C_NEG_ZERO;
-              end
-              if (sweep_column[0] == 1'b0) begin
-                gen_operands[0].bank = sweep_row[0];
-              end
-              else begin
-                gen_operands[1].bank = sweep_row[0];
-              end
-              if (sweep_column[0] == 1'b0) begin
-                gen_writeback[0].valid = 1'b1;
-              end
-              else begin
-                gen_writeback[1].valid = 1'b1;
-              end
-              if (sweep_column[0] == 1'b0) begin
-                gen_writeback[0].rf_write = 1'b1;
-              end
-              else begin
-                gen_writeback[1].rf_write = 1'b1;
-              end
-              if (sweep_column[0] == 1'b0) begin
-                gen_writeback[0].rf_word = sweep_column;
-              end
-              else begin
-                gen_writeback[1].rf_word = sweep_column;
-              end
+              op_build = '0;
+              wb_build = '0;
+              op_build.a_select = A_SIN;
+              op_build.a_negate = 1'b1;
+              op_build.b_select = B_RF;
+              op_build.rf_read = sweep_column;
+              op_build.c_select = C_NEG_ZERO;
+              op_build.bank = sweep_row[0];
+              wb_build.valid = 1'b1;
+              wb_build.rf_write = 1'b1;
+              wb_build.rf_word = sweep_column;
+              gen_operands[sweep_column[0]] = op_build;
+              gen_writeback[sweep_column[0]] = wb_build;
             end
           end
         end
@@ -1926,18 +1408,8 @@ module qp_seq (
     if (rec_grant) begin
       for (int l = 0; l < 2; l++) begin
         if (rec_use_lane[l]) begin
-          if (l == 0) begin
-            gen_operands[0] = rec_operands[0];
-          end
-          else begin
-            gen_operands[1] = rec_operands[1];
-          end
-          if (l == 0) begin
-            gen_writeback[0] = rec_writeback[0];
-          end
-          else begin
-            gen_writeback[1] = rec_writeback[1];
-          end
+          gen_operands[l] = rec_operands[l];
+          gen_writeback[l] = rec_writeback[l];
         end
         if (rec_r_read[l]) begin
           gen_r_read[l] = 1'b1;
