@@ -299,3 +299,33 @@ Memory use
 The scratch words of R lie below the diagonal or beyond the active triangle while they are used.
 R[30][30] holds c of rotation 31 only in an add with q <= 29, and column q of R is written in the
 d phase only when q < n.
+
+Reference model and cases
+-------------------------
+
+``model/qp_model.py`` is the solver as the engine computes it, through the FP32 functions of
+``model/fp32.py``. For every optimal result ``model/gen_cases.py`` also runs a float64 KKT check
+with G recomputed from J0, and refuses to write a case that fails it. The check accepts a
+stationarity residual up to 1e-3 of the largest term, each slack down to -(tol_violation + 1e-3
+of its row's terms), the same bound on the slack of every active constraint, and no negative
+multiplier. The generator is deterministic, and ``model/gen_cases.py --check`` compares the
+committed files with a fresh run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``workload.hex``
+     - five random problems at n = 32, m = 96 with 15 to 27 adds and 1 to 3 drops each, about
+       540,000 engine cycles in all
+   * - ``review.hex``
+     - the drop that must not rescan, both q = n cases, the stiff Hessian, duplicated and
+       parallel rows, a diagonal J0 with a single bound, exact and rounded ties of multipliers,
+       iteration limits 2 and 0, and an infeasible problem at full size
+   * - ``numerics.hex``
+     - constraint rows scaled by 1e30 and 1e-30, rotations on pairs far below 2^-63, m = 0, NaN in
+       b, infinity in H, odd sizes
+   * - ``frames.hex``
+     - bad frames (wrong code, wrong count, early ``ld_last``, n = 0, m = 97) between small good
+       problems
