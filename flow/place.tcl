@@ -13,9 +13,11 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
 # SETUP REPAIR
-if {$::env(PLACE_REPAIR_TIMING)} {
-  repair_timing -setup -skip_last_gasp -max_passes 10 -repair_tns 50
-}
+# Setup is repaired in the functional mode. scan_en and test_mode are held at 0 there and shift has
+# 40 ns, so their paths need no setup repair; they stay free for the later hold repair.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -skip_last_gasp -max_passes 10 -repair_tns 50
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 # LEGAL PLACEMENT
 set_placement_padding -global -left 1 -right 1

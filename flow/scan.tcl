@@ -4,12 +4,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # GLOBAL PLACEMENT
+# A target density of 0.65 rather than 0.55 keeps the logic out of the channels; the routing
+# estimate's overflow fell from 596 to 11. Timing-driven mode is not used: in this OpenROAD build
+# it left the placement bit for bit the same.
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-set options [list -skip_io -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1]
-if {$::env(PLACE_TIMING_DRIVEN)} {
-  lappend options -timing_driven
-}
-global_placement {*}$options
+global_placement -skip_io -density 0.65 -pad_left 1 -pad_right 1
 
 # The load registers were held at the floorplan only to anchor this placement.
 foreach inst [$block getInsts] {
