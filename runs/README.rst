@@ -90,6 +90,56 @@ placement. Area is the placed design area, macros included.
      - not run
      - 2,194,257
      - place_rtl.rst
+   * - rtl-5
+     - RTL working tree at 22:29, after a423627
+     - place, congestion (density 0.55)
+     - -12.47
+     - -6,963.2
+     - not run
+     - 596
+     - not run
+     - 2,193,708
+     - place_settings.rst
+   * - rtl-5-td
+     - same
+     - scan (timing-driven, no change)
+     -
+     -
+     -
+     -
+     -
+     -
+     - place_settings.rst
+   * - rtl-5-d65
+     - same
+     - place, congestion (density 0.65)
+     - -11.17
+     - -5,517.1
+     - not run
+     - 11
+     - not run
+     - 2,189,665
+     - place_settings.rst
+   * - rtl-5-rt
+     - same
+     - place (density 0.55, setup repair)
+     - -4.39
+     - -1,436.6
+     - not run
+     - not run
+     - not run
+     - 2,205,637
+     - place_settings.rst
+   * - rtl-5-d65-rt
+     - same
+     - place (density 0.65, setup repair)
+     - -3.45
+     - -1,169.7
+     - not run
+     - not run
+     - not run
+     - 2,201,660
+     - place_settings.rst
 
 The development netlist had the contract's ports, the nine SRAM wrappers and placeholder logic. It
 served only to bring up the stages before the RTL elaborated and is not part of the project.
