@@ -27,7 +27,7 @@ endef
 synth: $(OUT_DIR)/1_synth.v
 
 $(OUT_DIR)/1_synth.v: $(RTL_FILES) flow/config.mk flow/synth.tcl $(FLOW_SDC)
-	@mkdir -p $(LOG_DIR) $(OUT_DIR)
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR) $(OUT_DIR)
 	/usr/bin/time -f "stage synth: wall %e s, peak %M kB" \
 	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	  WORK_HOME=$(abspath $(FLOW_WORK)/orfs) VERILOG_FILES="$(abspath $(RTL_FILES))" \
