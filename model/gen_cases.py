@@ -223,6 +223,19 @@ def review():
     prob = problem(factor_from_hessian([[1.3, 0.2], [0.2, 1.3]]), [0.0, 0.0], c, [1.0, 1.0, 0.5])
     records.append(solved("tied multipliers near", prob, expect=M.STATUS_OPTIMAL))
 
+    # equal slacks next to each other in the scan order, with full mantissas, so the scan's
+    # compare against the entry ahead decides which of the pair is added
+    rng = random.Random(1)
+    mix = [[rng.gauss(0.0, 1.0) for _ in range(4)] for _ in range(4)]
+    g = [[math.fsum(mix[i][k] * mix[j][k] for k in range(4)) / 4 + (1.0 if i == j else 0.0)
+          for j in range(4)] for i in range(4)]
+    rows = [[rng.gauss(0.0, 1.0) for _ in range(4)] for _ in range(4)]
+    bounds = [rng.uniform(0.5, 2.0) for _ in range(4)]
+    order = [0, 2, 0, 2, 1, 3, 1, 3]
+    prob = problem(factor_from_hessian(g), [rng.gauss(0.0, 0.3) for _ in range(4)],
+                   [rows[k] for k in order], [bounds[k] for k in order])
+    records.append(solved("equal slacks in pairs", prob, expect=M.STATUS_OPTIMAL))
+
     # iteration limit
     base = ([[4.0, 0.0], [1.0, 1.0], [0.0, -1.5]], [4.0, 3.0, 0.0])
     prob = problem(identity(2), [0.0, 0.0], base[0], base[1], limit=2)
