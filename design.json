@@ -61,6 +61,7 @@
       "+test=workload",
       "+test=cases +file=review",
       "+test=cases +file=numerics",
+      "+test=cases +file=long_drops",
       "+test=frames",
       "+test=reload",
       "+test=backpressure",

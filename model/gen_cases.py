@@ -309,12 +309,29 @@ def frames():
     return records
 
 
+def long_drops():
+    # One drop of slot 0 at q = n: every remaining row of R is rotated, the longest drop there is.
+    records = []
+    for n in (31, 32):
+        rng = random.Random(3)
+        mix = [[rng.gauss(0.0, 1.0) for _ in range(n)] for _ in range(n)]
+        g = [[0.05 * math.fsum(mix[i][k] * mix[j][k] for k in range(n)) / n + (1.0 if i == j else 0.0)
+              for j in range(n)] for i in range(n)]
+        c = [[(1.0 if i == j else 0.0) for j in range(n)] for i in range(n)]
+        b = [1.5 - 0.01 * i for i in range(n)]
+        c.append([1.0] + [-0.5] * (n - 1))
+        b.append(b[0] - 0.5 * sum(b[1:n]) + 0.01)
+        records.append(solved("long drop n%d" % n, problem(factor_from_hessian(g), [0.0] * n, c, b)))
+    return records
+
+
 def main():
     check = "--check" in sys.argv[1:]
     os.makedirs(CASE_DIR, exist_ok=True)
     same = True
     for filename, builder in (("workload.hex", workload), ("review.hex", review),
-                              ("numerics.hex", numerics), ("frames.hex", frames)):
+                              ("numerics.hex", numerics), ("frames.hex", frames),
+                              ("long_drops.hex", long_drops)):
         same = write(filename, builder(), check) and same
     if not same:
         sys.exit(1)

@@ -1,0 +1,48 @@
+Cell count by unit
+==================
+
+The flow synthesizes the design flat, so only its total is counted by unit here. Each unit was
+synthesized alone with Yosys (``synth -flatten``, ``dfflibmap`` and ``abc -D 8695`` against the
+slow-corner library, SRAMs as black boxes), from the RTL of commit 6598166. The total is the
+flow's own figure at the floorplan of the same RTL, without the ABC buffers that the floorplan
+stage removes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Plan
+     - Measured
+   * - ``qp_fma`` (each of two)
+     - 7,500
+     - 7,192
+   * - ``qp_divsqrt``
+     - 3,000
+     - 2,985
+   * - ``qp_scan``
+     - 1,500
+     - 15,746
+   * - ``qp_seq`` with the register file
+     - 5,500
+     - 27,649
+   * - host units (``qp_host_axi``, ``qp_host_regs``, ``qp_load``, ``qp_result``)
+     - 4,000
+     - 2,424
+   * - memory wrappers (capture registers)
+     - 2,000
+     - about 420
+   * - whole design, flow synthesis without ABC buffers
+     - about 31,000
+     - 60,926 (826,847 um2)
+
+Two units account for the difference. The scan holds two exact 25 x 24 cross-products for each
+ratio compare, and after the timing rework it multiplies each entry against both the entry ahead
+and the best, so it has four product trees. The sequencer holds the 32-word register file, the
+eight-stage operation descriptors, operand selectors of up to 26 sources and about 30 scalar
+registers.
+
+``LANES`` stays at 2. One lane would remove about 7,200 cells but roughly double the lane-bound
+phases of the phase table in the algorithm chapter. By that table (an estimate, not a run) the add
+iteration would grow from the measured 5,169 cycles to about 9,000 against the specification's
+6,000, so no lane count brings the design near 31,000 cells while meeting the throughput bound. The
+specification's limit of 62,000 planned cells, with 1.5 times that allowed at synthesis, holds.
