@@ -9,24 +9,29 @@ interrupt. The block is laid out flat as `oolong_qp` in IHP SG13G2 at 115 MHz wi
 
 <img src="runs/place.png" width="480" alt="placed oolong_qp: C row north, V and R below it, H above the keep-out, J row south">
 
-The picture is the first placement of the full RTL (run rtl-4 in `runs/README.rst`).
+The picture is the first placement of the full RTL (run rtl-4 in `runs/README.rst`), before setup repair.
 
 ## State
 
-The design is **not signed off**. The RTL is complete at full size and passes its testbench. The
-flow runs through global placement, but placed timing is far from the period (see the table), so
-clock tree, routing and sign-off have not been run on the real design. Every open item is listed
-in `signoff/pending` and below.
+The design is **not signed off**. The RTL is complete at full size, and the testbench passes every
+run but one: a single drop at q = n (n = 31 and 32) gives multipliers that differ from the model by
+one unit in the last place or more, so the drop sequencer is wrong in its longest rows. The flow
+runs through global placement with setup repair, but placed timing is still short of the 5% gate,
+so clock tree, routing and sign-off have not been run on the full design. Every open item is listed
+in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Add-constraint iteration, n = 32, m = 96 | at most 6,000 cycles | 5,169 cycles | bench `test=workload`, RTL at a423627 |
-| Givens recurrence, one rotation to the next | at most 40 cycles | 38 cycles | bench `test=workload`, RTL at a423627 |
-| Cells at synthesis (without ABC buffers) | 62,000 (93,000 allowed) | 53,828 | rtl-4 |
-| Start utilization, core less keep-out | 52% | 51.97% | rtl-4 |
-| Outline | about 1.6:1 | 2,666.40 x 1,666.98 um | rtl-4 |
-| Placed setup slack, slow corner | at least -0.43 ns before routing | -10.83 ns | rtl-4 |
-| Clock 115 MHz, setup and hold signed off | 8.695 ns | not routed yet | |
+| Add-constraint iteration, n = 32, m = 96 | at most 6,000 cycles | 5,169 cycles | bench `test=workload`, RTL 6598166 |
+| Givens recurrence, one rotation to the next | at most 40 cycles | 38 cycles | bench `test=workload`, RTL 6598166 |
+| Results against the model, bit for bit | every case | every case but the two q = n drops | bench, RTL 6598166 |
+| Line and branch coverage | 90% | 96.8% lines, 95.3% branches | `signoff --only coverage`, RTL fc30268 |
+| Mutants caught | 85% of 30, 70% of 20 | 83% (25 of 30), 85% (17 of 20) | `signoff --only mutants`, RTL 6598166 |
+| Cells at synthesis, without ABC buffers | 62,000 planned, 93,000 allowed | 60,926 | CI flow, RTL 6598166 (`runs/synth_cells.rst`) |
+| Start utilization, core less keep-out | 52% | 51.89% (47.39% over the whole core) | CI flow, RTL 6598166 |
+| Outline, long side east-west | about 1.6:1 | 2,716.80 x 1,701.00 um | CI flow, RTL 6598166 |
+| Placed setup slack, slow corner, before routing | at least -0.43 ns | -4.44 ns (TNS -2,046 ns) | CI flow at 31b34f7, RTL 6598166 (`runs/ci_place.rst`) |
+| Setup and hold at 115 MHz, routed | 0 ns | not routed yet | |
 | Static IR drop per rail | 3% | not run | |
 
 ## Use
