@@ -93,7 +93,7 @@ First review
      - moderate
      - n_p is read from C, and z^T n_p is taken as d2.d2.
      - synthesis cell count of ``qp_seq`` against its estimate (runs/)
-     - passed (qp_seq count in runs/README.rst)
+     - measured 27,649 cells for qp_seq with the register file against 5,500 (runs/synth_cells.rst); open
    * - 10
      - SRAM input hold at the slow corner (A_DIN 0.91 ns, A_ADDR 0.75 ns) was not budgeted, about
        530 hold cells.
