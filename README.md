@@ -25,7 +25,7 @@ in `signoff/pending`.
 | Add-constraint iteration, n = 32, m = 96 | at most 6,000 cycles | 5,169 cycles | bench `test=workload`, RTL 6598166 |
 | Givens recurrence, one rotation to the next | at most 40 cycles | 38 cycles | bench `test=workload`, RTL 6598166 |
 | Results against the model, bit for bit | every case | every case but the two q = n drops | bench, RTL 6598166 |
-| Line and branch coverage | 90% | 96.8% lines, 95.3% branches, before the failing long-drop run was added | `signoff --only coverage`, RTL 6598166 |
+| Line and branch coverage | 90% | 96.8% lines, 95.3% branches, before the failing long-drop run was added | `signoff --only coverage`, last run before commit b5e9e92 |
 | Mutants caught | 85% of 30, 70% of 20 | 83% (25 of 30), 85% (17 of 20), before the failing long-drop run was added | `signoff --only mutants`, RTL 6598166 |
 | Cells at synthesis, without ABC buffers | 62,000 planned, 93,000 allowed | 60,926 | CI flow, RTL 6598166 (`runs/synth_cells.rst`) |
 | Start utilization, core less keep-out | 52% | 51.89% (47.39% over the whole core) | CI flow, RTL 6598166 |
