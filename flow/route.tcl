@@ -44,15 +44,17 @@ proc overflow_count {file} {
 set summary [open $report_dir/5_route.txt w]
 
 # GLOBAL ROUTE
-# Signals and clocks stay on Metal2 to Metal5 and pins on Metal1. Metal2 and Metal3 are derated
-# most, because they carry the pin access under the rows, and the router's first passes were
-# quickest with them held back.
+# Signals and clocks stay on Metal2 to Metal5 and pins on Metal1. Metal2 and Metal3 carry the pin
+# access under the rows and are held back most. Adjustments of 0.65 and 0.5 there left a total
+# overflow of 800 in the C channel and the east opening after 50 passes (22 minutes); 0.5 and 0.25
+# left none in two minutes.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 set congestion $report_dir/5_congestion.rpt
+file delete -force $congestion
 global_route -congestion_iterations 50 -congestion_report_file $congestion -allow_congestion -verbose
 set overflow [overflow_count $congestion]
 puts $summary "global route overflow markers $overflow"
@@ -60,24 +62,30 @@ estimate_parasitics -global_routing
 report_corners "global route"
 
 # REPAIR AT GLOBAL ROUTE
-repair_design
-repair_timing -setup -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 0.05 -max_utilization 70
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion -allow_congestion
-set overflow [overflow_count $congestion]
-estimate_parasitics -global_routing
-report_corners "repaired"
+# ROUTE_REPAIR=0 skips timing and antenna repair, for a quick routed database that shows every class
+# of violation.
+set repair [expr {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR) ne "0"}]
+if {$repair} {
+  repair_design
+  repair_timing -setup -repair_tns 100 -max_utilization 70
+  repair_timing -hold -hold_margin 0.05 -max_utilization 70
+  global_route -start_incremental
+  detailed_placement
+  file delete -force $congestion
+  global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+  set overflow [overflow_count $congestion]
+  estimate_parasitics -global_routing
+  report_corners "repaired"
 
-# ANTENNAS
-# Diodes go in where the router's estimate shows a gate over the ratio, with a 30% margin for the
-# detailed router's own wiring.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-global_connect
-check_placement
-set overflow [overflow_count $congestion]
-puts $summary "overflow markers after repair $overflow"
+  # ANTENNAS
+  # Diodes go in where the router's estimate shows a gate over the ratio, with a 30% margin for the
+  # detailed router's own wiring.
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  global_connect
+  check_placement
+  set overflow [overflow_count $congestion]
+  puts $summary "overflow markers after repair $overflow"
+}
 write_db $out_dir/5_1_grt.odb
 write_guides $out_dir/5_1_grt.guide
 timing_report $report_dir/5_1_grt_timing.txt
@@ -98,19 +106,14 @@ if {$overflow > 0 || $wns < -0.05 * $period} {
 
 # DETAILED ROUTE
 detailed_route -output_drc $report_dir/5_route_drc.rpt \
-  -output_maze $report_dir/5_route_maze.log \
-  -bottom_routing_layer Metal1 \
-  -top_routing_layer Metal5 \
   -droute_end_iter 64 \
   -verbose 1
 
 # Antenna violations that the detailed router leaves get diodes and a further route, at most twice.
-for {set round 0} {$round < 2 && [check_antennas -report_file $report_dir/5_route_antenna_$round.log] > 0} {incr round} {
+for {set round 0} {$repair && $round < 2 && [check_antennas -report_file $report_dir/5_route_antenna_$round.log] > 0} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
   global_connect
   detailed_route -output_drc $report_dir/5_route_drc.rpt \
-    -bottom_routing_layer Metal1 \
-    -top_routing_layer Metal5 \
     -droute_end_iter 64 \
     -verbose 1
 }
