@@ -17,6 +17,36 @@ repair_design -slew_margin 20 -cap_margin 20
 # 40 ns, so their paths need no setup repair; they stay free for the later hold repair.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -skip_last_gasp -max_passes 10 -repair_tns 50
+
+# The repair strings rebuffer cells in series on some paths and then fails on them (75 on one
+# sequencer path). Every rebuffer that drives only another rebuffer goes, and a sizing pass without
+# buffering follows.
+set chain_links {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach sink [[$iterm getNet] getITerms] {
+        if {![$sink isOutputSignal]} {
+          lappend sinks [$sink getInst]
+        }
+      }
+    }
+  }
+  if {[llength $sinks] == 1 && [string match rebuffer* [[lindex $sinks 0] getName]]} {
+    lappend chain_links [$inst getName]
+  }
+}
+puts "place: removing [llength $chain_links] chained rebuffer cells"
+if {[llength $chain_links] > 0} {
+  remove_buffers {*}$chain_links
+}
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -skip_last_gasp -max_passes 10 -repair_tns 50 -skip_buffering
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # LEGAL PLACEMENT
