@@ -140,6 +140,36 @@ placement. Area is the placed design area, macros included.
      - not run
      - 2,201,660
      - place_settings.rst
+   * - rtl-6
+     - RTL 6598166
+     - place, congestion (density 0.65, setup repair)
+     - -4.78
+     - -1,084.4
+     - not run
+     - 0
+     - not run
+     - 2,311,836
+     - place_chains.rst
+   * - rtl-6-chains
+     - same
+     - place (rebuffer chains removed, sizing pass)
+     - -2.00
+     - -249.9
+     - not run
+     - not run
+     - not run
+     - 2,309,760
+     - place_chains.rst
+   * - rtl-6b
+     - RTL 6598166
+     - place, congestion (current flow)
+     - -1.86
+     - -244.8
+     - not run
+     - 0
+     - not run
+     - 2,309,463
+     - place_chains.rst
 
 The development netlist had the contract's ports, the nine SRAM wrappers and placeholder logic. It
 served only to bring up the stages before the RTL elaborated and is not part of the project.
