@@ -58,3 +58,6 @@ worst unit, and every arithmetic unit is 2.9 to 3.6 ns short. The unit-level run
 the scan's entry stage, so wires and placement in the full design cost another 1 to 3 ns. The
 placed design is still 4 ns from the 5% gate, so the clock tree and routing were not started on it.
 The whole ``.ci/run`` took 37 minutes, against the 20 aimed at, most of it in setup repair.
+
+The flow has moved on since this run: removing the chained rebuffer cells that setup repair leaves
+took the same RTL to -1.86 ns (``place_chains.rst``).

@@ -9,7 +9,7 @@ interrupt. The block is laid out flat as `oolong_qp` in IHP SG13G2 at 115 MHz wi
 
 <img src="runs/place.png" width="480" alt="placed oolong_qp: C row north, V and R below it, H above the keep-out, J row south">
 
-The picture is the first placement of the full RTL (run rtl-4 in `runs/README.rst`), before setup repair.
+The picture is the current placement of the full RTL (run rtl-6b in `runs/README.rst`).
 
 ## State
 
@@ -30,7 +30,7 @@ in `signoff/pending`.
 | Cells at synthesis, without ABC buffers | 62,000 planned, 93,000 allowed | 60,926 | CI flow, RTL 6598166 (`runs/synth_cells.rst`) |
 | Start utilization, core less keep-out | 52% | 51.89% (47.39% over the whole core) | CI flow, RTL 6598166 |
 | Outline, long side east-west | about 1.6:1 | 2,716.80 x 1,701.00 um | CI flow, RTL 6598166 |
-| Placed setup slack, slow corner, before routing | at least -0.43 ns | -4.44 ns (TNS -2,046 ns) | CI flow at 31b34f7, RTL 6598166 (`runs/ci_place.rst`) |
+| Placed setup slack, slow corner, before routing | at least -0.43 ns | -1.86 ns (TNS -245 ns) | run rtl-6b, RTL 6598166 (`runs/place_chains.rst`) |
 | Setup and hold at 115 MHz, routed | 0 ns | not routed yet | |
 | Static IR drop per rail | 3% | not run | |
 
