@@ -61,3 +61,6 @@ The whole ``.ci/run`` took 37 minutes, against the 20 aimed at, most of it in se
 
 The flow has moved on since this run: removing the chained rebuffer cells that setup repair leaves
 took the same RTL to -1.86 ns (``place_chains.rst``).
+The same flow from a clean checkout of be95796 (``make place early check-floorplan``, 5 threads, 33
+minutes) read ``functional mode setup slow WNS -3.230 ns TNS -397.4 ns``, with the floorplan check
+and the early run passing. The run-to-run spread against rtl-6b (-1.86 ns) is not explained yet.

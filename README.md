@@ -30,7 +30,7 @@ in `signoff/pending`.
 | Cells at synthesis, without ABC buffers | 62,000 planned, 93,000 allowed | 60,926 | CI flow, RTL 6598166 (`runs/synth_cells.rst`) |
 | Start utilization, core less keep-out | 52% | 51.89% (47.39% over the whole core) | CI flow, RTL 6598166 |
 | Outline, long side east-west | about 1.6:1 | 2,716.80 x 1,701.00 um | CI flow, RTL 6598166 |
-| Placed setup slack, slow corner, before routing | at least -0.43 ns | -1.86 ns (TNS -245 ns) | run rtl-6b, RTL 6598166 (`runs/place_chains.rst`) |
+| Placed setup slack, slow corner, before routing | at least -0.43 ns | -1.86 ns (TNS -245 ns) in run rtl-6b; -3.23 ns (TNS -397 ns) from a clean checkout of be95796 with 5 threads | RTL 6598166 (`runs/place_chains.rst`, `runs/ci_place.rst`) |
 | Setup and hold at 115 MHz, routed | 0 ns | not routed yet | |
 | Static IR drop per rail | 3% | not run | |
 
