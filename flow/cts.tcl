@@ -82,8 +82,59 @@ clock_tree_synthesis -sink_clustering_enable \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 \
   -apply_ndr none \
+  -obstruction_aware \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# FANOUT
+# The builder left one buffer over 16 registers on each small gated tree of the load stream. Such
+# a net is split into groups of at most 8 neighbouring loads, each behind a buffer of its own, so
+# that every load still sees one more stage.
+set split_master sg13g2_buf_8
+set split_count 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^sg13g2_(buf_|slgcp_)} $master]} {
+    continue
+  }
+  set input [$inst findITerm [expr {[string match *slgcp* $master] ? "CLK" : "A"}]]
+  if {[$input getNet] eq "NULL" || ![sta::is_clock [sta_pin $input]]} {
+    continue
+  }
+  set output [$inst findITerm [expr {[string match *slgcp* $master] ? "GCLK" : "X"}]]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $output} {
+      lassign [iterm_xy $iterm] x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set group [lrange $loads $first [expr {$first + 7}]]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load x y iterm
+      lappend pins [sta_pin $iterm]
+      incr sum_x $x
+      incr sum_y $y
+    }
+    insert_buffer -net [sta::find_net [$net getName]] -load_pins $pins -buffer_cell $split_master \
+      -buffer_name "clkfan_$split_count" -net_name "clkfan_net_$split_count" \
+      -location [list [um [expr {$sum_x / [llength $group]}]] [um [expr {$sum_y / [llength $group]}]]]
+    incr split_count
+  }
+}
+puts "cts: $split_count buffers split clock nets over the fanout limit"
 estimate_parasitics -placement
 detailed_placement
 write_db $out_dir/4_1_tree.odb

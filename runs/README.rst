@@ -170,6 +170,50 @@ placement. Area is the placed design area, macros included.
      - not run
      - 2,309,463
      - place_chains.rst
+   * - rtl-4-cts
+     - same as rtl-4
+     - cts
+     - -2.89
+     - -3,791.7
+     - +0.13 / +0.05
+     - not run
+     - not run
+     - 2,293,670
+     - cts_sram_clock.rst
+   * - rtl-4-grt
+     - same as rtl-4
+     - global route (adjustments 0.65, 0.5, 0.15)
+     - -13.96
+     - -4,347.7
+     - -2.48 / -2.15
+     - 800
+     - not run
+     - not kept
+     - route_layers.rst
+   * - rtl-4-route
+     - same as rtl-4
+     - GDS, no repair after the tree (adjustments 0.5, 0.25, 0.1)
+     - -3.79
+     - -4,271.0
+     - -0.29 / -0.49
+     - 0
+     - 0
+     - 2,293,670
+     - route_layers.rst
+   * - rtl-4-signoff
+     - same as rtl-4
+     - sign-off, FAIL
+     - -7.34
+     - -3,846
+     - -0.13 / -0.23
+     - 0
+     - 0
+     - 2,293,670
+     - signoff_first_route.rst
+
+From the clock tree on, clocks are propagated, hold is given at the slow and fast corners, and the
+route rows give the global-route estimate. The sign-off row is extracted, and its DRC column counts
+the KLayout deck's markers (the router's own count was 0 too).
 
 The development netlist had the contract's ports, the nine SRAM wrappers and placeholder logic. It
 served only to bring up the stages before the RTL elaborated and is not part of the project.

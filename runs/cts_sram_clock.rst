@@ -99,3 +99,20 @@ divider path at placement), which the tree does not change.
 
 Not checked here: the advance and slews with extracted wires, which ``check_clocks.tcl`` measures
 on the routed database.
+
+Fanout and leaf placement
+-------------------------
+
+Sign-off on the routed database (``signoff_first_route.rst``) found two clock buffers at 16 loads,
+on the load stream's entry gates, and 27 clock pins over 150 ps of slew at typical. The second came
+from leaf buffers of ``u_result``'s gated trees that the builder had put over ``R_even``, so that
+legalization moved them into the C channel, 600 um from their flops::
+
+    fail fanout/func/slow_1p08V_125C: 2 pins over; worst clkbuf_0_u_load.g_entry[0].u_entry_gate.gated_clk/X 16 (at most 8)
+    fail slew/func/typ_1p20V_25C: 451.77 ps (at most 150), u_result.beat_high[0]$_SDFF_PP0_/CLK; 27 of 6197 pins over
+
+The tree is now built with ``-obstruction_aware``, and a clock net over 8 loads is split into groups
+of 8 neighbouring loads behind a buffer each. On the rtl-6b placement the split inserted 4 buffers
+and left no clock buffer over 8 loads, and the farthest load of a gated tree's buffer fell from
+about 640 um to under 470 um. This was checked on the tree alone; the typical slew has not yet been
+measured through routing.
