@@ -210,6 +210,16 @@ placement. Area is the placed design area, macros included.
      - 0
      - 2,293,670
      - signoff_first_route.rst
+   * - rtl-6b-cts
+     - same as rtl-6b
+     - cts (fanout split, obstruction-aware)
+     - -2.12
+     - -428.5
+     - +0.05 / +0.05
+     - not run
+     - not run
+     - 2,400,430
+     - cts_sram_clock.rst
 
 From the clock tree on, clocks are propagated, hold is given at the slow and fast corners, and the
 route rows give the global-route estimate. The sign-off row is extracted, and its DRC column counts

@@ -116,3 +116,9 @@ of 8 neighbouring loads behind a buffer each. On the rtl-6b placement the split 
 and left no clock buffer over 8 loads, and the farthest load of a gated tree's buffer fell from
 about 640 um to under 470 um. This was checked on the tree alone; the typical slew has not yet been
 measured through routing.
+
+On rtl-6b the whole stage took 12 minutes and 1.05 GB on seven threads. Every SRAM is clocked
+0.803 to 1.164 ns ahead of its registers at the slow corner with at most 0.102 ns of clock slew,
+``clk`` skew is 0.397 ns and the port registers are within 0.174 ns of the mean
+(``CLOCKS PASS``). Setup is -2.116 ns (TNS -428 ns) and hold +0.054 / +0.051 ns after repair, so
+the database still misses the routing gate.

@@ -94,3 +94,17 @@ Own checks on the same database
 0.965 ns ahead of its registers at the slow corner (0.323 to 0.445 ns at fast), the worst SRAM clock
 slew is 0.192 ns (``C1``), ``clk`` skew is 0.753 ns at slow, and the port registers are within 0.292
 ns of the mean. ``CLOCKS PASS``.
+
+``scripts/scan_shift_sim.sh`` on ``6_final.v`` with the fast corner's cell delays traced all eight
+chains (872, 873, 873, 872, 873, 873, 873 and 88 flops, every one of the 6,197 scan flops on a chain)
+and then failed: 306 of 1,807 compared bits were wrong, the first on chains 1, 2 and 3 from their
+first bits::
+
+    SCAN FAIL chain 2 bit 0: scan_out 0, expected 1
+    SCAN FAIL chain 3 bit 1: scan_out 1, expected 0
+    SCAN FAIL 306 mismatches
+
+This agrees with sign-off's 51 shift-mode hold misses at the fast corner on scan inputs (for example
+``u_host_regs.cfg_iteration_limit[2]`` to ``u_result.skid_data[33]/SCD``, -0.231 ns) on a database
+that had no hold repair after the tree; it has not been traced to the flop yet. The run took 27
+minutes.

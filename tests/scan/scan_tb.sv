@@ -34,6 +34,7 @@ module scan_tb;
   int          cycles;
   int          errors = 0;
   int          compared [CHAINS];
+  int          missed [CHAINS];
   logic [15:0] lfsr [CHAINS];
   localparam int MAX_CYCLES = 16384;
   logic [CHAINS-1:0] applied [0:MAX_CYCLES-1];
@@ -96,6 +97,7 @@ module scan_tb;
     for (int chain = 0; chain < CHAINS; chain++) begin
       lfsr[chain] = 16'hACE1 ^ (16'h1F35 * (chain + 1));
       compared[chain] = 0;
+      missed[chain] = 0;
       if (chain_length(chain) > longest) begin
         longest = chain_length(chain);
       end
@@ -114,6 +116,7 @@ module scan_tb;
         if (source >= 0) begin
           if (scan_out[chain] !== (applied[source][chain] ^ CHAIN_INVERTED[chain])) begin
             errors++;
+            missed[chain]++;
             if (errors <= 20) begin
               $display("SCAN FAIL chain %0d bit %0d: scan_out %b, expected %b", chain, source, scan_out[chain],
                        applied[source][chain] ^ CHAIN_INVERTED[chain]);
@@ -128,7 +131,8 @@ module scan_tb;
     end
 
     for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("scan chain %0d: length %0d, %0d bits compared", chain, chain_length(chain), compared[chain]);
+      $display("scan chain %0d: length %0d, %0d bits compared, %0d wrong", chain, chain_length(chain), compared[chain],
+               missed[chain]);
       if (chain_length(chain) == 0 || compared[chain] < EXTRA) begin
         errors++;
         $display("SCAN FAIL chain %0d: %0d flops, %0d bits compared", chain, chain_length(chain), compared[chain]);
