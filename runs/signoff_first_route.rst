@@ -97,7 +97,7 @@ ns of the mean. ``CLOCKS PASS``.
 
 ``scripts/scan_shift_sim.sh`` on ``6_final.v`` with the fast corner's cell delays traced all eight
 chains (872, 873, 873, 872, 873, 873, 873 and 88 flops, every one of the 6,197 scan flops on a chain)
-and then failed: 306 of 1,807 compared bits were wrong, the first on chains 1, 2 and 3 from their
+and then failed: 306 of 2,387 compared bits were wrong, the first on chains 1, 2 and 3 from their
 first bits::
 
     SCAN FAIL chain 2 bit 0: scan_out 0, expected 1
