@@ -32,7 +32,7 @@ mutants:
 signoff: final
 	signoff run $(CONFIG)
 
-ci: test place early check-floorplan
+ci: test place early check-floorplan check-power-sources
 
 clean:
 	rm -rf build/oolong_qp build/flow build/signoff

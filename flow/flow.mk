@@ -74,3 +74,14 @@ place-image: $(OUT_DIR)/3_place.odb
 	IMAGE_DB=$< IMAGE_BOXES=$(REPORT_DIR)/3_place_boxes.txt openroad -no_init -exit flow/layout_image.tcl > /dev/null
 	klayout -b -r flow/layout_image.py -rd boxes=$(REPORT_DIR)/3_place_boxes.txt -rd image=$(REPORT_DIR)/3_place.png \
 	  -rd width=1600 -rd height=1000
+
+# POWER SOURCES FOR SIGN-OFF
+# The committed table follows the grid; CI regenerates it and fails if it differs.
+.PHONY: power-sources check-power-sources
+
+power-sources: $(OUT_DIR)/2_pdn.odb
+	POWER_DB=$< POWER_OUT=signoff/oolong_qp.power.toml openroad -no_init -exit scripts/power_sources.tcl
+
+check-power-sources: $(OUT_DIR)/2_pdn.odb
+	POWER_DB=$< POWER_OUT=$(REPORT_DIR)/power_sources.toml openroad -no_init -exit scripts/power_sources.tcl
+	diff signoff/oolong_qp.power.toml $(REPORT_DIR)/power_sources.toml

@@ -5,8 +5,12 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # PORTS AND TIES
 buffer_ports
-repair_tie_fanout -separation 5 sg13g2_stdcell/sg13g2_tielo/L_LO
-repair_tie_fanout -separation 5 sg13g2_stdcell/sg13g2_tiehi/L_HI
+# Every load of a constant gets its own tie cell beside it: the resets of flops without one and the
+# SRAMs' mask and test pins. The pin is named through its library, which is the corner's Liberty.
+foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 5 $library/$cell/$port
+}
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement

@@ -43,6 +43,60 @@ proc overflow_count {file} {
 
 set summary [open $report_dir/5_route.txt w]
 
+# MACRO PIN DIODES
+# The SRAM abstracts carry no antenna figures, so the router and check_antennas take every macro
+# input for a pin without gate area. A diode goes beside each macro input and beside each gate that
+# a macro drives, before routing. Tie nets are a few microns long and get none.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set dbu [$block getDbUnitsPerMicron]
+set diode_count 0
+proc driven_by_tie {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc add_diode {net x y} {
+  set diode [odb::dbInst_create $::block $::diode_master "macro_diode_$::diode_count"]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  incr ::diode_count
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      if {[driven_by_tie $net]} {
+        continue
+      }
+      # Pins are on the bottom edge, so the diode starts just below it and is legalized later.
+      lassign [$iterm getAvgXY] found x y
+      add_diode $net $x [expr {[$macro_box yMin] - 4 * $dbu}]
+    } elseif {[$iterm isOutputSignal]} {
+      foreach sink [$net getITerms] {
+        if {$sink ne $iterm && [$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
+          set box [[$sink getInst] getBBox]
+          add_diode $net [$box xMin] [$box yMin]
+        }
+      }
+    }
+  }
+}
+global_connect
+detailed_placement
+check_placement
+puts "route: $diode_count diodes beside macro pins"
+
 # GLOBAL ROUTE
 # Signals and clocks stay on Metal2 to Metal5 and pins on Metal1. Metal2 and Metal3 carry the pin
 # access under the rows and are held back most. Adjustments of 0.65 and 0.5 there left a total
