@@ -281,7 +281,7 @@ Memory use
      - 64+i, 128+i
      - c and h of drop rotation i
    * - ``V``
-     - 158
+     - 159
      - u+ of the constraint being added, moved to 160+q by the add
    * - ``V``
      - 160..191, 192..287, 384..416

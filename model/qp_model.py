@@ -227,7 +227,7 @@ class Solver:
                 minus_t = F.neg(t)
                 for j in range(q):
                     u[j] = self.record(160 + j, self.check(clamp(F.fma(minus_t, r[j], u[j]))))
-                u_plus = self.record(158, self.check(clamp(F.fma(t, F.ONE, u_plus))))
+                u_plus = self.record(159, self.check(clamp(F.fma(t, F.ONE, u_plus))))
 
                 if full:
                     self.add(d, q, r_factor)

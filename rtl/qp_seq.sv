@@ -93,7 +93,7 @@ module qp_seq (
   localparam logic [8:0] V_TABLE_C = 9'd64;
   localparam logic [8:0] V_TABLE_H = 9'd128;
   localparam logic [8:0] V_U = 9'd160;
-  localparam logic [8:0] V_U_PLUS = 9'd158;           // u+ of the constraint being added
+  localparam logic [8:0] V_U_PLUS = 9'd159;           // u+ of the constraint being added
   localparam logic [8:0] V_B = 9'd192;
   localparam logic [8:0] V_LIST = 9'd384;
   localparam logic [3:0] SCRATCH_ROW_PAIR = 4'd15;  // R rows 30 and 31
@@ -2372,7 +2372,7 @@ module qp_seq (
 
   assign stream_units = 4'((n + 6'd3) >> 2);
   assign row_columns = drop_last - stream_index;
-  assign row_units = 4'((row_columns + 5'd3) >> 2);
+  assign row_units = 4'((6'(row_columns) + 6'd3) >> 2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -2512,7 +2512,7 @@ module qp_seq (
       sweep_count <= 4'd0;
       sweep_row <= drop_slot;
       sweep_column <= drop_slot + 5'd2;
-      sweep_done <= (q < 6'd2) || (drop_slot > drop_last);
+      sweep_done <= (q < 6'd2) || (drop_slot >= drop_last);
       x_valid <= 1'b0;
       sweep_pop_time[0] <= clock_count - 12'd16;
       sweep_pop_time[1] <= clock_count - 12'd16;
@@ -2551,7 +2551,9 @@ module qp_seq (
       end
       if (sweep_issue_a) begin
         if (sweep_column >= drop_last) begin
-          if (sweep_row == drop_last) begin
+          // Row q-2 has no carry, and its first column would wrap to 0 at q = 32, so the sweep
+          // ends on the row above it.
+          if (sweep_row + 5'd1 >= drop_last) begin
             sweep_done <= 1'b1;
           end
           else begin
