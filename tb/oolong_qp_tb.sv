@@ -314,12 +314,11 @@ module oolong_qp_tb;
     core_hist[slot(core_edge)] <= {rst_n, ld_last, res_last, res_ready, res_valid, irq, ld_valid, ld_ready};
     rst_low_recent <= (rst_n !== 1'b1) ? 0 : rst_low_recent + 1;
 
+    // scan_out is a test output, driven by the last flop of each chain once they are stitched, so it is not judged
     if (x_checks_core) begin
-      check(!$isunknown({ld_ready, res_valid, irq, scan_out}), "ld_ready, res_valid, irq and scan_out are known");
-      check(scan_out === 8'h00, "scan_out is 0 in the RTL");
+      check(!$isunknown({ld_ready, res_valid, irq}), "ld_ready, res_valid and irq are known");
       if (res_valid === 1'b1) check(!$isunknown({res_last, res_data}), "res_data and res_last are known while res_valid");
     end
-
 
     // outputs before the first reset acts are not judged
     if (x_checks_core && res_valid === 1'b1 && res_ready === 1'b1) begin
@@ -2607,19 +2606,20 @@ module oolong_qp_tb;
     end
   endtask
 
-  // Each test runs in a process of its own, started by the main process.
-  bit test_go;
-  bit test_over;
-  initial begin wait (test_go); if (test_name == "workload") begin test_workload(); test_over = 1'b1; end end
-  initial begin wait (test_go); if (test_name == "cases") begin test_cases(); test_over = 1'b1; end end
-  initial begin wait (test_go); if (test_name == "frames") begin test_frames(); test_over = 1'b1; end end
-  initial begin wait (test_go); if (test_name == "reload") begin test_reload(); test_over = 1'b1; end end
-  initial begin wait (test_go); if (test_name == "backpressure") begin test_backpressure(); test_over = 1'b1; end end
-  initial begin wait (test_go); if (test_name == "axi") begin test_axi(); test_over = 1'b1; end end
-  initial begin wait (test_go); if (test_name == "reset_core") begin test_reset_core(); test_over = 1'b1; end end
-  initial begin wait (test_go); if (test_name == "reset_axi") begin test_reset_axi(); test_over = 1'b1; end end
-  initial begin wait (test_go); if (test_name == "reset_both") begin test_reset_both(); test_over = 1'b1; end end
-  initial begin wait (test_go); if (test_name == "reset_stream") begin test_reset_stream(); test_over = 1'b1; end end
+  // Each test runs in a process of its own, started by the main process through an event, which has no
+  // start value: a netlist run starts the bench's variables at random values.
+  event test_go;
+  bit   test_over;
+  initial begin @(test_go); if (test_name == "workload") begin test_workload(); test_over = 1'b1; end end
+  initial begin @(test_go); if (test_name == "cases") begin test_cases(); test_over = 1'b1; end end
+  initial begin @(test_go); if (test_name == "frames") begin test_frames(); test_over = 1'b1; end end
+  initial begin @(test_go); if (test_name == "reload") begin test_reload(); test_over = 1'b1; end end
+  initial begin @(test_go); if (test_name == "backpressure") begin test_backpressure(); test_over = 1'b1; end end
+  initial begin @(test_go); if (test_name == "axi") begin test_axi(); test_over = 1'b1; end end
+  initial begin @(test_go); if (test_name == "reset_core") begin test_reset_core(); test_over = 1'b1; end end
+  initial begin @(test_go); if (test_name == "reset_axi") begin test_reset_axi(); test_over = 1'b1; end end
+  initial begin @(test_go); if (test_name == "reset_both") begin test_reset_both(); test_over = 1'b1; end end
+  initial begin @(test_go); if (test_name == "reset_stream") begin test_reset_stream(); test_over = 1'b1; end end
 
   task automatic run_test(input string name);
     if (!(name inside {"workload", "cases", "frames", "reload", "backpressure", "axi", "reset_core", "reset_axi",
@@ -2627,7 +2627,7 @@ module oolong_qp_tb;
       check(1'b0, {"unknown test ", name});
       return;
     end
-    test_go = 1'b1;
+    -> test_go;
     wait (test_over);
   endtask
 
@@ -2638,7 +2638,6 @@ module oolong_qp_tb;
     errors = 0;
     checks = 0;
     finished = 1'b0;
-    test_go = 1'b0;
     test_over = 1'b0;
     min_checks = 50;
     hist_first = 1;
