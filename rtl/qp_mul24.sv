@@ -13,8 +13,9 @@ module qp_mul24 #(
 );
 
   // Each signed row i is stored as {~neg, row ^ neg}, which adds
-  // 2^(X_WIDTH+1+2i). The constant row below removes the total, or it is left
-  // in when two equal trees are subtracted and the offsets cancel.
+  // 2^(X_WIDTH+1+2i). The total is removed by a constant folded into the free
+  // upper bits of row 0, so it costs no tree level, or it is left in when two
+  // equal trees are subtracted and the offsets cancel.
   function automatic logic [WIDTH-1:0] row_offset();
     logic [WIDTH-1:0] total;
     total = '0;
@@ -25,6 +26,9 @@ module qp_mul24 #(
   endfunction
 
   localparam logic [WIDTH-1:0] CORRECTION = ~row_offset() + WIDTH'(1);
+  localparam int HIGH_WIDTH = WIDTH - X_WIDTH - 1;
+  localparam logic [HIGH_WIDTH-1:0] HIGH_NEGATIVE = HIGH_WIDTH'(CORRECTION >> (X_WIDTH + 1));
+  localparam logic [HIGH_WIDTH-1:0] HIGH_POSITIVE = HIGH_NEGATIVE + HIGH_WIDTH'(1);
 
   logic [WIDTH-1:0] rows [13];
   logic [WIDTH-1:0] level1 [9];
@@ -48,6 +52,12 @@ module qp_mul24 #(
     // the +1 of each negated row goes into a free slot of the next row
     for (int i = 0; i < 12; i++) begin
       rows[i+1][2*i] = negative[i];
+    end
+
+    // Row 0 has nothing above its top bit ~neg, so that bit and the correction
+    // above it become one of two constants.
+    if (REMOVE_OFFSET) begin
+      rows[0][WIDTH-1:X_WIDTH+1] = negative[0] ? HIGH_NEGATIVE : HIGH_POSITIVE;
     end
   end
 
@@ -77,14 +87,7 @@ module qp_mul24 #(
     level5[1] = ((level4[0] & level4[1]) | (level4[2] & (level4[0] | level4[1]))) << 1;
   end
 
-  // OFFSET REMOVAL
-  if (REMOVE_OFFSET) begin : g_remove_offset
-    assign sum = level5[0] ^ level5[1] ^ CORRECTION;
-    assign carry = ((level5[0] & level5[1]) | (CORRECTION & (level5[0] | level5[1]))) << 1;
-  end
-  else begin : g_keep_offset
-    assign sum = level5[0];
-    assign carry = level5[1];
-  end
+  assign sum = level5[0];
+  assign carry = level5[1];
 
 endmodule
