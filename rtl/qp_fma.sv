@@ -98,65 +98,85 @@ module qp_fma (
   assign use_product_exponent = ~zero_product & ~shift_raw[10];
 
   // The shifter takes the low bits of the raw amount as they leave the adder,
-  // and the clamps are applied after it: no shift, or 74 and more, which
-  // leaves nothing in the window.
+  // and the clamps are applied after it: no shift, or 128 and more. From 74
+  // on the shifter itself leaves nothing in the window.
   logic        keep_place;
   logic        beyond;
 
   assign keep_place = zero_product | shift_raw[10];
-  assign beyond = (shift_raw > 11'sd74);
+  assign beyond = |shift_raw[9:7];
   assign shift = shift_raw[6:0];
 
   // biased exponent of window bit 74
   assign base_exponent = use_product_exponent ? (11'(field_a) + 11'(field_b) - 11'sd99) : (11'(field_c) + 11'sd1);
 
-  // The addend is aligned beside the tree.
-  logic [73:0] aligned;
-  logic [4:0]  below_count;
-  logic [23:0] below_mask;
-  logic        align_sticky;
+  // The addend is aligned beside the tree. It is complemented for a
+  // subtraction before the shifter, which fills with the same bit. Stage 1
+  // shifts by the low six bits of the amount, and stage 2 finishes with the
+  // shift by 64 and the clamps as one select from registered flags, so the
+  // latest bits of the amount end at a flop.
   logic        subtract;
-  logic [75:0] addend;
-  logic [3:0]  clear_copy;
-  logic [73:0] shifted;
-
-  assign shifted = {mantissa_c, 50'd0} >> shift;
-
-  // A zero addend aligns to zero under either clamp, so each quarter's copy of
-  // the clamps differs there by its own addend bit and synthesis keeps the
-  // copies apart.
-  logic [3:0]  keep_copy;
-  logic [3:0]  beyond_copy;
-
-  assign keep_copy = {4{keep_place}} | ({4{zero_c}} & c[3:0]);
-  assign beyond_copy = {4{beyond}} | ({4{zero_c}} & c[7:4]);
-
-  for (genvar q = 0; q < 4; q++) begin : g_clamp
-    localparam int LOW = 19 * q;
-    localparam int HIGH = (q == 3) ? 73 : 19 * q + 18;
-    logic [73:0] unshifted;
-
-    assign unshifted = {mantissa_c, 50'd0};
-    assign aligned[HIGH:LOW] = keep_copy[q] ? unshifted[HIGH:LOW] : (beyond_copy[q] ? '0 : shifted[HIGH:LOW]);
-  end
-
-  // addend bits that fall below the window only set the sticky bit
-  assign below_count = (shift > 7'd50) ? 5'(shift - 7'd50) : 5'd0;
-  assign below_mask = ~(24'hFFFFFF << below_count);
-  assign align_sticky = ~keep_place & (beyond ? (mantissa_c != 24'd0) : |(mantissa_c & below_mask));
+  logic [73:0] unshifted;
+  logic [74:0] shifted;
+  logic [23:0] addend_top;
 
   assign subtract = sign_product ^ c[31];
-  assign addend = {2'b00, aligned} ^ {76{subtract}};
+  assign addend_top = mantissa_c ^ {24{subtract}};
+  assign unshifted = {addend_top, {50{subtract}}};
+  assign shifted = $signed({subtract, unshifted}) >>> shift[5:0];
+
+  // A zero addend aligns to all subtract bits under every select, so each
+  // quarter's copy of the selects differs there by its own addend bit and
+  // synthesis keeps the copies apart.
+  logic [3:0]  keep_copy;
+  logic [3:0]  near_copy;
+  logic        far;
+
+  assign keep_copy = {4{keep_place}} | ({4{zero_c}} & c[3:0]);
+  assign near_copy = {4{~keep_place & ~beyond & ~shift[6]}} | ({4{zero_c}} & c[7:4]);
+  assign far = ~keep_place & ~beyond & shift[6];
+
+  // Addend bits that fall below the window only set the sticky bit. Some do
+  // when the shift exceeds 50 plus the addend's trailing zeros, which is
+  // decided from the exponents and c alone, beside the shifter.
+  logic [22:0] reversed_c;
+  logic [4:0]  trailing_c;
+  logic signed [10:0] sticky_gap;
+  logic        align_sticky;
+
+  always_comb begin
+    for (int i = 0; i < 23; i++) begin
+      reversed_c[i] = c[22-i];
+    end
+  end
+
+  qp_lzc #(
+    .WIDTH (23)
+  ) u_trailing_c (
+    .value    (reversed_c),
+    .count    (trailing_c),
+    .all_zero ()
+  );
+
+  assign sticky_gap = 11'(field_a) + 11'(field_b) - 11'(field_c) - 11'sd151 - 11'(trailing_c);
+  assign align_sticky = ~zero_product & ~zero_c & ~sticky_gap[10];
 
   // The sum of a NaN result is not used, so each copy of the zero product
   // flag differs there by its own operand bit and synthesis keeps the copies
   // apart.
+  logic [3:0]  clear_copy;
+
   assign clear_copy = {4{zero_product}} | ({4{any_nan}} & a[3:0]);
 
   logic        stage1_valid;
   logic [75:0] stage1_sum;
   logic [75:0] stage1_carry;
-  logic [75:0] stage1_addend;
+  logic [73:0] stage1_shifted;
+  logic [23:0] stage1_addend_top;
+  logic        stage1_subtract;
+  logic [3:0]  stage1_keep_copy;          // the addend stays in place, one copy for each quarter
+  logic [3:0]  stage1_near_copy;          // the addend is shifted less than 64
+  logic        stage1_far;                // the addend is shifted 64 to 73
   logic        stage1_carry_in;
   logic        stage1_sticky;
   logic [3:0]  stage1_clear_copy;         // the product is zero, one copy for each quarter
@@ -183,7 +203,12 @@ module qp_fma (
     stage1_sum <= product_sum;
     stage1_carry <= product_carry;
     stage1_clear_copy <= clear_copy;
-    stage1_addend <= addend;
+    stage1_shifted <= shifted[73:0];
+    stage1_addend_top <= addend_top;
+    stage1_subtract <= subtract;
+    stage1_keep_copy <= keep_copy;
+    stage1_near_copy <= near_copy;
+    stage1_far <= far;
     stage1_carry_in <= subtract & ~align_sticky;
     stage1_sticky <= align_sticky;
     stage1_sign_product <= sign_product;
@@ -195,7 +220,7 @@ module qp_fma (
     stage1_inf_sign <= inf_product ? sign_product : c[31];
   end
 
-  // STAGE 2: COMPRESS AND ADD
+  // STAGE 2: ALIGN, COMPRESS AND ADD
   logic [75:0] window_sum;
   logic [75:0] window_carry;
   logic [75:0] total;
@@ -203,13 +228,42 @@ module qp_fma (
 
   logic [75:0] product_sum_kept;
   logic [75:0] product_carry_kept;
+  logic [73:0] aligned;
+  logic [75:0] addend;
+
+  // ALIGNMENT END
+  for (genvar q = 0; q < 4; q++) begin : g_clamp
+    localparam int LOW = 19 * q;
+    localparam int HIGH = (q == 3) ? 73 : 19 * q + 18;
+
+    for (genvar i = LOW; i <= HIGH; i++) begin : g_bit
+      logic kept;
+      logic far_bit;
+
+      if (i >= 50) begin : g_top
+        assign kept = stage1_addend_top[i-50];
+      end
+      else begin : g_low
+        assign kept = stage1_subtract;
+      end
+      if (i < 10) begin : g_far
+        assign far_bit = stage1_far ? stage1_shifted[i+64] : stage1_subtract;
+      end
+      else begin : g_fill
+        assign far_bit = stage1_subtract;
+      end
+      assign aligned[i] = stage1_keep_copy[q] ? kept : (stage1_near_copy[q] ? stage1_shifted[i] : far_bit);
+    end
+  end
+
+  assign addend = {{2{stage1_subtract}}, aligned};
 
   assign product_sum_kept[37:0] = stage1_sum[37:0] & {38{~stage1_clear_copy[0]}};
   assign product_sum_kept[75:38] = stage1_sum[75:38] & {38{~stage1_clear_copy[1]}};
   assign product_carry_kept[37:0] = stage1_carry[37:0] & {38{~stage1_clear_copy[2]}};
   assign product_carry_kept[75:38] = stage1_carry[75:38] & {38{~stage1_clear_copy[3]}};
-  assign window_sum = product_sum_kept ^ product_carry_kept ^ stage1_addend;
-  assign window_carry = ((product_sum_kept & product_carry_kept) | (stage1_addend & (product_sum_kept | product_carry_kept))) << 1;
+  assign window_sum = product_sum_kept ^ product_carry_kept ^ addend;
+  assign window_carry = ((product_sum_kept & product_carry_kept) | (addend & (product_sum_kept | product_carry_kept))) << 1;
 
   // A subtracted addend with a sticky remainder keeps the ones' complement,
   // because the missing +1 is taken by the fraction below the window.
@@ -231,7 +285,7 @@ module qp_fma (
   logic [3:0]  negative_copy;
 
   assign signed_sum = stage1_carry_in ? total_plus_one : total;
-  assign negative_copy = {4{signed_sum[75]}} | ({4{stage1_nan}} & stage1_addend[3:0]);
+  assign negative_copy = {4{signed_sum[75]}} | ({4{stage1_nan}} & stage1_shifted[3:0]);
 
   logic        stage2_valid;
   logic [75:0] stage2_signed_sum;
@@ -331,13 +385,38 @@ module qp_fma (
   assign trailing_span = 8'(trailing_zeros) + 8'(leading_zeros);
   assign low_sticky = (trailing_span < 8'd50) | stage2_sticky;
 
+  // The field base - zeros and its limits are settled here, beside the
+  // normalization, so the round stage ends in a short select. Each limit is
+  // a compare of the count against a bound taken from the base alone.
+  logic [7:0]  field;
+  logic signed [10:0] base_less_limit;
+  logic        base_low;
+  logic        base_negative;
+  logic        base_high;
+  logic        flush_plain;
+  logic        flush_carry;
+  logic        overflow;
+
+  assign field = 8'(stage2_base) - 8'(leading_zeros);
+  assign base_less_limit = stage2_base - 11'sd255;
+  assign base_low = (stage2_base < 11'sd1);
+  assign base_negative = stage2_base[10];
+  assign base_high = (stage2_base > 11'sd127);
+
+  // field < 1, field + 1 < 1 and field > 254
+  assign flush_plain = base_low | (~base_high & (leading_zeros >= stage2_base[6:0]));
+  assign flush_carry = base_negative | (~base_high & (leading_zeros > stage2_base[6:0]));
+  assign overflow = ~base_less_limit[10] & ((base_less_limit > 11'sd127) | (leading_zeros <= base_less_limit[6:0]));
+
   logic        stage3_valid;
   logic [24:0] stage3_normalized;
   logic        stage3_sticky;
-  logic [6:0]  stage3_leading_zeros;
+  logic [7:0]  stage3_field;
+  logic        stage3_flush_plain;
+  logic        stage3_flush_carry;
+  logic        stage3_overflow;
   logic        stage3_exact_zero;
   logic        stage3_sign;
-  logic signed [10:0] stage3_base;
   logic        stage3_zero_sign;
   logic        stage3_nan;
   logic        stage3_inf;
@@ -355,10 +434,12 @@ module qp_fma (
   always_ff @(posedge clk) begin
     stage3_normalized <= normalized[74:50];
     stage3_sticky <= low_sticky;
-    stage3_leading_zeros <= leading_zeros;
+    stage3_field <= field;
+    stage3_flush_plain <= flush_plain;
+    stage3_flush_carry <= flush_carry;
+    stage3_overflow <= overflow;
     stage3_exact_zero <= sum_zero;
     stage3_sign <= negative ? stage2_sign_c : stage2_sign_product;
-    stage3_base <= stage2_base;
     stage3_zero_sign <= stage2_zero_sign;
     stage3_nan <= stage2_nan;
     stage3_inf <= stage2_inf;
@@ -371,23 +452,33 @@ module qp_fma (
   logic        round_bit;
   logic        round_up;
   logic        mantissa_carry;
-  logic signed [10:0] field;
-  logic signed [10:0] field_plus_one;
+  logic [7:0]  field_plus_one;
   logic        flush;
-  logic        overflow;
   logic [31:0] packed_result;
+
+  logic        mantissa_all_ones;
 
   assign mantissa = stage3_normalized[24:1];
   assign round_bit = stage3_normalized[0];
-  assign mantissa_plus_one = mantissa + 24'd1;
   assign round_up = round_bit & (stage3_sticky | mantissa[0]);
-  assign mantissa_carry = round_up & (&mantissa);
 
-  assign field = stage3_base - 11'(stage3_leading_zeros);
-  assign field_plus_one = field + 11'sd1;
+  // a prefix increment keeps the carry into the field short
+  qp_prefix_adder #(
+    .WIDTH (24)
+  ) u_increment (
+    .x              (mantissa),
+    .y              (24'd0),
+    .sum            (),
+    .sum_plus_one   (mantissa_plus_one),
+    .carry          (),
+    .carry_plus_one (mantissa_all_ones)
+  );
+
+  assign mantissa_carry = round_up & mantissa_all_ones;
+
+  assign field_plus_one = stage3_field + 8'd1;
   // a rounding carry out of field 254 packs as infinity by itself
-  assign flush = mantissa_carry ? (field_plus_one < 11'sd1) : (field < 11'sd1);
-  assign overflow = (field > 11'sd254);
+  assign flush = mantissa_carry ? stage3_flush_carry : stage3_flush_plain;
 
   always_comb begin
     if (stage3_nan) begin
@@ -402,17 +493,17 @@ module qp_fma (
     else if (flush) begin
       packed_result = {stage3_sign, 31'd0};
     end
-    else if (overflow) begin
+    else if (stage3_overflow) begin
       packed_result = {stage3_sign, 31'h7F800000};
     end
     else if (mantissa_carry) begin
-      packed_result = {stage3_sign, field_plus_one[7:0], 23'd0};
+      packed_result = {stage3_sign, field_plus_one, 23'd0};
     end
     else if (round_up) begin
-      packed_result = {stage3_sign, field[7:0], mantissa_plus_one[22:0]};
+      packed_result = {stage3_sign, stage3_field, mantissa_plus_one[22:0]};
     end
     else begin
-      packed_result = {stage3_sign, field[7:0], mantissa[22:0]};
+      packed_result = {stage3_sign, stage3_field, mantissa[22:0]};
     end
   end
 
