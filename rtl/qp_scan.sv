@@ -32,36 +32,43 @@ module qp_scan (
   // the last entry. An entry may share its cycle with begin or finish. A NaN
   // slack, a NaN r, or a NaN u beside an r above zero sets nan and is never
   // kept.
+  //
+  // mode comes from far away, so it only selects late, at the entry
+  // registers. The products and exponent compares take it from a local copy
+  // a cycle old instead. That copy is wrong only for an entry in the cycle of
+  // begin, whose compares are not used, because it starts a new search.
 
   // STAGE A: CLASSIFY
-  logic [31:0] ratio_b;
+  logic        mode_held;
   logic [7:0]  field_u;
-  logic [7:0]  field_r;
+  logic [7:0]  field_b;
   logic        zero_u;
-  logic        zero_r;
+  logic        zero_b;
   logic        nan_u;
-  logic        nan_r;
+  logic        nan_b;
   logic        zero_t;
-  logic        positive_r;
+  logic        positive_b;
   logic [30:0] magnitude_u;
   logic [30:0] magnitude_limit;
   logic        negative_u;
   logic        negative_limit;
   logic        below_limit;
   logic [23:0] mantissa_u;
+  logic [23:0] mantissa_b;
   logic [23:0] mantissa_r;
+  logic        u_less;
   logic        u_smaller;
+  logic        u_smaller_held;
   logic        counts;
 
-  assign ratio_b = mode ? in_b : 32'h3F800000;
   assign field_u = in_a[30:23];
-  assign field_r = ratio_b[30:23];
+  assign field_b = in_b[30:23];
   assign zero_u = (field_u == 8'd0);
-  assign zero_r = (field_r == 8'd0);
+  assign zero_b = (field_b == 8'd0);
   assign nan_u = (field_u == 8'hFF) & (in_a[22:0] != 23'd0);
-  assign nan_r = (field_r == 8'hFF) & (ratio_b[22:0] != 23'd0);
+  assign nan_b = (field_b == 8'hFF) & (in_b[22:0] != 23'd0);
   assign zero_t = (threshold[30:23] == 8'd0);
-  assign positive_r = ~ratio_b[31] & ~zero_r & ~nan_r;
+  assign positive_b = ~in_b[31] & ~zero_b & ~nan_b;
 
   // slack below -threshold, with subnormals read as zero and zeros unsigned
   assign magnitude_u = zero_u ? 31'd0 : in_a[30:0];
@@ -84,10 +91,14 @@ module qp_scan (
     end
   end
 
+  // r is 1 in mode 0, where u is never the smaller mantissa
   assign mantissa_u = {1'b1, in_a[22:0]};
-  assign mantissa_r = {1'b1, ratio_b[22:0]};
-  assign u_smaller = (mantissa_u < mantissa_r);
-  assign counts = mode ? positive_r : below_limit;
+  assign mantissa_b = {1'b1, in_b[22:0]};
+  assign mantissa_r = {1'b1, in_b[22:0] & {23{mode_held}}};
+  assign u_less = (mantissa_u < mantissa_b);
+  assign u_smaller = mode & u_less;
+  assign u_smaller_held = mode_held & u_less;
+  assign counts = mode ? positive_b : below_limit;
 
   // RECODED MANTISSAS
   // The raw mantissas of a new entry are the multiplicands, and the entries it
@@ -106,12 +117,30 @@ module qp_scan (
     .negative (u_negative)
   );
 
+  logic [12:0] b_one;
+  logic [12:0] b_two;
+  logic [12:0] b_negative;
+  logic [12:0] unit_one;
+  logic [12:0] unit_two;
+  logic [12:0] unit_negative;
+
   qp_booth_recode u_recode_r (
-    .y        (mantissa_r),
-    .one      (r_one),
-    .two      (r_two),
-    .negative (r_negative)
+    .y        (mantissa_b),
+    .one      (b_one),
+    .two      (b_two),
+    .negative (b_negative)
   );
+
+  qp_booth_recode u_recode_unit (
+    .y        (24'h800000),
+    .one      (unit_one),
+    .two      (unit_two),
+    .negative (unit_negative)
+  );
+
+  assign r_one = mode ? b_one : unit_one;
+  assign r_two = mode ? b_two : unit_two;
+  assign r_negative = mode ? b_negative : unit_negative;
 
   // ENTRY AND BEST REGISTERS
   logic        entry1_valid;
@@ -161,7 +190,8 @@ module qp_scan (
 
   // STAGE A: PRODUCTS AGAINST THE ENTRY AHEAD AND THE BEST
   // Candidate 0 is the entry ahead, candidate 1 the best. Each product is
-  // doubled after its tree when its u was doubled.
+  // doubled after its tree when its u was doubled, so the compare stage only
+  // adds.
   logic [38:0] other_u_digits [2];
   logic [38:0] other_r_digits [2];
   logic        other_u_doubled [2];
@@ -170,8 +200,8 @@ module qp_scan (
   logic        other_zero [2];
   logic signed [9:0] new_exponent;
   logic signed [9:0] field_difference;
-  logic [50:0] new_sum [2];
-  logic [50:0] new_carry [2];
+  logic [50:0] new_sum_scaled [2];
+  logic [50:0] new_carry_scaled [2];
   logic [50:0] old_sum_scaled [2];
   logic [50:0] old_carry_scaled [2];
   logic        class_less [2];
@@ -192,15 +222,13 @@ module qp_scan (
   assign other_exponent[1] = best_exponent;
   assign other_negative[1] = best_negative;
   assign other_zero[1] = best_zero;
-  // An entry that is not valid is never compared, so each copy of u_smaller
-  // differs there by its own input bit and synthesis keeps the copies apart.
-  logic [15:0] doubled_copy;
 
-  assign doubled_copy = {16{u_smaller}} | ({16{~in_valid}} & in_b[15:0]);
-  assign field_difference = 10'(field_u) - 10'(field_r);
-  assign new_exponent = field_difference - 10'(u_smaller);
+  assign field_difference = mode_held ? (10'(field_u) - 10'(field_b)) : (10'(field_u) - 10'sd127);
+  assign new_exponent = mode ? (10'(field_u) - 10'(field_b) - 10'(u_less)) : (10'(field_u) - 10'sd127);
 
   for (genvar k = 0; k < 2; k++) begin : g_candidate
+    logic [50:0] new_sum;
+    logic [50:0] new_carry;
     logic [50:0] old_sum;
     logic [50:0] old_carry;
 
@@ -214,8 +242,8 @@ module qp_scan (
       .one      (other_r_digits[k][38:26]),
       .two      (other_r_digits[k][25:13]),
       .negative (other_r_digits[k][12:0]),
-      .sum      (new_sum[k]),
-      .carry    (new_carry[k])
+      .sum      (new_sum),
+      .carry    (new_carry)
     );
 
     qp_mul24 #(
@@ -231,7 +259,8 @@ module qp_scan (
       .carry    (old_carry)
     );
 
-    // the new product is doubled in the next stage
+    assign new_sum_scaled[k] = u_smaller_held ? {new_sum[49:0], 1'b0} : new_sum;
+    assign new_carry_scaled[k] = u_smaller_held ? {new_carry[49:0], 1'b0} : new_carry;
     assign old_sum_scaled[k] = other_u_doubled[k] ? {old_sum[49:0], 1'b0} : old_sum;
     assign old_carry_scaled[k] = other_u_doubled[k] ? {old_carry[49:0], 1'b0} : old_carry;
 
@@ -244,15 +273,14 @@ module qp_scan (
     logic signed [10:0] exponent_gap;
 
     assign exponent_gap = 11'(field_difference) - 11'(other_exponent[k]);
-    assign exponent_less[k] = u_smaller ? (exponent_gap < 11'sd1) : (exponent_gap < 11'sd0);
-    assign exponent_equal[k] = u_smaller ? (exponent_gap == 11'sd1) : (exponent_gap == 11'sd0);
+    assign exponent_less[k] = u_smaller_held ? (exponent_gap < 11'sd1) : (exponent_gap < 11'sd0);
+    assign exponent_equal[k] = u_smaller_held ? (exponent_gap == 11'sd1) : (exponent_gap == 11'sd0);
   end
 
   logic [50:0] entry1_new_sum [2];
   logic [50:0] entry1_new_carry [2];
   logic [50:0] entry1_old_sum [2];
   logic [50:0] entry1_old_carry [2];
-  logic [15:0] entry1_doubled_copy;
   logic [1:0]  entry1_class_less;
   logic [1:0]  entry1_both_positive;
   logic [1:0]  entry1_both_negative;
@@ -264,8 +292,10 @@ module qp_scan (
       entry1_valid <= 1'b0;
       entry1_begin <= 1'b0;
       entry1_finish <= 1'b0;
+      mode_held <= 1'b0;
     end
     else begin
+      mode_held <= mode;
       entry1_valid <= in_valid;
       entry1_begin <= \begin ;
       entry1_finish <= finish;
@@ -275,17 +305,16 @@ module qp_scan (
   always_ff @(posedge clk) begin
     entry1_index <= in_index;
     entry1_eligible <= counts & ~nan_u;
-    entry1_nan <= nan_r | (positive_r & nan_u);
+    entry1_nan <= mode ? (nan_b | (positive_b & nan_u)) : nan_u;
     entry1_u_digits <= {u_one, u_two, u_negative};
     entry1_r_digits <= {r_one, r_two, r_negative};
     entry1_u_doubled <= u_smaller;
     entry1_exponent <= new_exponent;
     entry1_negative <= negative_u;
     entry1_zero <= zero_u;
-    entry1_doubled_copy <= doubled_copy;
     for (int k = 0; k < 2; k++) begin
-      entry1_new_sum[k] <= new_sum[k];
-      entry1_new_carry[k] <= new_carry[k];
+      entry1_new_sum[k] <= new_sum_scaled[k];
+      entry1_new_carry[k] <= new_carry_scaled[k];
       entry1_old_sum[k] <= old_sum_scaled[k];
       entry1_old_carry[k] <= old_carry_scaled[k];
       entry1_class_less[k] <= class_less[k];
@@ -305,8 +334,6 @@ module qp_scan (
   logic [1:0]  less_than;
 
   for (genvar k = 0; k < 2; k++) begin : g_compare
-    logic [50:0] new_sum_scaled;
-    logic [50:0] new_carry_scaled;
     logic [50:0] partial_sum;
     logic [50:0] partial_carry;
     logic [50:0] difference_sum;
@@ -315,18 +342,9 @@ module qp_scan (
     logic        difference_negative;
     logic        difference_zero;
 
-    assign new_sum_scaled[12:0] = entry1_doubled_copy[8*k] ? {entry1_new_sum[k][11:0], 1'b0} : entry1_new_sum[k][12:0];
-    assign new_sum_scaled[25:13] = entry1_doubled_copy[8*k+1] ? entry1_new_sum[k][24:12] : entry1_new_sum[k][25:13];
-    assign new_sum_scaled[38:26] = entry1_doubled_copy[8*k+2] ? entry1_new_sum[k][37:25] : entry1_new_sum[k][38:26];
-    assign new_sum_scaled[50:39] = entry1_doubled_copy[8*k+3] ? entry1_new_sum[k][49:38] : entry1_new_sum[k][50:39];
-    assign new_carry_scaled[12:0] = entry1_doubled_copy[8*k+4] ? {entry1_new_carry[k][11:0], 1'b0} : entry1_new_carry[k][12:0];
-    assign new_carry_scaled[25:13] = entry1_doubled_copy[8*k+5] ? entry1_new_carry[k][24:12] : entry1_new_carry[k][25:13];
-    assign new_carry_scaled[38:26] = entry1_doubled_copy[8*k+6] ? entry1_new_carry[k][37:25] : entry1_new_carry[k][38:26];
-    assign new_carry_scaled[50:39] = entry1_doubled_copy[8*k+7] ? entry1_new_carry[k][49:38] : entry1_new_carry[k][50:39];
-
     // new - other as new_sum + new_carry + ~old_sum + ~old_carry + 2, one +1 in each free low bit
-    assign partial_sum = new_sum_scaled ^ new_carry_scaled ^ ~entry1_old_sum[k];
-    assign partial_carry = {(new_sum_scaled[49:0] & new_carry_scaled[49:0]) | (~entry1_old_sum[k][49:0] & (new_sum_scaled[49:0] | new_carry_scaled[49:0])), 1'b1};
+    assign partial_sum = entry1_new_sum[k] ^ entry1_new_carry[k] ^ ~entry1_old_sum[k];
+    assign partial_carry = {(entry1_new_sum[k][49:0] & entry1_new_carry[k][49:0]) | (~entry1_old_sum[k][49:0] & (entry1_new_sum[k][49:0] | entry1_new_carry[k][49:0])), 1'b1};
     assign difference_sum = partial_sum ^ partial_carry ^ ~entry1_old_carry[k];
     assign difference_carry = {(partial_sum[49:0] & partial_carry[49:0]) | (~entry1_old_carry[k][49:0] & (partial_sum[49:0] | partial_carry[49:0])), 1'b1};
 
