@@ -292,8 +292,8 @@ module qp_divsqrt (
     position <= advance[8] ? (position >> STEPS) : initial_position;
     quotient <= advance[9] ? chunk_quotient[23:0] : 24'd0;
     quotient_minus <= advance[10] ? chunk_quotient_minus[23:0] : 24'hFFFFFF;
-    chunk_up <= advance[11] ? {step_up[0], step_up[1], step_up[2]} : 3'd0;
-    chunk_down <= advance[11] ? {step_down[0], step_down[1], step_down[2]} : 3'd0;
+    chunk_up <= advance[11] ? {wide_up[0], step_up[1], step_up[2]} : 3'd0;
+    chunk_down <= advance[11] ? {wide_down[0], step_down[1], step_down[2]} : 3'd0;
     first_up <= advance[11] ? step_up[STEPS] : initial_up;
     first_down <= advance[11] ? step_down[STEPS] : initial_down;
     first_up_wide <= (start & ~busy) ? initial_up : step_up[STEPS];
@@ -316,7 +316,6 @@ module qp_divsqrt (
   // sign is resolved.
   logic [31:0] residual;
   logic        negative;
-  logic [31:0] truncated [2];
   logic [31:0] packed_result [2];
 
   qp_prefix_adder #(
@@ -331,8 +330,6 @@ module qp_divsqrt (
   );
 
   assign negative = residual[31];
-  assign truncated[0] = root ? partial : {4'd0, chunk_quotient, 1'b0};
-  assign truncated[1] = root ? partial_minus : {4'd0, chunk_quotient_minus, 1'b0};
 
   // ROUND AND PACK
   // A scaled quotient is at most 2 - 2^-23 and a root below 2 - 2^-24, so
@@ -342,16 +339,49 @@ module qp_divsqrt (
   // therefore not needed for the sticky bit.
   logic        flush;
   logic        overflow;
+  logic [22:0] quotient_plus_one;
+  logic [22:0] partial_plus_one;
+  logic [22:0] partial_minus_plus_one;
+  logic        from_minus [2];
+  logic        round_bit [2];
 
   assign flush = (result_field < 10'sd1);
   assign overflow = (result_field > 10'sd254);
 
-  for (genvar k = 0; k < 2; k++) begin : g_round
-    logic [22:0] mantissa;
-    logic [22:0] mantissa_plus_one;
+  // The last chunk picks the rounded mantissa of a divide from q - 1, q and
+  // q + 1, because quotient_minus + 1 is the quotient. The increments run on
+  // registers, beside the chunk decode.
+  assign quotient_plus_one = quotient[22:0] + 23'd1;
+  assign partial_plus_one = partial[26:4] + 23'd1;
+  assign partial_minus_plus_one = partial_minus[26:4] + 23'd1;
 
-    assign mantissa = truncated[k][26:4];
-    assign mantissa_plus_one = mantissa + 23'd1;
+  assign from_minus[0] = chunk_value[4];
+  assign round_bit[0] = chunk_low[2];
+  assign from_minus[1] = (chunk_value < 5'sd1);
+  assign round_bit[1] = chunk_low_minus[2];
+
+  for (genvar k = 0; k < 2; k++) begin : g_round
+    logic [22:0] divide_mantissa;
+    logic [22:0] root_mantissa;
+    logic [22:0] mantissa;
+
+    always_comb begin
+      if (from_minus[k]) begin
+        divide_mantissa = round_bit[k] ? quotient[22:0] : quotient_minus[22:0];
+      end
+      else begin
+        divide_mantissa = round_bit[k] ? quotient_plus_one : quotient[22:0];
+      end
+    end
+
+    if (k == 0) begin : g_partial
+      assign root_mantissa = partial[3] ? partial_plus_one : partial[26:4];
+    end
+    else begin : g_partial_minus
+      assign root_mantissa = partial_minus[3] ? partial_minus_plus_one : partial_minus[26:4];
+    end
+
+    assign mantissa = root ? root_mantissa : divide_mantissa;
 
     always_comb begin
       if (result_special) begin
@@ -362,9 +392,6 @@ module qp_divsqrt (
       end
       else if (overflow) begin
         packed_result[k] = {result_sign, 31'h7F800000};
-      end
-      else if (truncated[k][3]) begin
-        packed_result[k] = {result_sign, result_field[7:0], mantissa_plus_one};
       end
       else begin
         packed_result[k] = {result_sign, result_field[7:0], mantissa};

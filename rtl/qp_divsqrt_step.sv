@@ -7,7 +7,7 @@ module qp_divsqrt_step (
   input  logic [31:0] position,           // one-hot weight of the digit taken here, 0 in a divide
   input  logic        digit_up,           // digit of this step, selected by the step before
   input  logic        digit_down,
-  input  logic        wide_up,            // the same digit, driving the bits below 20
+  input  logic        wide_up,            // the same digit, for the low term bits and the conversion
   input  logic        wide_down,
   output logic [31:0] residual_sum_next,
   output logic [31:0] residual_carry_next,
@@ -109,30 +109,19 @@ module qp_divsqrt_step (
   end
 
   // ON-THE-FLY CONVERSION
+  // The conversion is off the digit loop, so all of it takes the copy of the digit.
   always_comb begin
-    if (digit_up) begin
-      partial_next[31:20] = partial[31:20] | position[31:20];
-      partial_minus_next[31:20] = partial[31:20];
-    end
-    else if (digit_down) begin
-      partial_next[31:20] = partial_minus[31:20] | position[31:20];
-      partial_minus_next[31:20] = partial_minus[31:20];
-    end
-    else begin
-      partial_next[31:20] = partial[31:20];
-      partial_minus_next[31:20] = partial_minus[31:20] | position[31:20];
-    end
     if (wide_up) begin
-      partial_next[19:0] = partial[19:0] | position[19:0];
-      partial_minus_next[19:0] = partial[19:0];
+      partial_next = partial | position;
+      partial_minus_next = partial;
     end
     else if (wide_down) begin
-      partial_next[19:0] = partial_minus[19:0] | position[19:0];
-      partial_minus_next[19:0] = partial_minus[19:0];
+      partial_next = partial_minus | position;
+      partial_minus_next = partial_minus;
     end
     else begin
-      partial_next[19:0] = partial[19:0];
-      partial_minus_next[19:0] = partial_minus[19:0] | position[19:0];
+      partial_next = partial;
+      partial_minus_next = partial_minus | position;
     end
   end
 
