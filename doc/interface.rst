@@ -457,10 +457,11 @@ with ``res_last`` on the last beat.
        constraint in slot k
 
 The frame is sent for every termination code. ``res_valid`` may fall between beats, and the block
-waits for ``res_ready`` for as long as the sink holds it low. ``RESULT_PENDING`` is cleared and
-``INT_STATUS.RESULT_SENT`` is set one ``clk`` cycle after the edge at which the beat with
-``res_last`` is taken. A start performed at or before the edge at which that beat is taken is
-refused, and one performed at a later edge can be accepted.
+waits for ``res_ready`` for as long as the sink holds it low. ``res_valid`` is low for at least the
+cycle after each transfer, so the stream carries at most one beat every two cycles.
+``RESULT_PENDING`` is cleared and ``INT_STATUS.RESULT_SENT`` is set one ``clk`` cycle after the
+edge at which the beat with ``res_last`` is taken. A start performed at or before the edge at
+which that beat is taken is refused, and one performed at a later edge can be accepted.
 
 Resets
 ------

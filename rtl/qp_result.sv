@@ -175,14 +175,19 @@ module qp_result (
   end
 
   // OUTPUT BUFFER
-  // res_valid, res_data and res_last are the head of a two-entry buffer; the second entry takes a
-  // beat only while the head is held by res_ready.
+  // res_valid, res_data and res_last are the head of a two-entry buffer. res_ready reaches only
+  // res_valid and taken, because the sink's budget leaves too little of the cycle to fan it out
+  // to the data. A taken head is therefore refilled one cycle later, from the second entry or the
+  // beat being pushed, so the stream carries at most a beat every two cycles. The frame reads V
+  // twice per beat, so this costs nothing.
+  logic        taken;                       // the head was taken at the last edge
+
   assign push = header_push || beat_push;
   assign push_data = header_push ? {16'h51A1, 2'd0, n, 2'd0, active_count, 3'd0, status, iterations, solve_number} : {beat_high, beat_low};
   assign push_last = header_push ? 1'b0 : beat_last;
   assign take = res_valid && res_ready;
-  assign main_free = !res_valid || take;
-  assign skid_enable = push && !(main_free && !skid_valid);
+  assign main_free = !res_valid;
+  assign skid_enable = push && (res_valid || skid_valid);
 
   qp_clock_gate u_skid_gate (
     .clk         (clk),
@@ -200,7 +205,7 @@ module qp_result (
     if (!rst_n) begin
       skid_valid <= 1'b0;
     end else begin
-      skid_valid <= (skid_valid && !main_free) || (push && !(main_free && !skid_valid));
+      skid_valid <= main_free ? (skid_valid && push) : (skid_valid || push);
     end
   end
 
@@ -208,14 +213,21 @@ module qp_result (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
-      res_last <= 1'b0;
-      result_sent <= 1'b0;
+      taken <= 1'b0;
     end else begin
-      result_sent <= take && res_last;
-      if (main_free) begin
-        res_valid <= skid_valid || push;
-        res_last <= skid_valid ? skid_last : push_last;
-      end
+      res_valid <= main_free ? (skid_valid || push) : !res_ready;
+      taken <= take;
+    end
+  end
+
+  // res_last holds the taken beat's flag until the refill, a cycle after the edge
+  assign result_sent = taken && res_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_last <= 1'b0;
+    end else if (main_free) begin
+      res_last <= skid_valid ? skid_last : push_last;
     end
   end
 
