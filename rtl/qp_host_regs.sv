@@ -82,6 +82,7 @@ module qp_host_regs (
   logic        config_clk;
   logic        rdata_enable;
   logic        rdata_clk;
+  logic        count_clk;
   logic [31:0] status_word;
   logic [31:0] read_value;
   logic        read_error;
@@ -127,7 +128,6 @@ module qp_host_regs (
       core_start <= 1'b0;
       solving <= 1'b0;
       pending <= 1'b0;
-      solve_count <= 32'd0;
       last_status <= 3'd0;
       last_active_count <= 6'd0;
     end else begin
@@ -135,13 +135,28 @@ module qp_host_regs (
       core_start <= accept;
       solving <= accept || (solving && !core_done);
       pending <= core_done || (pending && !result_sent);
-      if (accept) begin
-        solve_count <= solve_count + 32'd1;
-      end
       if (core_done) begin
         last_status <= core_status;
         last_active_count <= core_active_count;
       end
+    end
+  end
+
+  // SOLVE COUNTER
+  // The counter is a gated group, so that accept, which starts from loaded in the load port, ends
+  // at one gate enable and not at 32 flop selects.
+  qp_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      solve_count <= 32'd0;
+    end else begin
+      solve_count <= solve_count + 32'd1;
     end
   end
 
