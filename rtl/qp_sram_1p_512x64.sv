@@ -1,4 +1,4 @@
-// Single-port 512x64 SRAM with registered read data.
+// Single-port 512x64 SRAM with registered read data and a write register beside the macro.
 module qp_sram_1p_512x64 (
   input  logic        clk,
   input  logic        enable,
@@ -9,15 +9,29 @@ module qp_sram_1p_512x64 (
 );
 
   logic [63:0] macro_read_data;
+  logic        write_pending;
+  logic [8:0]  write_address;
+  logic [63:0] macro_write_data;
+
+  // WRITE REGISTER
+  // A write is taken into these registers and performed in the next cycle, so the write data and
+  // address cross the die in a cycle of their own and leave for the macro pins from here. A read
+  // requested in the cycle after a write is not performed. Only the load port writes these
+  // macros, and the engine reads them no earlier than two cycles after the last write.
+  always_ff @(posedge clk) begin
+    write_pending <= enable & write_enable;
+    write_address <= address;
+    macro_write_data <= write_data;
+  end
 
   // Read enable is low on a write, to avoid a write-through that would change the held output.
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (enable),
-    .A_WEN       (write_enable),
-    .A_REN       (~write_enable),
-    .A_ADDR      (address),
-    .A_DIN       (write_data),
+    .A_MEN       (write_pending | (enable & ~write_enable)),
+    .A_WEN       (write_pending),
+    .A_REN       (~write_pending),
+    .A_ADDR      (write_pending ? write_address : address),
+    .A_DIN       (macro_write_data),
     .A_DLY       (1'b1),
     .A_DOUT      (macro_read_data),
     .A_BM        ({64{1'b1}}),
