@@ -164,9 +164,9 @@ module qp_fma (
   // The sum of a NaN result is not used, so each copy of the zero product
   // flag differs there by its own operand bit and synthesis keeps the copies
   // apart.
-  logic [3:0]  clear_copy;
+  logic [7:0]  clear_copy;
 
-  assign clear_copy = {4{zero_product}} | ({4{any_nan}} & a[3:0]);
+  assign clear_copy = {8{zero_product}} | ({8{any_nan}} & a[7:0]);
 
   logic        stage1_valid;
   logic [75:0] stage1_sum;
@@ -179,7 +179,7 @@ module qp_fma (
   logic        stage1_far;                // the addend is shifted 64 to 73
   logic        stage1_carry_in;
   logic        stage1_sticky;
-  logic [3:0]  stage1_clear_copy;         // the product is zero, one copy for each quarter
+  logic [7:0]  stage1_clear_copy;         // the product is zero, one copy for each quarter of sum and carry
   logic        stage1_sign_product;
   logic        stage1_sign_c;
   logic signed [10:0] stage1_base;
@@ -258,10 +258,13 @@ module qp_fma (
 
   assign addend = {{2{stage1_subtract}}, aligned};
 
-  assign product_sum_kept[37:0] = stage1_sum[37:0] & {38{~stage1_clear_copy[0]}};
-  assign product_sum_kept[75:38] = stage1_sum[75:38] & {38{~stage1_clear_copy[1]}};
-  assign product_carry_kept[37:0] = stage1_carry[37:0] & {38{~stage1_clear_copy[2]}};
-  assign product_carry_kept[75:38] = stage1_carry[75:38] & {38{~stage1_clear_copy[3]}};
+  for (genvar q = 0; q < 4; q++) begin : g_clear
+    localparam int LOW = 19 * q;
+    localparam int HIGH = 19 * q + 18;
+
+    assign product_sum_kept[HIGH:LOW] = stage1_sum[HIGH:LOW] & {19{~stage1_clear_copy[q]}};
+    assign product_carry_kept[HIGH:LOW] = stage1_carry[HIGH:LOW] & {19{~stage1_clear_copy[q+4]}};
+  end
   assign window_sum = product_sum_kept ^ product_carry_kept ^ addend;
   assign window_carry = ((product_sum_kept & product_carry_kept) | (addend & (product_sum_kept | product_carry_kept))) << 1;
 
