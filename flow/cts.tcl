@@ -426,7 +426,11 @@ source $::env(FLOW_SDC)
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 repair_design
+# Setup is repaired in the functional mode, where scan_en is held at 0. Shift has 40 ns, and the
+# scan enable stays free for hold repair, which must cover the shift paths.
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -max_utilization 70
+unset_case_analysis [get_ports scan_en]
 # Hold is repaired with 50 ps to spare at both corners, which covers the change from placement
 # estimates to extracted wires.
 repair_timing -hold -hold_margin 0.05 -max_utilization 70

@@ -121,7 +121,11 @@ report_corners "global route"
 set repair [expr {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR) ne "0"}]
 if {$repair} {
   repair_design
+  # Setup is repaired in the functional mode, where scan_en is held at 0. Shift has 40 ns, and the
+  # scan enable stays free for hold repair, which must cover the shift paths.
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -repair_tns 100 -max_utilization 70
+  unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 0.05 -max_utilization 70
   global_route -start_incremental
   detailed_placement
