@@ -220,8 +220,9 @@ A drop rotation has the products c, s and the next diagonal on its loop. They ar
 cycles before the reciprocal is done, so that their operand select meets its result. The term
 -b X is issued as soon as the carry sweep has written X, and a Y - b X follows four cycles later
 through the chain mux. The next pair is scaled in the cycle its diagonal leaves the lane. The
-loop is then 8 (sum) + 12 (root) + 12 (reciprocal) + 6 (products and scaling) = 38 cycles, the
-measured longest interval over all cases.
+loop is then 8 (sum) + 12 (root) + 12 (reciprocal) + 6 (products and scaling) = 38 cycles. The
+figure assumes that X is ready when the recurrence needs it, which the carry sweep ensures (see
+Drop). It is also the longest interval measured over every case in ``tests/cases``.
 
 Drop
 ----
@@ -234,11 +235,23 @@ A drop runs in three parts, none of which counts toward the add figure:
 2. The recurrence runs beside a carry sweep. For each column the sweep issues the product -s g_c
    into the register file and, at least six cycles later, the FMA that completes the carry, so
    neither operation depends on the chain mux and the recurrence can take any cycle. The two
-   halves are decoupled by an 8-entry queue. The first column of each row, which the recurrence
-   needs as X, waits in a slot of its own and goes ahead of the queue. A product waits until the
-   previous rotation's FMA for its column is six cycles old, which is also the case once six
-   higher columns of that row have gone out. The new carry is also written below the diagonal of R,
-   at row c and column i+1, where the third part finds it. c and h go to V, s to ``R_odd``.
+   halves are decoupled by an 8-entry queue. A product waits until the previous rotation's FMA
+   for its column is six cycles old, which is also the case once six higher columns of that row
+   have gone out. The new carry is also written below the diagonal of R, at row c and column
+   i+1, where the third part finds it. c and h go to V, s to ``R_odd``.
+
+   The first column of each row (c = i+2) is the X of the next rotation. Its product is issued
+   as soon as c and s of rotation i are written, ahead of the rest of row i-1, and its FMA
+   follows six cycles later from a slot of its own, ahead of the queue. The product needs only
+   the FMA of row i-1 for the same column to be six cycles old, and that is the second column of
+   row i-1, one of the first to go out. The rest of row i follows once row i-1 has issued all its
+   products. Rows of 27 or more columns (rows 0 to 2 at q = 32) take longer than a rotation, so
+   without the early first column the next rotation would wait for them (42 cycles between
+   rotations 3 and 4 at q = 32, k = 0).
+
+   Rotation i+2 overwrites the c and s registers that row i reads. No interlock holds it back,
+   so row i must have issued all its operations by then. At q = 32 and k = 0, where the rows are
+   longest, the last read comes 21 cycles before the overwrite.
 3. The column stream rotates J as in an add, and each row of R is finished from the saved carries
    and the row below.
 

@@ -548,6 +548,8 @@ module qp_seq (
   logic [4:0]  sweep_row;                   // A cursor row i
   logic [4:0]  sweep_column;                // A cursor column
   logic        sweep_done;
+  logic [4:0]  lead_row;                    // row whose first column goes next
+  logic        lead_done;
   logic [11:0] sweep_pop_time [2];          // last pop of a row of each parity
   logic [4:0]  sweep_pop_row [2];
   logic [4:0]  sweep_pop_column [2];
@@ -581,6 +583,11 @@ module qp_seq (
   logic        a_clear;
   logic        a_lane_free;
   logic        a_room;
+  logic        lead_clear;
+  logic        lead_want;
+  logic        lead_issue;
+  logic [4:0]  a_row;
+  logic [4:0]  a_column;
   logic        b_from_urgent;
   logic        b_ready;
   sweep_entry_t b_entry;
@@ -733,6 +740,11 @@ module qp_seq (
     a_clear = 1'b0;
     a_lane_free = 1'b0;
     a_room = 1'b0;
+    lead_clear = 1'b0;
+    lead_want = 1'b0;
+    lead_issue = 1'b0;
+    a_row = 5'd0;
+    a_column = 5'd0;
     b_from_urgent = 1'b0;
     b_ready = 1'b0;
     b_entry = '0;
@@ -1362,39 +1374,49 @@ module qp_seq (
           gen_writeback[b_column[0]] = wb_build;
         end
         // A: the product -s g_c
-        a_room = (sweep_column == sweep_row + 5'd2) ? !sweep_urgent_valid
-                                                     : (sweep_count < 4'd7 || (sweep_count == 4'd7 && !sweep_push));
-        if (!sweep_done && ready_bits[sweep_row] && a_room) begin
-          if (sweep_first_valid && sweep_first.row == sweep_row - 5'd1) begin
-            a_clear = (sweep_first.column >= sweep_column + 5'd7) && (sweep_first.column > sweep_column);
+        // The first column of a row goes ahead of the rest of the row above as soon as c and s are
+        // ready, because the recurrence waits for it as X. Its carry is the second column of the
+        // row above, which must be six cycles old.
+        lead_clear = (lead_row == drop_slot)
+                     || ((sweep_pop_row[~lead_row[0]] == lead_row - 5'd1)
+                         && (6'(sweep_pop_column[~lead_row[0]]) >= 6'(lead_row) + 6'd2)
+                         && ((6'(sweep_pop_column[~lead_row[0]]) >= 6'(lead_row) + 6'd8)
+                             || (clock_count - sweep_pop_time[~lead_row[0]] >= 12'd6)));
+        lead_want = !lead_done && ready_bits[lead_row] && !sweep_urgent_valid && lead_clear;
+        a_row = lead_want ? lead_row : sweep_row;
+        a_column = lead_want ? lead_row + 5'd2 : sweep_column;
+        a_room = (sweep_count < 4'd7 || (sweep_count == 4'd7 && !sweep_push));
+        if (lead_want || (!sweep_done && ready_bits[sweep_row] && lead_row > sweep_row && a_room)) begin
+          if (lead_want) begin
+            a_clear = 1'b1;
+          end
+          else if (sweep_first_valid && sweep_first.row == sweep_row - 5'd1) begin
+            a_clear = 6'(sweep_first.column) >= 6'(sweep_column) + 6'd7;
           end
           else begin
             // Row i-1 pops its columns in order, so six pops above column c are as good as six cycles.
             a_clear = (sweep_row == drop_slot) || (sweep_pop_row[~sweep_row[0]] != sweep_row - 5'd1)
-                      || (sweep_pop_column[~sweep_row[0]] >= sweep_column + 5'd6)
+                      || (6'(sweep_pop_column[~sweep_row[0]]) >= 6'(sweep_column) + 6'd6)
                       || (clock_count - sweep_pop_time[~sweep_row[0]] >= 12'd6);
           end
-          a_lane_free = !(rec_want && rec_use_lane[sweep_column[0]]) && !(sweep_issue_b && b_column[0] == sweep_column[0]);
-          if (sweep_column > drop_last) begin
-            a_clear = 1'b1;
-            a_lane_free = 1'b1;
-          end
-          if (a_clear && (a_lane_free || skip_bits[sweep_row])) begin
-            sweep_issue_a = 1'b1;
-            if (sweep_column <= drop_last && !skip_bits[sweep_row]) begin
+          a_lane_free = !(rec_want && rec_use_lane[a_column[0]]) && !(sweep_issue_b && b_column[0] == a_column[0]);
+          if (a_clear && (a_lane_free || skip_bits[a_row])) begin
+            lead_issue = lead_want;
+            sweep_issue_a = !lead_want;
+            if (!skip_bits[a_row]) begin
               op_build = '0;
               wb_build = '0;
               op_build.a_select = A_SIN;
               op_build.a_negate = 1'b1;
               op_build.b_select = B_RF;
-              op_build.rf_read = sweep_column;
+              op_build.rf_read = a_column;
               op_build.c_select = C_NEG_ZERO;
-              op_build.bank = sweep_row[0];
+              op_build.bank = a_row[0];
               wb_build.valid = 1'b1;
               wb_build.rf_write = 1'b1;
-              wb_build.rf_word = sweep_column;
-              gen_operands[sweep_column[0]] = op_build;
-              gen_writeback[sweep_column[0]] = wb_build;
+              wb_build.rf_word = a_column;
+              gen_operands[a_column[0]] = op_build;
+              gen_writeback[a_column[0]] = wb_build;
             end
           end
         end
@@ -2489,6 +2511,8 @@ module qp_seq (
       sweep_row <= 5'd0;
       sweep_column <= 5'd0;
       sweep_done <= 1'b1;
+      lead_row <= 5'd0;
+      lead_done <= 1'b1;
       x_valid <= 1'b0;
       x_row <= 5'd0;
       x_time <= 12'd0;
@@ -2511,8 +2535,10 @@ module qp_seq (
       sweep_tail <= 3'd0;
       sweep_count <= 4'd0;
       sweep_row <= drop_slot;
-      sweep_column <= drop_slot + 5'd2;
-      sweep_done <= (q < 6'd2) || (drop_slot >= drop_last);
+      sweep_column <= drop_slot + 5'd3;
+      sweep_done <= (q < 6'd2) || (6'(drop_slot) + 6'd3 > 6'(drop_last));
+      lead_row <= drop_slot;
+      lead_done <= (q < 6'd2) || (6'(drop_slot) + 6'd2 > 6'(drop_last));
       x_valid <= 1'b0;
       sweep_pop_time[0] <= clock_count - 12'd16;
       sweep_pop_time[1] <= clock_count - 12'd16;
@@ -2529,21 +2555,25 @@ module qp_seq (
         else begin
           sweep_head <= sweep_head + 3'd1;
         end
-        sweep_pop_time[b_row[0]] <= clock_count;
-        sweep_pop_row[b_row[0]] <= b_row;
-        sweep_pop_column[b_row[0]] <= b_column;
-        if (b_column == b_row + 5'd2) begin
+        if (b_from_urgent) begin
           x_valid <= 1'b1;
           x_row <= b_row;
           x_time <= clock_count;
         end
+        else begin
+          sweep_pop_time[b_row[0]] <= clock_count;
+          sweep_pop_row[b_row[0]] <= b_row;
+          sweep_pop_column[b_row[0]] <= b_column;
+        end
       end
-      if (sweep_issue_a && sweep_column <= drop_last && sweep_column == sweep_row + 5'd2) begin
+      if (lead_issue) begin
         sweep_urgent_valid <= 1'b1;
-        sweep_urgent <= {skip_bits[sweep_row], sweep_row, sweep_column, clock_count};
+        sweep_urgent <= {skip_bits[lead_row], lead_row, a_column, clock_count};
+        lead_row <= lead_row + 5'd1;
+        lead_done <= 6'(lead_row) + 6'd3 > 6'(drop_last);
       end
       // a new entry waits one cycle in a staging register before it enters the queue
-      sweep_push <= sweep_issue_a && (sweep_column <= drop_last) && (sweep_column != sweep_row + 5'd2);
+      sweep_push <= sweep_issue_a;
       sweep_staged <= {skip_bits[sweep_row], sweep_row, sweep_column, clock_count};
       if (sweep_push) begin
         sweep_fifo[sweep_tail] <= sweep_staged;
@@ -2551,14 +2581,13 @@ module qp_seq (
       end
       if (sweep_issue_a) begin
         if (sweep_column >= drop_last) begin
-          // Row q-2 has no carry, and its first column would wrap to 0 at q = 32, so the sweep
-          // ends on the row above it.
-          if (sweep_row + 5'd1 >= drop_last) begin
+          // the cursor ends when the next row has no column after its first
+          if (6'(sweep_row) + 6'd4 > 6'(drop_last)) begin
             sweep_done <= 1'b1;
           end
           else begin
             sweep_row <= sweep_row + 5'd1;
-            sweep_column <= sweep_row + 5'd3;
+            sweep_column <= sweep_row + 5'd4;
           end
         end
         else begin
@@ -2984,7 +3013,7 @@ module qp_seq (
         end
 
         PH_DROP_ROTATE: begin
-          if (!rec_running && sweep_done && sweep_count == 4'd0 && !sweep_push && !sweep_urgent_valid) begin
+          if (!rec_running && sweep_done && lead_done && sweep_count == 4'd0 && !sweep_push && !sweep_urgent_valid) begin
             phase <= PH_DRAIN;
             phase_after <= PH_DROP_STREAM;
             drain_count <= 5'(DRAIN_CYCLES);
