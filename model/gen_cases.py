@@ -168,11 +168,9 @@ def write(filename, records, check=False):
 # FILES
 
 def workload():
-    records = []
-    for seed, shift in ((12, -1.0), (19, -1.0), (15, -1.0), (17, -1.2), (16, -1.0)):
-        prob = random_problem(seed, 32, 96, shift)
-        records.append(solved("random n32 m96 seed %d" % seed, prob, expect=M.STATUS_OPTIMAL))
-    return records
+    # one control period's solve at full size: 15 adds and a drop of slot 0 at q = 10
+    prob = random_problem(10, 32, 96, -1.0)
+    return [solved("random n32 m96 seed 10", prob, expect=M.STATUS_OPTIMAL)]
 
 
 def review():
@@ -243,9 +241,25 @@ def review():
     prob = problem(identity(2), [0.0, 0.0], base[0], base[1], limit=0)
     records.append(solved("iteration limit 0", prob, expect=M.STATUS_LIMIT))
 
-    # infeasible at full size
-    prob = random_problem(22, 32, 96, 0.5)
-    records.append(solved("random n32 m96 infeasible", prob, expect=M.STATUS_INFEASIBLE))
+    # infeasible at full size: two violated rows are added, then a third that needs their sum to stay
+    # below what they ask for is dependent on them, with no positive entry in r
+    n, m = 32, 96
+    rng = random.Random(22)
+    mix = [[rng.gauss(0.0, 1.0) for _ in range(n)] for _ in range(n)]
+    g = [[math.fsum(mix[i][k] * mix[j][k] for k in range(n)) / n + (1.0 if i == j else 0.0)
+          for j in range(n)] for i in range(n)]
+    j0 = factor_from_hessian(g)
+    a = [rng.gauss(0.0, 1.0) for _ in range(n)]
+    c = [[rng.gauss(0.0, 1.0) / math.sqrt(n) for _ in range(n)] for _ in range(m)]
+    w = [math.fsum(j0[r][k] * a[r] for r in range(n)) for k in range(n)]
+    start = [-math.fsum(j0[r][k] * w[k] for k in range(n)) for r in range(n)]
+    level = [math.fsum(v * x for v, x in zip(row, start)) for row in c]
+    b = [value - 3.0 for value in level]
+    b[5] = level[5] + 1.0
+    b[50] = level[50] + 0.8
+    c[90] = [-(u + v) for u, v in zip(c[5], c[50])]
+    b[90] = -(b[5] + b[50]) + 0.5
+    records.append(solved("n32 m96 infeasible", problem(j0, a, c, b), expect=M.STATUS_INFEASIBLE))
     return records
 
 
@@ -311,17 +325,19 @@ def frames():
 
 def long_drops():
     # One drop of slot 0 at q = n: every remaining row of R is rotated, the longest drop there is.
+    # J0 is diagonal and row i of C is nonzero only in columns 0..i. Rows are mostly added in index
+    # order, so d is zero below row q and most add rotations are skipped, while R still fills its
+    # whole upper triangle.
     records = []
     for n in (31, 32):
         rng = random.Random(3)
-        mix = [[rng.gauss(0.0, 1.0) for _ in range(n)] for _ in range(n)]
-        g = [[0.05 * math.fsum(mix[i][k] * mix[j][k] for k in range(n)) / n + (1.0 if i == j else 0.0)
-              for j in range(n)] for i in range(n)]
-        c = [[(1.0 if i == j else 0.0) for j in range(n)] for i in range(n)]
-        b = [1.5 - 0.01 * i for i in range(n)]
-        c.append([1.0] + [-0.5] * (n - 1))
+        weights = [0.5 + rng.random() for _ in range(n)]
+        j0 = [[weights[i] if i == j else 0.0 for j in range(n)] for i in range(n)]
+        c = [[rng.gauss(0.0, 0.05) if j < i else 1.0 if j == i else 0.0 for j in range(n)] for i in range(n)]
+        b = [1.5 - 0.03 * i for i in range(n)]
+        c.append([c[0][j] - 0.5 * sum(c[i][j] for i in range(1, n)) for j in range(n)])
         b.append(b[0] - 0.5 * sum(b[1:n]) + 0.01)
-        records.append(solved("long drop n%d" % n, problem(factor_from_hessian(g), [0.0] * n, c, b)))
+        records.append(solved("long drop n%d" % n, problem(j0, [0.0] * n, c, b)))
     return records
 
 

@@ -1102,6 +1102,7 @@ module oolong_qp_tb;
   task automatic expect_solve_registers(input int at, input string what);
     logic [31:0] data;
     logic [31:0] cycles;
+    logic [31:0] longest_add;
     reg_read(REG_INT_STATUS, data);
     check(data[SOLVE_DONE] === 1'b1, {what, ": SOLVE_DONE set"});
     last_termination = status_of(at);
@@ -1129,6 +1130,7 @@ module oolong_qp_tb;
             $sformatf("%s: PERF_CYCLES %0d, the ports show %0d cycles from the START write to the end, offset %0d in earlier solves",
                       what, cycles, solve_done - solve_start, cycles_offset));
     reg_read(REG_PERF_MAX_ADD, data);
+    longest_add = data;
     check(data[31:16] === 16'd0, {what, ": PERF_MAX_ADD_CYCLES upper bits 0"});
     check((adds_of(at) == 0) == (data == 0), $sformatf("%s: PERF_MAX_ADD_CYCLES %0d with %0d adds", what, data, adds_of(at)));
     check(data <= cycles, {what, ": longest add iteration within the solve"});
@@ -1138,6 +1140,8 @@ module oolong_qp_tb;
     end
     reg_read(REG_PERF_MAX_ROTATE, data);
     check(data[31:8] === 24'd0, {what, ": PERF_MAX_ROTATION_CYCLES upper bits 0"});
+    $display("%s: %0d iterations in %0d cycles, longest add %0d, longest rotation %0d", what, iterations_of(at), cycles, longest_add,
+             data);
     if (flags_of(at)[1] && longint'(data) > max_rotation_cycles) max_rotation_cycles = longint'(data);
   endtask
 
@@ -1353,10 +1357,14 @@ module oolong_qp_tb;
     return best;
   endfunction
 
-  // a good record with at least `beats` load beats
-  function automatic int record_of_size(input int beats);
-    foreach (records[i]) if (!flags_of(records[i])[0] && load_length(records[i]) >= beats) return records[i];
-    return -1;
+  // the good record of at most `beats` load beats that takes the most iterations
+  function automatic int longest_record(input int beats);
+    int best;
+    best = -1;
+    foreach (records[i])
+      if (!flags_of(records[i])[0] && load_length(records[i]) <= beats && (best < 0 || iterations_of(records[i]) > iterations_of(best)))
+        best = records[i];
+    return best;
   endfunction
 
   // Loads a good record and checks that it is loaded.
@@ -1412,7 +1420,7 @@ module oolong_qp_tb;
   task automatic test_frames();
     int          good;
     int          count;
-    int          big;
+    int          longest;
     logic [63:0] header;
     logic [31:0] data;
     ld_gap_max = 2;
@@ -1486,29 +1494,27 @@ module oolong_qp_tb;
     solve_loaded(good, "good frame after the bad ones");
 
     // a start while a solve runs: refused, the solve goes on
-    read_cases("tests/cases/numerics.hex");
-    big = record_of_size(200);
-    check(big >= 0, "numerics.hex holds a problem of 200 beats or more");
-    load_record(big, "solve to be interrupted by a start");
-    reg_write(REG_TOL_VIOLATION, tol_violation(big));
-    reg_write(REG_TOL_DEPENDENCE, tol_dependence(big));
-    reg_write(REG_ITERATION_LIMIT, {16'd0, limit_of(big)});
+    longest = longest_record(40);
+    load_record(longest, "solve to be interrupted by a start");
+    reg_write(REG_TOL_VIOLATION, tol_violation(longest));
+    reg_write(REG_TOL_DEPENDENCE, tol_dependence(longest));
+    reg_write(REG_ITERATION_LIMIT, {16'd0, limit_of(longest)});
     start_solve("start during a solve");
     expect_refused_start("start during a solve", 1'b1, 1'b0);
-    wait_solve_done("start during a solve", solve_limit(big));
-    expect_solve_registers(big, "start during a solve");
-    receive_result(big, "start during a solve");
+    wait_solve_done("start during a solve", solve_limit(longest));
+    expect_solve_registers(longest, "start during a solve");
+    receive_result(longest, "start during a solve");
     clear_interrupts(4'b1001);
 
     // a start while the result frame is pending: refused, the frame goes out unchanged
     res_ready_mode = 2;
     start_solve("start while the result is pending");
-    wait_solve_done("start while the result is pending", solve_limit(big));
+    wait_solve_done("start while the result is pending", solve_limit(longest));
     core_wait(20);
     expect_reg(REG_STATUS, status_word(1'b0, 1'b1), 32'hFFFF_FFFF, "result pending");
     expect_refused_start("start while the result is pending", 1'b0, 1'b1);
     res_ready_mode = 1;
-    receive_result(big, "start while the result is pending");
+    receive_result(longest, "start while the result is pending");
     expect_core_level(solve_start + 1, result_last_edge + 1, H_LD_READY, 1'b0, "ld_ready low while the result is pending");
     clear_interrupts(4'b1111);
   endtask
@@ -1665,13 +1671,16 @@ module oolong_qp_tb;
       begin
         core_wait(50000);
         expect_refused_start("start during a long result stall", 1'b0, 1'b1);
-        core_wait(66000);
+        // res_valid waits with res_ready low from stall_from + 2 for 1 ms and 100 cycles
+        while (core_edge < stall_from + 1 + 1_000_000_000 / period_ps + 100) @(posedge clk);
+        #(skew_ns);
         check(res_beats.size() == 0, "no result beat while res_ready is low");
         expect_core_level(stall_from, core_edge - 1, H_LD_READY, 1'b0, "ld_ready low throughout the pending result frame");
         expect_core_level(stall_from + 2, core_edge - 1, H_RES_VALID, 1'b1, "res_valid held through the stall");
+        check((core_edge - stall_from - 2) * period_ps > 1_000_000_000,
+              $sformatf("res_valid waited %0d cycles with res_ready low, over 1 ms", core_edge - stall_from - 2));
         res_ready_mode = 1;
         receive_result(at, "long result stall");
-        check(core_edge - stall_from > 115000, "res_ready held low for over 1 ms");
       end
     join
     check(frame_first_edge >= result_last_edge + 2,
@@ -2263,9 +2272,7 @@ module oolong_qp_tb;
   endtask
 
   task automatic test_reset_core();
-    int at;
     read_cases("tests/cases/review.hex");
-    at = smallest_record();
     for (int placement = BEFORE; placement <= AFTER; placement++) begin
       first_access_after_reset(0, placement);
       for (int offset = -3; offset <= 9; offset++) begin
@@ -2277,7 +2284,7 @@ module oolong_qp_tb;
           $sformatf("the sweep met OKAY (%0d), SLVERR (%0d), SLVERR after the acknowledge (%0d) and after-reset grants (%0d)",
                     outcome_seen[0], outcome_seen[1], outcome_seen[2], outcome_seen[3]));
     test_mode_reset();
-    core_reset_mid_solve(at);
+    core_reset_mid_solve();
   endtask
 
   // With test_mode high the synchronizer is bypassed: the pin clears ld_ready at the first edge
@@ -2327,23 +2334,22 @@ module oolong_qp_tb;
   endtask
 
   // A core reset in a running solve, with an AXI read in flight and a frame waiting at the load port.
-  task automatic core_reset_mid_solve(input int at);
+  task automatic core_reset_mid_solve();
     longint      mark;
     longint      taken;
     longint      answered;
     logic [1:0]  resp;
     logic [31:0] data;
-    int          big;
-    read_cases("tests/cases/numerics.hex");
-    big = record_of_size(200);
+    int          longest;
+    longest = longest_record(40);
     reg_write(REG_INT_ENABLE, 32'h1);
-    load_record(big, "core reset in a solve");
-    reg_write(REG_TOL_VIOLATION, tol_violation(big));
-    reg_write(REG_ITERATION_LIMIT, {16'd0, limit_of(big)});
+    load_record(longest, "core reset in a solve");
+    reg_write(REG_TOL_VIOLATION, tol_violation(longest));
+    reg_write(REG_ITERATION_LIMIT, {16'd0, limit_of(longest)});
     start_solve("core reset in a solve");
     core_wait(100);
     model_on = 1'b0;
-    frame_of_record(big);
+    frame_of_record(longest);
     mark = core_edge + 6;
     fork
       send_frame();
@@ -2360,7 +2366,7 @@ module oolong_qp_tb;
     check(res_beats.size() == 0, "no result frame for a solve stopped by the core reset");
     expect_reg(REG_SOLVE_COUNT, 32'd0, 32'hFFFF_FFFF, "SOLVE_COUNT after a core reset in a solve");
     reg_write(REG_INT_ENABLE, 32'h1);
-    solve_loaded(big, "solve after a core reset in a solve");
+    solve_loaded(longest, "solve after a core reset in a solve");
   endtask
 
   // An AXI reset while a frame loads, a solve runs and a result frame goes out: the core is not affected.
@@ -2688,11 +2694,11 @@ module oolong_qp_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     // about twice each run's length, so that a hang costs little
     case (test_name)
-      "workload": watchdog_edges = 900000;
-      "cases": watchdog_edges = 400000;
-      "frames": watchdog_edges = 80000;
+      "workload": watchdog_edges = 200000;
+      "cases": watchdog_edges = $test$plusargs("file=long_drops") ? 350000 : 100000;
+      "frames": watchdog_edges = 20000;
       "backpressure": watchdog_edges = 240000;
-      "reset_core": watchdog_edges = 60000;
+      "reset_core": watchdog_edges = 30000;
       "reset_axi": watchdog_edges = 40000;
       "reset_both": watchdog_edges = 30000;
       default: watchdog_edges = 20000;

@@ -1,0 +1,119 @@
+Bench run time
+==============
+
+The twelve bench runs took 78 s together in ``build/signoff/tb_base`` (``signoff run
+signoff/oolong_qp.toml --only lock,design,bench -j 3``, RTL working tree at 22d91ae), against the
+40 s that the requirements allow. A profile of the workload run put 88% of the time in the design's
+clocked logic and under 4% in the bench. Verilator evaluates the lanes, the scan products and the divider
+residual at every ``clk`` edge, busy or idle, so a run costs its clock cycles, at 13,000 to 18,000
+a second on this machine depending on its load. The runs held 1.23 million cycles, of which
+540,000 were the five workload solves and 166,000 the full-size infeasible review case.
+
+Fix
+---
+
+We cut cycles, not checks:
+
+- The workload is one full-size problem with 15 adds and a drop of slot 0 at q = 10, 16
+  iterations in 78,000 cycles, which is the control period's worth of solving that the throughput
+  figure is about. Its first add is the q = 0 worst case, so the figures stay at 5,169 cycles per
+  add iteration and 38 cycles per rotation.
+- The full-size infeasible review case adds two violated rows and then meets a third that is their
+  negated sum. It is dependent on them and its r has no positive entry, so the solve ends
+  infeasible after 3 iterations (14,000 cycles) instead of 39.
+- The long-drop cases use a diagonal J0 and constraint rows that are zero beyond their own index,
+  so most add rotations are skipped while R still fills its upper triangle. Both records fail on
+  the sequencer before the drop fix (``qp_seq.sv`` of 22d91ae), as the previous ones did, at
+  n = 31 in the last bits of one multiplier and at n = 32 in every multiplier.
+- The solves that a START or a core reset meets in the ``frames`` and ``reset_core`` runs use the
+  small problem with the most iterations in their file (1,063 and 1,651 cycles) instead of the
+  n = 17 problem (14,702 cycles).
+- The result stall of the ``backpressure`` run is timed as 1 ms plus 100 cycles at the applied
+  period, and checked in time rather than as a cycle count.
+
+Results
+-------
+
+The second run is ``build/signoff/tb_time``, with the same command on the RTL working tree at
+259693e. Every run passed in both, except the long-drop run in the first, before the drop fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles before
+     - Seconds before
+     - Cycles after
+     - Seconds after
+   * - workload
+     - 557,297
+     - 30.7
+     - 81,449
+     - 6.4
+   * - cases, review
+     - 191,897
+     - 12.9
+     - 39,785
+     - 3.1
+   * - cases, numerics
+     - 23,163
+     - 2.7
+     - 23,163
+     - 1.9
+   * - cases, long_drops
+     - 227,427
+     - 16.1
+     - 178,407
+     - 13.8
+   * - frames
+     - 35,923
+     - 3.1
+     - 7,883
+     - 0.6
+   * - reload
+     - 2,147
+     - 0.1
+     - 2,147
+     - 0.2
+   * - backpressure
+     - 118,979
+     - 8.6
+     - 118,021
+     - 9.6
+   * - axi
+     - 5,671
+     - 0.3
+     - 5,671
+     - 0.4
+   * - reset_core
+     - 26,759
+     - 1.4
+     - 12,737
+     - 1.0
+   * - reset_axi
+     - 18,005
+     - 1.1
+     - 18,005
+     - 1.5
+   * - reset_both
+     - 13,213
+     - 0.7
+     - 13,213
+     - 1.1
+   * - reset_stream
+     - 7,015
+     - 0.5
+     - 7,015
+     - 0.5
+   * - total
+     - 1,227,496
+     - 78.1
+     - 507,496
+     - 39.8
+
+The second run met three placement and clock-tree jobs on the machine and ran at 12,700 cycles a
+second against 15,700 in the first. At the first run's rate the same cycles take 32 s. The margin
+under 40 s therefore depends on the machine's load.
+
+What is left is mostly fixed by the tests themselves. The 1 ms result stall is 115,000 cycles,
+and the two drops at q = n need 32 and 33 adds first. Together they are 60% of the cycles.
