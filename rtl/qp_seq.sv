@@ -376,6 +376,38 @@ module qp_seq (
     return {value[31], field[7:0], value[22:0]};
   endfunction
 
+  // scale(value, -E(value))
+  function automatic logic [31:0] own_scale(input logic [31:0] value);
+    if (value[30:23] == 8'hFF) begin
+      if (value[22:0] != 23'd0) begin
+        return 32'h7FC00000;
+      end
+      return {value[31], 31'h7F800000};
+    end
+    if (value[30:23] == 8'd0) begin
+      return {value[31], 31'd0};
+    end
+    return {value[31], 8'd127, value[22:0]};
+  endfunction
+
+  // An element of a pair scaled by 2^-e, e the larger exponent of the pair. Both choices of e are
+  // worked out at once and the comparison only picks one, which keeps it off the adder's path.
+  function automatic logic [31:0] scaled_by_larger(input logic [31:0] value, input logic [31:0] other);
+    if (value[30:23] >= other[30:23]) begin
+      return own_scale(value);
+    end
+    return scale(value, -11'(exponent_of(other)));
+  endfunction
+
+  // the square of the fresh element scaled by 2^(2(E(fresh) - e))
+  function automatic logic [31:0] matched_square(input logic [31:0] square, input logic [31:0] fresh,
+                                                 input logic [31:0] other);
+    if (fresh[30:23] >= other[30:23]) begin
+      return scale(square, 11'sd0);
+    end
+    return scale(square, 11'(exponent_of(fresh) - exponent_of(other)) <<< 1);
+  endfunction
+
   // exponent field set to 127 for a normal value
   function automatic logic [31:0] normalized(input logic [31:0] value);
     if (value[30:23] == 8'd0 || value[30:23] == 8'hFF) begin
@@ -384,14 +416,23 @@ module qp_seq (
     return {value[31], 8'd127, value[22:0]};
   endfunction
 
-  function automatic logic signed [32:0] order_key(input logic [31:0] value);
-    if (value[30:23] == 8'd0) begin
-      return 33'sd0;
+  // a <= b as sign and magnitude, both zeros equal and the quiet NaN above infinity
+  function automatic logic ordered_le(input logic [31:0] a, input logic [31:0] b);
+    logic a_negative;
+    logic b_negative;
+    logic [30:0] a_magnitude;
+    logic [30:0] b_magnitude;
+    a_negative = a[31] && (a[30:23] != 8'd0);
+    b_negative = b[31] && (b[30:23] != 8'd0);
+    a_magnitude = (a[30:23] == 8'd0) ? 31'd0 : a[30:0];
+    b_magnitude = (b[30:23] == 8'd0) ? 31'd0 : b[30:0];
+    if (a_negative != b_negative) begin
+      return a_negative;
     end
-    if (value[31]) begin
-      return -33'(signed'({2'b00, value[30:0]}));
+    if (a_negative) begin
+      return a_magnitude >= b_magnitude;
     end
-    return 33'(signed'({2'b00, value[30:0]}));
+    return a_magnitude <= b_magnitude;
   endfunction
 
   function automatic logic not_finite(input logic [31:0] value);
@@ -400,6 +441,11 @@ module qp_seq (
 
   function automatic logic is_zero(input logic [31:0] value);
     return value[30:23] == 8'd0;
+  endfunction
+
+  // six cycles or more
+  function automatic logic mature(input logic [2:0] age);
+    return age[2] & age[1];
   endfunction
 
   // DERIVED SIZES
@@ -531,7 +577,7 @@ module qp_seq (
     logic       skip;
     logic [4:0] row;
     logic [4:0] column;
-    logic [11:0] time_issued;
+    logic [2:0] age;                         // cycles since the product went out, held at 7
   } sweep_entry_t;
 
   logic [$bits(sweep_entry_t)-1:0] sweep_fifo [8];
@@ -542,18 +588,17 @@ module qp_seq (
   sweep_entry_t sweep_urgent;                // first column of a row, ahead of the queue
   logic        sweep_urgent_valid;
   logic        sweep_first_valid;
-  logic [2:0]  sweep_head;
-  logic [2:0]  sweep_tail;
   logic [3:0]  sweep_count;
+  logic        sweep_pop;
   logic [4:0]  sweep_row;                   // A cursor row i
   logic [4:0]  sweep_column;                // A cursor column
   logic        sweep_done;
-  logic [11:0] sweep_pop_time [2];          // last pop of a row of each parity
+  logic [2:0]  sweep_pop_age [2];           // cycles since the last pop of a row of each parity
   logic [4:0]  sweep_pop_row [2];
   logic [4:0]  sweep_pop_column [2];
   logic [4:0]  x_row;                       // row of the last first-column pop
   logic        x_valid;
-  logic [11:0] x_time;
+  logic [2:0]  x_age;
   logic        sweep_issue_a;
   logic        sweep_issue_b;
 
@@ -665,7 +710,6 @@ module qp_seq (
   logic signed [9:0] rec_e;
   logic [31:0] rec_y;
   logic [31:0] rec_z;
-  logic signed [9:0] rec_fresh_exponent;
   logic        rec_skip;
   logic signed [9:0] next_e;
   logic        next_scale_now;
@@ -676,8 +720,14 @@ module qp_seq (
   logic        rec_begin_drop;
   logic        rec_begin_empty;
   logic        limit_reached;
-  logic        t2_le_t1;
-  logic        dependent;
+  logic        t2_le_t1;                    // registered with t1
+  logic        dependent_now;
+  logic        dependent;                   // registered
+  logic        ds_from_t2;
+  logic        ds_from_first;
+  logic        ds_from_back;
+  logic        ds_from_t1;
+  logic        ds_from_sum;
   logic        drain_end;
 
   // ==========================================================================
@@ -1326,12 +1376,12 @@ module qp_seq (
         // The first column of a row waits in its own slot and goes ahead of the queue, because
         // the recurrence needs it as X; only the row above's FMA for that column must precede it.
         b_from_urgent = sweep_urgent_valid
-                        && (sweep_urgent.skip || (clock_count - sweep_urgent.time_issued >= 12'd6))
+                        && (sweep_urgent.skip || mature(sweep_urgent.age))
                         && !(sweep_first_valid && sweep_first.row == sweep_urgent.row - 5'd1
                              && sweep_first.column <= sweep_urgent.column);
         b_entry = b_from_urgent ? sweep_urgent : sweep_head_entry;
         b_ready = b_from_urgent
-                  || (sweep_count != 4'd0 && (b_entry.skip || (clock_count - b_entry.time_issued >= 12'd6)));
+                  || (sweep_count != 4'd0 && (b_entry.skip || mature(b_entry.age)));
         b_row = b_entry.row;
         b_column = b_entry.column;
         below_row = b_row + 5'd1;
@@ -1372,7 +1422,7 @@ module qp_seq (
             // Row i-1 pops its columns in order, so six pops above column c are as good as six cycles.
             a_clear = (sweep_row == drop_slot) || (sweep_pop_row[~sweep_row[0]] != sweep_row - 5'd1)
                       || (sweep_pop_column[~sweep_row[0]] >= sweep_column + 5'd6)
-                      || (clock_count - sweep_pop_time[~sweep_row[0]] >= 12'd6);
+                      || mature(sweep_pop_age[~sweep_row[0]]);
           end
           a_lane_free = !(rec_want && rec_use_lane[sweep_column[0]]) && !(sweep_issue_b && b_column[0] == sweep_column[0]);
           if (sweep_column > drop_last) begin
@@ -1441,7 +1491,7 @@ module qp_seq (
   assign rec_step_next = rec_drop ? (rec_index + 5'd1) : (rec_index - 5'd1);
   assign rec_has_next = (rec_index != rec_last);
   assign rec_divsqrt_free_soon = (divsqrt_remaining <= 4'd10) && !divsqrt_start;
-  assign rec_x_ready = (rec_index == drop_slot) || (x_valid && x_row == rec_index - 5'd1 && (clock_count - x_time >= 12'd6));
+  assign rec_x_ready = (rec_index == drop_slot) || (x_valid && x_row == rec_index - 5'd1 && mature(x_age));
 
   // the square of the fresh element is fetched for this rotation, or one ahead
   always_comb begin
@@ -1961,44 +2011,38 @@ module qp_seq (
   // DIVIDE AND SQUARE ROOT CONTROL
   // ==========================================================================
 
-  always_comb begin
-    ds_start = 1'b0;
-    ds_op = 2'd0;
-    ds_a = 32'd0;
-    ds_b = 32'd0;
-    rec_recip_start = 1'b0;
-    if (phase == PH_T2 && count_cycle == 8'd0 && !dependent) begin
-      ds_start = 1'b1;
-      ds_a = {~s_p[31], s_p[30:0]};
-      ds_b = s2;
+  // Every source has its own select, taken from a register, so the operand registers see an AND-OR.
+  // The selects of t2, the back substitution and the square root are decided a cycle early.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ds_from_t2 <= 1'b0;
+      ds_from_back <= 1'b0;
+      ds_from_sum <= 1'b0;
+      ds_from_first <= 1'b0;
+      ds_from_t1 <= 1'b0;
     end
-    if (stage3_action.code == ACT_DIVIDE_FIRST) begin
-      ds_start = 1'b1;
-      ds_a = rf_data[0];
-      ds_b = stage3_action.select ? r_read_data[1] : r_read_data[0];
-    end
-    if (phase == PH_BACK && count_cycle == 8'(BACK_FRAME_END)) begin
-      ds_start = 1'b1;
-      ds_a = back_acc;
-      ds_b = diagonal_hold;
-    end
-    if (stage3_action.code == ACT_DIVIDE_T1) begin
-      ds_start = 1'b1;
-      ds_a = v_read_data;
-      ds_b = rf_data[0];
-    end
-    if (rec_running && rec_state == REC_SUM && rec_timer == 4'd0) begin
-      ds_start = 1'b1;
-      ds_op = 2'd2;
-      ds_a = lane0_result;
-    end
-    if (rec_running && rec_state == REC_ROOT && divsqrt_done) begin
-      rec_recip_start = 1'b1;
-      ds_start = 1'b1;
-      ds_op = 2'd1;
-      ds_b = divsqrt_result;
+    else begin
+      ds_from_t2 <= drain_end && phase_after == PH_T2 && !dependent_now;
+      ds_from_back <= (phase == PH_BACK) && (q != 6'd0) && (count_cycle == 8'(BACK_FRAME_END - 1));
+      ds_from_sum <= rec_running && rec_state == REC_SUM && rec_timer == 4'd1;
+      ds_from_first <= stage2_action.code == ACT_DIVIDE_FIRST;
+      ds_from_t1 <= stage2_action.code == ACT_DIVIDE_T1;
     end
   end
+
+  assign rec_recip_start = rec_running && rec_state == REC_ROOT && divsqrt_done;
+  assign ds_start = ds_from_t2 | ds_from_first | ds_from_back | ds_from_t1 | ds_from_sum | rec_recip_start;
+  assign ds_op = {ds_from_sum, rec_recip_start};
+  assign ds_a = ({32{ds_from_t2}} & {~s_p[31], s_p[30:0]})
+                | ({32{ds_from_first}} & rf_data[0])
+                | ({32{ds_from_back}} & back_acc)
+                | ({32{ds_from_t1}} & v_read_data)
+                | ({32{ds_from_sum}} & lane0_result);
+  assign ds_b = ({32{ds_from_t2}} & s2)
+                | ({32{ds_from_first}} & (stage3_action.select ? r_read_data[1] : r_read_data[0]))
+                | ({32{ds_from_back}} & diagonal_hold)
+                | ({32{ds_from_t1}} & rf_data[0])
+                | ({32{rec_recip_start}} & divsqrt_result);
 
   // The operands are registered here, because the unit's first stage decodes them at once.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -2066,6 +2110,7 @@ module qp_seq (
     end
     if (phase == PH_T1 && divsqrt_done) begin
       t1 <= divsqrt_result;
+      t2_le_t1 <= ordered_le(t2, divsqrt_result);
     end
   end
 
@@ -2093,7 +2138,6 @@ module qp_seq (
       rec_z = rec_carried;
     end
     rec_e = (exponent_of(rec_y) > exponent_of(rec_z)) ? exponent_of(rec_y) : exponent_of(rec_z);
-    rec_fresh_exponent = exponent_of(rec_fresh[rec_bank]);
     rec_skip = is_zero(rec_z);
   end
 
@@ -2227,9 +2271,9 @@ module qp_seq (
           end
           else begin
             rec_shift <= rec_e;
-            rec_scaled_y[rec_bank] <= scale(rec_y, -11'(rec_e));
-            rec_scaled_z[rec_bank] <= scale(rec_z, -11'(rec_e));
-            rec_square_adjusted <= scale(rec_square[rec_bank], 11'(rec_fresh_exponent - rec_e) <<< 1);
+            rec_scaled_y[rec_bank] <= scaled_by_larger(rec_y, rec_z);
+            rec_scaled_z[rec_bank] <= scaled_by_larger(rec_z, rec_y);
+            rec_square_adjusted <= matched_square(rec_square[rec_bank], rec_fresh[rec_bank], rec_carried);
             rec_state <= REC_SCALED;
           end
         end
@@ -2326,9 +2370,9 @@ module qp_seq (
           rec_index <= rec_step_next;
           rec_square_state[~rec_bank] <= 2'd0;
           rec_shift <= next_e;
-          rec_scaled_y[~rec_bank] <= scale(lane0_result, -11'(next_e));
-          rec_scaled_z[~rec_bank] <= scale(rec_fresh[~rec_bank], -11'(next_e));
-          rec_square_adjusted <= scale(rec_square[~rec_bank], 11'(exponent_of(rec_fresh[~rec_bank]) - next_e) <<< 1);
+          rec_scaled_y[~rec_bank] <= scaled_by_larger(lane0_result, rec_fresh[~rec_bank]);
+          rec_scaled_z[~rec_bank] <= scaled_by_larger(rec_fresh[~rec_bank], lane0_result);
+          rec_square_adjusted <= matched_square(rec_square[~rec_bank], rec_fresh[~rec_bank], lane0_result);
           rec_state <= REC_SCALED;
         end
         else if (rec_drop && rec_state == REC_NEXT && !rec_tail_active && (rec_carried_valid || !rec_has_next)) begin
@@ -2477,23 +2521,31 @@ module qp_seq (
   // ==========================================================================
   // CARRY SWEEP
   // ==========================================================================
-  assign sweep_head_entry = sweep_fifo[sweep_head];
+  // The queue shifts towards slot 0 on a pop, so its oldest entry comes straight from a register.
+  function automatic logic [2:0] older(input logic [2:0] age);
+    return (age == 3'd7) ? 3'd7 : age + 3'd1;
+  endfunction
+
+  function automatic logic [$bits(sweep_entry_t)-1:0] aged(input logic [$bits(sweep_entry_t)-1:0] entry);
+    return {entry[$bits(sweep_entry_t)-1:3], older(entry[2:0])};
+  endfunction
+
+  assign sweep_head_entry = sweep_fifo[0];
   assign sweep_first = (sweep_count != 4'd0) ? sweep_head_entry : sweep_staged;
   assign sweep_first_valid = (sweep_count != 4'd0) || sweep_push;
+  assign sweep_pop = sweep_issue_b && !b_from_urgent;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sweep_head <= 3'd0;
-      sweep_tail <= 3'd0;
       sweep_count <= 4'd0;
       sweep_row <= 5'd0;
       sweep_column <= 5'd0;
       sweep_done <= 1'b1;
       x_valid <= 1'b0;
       x_row <= 5'd0;
-      x_time <= 12'd0;
-      sweep_pop_time[0] <= 12'd0;
-      sweep_pop_time[1] <= 12'd0;
+      x_age <= 3'd0;
+      sweep_pop_age[0] <= 3'd7;
+      sweep_pop_age[1] <= 3'd7;
       sweep_pop_row[0] <= 5'd0;
       sweep_pop_row[1] <= 5'd0;
       sweep_pop_column[0] <= 5'd0;
@@ -2507,48 +2559,66 @@ module qp_seq (
       sweep_urgent <= '0;
     end
     else if (phase == PH_DRAIN && drain_count == 5'd0 && phase_after == PH_DROP_ROTATE) begin
-      sweep_head <= 3'd0;
-      sweep_tail <= 3'd0;
       sweep_count <= 4'd0;
       sweep_row <= drop_slot;
       sweep_column <= drop_slot + 5'd2;
       sweep_done <= (q < 6'd2) || (drop_slot > drop_last);
       x_valid <= 1'b0;
-      sweep_pop_time[0] <= clock_count - 12'd16;
-      sweep_pop_time[1] <= clock_count - 12'd16;
+      sweep_pop_age[0] <= 3'd7;
+      sweep_pop_age[1] <= 3'd7;
       sweep_pop_row[0] <= 5'd31;
       sweep_pop_row[1] <= 5'd31;
       sweep_push <= 1'b0;
       sweep_urgent_valid <= 1'b0;
     end
     else if (phase == PH_DROP_ROTATE) begin
+      sweep_urgent <= aged(sweep_urgent);
+      sweep_pop_age[0] <= older(sweep_pop_age[0]);
+      sweep_pop_age[1] <= older(sweep_pop_age[1]);
+      x_age <= older(x_age);
+
       if (sweep_issue_b) begin
         if (b_from_urgent) begin
           sweep_urgent_valid <= 1'b0;
         end
-        else begin
-          sweep_head <= sweep_head + 3'd1;
-        end
-        sweep_pop_time[b_row[0]] <= clock_count;
+        sweep_pop_age[b_row[0]] <= 3'd1;
         sweep_pop_row[b_row[0]] <= b_row;
         sweep_pop_column[b_row[0]] <= b_column;
         if (b_column == b_row + 5'd2) begin
           x_valid <= 1'b1;
           x_row <= b_row;
-          x_time <= clock_count;
+          x_age <= 3'd1;
         end
       end
       if (sweep_issue_a && sweep_column <= drop_last && sweep_column == sweep_row + 5'd2) begin
         sweep_urgent_valid <= 1'b1;
-        sweep_urgent <= {skip_bits[sweep_row], sweep_row, sweep_column, clock_count};
+        sweep_urgent <= {skip_bits[sweep_row], sweep_row, sweep_column, 3'd1};
       end
+
       // a new entry waits one cycle in a staging register before it enters the queue
       sweep_push <= sweep_issue_a && (sweep_column <= drop_last) && (sweep_column != sweep_row + 5'd2);
-      sweep_staged <= {skip_bits[sweep_row], sweep_row, sweep_column, clock_count};
-      if (sweep_push) begin
-        sweep_fifo[sweep_tail] <= sweep_staged;
-        sweep_tail <= sweep_tail + 3'd1;
+      sweep_staged <= {skip_bits[sweep_row], sweep_row, sweep_column, 3'd1};
+      // the pop decides late, so it picks between two ready choices for each slot
+      for (int e = 0; e < 8; e++) begin
+        if (sweep_pop) begin
+          if (sweep_push && sweep_count == 4'(e + 1)) begin
+            sweep_fifo[e] <= aged(sweep_staged);
+          end
+          else begin
+            sweep_fifo[e] <= (e < 7) ? aged(sweep_fifo[(e < 7) ? e + 1 : e]) : '0;
+          end
+        end
+        else begin
+          if (sweep_push && sweep_count == 4'(e)) begin
+            sweep_fifo[e] <= aged(sweep_staged);
+          end
+          else begin
+            sweep_fifo[e] <= aged(sweep_fifo[e]);
+          end
+        end
       end
+      sweep_count <= sweep_count + 4'(sweep_push) - 4'(sweep_pop);
+
       if (sweep_issue_a) begin
         if (sweep_column >= drop_last) begin
           if (sweep_row == drop_last) begin
@@ -2563,7 +2633,6 @@ module qp_seq (
           sweep_column <= sweep_column + 5'd1;
         end
       end
-      sweep_count <= sweep_count + 4'(sweep_push) - 4'(sweep_issue_b && !b_from_urgent);
     end
   end
 
@@ -2573,8 +2642,11 @@ module qp_seq (
 
   assign drain_end = (phase == PH_DRAIN) && (drain_count == 5'd0);
   assign limit_reached = (perf_iterations == iteration_limit);
-  assign t2_le_t1 = order_key(t2) <= order_key(t1);
-  assign dependent = (q == n) || (order_key(s2) <= order_key(dependence));
+  assign dependent_now = (q == n) || ordered_le(s2, dependence);
+
+  always_ff @(posedge clk) begin
+    dependent <= dependent_now;
+  end
   assign rec_begin = drain_end && (phase_after == PH_ADD || phase_after == PH_DROP_ROTATE);
   assign rec_begin_drop = (phase_after == PH_DROP_ROTATE);
   assign rec_begin_empty = rec_begin_drop ? ((q < 6'd2) || (drop_slot > drop_last)) : (q + 6'd1 >= n);
