@@ -308,7 +308,13 @@ module qp_seq (
   action_t     stage3_action;
   logic [1:0]  stage1_c_macro;
   logic [1:0]  stage2_c_macro;
-  logic [1:0]  stage3_c_macro;
+  logic [25:0] pick_a [2];                  // stage 3 operand selects, one flag for each source
+  logic [18:0] pick_b [2];
+  logic [5:0]  pick_c [2];
+  logic [2:0]  pick_a_low [2];              // C macro, low and high half
+  logic [2:0]  pick_a_high [2];
+  logic [2:0]  pick_b_low [2];
+  logic [2:0]  pick_b_high [2];
   writeback_t [1:0] wb;
 
   // memory read requests from the generator
@@ -580,8 +586,10 @@ module qp_seq (
     logic [2:0] age;                         // cycles since the product went out, held at 7
   } sweep_entry_t;
 
-  logic [$bits(sweep_entry_t)-1:0] sweep_fifo [8];
-  sweep_entry_t sweep_head_entry;
+  logic [$bits(sweep_entry_t)-1:0] sweep_ring [8];
+  sweep_entry_t sweep_head_entry;           // oldest queued entry, in a register of its own
+  logic [2:0]  sweep_read;                  // ring slot of the entry after the head
+  logic [2:0]  sweep_write;
   sweep_entry_t sweep_staged;                // entry on its way into the queue
   logic        sweep_push;
   sweep_entry_t sweep_first;                 // oldest entry, queued or staged
@@ -689,7 +697,6 @@ module qp_seq (
   logic        r_write_q [2];
   logic [8:0]  r_write_address_q [2];
   logic [31:0] r_write_data_q [2];
-  logic [63:0] c_word;
   logic [31:0] operand_a [2];
   logic [31:0] operand_b [2];
   logic [31:0] operand_c [2];
@@ -701,7 +708,6 @@ module qp_seq (
   logic        lane_valid_q [2];
   logic [31:0] lane_result [2];
   logic [31:0] result_clamped [2];
-  logic        scan_feed_lane;
   logic        ds_start;
   logic [1:0]  ds_op;
   logic [31:0] ds_a;
@@ -1761,7 +1767,6 @@ module qp_seq (
       stage1_c_macro <= gen_c_macro;
     end
     stage2_c_macro <= stage1_c_macro;
-    stage3_c_macro <= stage2_c_macro;
   end
 
   assign wb[0] = stage_writeback[0][7];
@@ -1798,74 +1803,81 @@ module qp_seq (
   // OPERAND SELECT (stage 3)
   // ==========================================================================
 
-  assign c_word = c_read_data[stage3_c_macro];
   assign lane_result[0] = lane0_result;
   assign lane_result[1] = lane1_result;
+
+  // The selects are decoded in stage 2 into one flag for each source and lane, the C macro
+  // included, so every operand bit is an AND-OR of registered flags and its sources.
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      pick_a[l] <= 26'd1 << stage2_operands[l].a_select;
+      pick_b[l] <= 19'd1 << stage2_operands[l].b_select;
+      pick_c[l] <= 6'd1 << stage2_operands[l].c_select;
+      pick_a_low[l] <= (stage2_operands[l].a_select == A_CL) ? (3'd1 << stage2_c_macro) : 3'd0;
+      pick_a_high[l] <= (stage2_operands[l].a_select == A_CH) ? (3'd1 << stage2_c_macro) : 3'd0;
+      pick_b_low[l] <= (stage2_operands[l].b_select == B_CL) ? (3'd1 << stage2_c_macro) : 3'd0;
+      pick_b_high[l] <= (stage2_operands[l].b_select == B_CH) ? (3'd1 << stage2_c_macro) : 3'd0;
+    end
+  end
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       operands_t o;
       o = (l == 0) ? stage3_operands[0] : stage3_operands[1];
-      operand_chain[l] = (o.c_select == C_CHAIN);
-      case (o.a_select)
-        A_ZERO:       operand_a[l] = 32'd0;
-        A_ONE:        operand_a[l] = FP_ONE;
-        A_JE:         operand_a[l] = j_read_data[0];
-        A_JO:         operand_a[l] = j_read_data[1];
-        A_RE:         operand_a[l] = r_read_data[0];
-        A_RO:         operand_a[l] = r_read_data[1];
-        A_HL:         operand_a[l] = h_read_data[31:0];
-        A_HH:         operand_a[l] = h_read_data[63:32];
-        A_CL:         operand_a[l] = c_word[31:0];
-        A_CH:         operand_a[l] = c_word[63:32];
-        A_V:          operand_a[l] = v_read_data;
-        A_RF:         operand_a[l] = rf_data[l];
-        A_NORM_RF:    operand_a[l] = normalized(rf_data[l]);
-        A_NORM_RE:    operand_a[l] = normalized(r_read_data[0]);
-        A_NORM_RO:    operand_a[l] = normalized(r_read_data[1]);
-        A_STEP:       operand_a[l] = step;
-        A_TOL:        operand_a[l] = tol_dependence;
-        A_COS:        operand_a[l] = rec_cos[o.bank];
-        A_SIN:        operand_a[l] = rec_sin[o.bank];
-        A_SCALED_Y:   operand_a[l] = rec_scaled_y[o.bank];
-        A_SCALED_Z:   operand_a[l] = rec_scaled_z[o.bank];
-        A_CARRIED:    operand_a[l] = rec_carried;
-        A_WY:         operand_a[l] = rec_wy;
-        A_DIVSQRT:    operand_a[l] = divsqrt_result;
-        A_ROOT_J:     operand_a[l] = root_j;
-        A_HEIGHT:     operand_a[l] = rec_height;
-        default:      operand_a[l] = 32'd0;
-      endcase
-      case (o.b_select)
-        B_ONE:        operand_b[l] = FP_ONE;
-        B_NEG_ZERO:   operand_b[l] = FP_NEG_ZERO;
-        B_JE:         operand_b[l] = j_read_data[0];
-        B_JO:         operand_b[l] = j_read_data[1];
-        B_RE:         operand_b[l] = r_read_data[0];
-        B_RO:         operand_b[l] = r_read_data[1];
-        B_CL:         operand_b[l] = c_word[31:0];
-        B_CH:         operand_b[l] = c_word[63:32];
-        B_V:          operand_b[l] = v_read_data;
-        B_RF:         operand_b[l] = rf_data[l];
-        B_NORM_RF:    operand_b[l] = normalized(rf_data[l]);
-        B_NORM_RE:    operand_b[l] = normalized(r_read_data[0]);
-        B_NORM_RO:    operand_b[l] = normalized(r_read_data[1]);
-        B_RESULT:     operand_b[l] = lane_result[l];
-        B_DD:         operand_b[l] = dd;
-        B_RI:         operand_b[l] = rec_ri[o.bank];
-        B_SCALED_Y:   operand_b[l] = rec_scaled_y[o.bank];
-        B_SCALED_Z:   operand_b[l] = rec_scaled_z[o.bank];
-        B_DIVSQRT:    operand_b[l] = divsqrt_result;
-        default:      operand_b[l] = FP_ONE;
-      endcase
-      case (o.c_select)
-        C_NEG_ZERO:   operand_c[l] = FP_NEG_ZERO;
-        C_POS_ZERO:   operand_c[l] = 32'd0;
-        C_V:          operand_c[l] = v_read_data;
-        C_RF:         operand_c[l] = rf_data[l];
-        C_SQUARE:     operand_c[l] = rec_square_adjusted;
-        default:      operand_c[l] = FP_NEG_ZERO;
-      endcase
+      operand_chain[l] = pick_c[l][C_CHAIN];
+
+      operand_a[l] = ({32{pick_a[l][A_ONE]}} & FP_ONE)
+                     | ({32{pick_a[l][A_JE]}} & j_read_data[0])
+                     | ({32{pick_a[l][A_JO]}} & j_read_data[1])
+                     | ({32{pick_a[l][A_RE]}} & r_read_data[0])
+                     | ({32{pick_a[l][A_RO]}} & r_read_data[1])
+                     | ({32{pick_a[l][A_HL]}} & h_read_data[31:0])
+                     | ({32{pick_a[l][A_HH]}} & h_read_data[63:32])
+                     | ({32{pick_a[l][A_V]}} & v_read_data)
+                     | ({32{pick_a[l][A_RF]}} & rf_data[l])
+                     | ({32{pick_a[l][A_NORM_RF]}} & normalized(rf_data[l]))
+                     | ({32{pick_a[l][A_NORM_RE]}} & normalized(r_read_data[0]))
+                     | ({32{pick_a[l][A_NORM_RO]}} & normalized(r_read_data[1]))
+                     | ({32{pick_a[l][A_STEP]}} & step)
+                     | ({32{pick_a[l][A_TOL]}} & tol_dependence)
+                     | ({32{pick_a[l][A_COS]}} & rec_cos[o.bank])
+                     | ({32{pick_a[l][A_SIN]}} & rec_sin[o.bank])
+                     | ({32{pick_a[l][A_SCALED_Y]}} & rec_scaled_y[o.bank])
+                     | ({32{pick_a[l][A_SCALED_Z]}} & rec_scaled_z[o.bank])
+                     | ({32{pick_a[l][A_CARRIED]}} & rec_carried)
+                     | ({32{pick_a[l][A_WY]}} & rec_wy)
+                     | ({32{pick_a[l][A_DIVSQRT]}} & divsqrt_result)
+                     | ({32{pick_a[l][A_ROOT_J]}} & root_j)
+                     | ({32{pick_a[l][A_HEIGHT]}} & rec_height);
+      operand_b[l] = ({32{pick_b[l][B_ONE]}} & FP_ONE)
+                     | ({32{pick_b[l][B_NEG_ZERO]}} & FP_NEG_ZERO)
+                     | ({32{pick_b[l][B_JE]}} & j_read_data[0])
+                     | ({32{pick_b[l][B_JO]}} & j_read_data[1])
+                     | ({32{pick_b[l][B_RE]}} & r_read_data[0])
+                     | ({32{pick_b[l][B_RO]}} & r_read_data[1])
+                     | ({32{pick_b[l][B_V]}} & v_read_data)
+                     | ({32{pick_b[l][B_RF]}} & rf_data[l])
+                     | ({32{pick_b[l][B_NORM_RF]}} & normalized(rf_data[l]))
+                     | ({32{pick_b[l][B_NORM_RE]}} & normalized(r_read_data[0]))
+                     | ({32{pick_b[l][B_NORM_RO]}} & normalized(r_read_data[1]))
+                     | ({32{pick_b[l][B_RESULT]}} & lane_result[l])
+                     | ({32{pick_b[l][B_DD]}} & dd)
+                     | ({32{pick_b[l][B_RI]}} & rec_ri[o.bank])
+                     | ({32{pick_b[l][B_SCALED_Y]}} & rec_scaled_y[o.bank])
+                     | ({32{pick_b[l][B_SCALED_Z]}} & rec_scaled_z[o.bank])
+                     | ({32{pick_b[l][B_DIVSQRT]}} & divsqrt_result);
+      for (int k = 0; k < 3; k++) begin
+        operand_a[l] = operand_a[l] | ({32{pick_a_low[l][k]}} & c_read_data[k][31:0])
+                       | ({32{pick_a_high[l][k]}} & c_read_data[k][63:32]);
+        operand_b[l] = operand_b[l] | ({32{pick_b_low[l][k]}} & c_read_data[k][31:0])
+                       | ({32{pick_b_high[l][k]}} & c_read_data[k][63:32]);
+      end
+      // a chained addend is replaced in front of the lane, so its register holds -0 as before
+      operand_c[l] = ({32{pick_c[l][C_NEG_ZERO] | pick_c[l][C_CHAIN]}} & FP_NEG_ZERO)
+                     | ({32{pick_c[l][C_V]}} & v_read_data)
+                     | ({32{pick_c[l][C_RF]}} & rf_data[l])
+                     | ({32{pick_c[l][C_SQUARE]}} & rec_square_adjusted);
+
       operand_a[l][31] = operand_a[l][31] ^ o.a_negate;
       operand_c[l][31] = operand_c[l][31] ^ o.c_negate;
     end
@@ -1913,7 +1925,6 @@ module qp_seq (
         result_clamped[l] = 32'd0;
       end
     end
-    scan_feed_lane = wb[1].valid & wb[1].scan;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1960,29 +1971,55 @@ module qp_seq (
   end
 
   // SCAN PORT
-  // The inputs are registered here, because the scan classifies and scales them at once.
+  // The inputs are registered here, because the scan classifies and scales them at once. The
+  // source and the active test are decided a cycle ahead, since the active set never changes
+  // while slacks come out.
   logic        feed_valid;
   logic [6:0]  feed_index;
   logic [31:0] feed_a;
   logic [31:0] feed_b;
+  logic        feed_ratio;
+  logic        feed_lane [2];
+  logic        feed_inactive [2];
+  writeback_t [1:0] stage6_writeback;
+
+  assign stage6_writeback[0] = stage_writeback[0][6];
+  assign stage6_writeback[1] = stage_writeback[1][6];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      feed_ratio <= 1'b0;
+      for (int l = 0; l < 2; l++) begin
+        feed_lane[l] <= 1'b0;
+        feed_inactive[l] <= 1'b0;
+      end
+    end
+    else begin
+      feed_ratio <= stage2_action.code == ACT_RATIO;
+      for (int l = 0; l < 2; l++) begin
+        feed_lane[l] <= stage6_writeback[l].valid && stage6_writeback[l].scan;
+        feed_inactive[l] <= !active[stage6_writeback[l].address[6:0]];
+      end
+    end
+  end
 
   always_comb begin
     feed_valid = 1'b0;
     feed_index = 7'd0;
     feed_a = lane0_result;
     feed_b = rf_data[0];
-    if (stage3_action.code == ACT_RATIO) begin
+    if (feed_ratio) begin
       feed_valid = 1'b1;
       feed_index = stage3_action.argument[6:0];
       feed_a = v_read_data;
     end
-    else if (wb[0].valid && wb[0].scan) begin
-      feed_valid = !active[wb[0].address[6:0]];
+    else if (feed_lane[0]) begin
+      feed_valid = feed_inactive[0];
       feed_index = wb[0].address[6:0];
       feed_a = lane0_result;
     end
-    else if (scan_feed_lane) begin
-      feed_valid = !active[wb[1].address[6:0]];
+    else if (feed_lane[1]) begin
+      feed_valid = feed_inactive[1];
       feed_index = wb[1].address[6:0];
       feed_a = lane1_result;
     end
@@ -2521,7 +2558,8 @@ module qp_seq (
   // ==========================================================================
   // CARRY SWEEP
   // ==========================================================================
-  // The queue shifts towards slot 0 on a pop, so its oldest entry comes straight from a register.
+  // The oldest entry sits in a register of its own and the others wait in a ring behind it, so a
+  // pop reloads only that register and the ring pointers.
   function automatic logic [2:0] older(input logic [2:0] age);
     return (age == 3'd7) ? 3'd7 : age + 3'd1;
   endfunction
@@ -2530,7 +2568,6 @@ module qp_seq (
     return {entry[$bits(sweep_entry_t)-1:3], older(entry[2:0])};
   endfunction
 
-  assign sweep_head_entry = sweep_fifo[0];
   assign sweep_first = (sweep_count != 4'd0) ? sweep_head_entry : sweep_staged;
   assign sweep_first_valid = (sweep_count != 4'd0) || sweep_push;
   assign sweep_pop = sweep_issue_b && !b_from_urgent;
@@ -2551,8 +2588,11 @@ module qp_seq (
       sweep_pop_column[0] <= 5'd0;
       sweep_pop_column[1] <= 5'd0;
       for (int e = 0; e < 8; e++) begin
-        sweep_fifo[e] <= '0;
+        sweep_ring[e] <= '0;
       end
+      sweep_head_entry <= '0;
+      sweep_read <= 3'd0;
+      sweep_write <= 3'd0;
       sweep_push <= 1'b0;
       sweep_staged <= '0;
       sweep_urgent_valid <= 1'b0;
@@ -2560,6 +2600,8 @@ module qp_seq (
     end
     else if (phase == PH_DRAIN && drain_count == 5'd0 && phase_after == PH_DROP_ROTATE) begin
       sweep_count <= 4'd0;
+      sweep_read <= 3'd0;
+      sweep_write <= 3'd0;
       sweep_row <= drop_slot;
       sweep_column <= drop_slot + 5'd2;
       sweep_done <= (q < 6'd2) || (drop_slot > drop_last);
@@ -2598,26 +2640,32 @@ module qp_seq (
       // a new entry waits one cycle in a staging register before it enters the queue
       sweep_push <= sweep_issue_a && (sweep_column <= drop_last) && (sweep_column != sweep_row + 5'd2);
       sweep_staged <= {skip_bits[sweep_row], sweep_row, sweep_column, 3'd1};
-      // the pop decides late, so it picks between two ready choices for each slot
+      // A push into an empty queue, or into one that empties now, goes straight to the head. The
+      // ring slot is written all the same, which is harmless because the pointers do not move.
       for (int e = 0; e < 8; e++) begin
-        if (sweep_pop) begin
-          if (sweep_push && sweep_count == 4'(e + 1)) begin
-            sweep_fifo[e] <= aged(sweep_staged);
-          end
-          else begin
-            sweep_fifo[e] <= (e < 7) ? aged(sweep_fifo[(e < 7) ? e + 1 : e]) : '0;
-          end
+        if (sweep_push && sweep_write == 3'(e)) begin
+          sweep_ring[e] <= aged(sweep_staged);
         end
         else begin
-          if (sweep_push && sweep_count == 4'(e)) begin
-            sweep_fifo[e] <= aged(sweep_staged);
-          end
-          else begin
-            sweep_fifo[e] <= aged(sweep_fifo[e]);
-          end
+          sweep_ring[e] <= aged(sweep_ring[e]);
         end
       end
-      sweep_count <= sweep_count + 4'(sweep_push) - 4'(sweep_pop);
+      if (sweep_pop) begin
+        sweep_head_entry <= (sweep_count >= 4'd2) ? aged(sweep_ring[sweep_read]) : aged(sweep_staged);
+      end
+      else if (sweep_count == 4'd0) begin
+        sweep_head_entry <= aged(sweep_staged);
+      end
+      else begin
+        sweep_head_entry <= aged(sweep_head_entry);
+      end
+      if (sweep_pop && sweep_count >= 4'd2) begin
+        sweep_read <= sweep_read + 3'd1;
+      end
+      if (sweep_push && sweep_count != 4'd0 && !(sweep_pop && sweep_count == 4'd1)) begin
+        sweep_write <= sweep_write + 3'd1;
+      end
+      sweep_count <= sweep_pop ? (sweep_count + 4'(sweep_push) - 4'd1) : (sweep_count + 4'(sweep_push));
 
       if (sweep_issue_a) begin
         if (sweep_column >= drop_last) begin
@@ -2647,7 +2695,15 @@ module qp_seq (
   always_ff @(posedge clk) begin
     dependent <= dependent_now;
   end
-  assign rec_begin = drain_end && (phase_after == PH_ADD || phase_after == PH_DROP_ROTATE);
+  // registered: every drain passes through a count of 1
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_begin <= 1'b0;
+    end
+    else begin
+      rec_begin <= (phase == PH_DRAIN) && (drain_count == 5'd1) && (phase_after == PH_ADD || phase_after == PH_DROP_ROTATE);
+    end
+  end
   assign rec_begin_drop = (phase_after == PH_DROP_ROTATE);
   assign rec_begin_empty = rec_begin_drop ? ((q < 6'd2) || (drop_slot > drop_last)) : (q + 6'd1 >= n);
   assign rec_last = rec_drop ? drop_last : 5'(q);
