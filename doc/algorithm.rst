@@ -128,11 +128,12 @@ down by one slot. u+ keeps its own word in ``V``.
 Micro-architecture
 ------------------
 
-Every operation is issued through one pipeline. A generator decides in cycle g which words the
-nine macros read and what each lane issues. The read address is registered in g+1, the macro
-output is captured in the wrapper in g+3, and the lane operand registers load at the end of g+3,
-so the lane issues in g+4. The operand select in g+3 chooses among the nine capture registers, the
-two register file read ports, the scalar registers, the lane's own result and the divide output.
+Every operation is issued through one pipeline. A generator decides in cycle g which words the nine
+macros read and what each lane issues. The read address is registered in g+1, the macro output is
+captured in the wrapper in g+3, and the lane operand registers load at the end of g+3, so the lane
+issues in g+4. The operand select in g+3 chooses among the nine capture registers, the two register
+file read ports, the scalar registers, the lane's own result and the divide output. Its selects are
+decoded in g+2 into one registered flag for each source and lane, so every operand bit is an AND-OR.
 The result appears in g+8. It is written to the register file at the end of g+8, and to a macro
 through a write register in g+9.
 
@@ -141,12 +142,13 @@ FMA's c input, so the next link of a chain issues exactly four cycles after the 
 is the one level of logic between an operand register and ``qp_fma``. Each lane therefore
 interleaves four independent chains.
 
-The register file holds 32 words (d, then r in place of d1, or the carries of a drop). Lane 0
-writes the even words and lane 1 the odd ones, and every word is a clock-gated group. Each lane has
-its own 32-to-1 read port. In the same way lane 0 writes ``J_even`` and ``R_even``, and lane 1
-``J_odd`` and ``R_odd``, so no write port has a data mux. Copies go through a lane as
-fma(v, 1, -0), which returns every value unchanged apart from NaN payloads and subnormals, both of
-which every later operation reads the same way.
+The register file holds 32 words (d, then r in place of d1, or the carries of a drop). Lane 0 writes
+the even words and lane 1 the odd ones, and every word is a clock-gated group. In the same way lane
+0 writes ``J_even`` and ``R_even``, and lane 1 ``J_odd`` and ``R_odd``, so no write port has a data
+mux. Each lane has its own 32-to-1 read port, read in g+2 into a register. A write in the same cycle
+is passed around the file into that register, so stage g+3 sees the word as a read of its own would.
+Copies go through a lane as fma(v, 1, -0), which returns every value unchanged apart from NaN
+payloads and subnormals, both of which every later operation reads the same way.
 
 The operands of ``qp_divsqrt`` and the inputs of ``qp_scan`` are registered in the sequencer,
 because both units decode their inputs in their first stage. A divide or square root therefore

@@ -330,30 +330,54 @@ module qp_seq (
   logic [8:0]  gen_v_address;
 
   // REGISTER FILE
-  logic [31:0] rf_data [2];
+  // A word is read in stage 2 and registered for stage 3, and a write in the same cycle is passed
+  // around the file, so stage 3 sees exactly what a read of its own would return.
+  logic [31:0] rf_data [2];                 // stage 3
+  logic [31:0] rf_read_data [2];
+  logic [4:0]  rf_read_address [2];
   logic [4:0]  rf_word_full [2];
   logic [3:0]  rf_word_even;
   logic [3:0]  rf_word_odd;
+  logic        rf_write_even;
+  logic        rf_write_odd;
 
   assign rf_word_full[0] = wb[0].rf_word;
   assign rf_word_full[1] = wb[1].rf_word;
   assign rf_word_even = rf_word_full[0][4:1];
   assign rf_word_odd = rf_word_full[1][4:1];
+  assign rf_write_even = wb[0].valid & wb[0].rf_write;
+  assign rf_write_odd = wb[1].valid & wb[1].rf_write;
+  assign rf_read_address[0] = stage2_operands[0].rf_read;
+  assign rf_read_address[1] = stage2_operands[1].rf_read;
 
   qp_regfile u_regfile (
     .clk             (clk),
     .scan_en         (scan_en),
-    .write_even      (wb[0].valid & wb[0].rf_write),
+    .write_even      (rf_write_even),
     .write_even_word (rf_word_even),
     .write_even_data (lane0_result),
-    .write_odd       (wb[1].valid & wb[1].rf_write),
+    .write_odd       (rf_write_odd),
     .write_odd_word  (rf_word_odd),
     .write_odd_data  (lane1_result),
-    .read_address_0  (stage3_operands[0].rf_read),
-    .read_data_0     (rf_data[0]),
-    .read_address_1  (stage3_operands[1].rf_read),
-    .read_data_1     (rf_data[1])
+    .read_address_0  (rf_read_address[0]),
+    .read_data_0     (rf_read_data[0]),
+    .read_address_1  (rf_read_address[1]),
+    .read_data_1     (rf_read_data[1])
   );
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      if (rf_write_even && rf_read_address[l] == {rf_word_even, 1'b0}) begin
+        rf_data[l] <= lane0_result;
+      end
+      else if (rf_write_odd && rf_read_address[l] == {rf_word_odd, 1'b1}) begin
+        rf_data[l] <= lane1_result;
+      end
+      else begin
+        rf_data[l] <= rf_read_data[l];
+      end
+    end
+  end
 
   // FP32 HELPERS
   function automatic logic signed [9:0] exponent_of(input logic [31:0] value);
