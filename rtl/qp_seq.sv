@@ -621,6 +621,9 @@ module qp_seq (
   logic        sweep_urgent_valid;
   logic        sweep_first_valid;
   logic [3:0]  sweep_count;
+  logic [3:0]  sweep_count_next;
+  logic        sweep_queued;                // sweep_count != 0, registered
+  logic [4:0]  sweep_urgent_above;          // row above the urgent entry's
   logic        sweep_pop;
   logic [4:0]  sweep_row;                   // A cursor row i
   logic [4:0]  sweep_column;                // A cursor column
@@ -628,7 +631,7 @@ module qp_seq (
   logic [2:0]  sweep_pop_age [2];           // cycles since the last pop of a row of each parity
   logic [4:0]  sweep_pop_row [2];
   logic [4:0]  sweep_pop_column [2];
-  logic [4:0]  x_row;                       // row of the last first-column pop
+  logic [4:0]  x_row_below;                 // row below the last first-column pop
   logic        x_valid;
   logic [2:0]  x_age;
   logic        sweep_issue_a;
@@ -645,6 +648,7 @@ module qp_seq (
 
   // PERFORMANCE
   logic [31:0] add_start;
+  logic [31:0] add_length;                  // perf_cycles + 10 - add_start of the next cycle
 
   // SIGNALS OF THE BLOCKS BELOW
   logic        gen_advance;                 // the phase's generator moves on this cycle
@@ -693,8 +697,10 @@ module qp_seq (
   logic [4:0]  rec_fresh_row;
   logic [4:0]  rec_next_row;
   logic [4:0]  rec_step_next;
-  logic        rec_has_next;
+  logic        rec_has_next;                // rec_index != rec_last, registered with both
   logic        rec_bank;
+  logic        rec_bank_n;                  // rec_index[0] inverted, kept apart for the pair data
+  logic        rec_pair_bank;
   logic        rec_divsqrt_free_soon;
   logic [3:0]  divsqrt_remaining;
   logic        rec_x_ready;
@@ -1407,11 +1413,11 @@ module qp_seq (
         // the recurrence needs it as X; only the row above's FMA for that column must precede it.
         b_from_urgent = sweep_urgent_valid
                         && (sweep_urgent.skip || mature(sweep_urgent.age))
-                        && !(sweep_first_valid && sweep_first.row == sweep_urgent.row - 5'd1
+                        && !(sweep_first_valid && sweep_first.row == sweep_urgent_above
                              && sweep_first.column <= sweep_urgent.column);
         b_entry = b_from_urgent ? sweep_urgent : sweep_head_entry;
         b_ready = b_from_urgent
-                  || (sweep_count != 4'd0 && (b_entry.skip || mature(b_entry.age)));
+                  || (sweep_queued && (b_entry.skip || mature(b_entry.age)));
         b_row = b_entry.row;
         b_column = b_entry.column;
         below_row = b_row + 5'd1;
@@ -1515,13 +1521,15 @@ module qp_seq (
   // The recurrence asks for one generator cycle at a time. In an add the column stream grants it
   // between units, in a drop every cycle it asks.
 
+  // The pair data take their bank from a copy of rec_index[0], held inverted so that synthesis
+  // keeps it apart, which leaves the request logic a light bank net.
   assign rec_bank = rec_index[0];
+  assign rec_pair_bank = ~rec_bank_n;
   assign rec_fresh_row = rec_index + 5'd1;
   assign rec_next_row = rec_index + 5'd2;
   assign rec_step_next = rec_drop ? (rec_index + 5'd1) : (rec_index - 5'd1);
-  assign rec_has_next = (rec_index != rec_last);
   assign rec_divsqrt_free_soon = (divsqrt_remaining <= 4'd10) && !divsqrt_start;
-  assign rec_x_ready = (rec_index == drop_slot) || (x_valid && x_row == rec_index - 5'd1 && mature(x_age));
+  assign rec_x_ready = (rec_index == drop_slot) || (x_valid && x_row_below == rec_index && mature(x_age));
 
   // the square of the fresh element is fetched for this rotation, or one ahead
   always_comb begin
@@ -2182,20 +2190,20 @@ module qp_seq (
   // drop: the pair of the next rotation, scaled as its diagonal comes out of the lane
 
   always_comb begin
-    next_e = (exponent_of(lane0_result) > exponent_of(rec_fresh[~rec_bank])) ? exponent_of(lane0_result)
-                                                                             : exponent_of(rec_fresh[~rec_bank]);
+    next_e = (exponent_of(lane0_result) > exponent_of(rec_fresh[rec_bank_n])) ? exponent_of(lane0_result)
+                                                                              : exponent_of(rec_fresh[rec_bank_n]);
     next_scale_now = wb[0].valid && wb[0].capture == CAP_CARRIED && rec_has_next
-                     && rec_square_state[~rec_bank] == 2'd2 && !is_zero(rec_fresh[~rec_bank]);
+                     && rec_square_state[~rec_bank] == 2'd2 && !is_zero(rec_fresh[rec_bank_n]);
   end
 
   // the pair: y stays, z is zeroed
   always_comb begin
     if (rec_drop) begin
       rec_y = rec_carried;
-      rec_z = rec_fresh[rec_bank];
+      rec_z = rec_fresh[rec_pair_bank];
     end
     else begin
-      rec_y = rec_fresh[rec_bank];
+      rec_y = rec_fresh[rec_pair_bank];
       rec_z = rec_carried;
     end
     rec_e = (exponent_of(rec_y) > exponent_of(rec_z)) ? exponent_of(rec_y) : exponent_of(rec_z);
@@ -2207,6 +2215,9 @@ module qp_seq (
       rec_running <= 1'b0;
       rec_drop <= 1'b0;
       rec_index <= 5'd0;
+      rec_bank_n <= 1'b1;
+      rec_last <= 5'd0;
+      rec_has_next <= 1'b0;
       rec_state <= REC_WAIT;
       rec_square_state[0] <= 2'd0;
       rec_square_state[1] <= 2'd0;
@@ -2257,6 +2268,9 @@ module qp_seq (
         rec_running <= 1'b1;
         rec_drop <= rec_begin_drop;
         rec_index <= rec_begin_drop ? drop_slot : 5'(n - 6'd2);
+        rec_bank_n <= rec_begin_drop ? !drop_slot[0] : !n[0];
+        rec_last <= rec_begin_drop ? drop_last : 5'(q);
+        rec_has_next <= rec_begin_drop ? (drop_slot != drop_last) : (5'(n - 6'd2) != 5'(q));
         rec_state <= REC_WAIT;
         rec_square_state[0] <= 2'd0;
         rec_square_state[1] <= 2'd0;
@@ -2322,19 +2336,21 @@ module qp_seq (
               rec_carried_valid <= 1'b0;
               rec_need_carried_read <= 1'b1;
               rec_carried_word <= rec_index;
-              if (rec_index == rec_last) begin
+              if (!rec_has_next) begin
                 rec_done_all <= 1'b1;
               end
               else begin
                 rec_index <= rec_step_next;
+                rec_bank_n <= !rec_step_next[0];
+                rec_has_next <= rec_step_next != rec_last;
               end
             end
           end
           else begin
             rec_shift <= rec_e;
-            rec_scaled_y[rec_bank] <= scaled_by_larger(rec_y, rec_z);
-            rec_scaled_z[rec_bank] <= scaled_by_larger(rec_z, rec_y);
-            rec_square_adjusted <= matched_square(rec_square[rec_bank], rec_fresh[rec_bank], rec_carried);
+            rec_scaled_y[rec_pair_bank] <= scaled_by_larger(rec_y, rec_z);
+            rec_scaled_z[rec_pair_bank] <= scaled_by_larger(rec_z, rec_y);
+            rec_square_adjusted <= matched_square(rec_square[rec_pair_bank], rec_fresh[rec_pair_bank], rec_carried);
             rec_state <= REC_SCALED;
           end
         end
@@ -2375,11 +2391,13 @@ module qp_seq (
           else begin
             rec_carried <= scale(divsqrt_result, 11'(rec_shift));
             rec_state <= REC_WAIT;
-            if (rec_index == rec_last) begin
+            if (!rec_has_next) begin
               rec_done_all <= 1'b1;
             end
             else begin
               rec_index <= rec_step_next;
+              rec_bank_n <= !rec_step_next[0];
+              rec_has_next <= rec_step_next != rec_last;
             end
           end
         end
@@ -2429,11 +2447,13 @@ module qp_seq (
           rec_wy_state <= WY_IDLE;
           rec_skip_pending <= 1'b0;
           rec_index <= rec_step_next;
+          rec_bank_n <= !rec_step_next[0];
+          rec_has_next <= rec_step_next != rec_last;
           rec_square_state[~rec_bank] <= 2'd0;
           rec_shift <= next_e;
-          rec_scaled_y[~rec_bank] <= scaled_by_larger(lane0_result, rec_fresh[~rec_bank]);
-          rec_scaled_z[~rec_bank] <= scaled_by_larger(rec_fresh[~rec_bank], lane0_result);
-          rec_square_adjusted <= matched_square(rec_square[~rec_bank], rec_fresh[~rec_bank], lane0_result);
+          rec_scaled_y[rec_bank_n] <= scaled_by_larger(lane0_result, rec_fresh[rec_bank_n]);
+          rec_scaled_z[rec_bank_n] <= scaled_by_larger(rec_fresh[rec_bank_n], lane0_result);
+          rec_square_adjusted <= matched_square(rec_square[rec_bank_n], rec_fresh[rec_bank_n], lane0_result);
           rec_state <= REC_SCALED;
         end
         else if (rec_drop && rec_state == REC_NEXT && !rec_tail_active && (rec_carried_valid || !rec_has_next)) begin
@@ -2445,6 +2465,8 @@ module qp_seq (
           end
           else begin
             rec_index <= rec_step_next;
+            rec_bank_n <= !rec_step_next[0];
+            rec_has_next <= rec_step_next != rec_last;
           end
         end
 
@@ -2592,18 +2614,21 @@ module qp_seq (
     return {entry[$bits(sweep_entry_t)-1:3], older(entry[2:0])};
   endfunction
 
-  assign sweep_first = (sweep_count != 4'd0) ? sweep_head_entry : sweep_staged;
-  assign sweep_first_valid = (sweep_count != 4'd0) || sweep_push;
+  assign sweep_first = sweep_queued ? sweep_head_entry : sweep_staged;
+  assign sweep_first_valid = sweep_queued || sweep_push;
+  assign sweep_count_next = sweep_pop ? (sweep_count + 4'(sweep_push) - 4'd1) : (sweep_count + 4'(sweep_push));
   assign sweep_pop = sweep_issue_b && !b_from_urgent;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_count <= 4'd0;
+      sweep_queued <= 1'b0;
+      sweep_urgent_above <= 5'd0;
       sweep_row <= 5'd0;
       sweep_column <= 5'd0;
       sweep_done <= 1'b1;
       x_valid <= 1'b0;
-      x_row <= 5'd0;
+      x_row_below <= 5'd0;
       x_age <= 3'd0;
       sweep_pop_age[0] <= 3'd7;
       sweep_pop_age[1] <= 3'd7;
@@ -2624,6 +2649,7 @@ module qp_seq (
     end
     else if (phase == PH_DRAIN && drain_count == 5'd0 && phase_after == PH_DROP_ROTATE) begin
       sweep_count <= 4'd0;
+      sweep_queued <= 1'b0;
       sweep_read <= 3'd0;
       sweep_write <= 3'd0;
       sweep_row <= drop_slot;
@@ -2652,13 +2678,14 @@ module qp_seq (
         sweep_pop_column[b_row[0]] <= b_column;
         if (b_column == b_row + 5'd2) begin
           x_valid <= 1'b1;
-          x_row <= b_row;
+          x_row_below <= b_row + 5'd1;
           x_age <= 3'd1;
         end
       end
       if (sweep_issue_a && sweep_column <= drop_last && sweep_column == sweep_row + 5'd2) begin
         sweep_urgent_valid <= 1'b1;
         sweep_urgent <= {skip_bits[sweep_row], sweep_row, sweep_column, 3'd1};
+        sweep_urgent_above <= sweep_row - 5'd1;
       end
 
       // a new entry waits one cycle in a staging register before it enters the queue
@@ -2689,7 +2716,8 @@ module qp_seq (
       if (sweep_push && sweep_count != 4'd0 && !(sweep_pop && sweep_count == 4'd1)) begin
         sweep_write <= sweep_write + 3'd1;
       end
-      sweep_count <= sweep_pop ? (sweep_count + 4'(sweep_push) - 4'd1) : (sweep_count + 4'(sweep_push));
+      sweep_count <= sweep_count_next;
+      sweep_queued <= sweep_count_next != 4'd0;
 
       if (sweep_issue_a) begin
         if (sweep_column >= drop_last) begin
@@ -2732,7 +2760,6 @@ module qp_seq (
   end
   assign rec_begin_drop = (phase_after == PH_DROP_ROTATE);
   assign rec_begin_empty = rec_begin_drop ? ((q < 6'd2) || (drop_slot > drop_last)) : (q + 6'd1 >= n);
-  assign rec_last = rec_drop ? drop_last : 5'(q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -3098,8 +3125,8 @@ module qp_seq (
           if (pending_fault) begin
             fault <= 1'b1;
           end
-          if (perf_cycles + 32'd10 - add_start > 32'(perf_max_add_cycles)) begin
-            perf_max_add_cycles <= 16'(perf_cycles + 32'd10 - add_start);
+          if (add_length > 32'(perf_max_add_cycles)) begin
+            perf_max_add_cycles <= 16'(add_length);
           end
         end
 
@@ -3193,6 +3220,11 @@ module qp_seq (
         end
       endcase
     end
+  end
+
+  // The cycle before PH_ADD_FINISH is busy and leaves add_start alone.
+  always_ff @(posedge clk) begin
+    add_length <= perf_cycles + 32'd11 - add_start;
   end
 
   assign active_count = q;
