@@ -308,7 +308,13 @@ module qp_seq (
   action_t     stage3_action;
   logic [1:0]  stage1_c_macro;
   logic [1:0]  stage2_c_macro;
-  logic [1:0]  stage3_c_macro;
+  logic [25:0] pick_a [2];                  // stage 3 operand selects, one flag for each source
+  logic [18:0] pick_b [2];
+  logic [5:0]  pick_c [2];
+  logic [2:0]  pick_a_low [2];              // C macro, low and high half
+  logic [2:0]  pick_a_high [2];
+  logic [2:0]  pick_b_low [2];
+  logic [2:0]  pick_b_high [2];
   writeback_t [1:0] wb;
 
   // memory read requests from the generator
@@ -324,30 +330,54 @@ module qp_seq (
   logic [8:0]  gen_v_address;
 
   // REGISTER FILE
-  logic [31:0] rf_data [2];
+  // A word is read in stage 2 and registered for stage 3, and a write in the same cycle is passed
+  // around the file, so stage 3 sees exactly what a read of its own would return.
+  logic [31:0] rf_data [2];                 // stage 3
+  logic [31:0] rf_read_data [2];
+  logic [4:0]  rf_read_address [2];
   logic [4:0]  rf_word_full [2];
   logic [3:0]  rf_word_even;
   logic [3:0]  rf_word_odd;
+  logic        rf_write_even;
+  logic        rf_write_odd;
 
   assign rf_word_full[0] = wb[0].rf_word;
   assign rf_word_full[1] = wb[1].rf_word;
   assign rf_word_even = rf_word_full[0][4:1];
   assign rf_word_odd = rf_word_full[1][4:1];
+  assign rf_write_even = wb[0].valid & wb[0].rf_write;
+  assign rf_write_odd = wb[1].valid & wb[1].rf_write;
+  assign rf_read_address[0] = stage2_operands[0].rf_read;
+  assign rf_read_address[1] = stage2_operands[1].rf_read;
 
   qp_regfile u_regfile (
     .clk             (clk),
     .scan_en         (scan_en),
-    .write_even      (wb[0].valid & wb[0].rf_write),
+    .write_even      (rf_write_even),
     .write_even_word (rf_word_even),
     .write_even_data (lane0_result),
-    .write_odd       (wb[1].valid & wb[1].rf_write),
+    .write_odd       (rf_write_odd),
     .write_odd_word  (rf_word_odd),
     .write_odd_data  (lane1_result),
-    .read_address_0  (stage3_operands[0].rf_read),
-    .read_data_0     (rf_data[0]),
-    .read_address_1  (stage3_operands[1].rf_read),
-    .read_data_1     (rf_data[1])
+    .read_address_0  (rf_read_address[0]),
+    .read_data_0     (rf_read_data[0]),
+    .read_address_1  (rf_read_address[1]),
+    .read_data_1     (rf_read_data[1])
   );
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      if (rf_write_even && rf_read_address[l] == {rf_word_even, 1'b0}) begin
+        rf_data[l] <= lane0_result;
+      end
+      else if (rf_write_odd && rf_read_address[l] == {rf_word_odd, 1'b1}) begin
+        rf_data[l] <= lane1_result;
+      end
+      else begin
+        rf_data[l] <= rf_read_data[l];
+      end
+    end
+  end
 
   // FP32 HELPERS
   function automatic logic signed [9:0] exponent_of(input logic [31:0] value);
@@ -376,6 +406,38 @@ module qp_seq (
     return {value[31], field[7:0], value[22:0]};
   endfunction
 
+  // scale(value, -E(value))
+  function automatic logic [31:0] own_scale(input logic [31:0] value);
+    if (value[30:23] == 8'hFF) begin
+      if (value[22:0] != 23'd0) begin
+        return 32'h7FC00000;
+      end
+      return {value[31], 31'h7F800000};
+    end
+    if (value[30:23] == 8'd0) begin
+      return {value[31], 31'd0};
+    end
+    return {value[31], 8'd127, value[22:0]};
+  endfunction
+
+  // An element of a pair scaled by 2^-e, e the larger exponent of the pair. Both choices of e are
+  // worked out at once and the comparison only picks one, which keeps it off the adder's path.
+  function automatic logic [31:0] scaled_by_larger(input logic [31:0] value, input logic [31:0] other);
+    if (value[30:23] >= other[30:23]) begin
+      return own_scale(value);
+    end
+    return scale(value, -11'(exponent_of(other)));
+  endfunction
+
+  // the square of the fresh element scaled by 2^(2(E(fresh) - e))
+  function automatic logic [31:0] matched_square(input logic [31:0] square, input logic [31:0] fresh,
+                                                 input logic [31:0] other);
+    if (fresh[30:23] >= other[30:23]) begin
+      return scale(square, 11'sd0);
+    end
+    return scale(square, 11'(exponent_of(fresh) - exponent_of(other)) <<< 1);
+  endfunction
+
   // exponent field set to 127 for a normal value
   function automatic logic [31:0] normalized(input logic [31:0] value);
     if (value[30:23] == 8'd0 || value[30:23] == 8'hFF) begin
@@ -384,14 +446,23 @@ module qp_seq (
     return {value[31], 8'd127, value[22:0]};
   endfunction
 
-  function automatic logic signed [32:0] order_key(input logic [31:0] value);
-    if (value[30:23] == 8'd0) begin
-      return 33'sd0;
+  // a <= b as sign and magnitude, both zeros equal and the quiet NaN above infinity
+  function automatic logic ordered_le(input logic [31:0] a, input logic [31:0] b);
+    logic a_negative;
+    logic b_negative;
+    logic [30:0] a_magnitude;
+    logic [30:0] b_magnitude;
+    a_negative = a[31] && (a[30:23] != 8'd0);
+    b_negative = b[31] && (b[30:23] != 8'd0);
+    a_magnitude = (a[30:23] == 8'd0) ? 31'd0 : a[30:0];
+    b_magnitude = (b[30:23] == 8'd0) ? 31'd0 : b[30:0];
+    if (a_negative != b_negative) begin
+      return a_negative;
     end
-    if (value[31]) begin
-      return -33'(signed'({2'b00, value[30:0]}));
+    if (a_negative) begin
+      return a_magnitude >= b_magnitude;
     end
-    return 33'(signed'({2'b00, value[30:0]}));
+    return a_magnitude <= b_magnitude;
   endfunction
 
   function automatic logic not_finite(input logic [31:0] value);
@@ -400,6 +471,11 @@ module qp_seq (
 
   function automatic logic is_zero(input logic [31:0] value);
     return value[30:23] == 8'd0;
+  endfunction
+
+  // six cycles or more
+  function automatic logic mature(input logic [2:0] age);
+    return age[2] & age[1];
   endfunction
 
   // DERIVED SIZES
@@ -531,31 +607,35 @@ module qp_seq (
     logic       skip;
     logic [4:0] row;
     logic [4:0] column;
-    logic [11:0] time_issued;
+    logic [2:0] age;                         // cycles since the product went out, held at 7
   } sweep_entry_t;
 
-  logic [$bits(sweep_entry_t)-1:0] sweep_fifo [8];
-  sweep_entry_t sweep_head_entry;
+  logic [$bits(sweep_entry_t)-1:0] sweep_ring [8];
+  sweep_entry_t sweep_head_entry;           // oldest queued entry, in a register of its own
+  logic [2:0]  sweep_read;                  // ring slot of the entry after the head
+  logic [2:0]  sweep_write;
   sweep_entry_t sweep_staged;                // entry on its way into the queue
   logic        sweep_push;
   sweep_entry_t sweep_first;                 // oldest entry, queued or staged
   sweep_entry_t sweep_urgent;                // first column of a row, ahead of the queue
   logic        sweep_urgent_valid;
   logic        sweep_first_valid;
-  logic [2:0]  sweep_head;
-  logic [2:0]  sweep_tail;
   logic [3:0]  sweep_count;
+  logic [3:0]  sweep_count_next;
+  logic        sweep_queued;                // sweep_count != 0, registered
+  logic [4:0]  sweep_urgent_above;          // row above the urgent entry's
+  logic        sweep_pop;
   logic [4:0]  sweep_row;                   // A cursor row i
   logic [4:0]  sweep_column;                // A cursor column
   logic        sweep_done;
   logic [4:0]  lead_row;                    // row whose first column goes next
   logic        lead_done;
-  logic [11:0] sweep_pop_time [2];          // last pop of a row of each parity
+  logic [2:0]  sweep_pop_age [2];           // cycles since the last pop of a row of each parity
   logic [4:0]  sweep_pop_row [2];
   logic [4:0]  sweep_pop_column [2];
-  logic [4:0]  x_row;                       // row of the last first-column pop
+  logic [4:0]  x_row_below;                 // row below the last first-column pop
   logic        x_valid;
-  logic [11:0] x_time;
+  logic [2:0]  x_age;
   logic        sweep_issue_a;
   logic        sweep_issue_b;
 
@@ -570,6 +650,7 @@ module qp_seq (
 
   // PERFORMANCE
   logic [31:0] add_start;
+  logic [31:0] add_length;                  // perf_cycles + 10 - add_start of the next cycle
 
   // SIGNALS OF THE BLOCKS BELOW
   logic        gen_advance;                 // the phase's generator moves on this cycle
@@ -623,8 +704,10 @@ module qp_seq (
   logic [4:0]  rec_fresh_row;
   logic [4:0]  rec_next_row;
   logic [4:0]  rec_step_next;
-  logic        rec_has_next;
+  logic        rec_has_next;                // rec_index != rec_last, registered with both
   logic        rec_bank;
+  logic        rec_bank_n;                  // rec_index[0] inverted, kept apart for the pair data
+  logic        rec_pair_bank;
   logic        rec_divsqrt_free_soon;
   logic [3:0]  divsqrt_remaining;
   logic        rec_x_ready;
@@ -651,7 +734,6 @@ module qp_seq (
   logic        r_write_q [2];
   logic [8:0]  r_write_address_q [2];
   logic [31:0] r_write_data_q [2];
-  logic [63:0] c_word;
   logic [31:0] operand_a [2];
   logic [31:0] operand_b [2];
   logic [31:0] operand_c [2];
@@ -663,7 +745,6 @@ module qp_seq (
   logic        lane_valid_q [2];
   logic [31:0] lane_result [2];
   logic [31:0] result_clamped [2];
-  logic        scan_feed_lane;
   logic        ds_start;
   logic [1:0]  ds_op;
   logic [31:0] ds_a;
@@ -672,7 +753,6 @@ module qp_seq (
   logic signed [9:0] rec_e;
   logic [31:0] rec_y;
   logic [31:0] rec_z;
-  logic signed [9:0] rec_fresh_exponent;
   logic        rec_skip;
   logic signed [9:0] next_e;
   logic        next_scale_now;
@@ -683,8 +763,14 @@ module qp_seq (
   logic        rec_begin_drop;
   logic        rec_begin_empty;
   logic        limit_reached;
-  logic        t2_le_t1;
-  logic        dependent;
+  logic        t2_le_t1;                    // registered with t1
+  logic        dependent_now;
+  logic        dependent;                   // registered
+  logic        ds_from_t2;
+  logic        ds_from_first;
+  logic        ds_from_back;
+  logic        ds_from_t1;
+  logic        ds_from_sum;
   logic        drain_end;
 
   // ==========================================================================
@@ -1338,12 +1424,12 @@ module qp_seq (
         // The first column of a row waits in its own slot and goes ahead of the queue, because
         // the recurrence needs it as X; only the row above's FMA for that column must precede it.
         b_from_urgent = sweep_urgent_valid
-                        && (sweep_urgent.skip || (clock_count - sweep_urgent.time_issued >= 12'd6))
-                        && !(sweep_first_valid && sweep_first.row == sweep_urgent.row - 5'd1
+                        && (sweep_urgent.skip || mature(sweep_urgent.age))
+                        && !(sweep_first_valid && sweep_first.row == sweep_urgent_above
                              && sweep_first.column <= sweep_urgent.column);
         b_entry = b_from_urgent ? sweep_urgent : sweep_head_entry;
         b_ready = b_from_urgent
-                  || (sweep_count != 4'd0 && (b_entry.skip || (clock_count - b_entry.time_issued >= 12'd6)));
+                  || (sweep_queued && (b_entry.skip || mature(b_entry.age)));
         b_row = b_entry.row;
         b_column = b_entry.column;
         below_row = b_row + 5'd1;
@@ -1381,7 +1467,7 @@ module qp_seq (
                      || ((sweep_pop_row[~lead_row[0]] == lead_row - 5'd1)
                          && (6'(sweep_pop_column[~lead_row[0]]) >= 6'(lead_row) + 6'd2)
                          && ((6'(sweep_pop_column[~lead_row[0]]) >= 6'(lead_row) + 6'd8)
-                             || (clock_count - sweep_pop_time[~lead_row[0]] >= 12'd6)));
+                             || mature(sweep_pop_age[~lead_row[0]])));
         lead_want = !lead_done && ready_bits[lead_row] && !sweep_urgent_valid && lead_clear;
         a_row = lead_want ? lead_row : sweep_row;
         a_column = lead_want ? lead_row + 5'd2 : sweep_column;
@@ -1397,7 +1483,7 @@ module qp_seq (
             // Row i-1 pops its columns in order, so six pops above column c are as good as six cycles.
             a_clear = (sweep_row == drop_slot) || (sweep_pop_row[~sweep_row[0]] != sweep_row - 5'd1)
                       || (6'(sweep_pop_column[~sweep_row[0]]) >= 6'(sweep_column) + 6'd6)
-                      || (clock_count - sweep_pop_time[~sweep_row[0]] >= 12'd6);
+                      || mature(sweep_pop_age[~sweep_row[0]]);
           end
           a_lane_free = !(rec_want && rec_use_lane[a_column[0]]) && !(sweep_issue_b && b_column[0] == a_column[0]);
           if (a_clear && (a_lane_free || skip_bits[a_row])) begin
@@ -1457,13 +1543,15 @@ module qp_seq (
   // The recurrence asks for one generator cycle at a time. In an add the column stream grants it
   // between units, in a drop every cycle it asks.
 
+  // The pair data take their bank from a copy of rec_index[0], held inverted so that synthesis
+  // keeps it apart, which leaves the request logic a light bank net.
   assign rec_bank = rec_index[0];
+  assign rec_pair_bank = ~rec_bank_n;
   assign rec_fresh_row = rec_index + 5'd1;
   assign rec_next_row = rec_index + 5'd2;
   assign rec_step_next = rec_drop ? (rec_index + 5'd1) : (rec_index - 5'd1);
-  assign rec_has_next = (rec_index != rec_last);
   assign rec_divsqrt_free_soon = (divsqrt_remaining <= 4'd10) && !divsqrt_start;
-  assign rec_x_ready = (rec_index == drop_slot) || (x_valid && x_row == rec_index - 5'd1 && (clock_count - x_time >= 12'd6));
+  assign rec_x_ready = (rec_index == drop_slot) || (x_valid && x_row_below == rec_index && mature(x_age));
 
   // the square of the fresh element is fetched for this rotation, or one ahead
   always_comb begin
@@ -1733,7 +1821,6 @@ module qp_seq (
       stage1_c_macro <= gen_c_macro;
     end
     stage2_c_macro <= stage1_c_macro;
-    stage3_c_macro <= stage2_c_macro;
   end
 
   assign wb[0] = stage_writeback[0][7];
@@ -1770,74 +1857,81 @@ module qp_seq (
   // OPERAND SELECT (stage 3)
   // ==========================================================================
 
-  assign c_word = c_read_data[stage3_c_macro];
   assign lane_result[0] = lane0_result;
   assign lane_result[1] = lane1_result;
+
+  // The selects are decoded in stage 2 into one flag for each source and lane, the C macro
+  // included, so every operand bit is an AND-OR of registered flags and its sources.
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      pick_a[l] <= 26'd1 << stage2_operands[l].a_select;
+      pick_b[l] <= 19'd1 << stage2_operands[l].b_select;
+      pick_c[l] <= 6'd1 << stage2_operands[l].c_select;
+      pick_a_low[l] <= (stage2_operands[l].a_select == A_CL) ? (3'd1 << stage2_c_macro) : 3'd0;
+      pick_a_high[l] <= (stage2_operands[l].a_select == A_CH) ? (3'd1 << stage2_c_macro) : 3'd0;
+      pick_b_low[l] <= (stage2_operands[l].b_select == B_CL) ? (3'd1 << stage2_c_macro) : 3'd0;
+      pick_b_high[l] <= (stage2_operands[l].b_select == B_CH) ? (3'd1 << stage2_c_macro) : 3'd0;
+    end
+  end
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       operands_t o;
       o = (l == 0) ? stage3_operands[0] : stage3_operands[1];
-      operand_chain[l] = (o.c_select == C_CHAIN);
-      case (o.a_select)
-        A_ZERO:       operand_a[l] = 32'd0;
-        A_ONE:        operand_a[l] = FP_ONE;
-        A_JE:         operand_a[l] = j_read_data[0];
-        A_JO:         operand_a[l] = j_read_data[1];
-        A_RE:         operand_a[l] = r_read_data[0];
-        A_RO:         operand_a[l] = r_read_data[1];
-        A_HL:         operand_a[l] = h_read_data[31:0];
-        A_HH:         operand_a[l] = h_read_data[63:32];
-        A_CL:         operand_a[l] = c_word[31:0];
-        A_CH:         operand_a[l] = c_word[63:32];
-        A_V:          operand_a[l] = v_read_data;
-        A_RF:         operand_a[l] = rf_data[l];
-        A_NORM_RF:    operand_a[l] = normalized(rf_data[l]);
-        A_NORM_RE:    operand_a[l] = normalized(r_read_data[0]);
-        A_NORM_RO:    operand_a[l] = normalized(r_read_data[1]);
-        A_STEP:       operand_a[l] = step;
-        A_TOL:        operand_a[l] = tol_dependence;
-        A_COS:        operand_a[l] = rec_cos[o.bank];
-        A_SIN:        operand_a[l] = rec_sin[o.bank];
-        A_SCALED_Y:   operand_a[l] = rec_scaled_y[o.bank];
-        A_SCALED_Z:   operand_a[l] = rec_scaled_z[o.bank];
-        A_CARRIED:    operand_a[l] = rec_carried;
-        A_WY:         operand_a[l] = rec_wy;
-        A_DIVSQRT:    operand_a[l] = divsqrt_result;
-        A_ROOT_J:     operand_a[l] = root_j;
-        A_HEIGHT:     operand_a[l] = rec_height;
-        default:      operand_a[l] = 32'd0;
-      endcase
-      case (o.b_select)
-        B_ONE:        operand_b[l] = FP_ONE;
-        B_NEG_ZERO:   operand_b[l] = FP_NEG_ZERO;
-        B_JE:         operand_b[l] = j_read_data[0];
-        B_JO:         operand_b[l] = j_read_data[1];
-        B_RE:         operand_b[l] = r_read_data[0];
-        B_RO:         operand_b[l] = r_read_data[1];
-        B_CL:         operand_b[l] = c_word[31:0];
-        B_CH:         operand_b[l] = c_word[63:32];
-        B_V:          operand_b[l] = v_read_data;
-        B_RF:         operand_b[l] = rf_data[l];
-        B_NORM_RF:    operand_b[l] = normalized(rf_data[l]);
-        B_NORM_RE:    operand_b[l] = normalized(r_read_data[0]);
-        B_NORM_RO:    operand_b[l] = normalized(r_read_data[1]);
-        B_RESULT:     operand_b[l] = lane_result[l];
-        B_DD:         operand_b[l] = dd;
-        B_RI:         operand_b[l] = rec_ri[o.bank];
-        B_SCALED_Y:   operand_b[l] = rec_scaled_y[o.bank];
-        B_SCALED_Z:   operand_b[l] = rec_scaled_z[o.bank];
-        B_DIVSQRT:    operand_b[l] = divsqrt_result;
-        default:      operand_b[l] = FP_ONE;
-      endcase
-      case (o.c_select)
-        C_NEG_ZERO:   operand_c[l] = FP_NEG_ZERO;
-        C_POS_ZERO:   operand_c[l] = 32'd0;
-        C_V:          operand_c[l] = v_read_data;
-        C_RF:         operand_c[l] = rf_data[l];
-        C_SQUARE:     operand_c[l] = rec_square_adjusted;
-        default:      operand_c[l] = FP_NEG_ZERO;
-      endcase
+      operand_chain[l] = pick_c[l][C_CHAIN];
+
+      operand_a[l] = ({32{pick_a[l][A_ONE]}} & FP_ONE)
+                     | ({32{pick_a[l][A_JE]}} & j_read_data[0])
+                     | ({32{pick_a[l][A_JO]}} & j_read_data[1])
+                     | ({32{pick_a[l][A_RE]}} & r_read_data[0])
+                     | ({32{pick_a[l][A_RO]}} & r_read_data[1])
+                     | ({32{pick_a[l][A_HL]}} & h_read_data[31:0])
+                     | ({32{pick_a[l][A_HH]}} & h_read_data[63:32])
+                     | ({32{pick_a[l][A_V]}} & v_read_data)
+                     | ({32{pick_a[l][A_RF]}} & rf_data[l])
+                     | ({32{pick_a[l][A_NORM_RF]}} & normalized(rf_data[l]))
+                     | ({32{pick_a[l][A_NORM_RE]}} & normalized(r_read_data[0]))
+                     | ({32{pick_a[l][A_NORM_RO]}} & normalized(r_read_data[1]))
+                     | ({32{pick_a[l][A_STEP]}} & step)
+                     | ({32{pick_a[l][A_TOL]}} & tol_dependence)
+                     | ({32{pick_a[l][A_COS]}} & rec_cos[o.bank])
+                     | ({32{pick_a[l][A_SIN]}} & rec_sin[o.bank])
+                     | ({32{pick_a[l][A_SCALED_Y]}} & rec_scaled_y[o.bank])
+                     | ({32{pick_a[l][A_SCALED_Z]}} & rec_scaled_z[o.bank])
+                     | ({32{pick_a[l][A_CARRIED]}} & rec_carried)
+                     | ({32{pick_a[l][A_WY]}} & rec_wy)
+                     | ({32{pick_a[l][A_DIVSQRT]}} & divsqrt_result)
+                     | ({32{pick_a[l][A_ROOT_J]}} & root_j)
+                     | ({32{pick_a[l][A_HEIGHT]}} & rec_height);
+      operand_b[l] = ({32{pick_b[l][B_ONE]}} & FP_ONE)
+                     | ({32{pick_b[l][B_NEG_ZERO]}} & FP_NEG_ZERO)
+                     | ({32{pick_b[l][B_JE]}} & j_read_data[0])
+                     | ({32{pick_b[l][B_JO]}} & j_read_data[1])
+                     | ({32{pick_b[l][B_RE]}} & r_read_data[0])
+                     | ({32{pick_b[l][B_RO]}} & r_read_data[1])
+                     | ({32{pick_b[l][B_V]}} & v_read_data)
+                     | ({32{pick_b[l][B_RF]}} & rf_data[l])
+                     | ({32{pick_b[l][B_NORM_RF]}} & normalized(rf_data[l]))
+                     | ({32{pick_b[l][B_NORM_RE]}} & normalized(r_read_data[0]))
+                     | ({32{pick_b[l][B_NORM_RO]}} & normalized(r_read_data[1]))
+                     | ({32{pick_b[l][B_RESULT]}} & lane_result[l])
+                     | ({32{pick_b[l][B_DD]}} & dd)
+                     | ({32{pick_b[l][B_RI]}} & rec_ri[o.bank])
+                     | ({32{pick_b[l][B_SCALED_Y]}} & rec_scaled_y[o.bank])
+                     | ({32{pick_b[l][B_SCALED_Z]}} & rec_scaled_z[o.bank])
+                     | ({32{pick_b[l][B_DIVSQRT]}} & divsqrt_result);
+      for (int k = 0; k < 3; k++) begin
+        operand_a[l] = operand_a[l] | ({32{pick_a_low[l][k]}} & c_read_data[k][31:0])
+                       | ({32{pick_a_high[l][k]}} & c_read_data[k][63:32]);
+        operand_b[l] = operand_b[l] | ({32{pick_b_low[l][k]}} & c_read_data[k][31:0])
+                       | ({32{pick_b_high[l][k]}} & c_read_data[k][63:32]);
+      end
+      // a chained addend is replaced in front of the lane, so its register holds -0 as before
+      operand_c[l] = ({32{pick_c[l][C_NEG_ZERO] | pick_c[l][C_CHAIN]}} & FP_NEG_ZERO)
+                     | ({32{pick_c[l][C_V]}} & v_read_data)
+                     | ({32{pick_c[l][C_RF]}} & rf_data[l])
+                     | ({32{pick_c[l][C_SQUARE]}} & rec_square_adjusted);
+
       operand_a[l][31] = operand_a[l][31] ^ o.a_negate;
       operand_c[l][31] = operand_c[l][31] ^ o.c_negate;
     end
@@ -1885,7 +1979,6 @@ module qp_seq (
         result_clamped[l] = 32'd0;
       end
     end
-    scan_feed_lane = wb[1].valid & wb[1].scan;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1932,29 +2025,55 @@ module qp_seq (
   end
 
   // SCAN PORT
-  // The inputs are registered here, because the scan classifies and scales them at once.
+  // The inputs are registered here, because the scan classifies and scales them at once. The
+  // source and the active test are decided a cycle ahead, since the active set never changes
+  // while slacks come out.
   logic        feed_valid;
   logic [6:0]  feed_index;
   logic [31:0] feed_a;
   logic [31:0] feed_b;
+  logic        feed_ratio;
+  logic        feed_lane [2];
+  logic        feed_inactive [2];
+  writeback_t [1:0] stage6_writeback;
+
+  assign stage6_writeback[0] = stage_writeback[0][6];
+  assign stage6_writeback[1] = stage_writeback[1][6];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      feed_ratio <= 1'b0;
+      for (int l = 0; l < 2; l++) begin
+        feed_lane[l] <= 1'b0;
+        feed_inactive[l] <= 1'b0;
+      end
+    end
+    else begin
+      feed_ratio <= stage2_action.code == ACT_RATIO;
+      for (int l = 0; l < 2; l++) begin
+        feed_lane[l] <= stage6_writeback[l].valid && stage6_writeback[l].scan;
+        feed_inactive[l] <= !active[stage6_writeback[l].address[6:0]];
+      end
+    end
+  end
 
   always_comb begin
     feed_valid = 1'b0;
     feed_index = 7'd0;
     feed_a = lane0_result;
     feed_b = rf_data[0];
-    if (stage3_action.code == ACT_RATIO) begin
+    if (feed_ratio) begin
       feed_valid = 1'b1;
       feed_index = stage3_action.argument[6:0];
       feed_a = v_read_data;
     end
-    else if (wb[0].valid && wb[0].scan) begin
-      feed_valid = !active[wb[0].address[6:0]];
+    else if (feed_lane[0]) begin
+      feed_valid = feed_inactive[0];
       feed_index = wb[0].address[6:0];
       feed_a = lane0_result;
     end
-    else if (scan_feed_lane) begin
-      feed_valid = !active[wb[1].address[6:0]];
+    else if (feed_lane[1]) begin
+      feed_valid = feed_inactive[1];
       feed_index = wb[1].address[6:0];
       feed_a = lane1_result;
     end
@@ -1983,44 +2102,38 @@ module qp_seq (
   // DIVIDE AND SQUARE ROOT CONTROL
   // ==========================================================================
 
-  always_comb begin
-    ds_start = 1'b0;
-    ds_op = 2'd0;
-    ds_a = 32'd0;
-    ds_b = 32'd0;
-    rec_recip_start = 1'b0;
-    if (phase == PH_T2 && count_cycle == 8'd0 && !dependent) begin
-      ds_start = 1'b1;
-      ds_a = {~s_p[31], s_p[30:0]};
-      ds_b = s2;
+  // Every source has its own select, taken from a register, so the operand registers see an AND-OR.
+  // The selects of t2, the back substitution and the square root are decided a cycle early.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ds_from_t2 <= 1'b0;
+      ds_from_back <= 1'b0;
+      ds_from_sum <= 1'b0;
+      ds_from_first <= 1'b0;
+      ds_from_t1 <= 1'b0;
     end
-    if (stage3_action.code == ACT_DIVIDE_FIRST) begin
-      ds_start = 1'b1;
-      ds_a = rf_data[0];
-      ds_b = stage3_action.select ? r_read_data[1] : r_read_data[0];
-    end
-    if (phase == PH_BACK && count_cycle == 8'(BACK_FRAME_END)) begin
-      ds_start = 1'b1;
-      ds_a = back_acc;
-      ds_b = diagonal_hold;
-    end
-    if (stage3_action.code == ACT_DIVIDE_T1) begin
-      ds_start = 1'b1;
-      ds_a = v_read_data;
-      ds_b = rf_data[0];
-    end
-    if (rec_running && rec_state == REC_SUM && rec_timer == 4'd0) begin
-      ds_start = 1'b1;
-      ds_op = 2'd2;
-      ds_a = lane0_result;
-    end
-    if (rec_running && rec_state == REC_ROOT && divsqrt_done) begin
-      rec_recip_start = 1'b1;
-      ds_start = 1'b1;
-      ds_op = 2'd1;
-      ds_b = divsqrt_result;
+    else begin
+      ds_from_t2 <= drain_end && phase_after == PH_T2 && !dependent_now;
+      ds_from_back <= (phase == PH_BACK) && (q != 6'd0) && (count_cycle == 8'(BACK_FRAME_END - 1));
+      ds_from_sum <= rec_running && rec_state == REC_SUM && rec_timer == 4'd1;
+      ds_from_first <= stage2_action.code == ACT_DIVIDE_FIRST;
+      ds_from_t1 <= stage2_action.code == ACT_DIVIDE_T1;
     end
   end
+
+  assign rec_recip_start = rec_running && rec_state == REC_ROOT && divsqrt_done;
+  assign ds_start = ds_from_t2 | ds_from_first | ds_from_back | ds_from_t1 | ds_from_sum | rec_recip_start;
+  assign ds_op = {ds_from_sum, rec_recip_start};
+  assign ds_a = ({32{ds_from_t2}} & {~s_p[31], s_p[30:0]})
+                | ({32{ds_from_first}} & rf_data[0])
+                | ({32{ds_from_back}} & back_acc)
+                | ({32{ds_from_t1}} & v_read_data)
+                | ({32{ds_from_sum}} & lane0_result);
+  assign ds_b = ({32{ds_from_t2}} & s2)
+                | ({32{ds_from_first}} & (stage3_action.select ? r_read_data[1] : r_read_data[0]))
+                | ({32{ds_from_back}} & diagonal_hold)
+                | ({32{ds_from_t1}} & rf_data[0])
+                | ({32{rec_recip_start}} & divsqrt_result);
 
   // The operands are registered here, because the unit's first stage decodes them at once.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -2088,6 +2201,7 @@ module qp_seq (
     end
     if (phase == PH_T1 && divsqrt_done) begin
       t1 <= divsqrt_result;
+      t2_le_t1 <= ordered_le(t2, divsqrt_result);
     end
   end
 
@@ -2098,24 +2212,23 @@ module qp_seq (
   // drop: the pair of the next rotation, scaled as its diagonal comes out of the lane
 
   always_comb begin
-    next_e = (exponent_of(lane0_result) > exponent_of(rec_fresh[~rec_bank])) ? exponent_of(lane0_result)
-                                                                             : exponent_of(rec_fresh[~rec_bank]);
+    next_e = (exponent_of(lane0_result) > exponent_of(rec_fresh[rec_bank_n])) ? exponent_of(lane0_result)
+                                                                              : exponent_of(rec_fresh[rec_bank_n]);
     next_scale_now = wb[0].valid && wb[0].capture == CAP_CARRIED && rec_has_next
-                     && rec_square_state[~rec_bank] == 2'd2 && !is_zero(rec_fresh[~rec_bank]);
+                     && rec_square_state[~rec_bank] == 2'd2 && !is_zero(rec_fresh[rec_bank_n]);
   end
 
   // the pair: y stays, z is zeroed
   always_comb begin
     if (rec_drop) begin
       rec_y = rec_carried;
-      rec_z = rec_fresh[rec_bank];
+      rec_z = rec_fresh[rec_pair_bank];
     end
     else begin
-      rec_y = rec_fresh[rec_bank];
+      rec_y = rec_fresh[rec_pair_bank];
       rec_z = rec_carried;
     end
     rec_e = (exponent_of(rec_y) > exponent_of(rec_z)) ? exponent_of(rec_y) : exponent_of(rec_z);
-    rec_fresh_exponent = exponent_of(rec_fresh[rec_bank]);
     rec_skip = is_zero(rec_z);
   end
 
@@ -2124,6 +2237,9 @@ module qp_seq (
       rec_running <= 1'b0;
       rec_drop <= 1'b0;
       rec_index <= 5'd0;
+      rec_bank_n <= 1'b1;
+      rec_last <= 5'd0;
+      rec_has_next <= 1'b0;
       rec_state <= REC_WAIT;
       rec_square_state[0] <= 2'd0;
       rec_square_state[1] <= 2'd0;
@@ -2174,6 +2290,9 @@ module qp_seq (
         rec_running <= 1'b1;
         rec_drop <= rec_begin_drop;
         rec_index <= rec_begin_drop ? drop_slot : 5'(n - 6'd2);
+        rec_bank_n <= rec_begin_drop ? !drop_slot[0] : !n[0];
+        rec_last <= rec_begin_drop ? drop_last : 5'(q);
+        rec_has_next <= rec_begin_drop ? (drop_slot != drop_last) : (5'(n - 6'd2) != 5'(q));
         rec_state <= REC_WAIT;
         rec_square_state[0] <= 2'd0;
         rec_square_state[1] <= 2'd0;
@@ -2239,19 +2358,21 @@ module qp_seq (
               rec_carried_valid <= 1'b0;
               rec_need_carried_read <= 1'b1;
               rec_carried_word <= rec_index;
-              if (rec_index == rec_last) begin
+              if (!rec_has_next) begin
                 rec_done_all <= 1'b1;
               end
               else begin
                 rec_index <= rec_step_next;
+                rec_bank_n <= !rec_step_next[0];
+                rec_has_next <= rec_step_next != rec_last;
               end
             end
           end
           else begin
             rec_shift <= rec_e;
-            rec_scaled_y[rec_bank] <= scale(rec_y, -11'(rec_e));
-            rec_scaled_z[rec_bank] <= scale(rec_z, -11'(rec_e));
-            rec_square_adjusted <= scale(rec_square[rec_bank], 11'(rec_fresh_exponent - rec_e) <<< 1);
+            rec_scaled_y[rec_pair_bank] <= scaled_by_larger(rec_y, rec_z);
+            rec_scaled_z[rec_pair_bank] <= scaled_by_larger(rec_z, rec_y);
+            rec_square_adjusted <= matched_square(rec_square[rec_pair_bank], rec_fresh[rec_pair_bank], rec_carried);
             rec_state <= REC_SCALED;
           end
         end
@@ -2292,11 +2413,13 @@ module qp_seq (
           else begin
             rec_carried <= scale(divsqrt_result, 11'(rec_shift));
             rec_state <= REC_WAIT;
-            if (rec_index == rec_last) begin
+            if (!rec_has_next) begin
               rec_done_all <= 1'b1;
             end
             else begin
               rec_index <= rec_step_next;
+              rec_bank_n <= !rec_step_next[0];
+              rec_has_next <= rec_step_next != rec_last;
             end
           end
         end
@@ -2346,11 +2469,13 @@ module qp_seq (
           rec_wy_state <= WY_IDLE;
           rec_skip_pending <= 1'b0;
           rec_index <= rec_step_next;
+          rec_bank_n <= !rec_step_next[0];
+          rec_has_next <= rec_step_next != rec_last;
           rec_square_state[~rec_bank] <= 2'd0;
           rec_shift <= next_e;
-          rec_scaled_y[~rec_bank] <= scale(lane0_result, -11'(next_e));
-          rec_scaled_z[~rec_bank] <= scale(rec_fresh[~rec_bank], -11'(next_e));
-          rec_square_adjusted <= scale(rec_square[~rec_bank], 11'(exponent_of(rec_fresh[~rec_bank]) - next_e) <<< 1);
+          rec_scaled_y[rec_bank_n] <= scaled_by_larger(lane0_result, rec_fresh[rec_bank_n]);
+          rec_scaled_z[rec_bank_n] <= scaled_by_larger(rec_fresh[rec_bank_n], lane0_result);
+          rec_square_adjusted <= matched_square(rec_square[rec_bank_n], rec_fresh[rec_bank_n], lane0_result);
           rec_state <= REC_SCALED;
         end
         else if (rec_drop && rec_state == REC_NEXT && !rec_tail_active && (rec_carried_valid || !rec_has_next)) begin
@@ -2362,6 +2487,8 @@ module qp_seq (
           end
           else begin
             rec_index <= rec_step_next;
+            rec_bank_n <= !rec_step_next[0];
+            rec_has_next <= rec_step_next != rec_last;
           end
         end
 
@@ -2499,86 +2626,129 @@ module qp_seq (
   // ==========================================================================
   // CARRY SWEEP
   // ==========================================================================
-  assign sweep_head_entry = sweep_fifo[sweep_head];
-  assign sweep_first = (sweep_count != 4'd0) ? sweep_head_entry : sweep_staged;
-  assign sweep_first_valid = (sweep_count != 4'd0) || sweep_push;
+  // The oldest entry sits in a register of its own and the others wait in a ring behind it, so a
+  // pop reloads only that register and the ring pointers.
+  function automatic logic [2:0] older(input logic [2:0] age);
+    return (age == 3'd7) ? 3'd7 : age + 3'd1;
+  endfunction
+
+  function automatic logic [$bits(sweep_entry_t)-1:0] aged(input logic [$bits(sweep_entry_t)-1:0] entry);
+    return {entry[$bits(sweep_entry_t)-1:3], older(entry[2:0])};
+  endfunction
+
+  assign sweep_first = sweep_queued ? sweep_head_entry : sweep_staged;
+  assign sweep_first_valid = sweep_queued || sweep_push;
+  assign sweep_count_next = sweep_pop ? (sweep_count + 4'(sweep_push) - 4'd1) : (sweep_count + 4'(sweep_push));
+  assign sweep_pop = sweep_issue_b && !b_from_urgent;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sweep_head <= 3'd0;
-      sweep_tail <= 3'd0;
       sweep_count <= 4'd0;
+      sweep_queued <= 1'b0;
+      sweep_urgent_above <= 5'd0;
       sweep_row <= 5'd0;
       sweep_column <= 5'd0;
       sweep_done <= 1'b1;
       lead_row <= 5'd0;
       lead_done <= 1'b1;
       x_valid <= 1'b0;
-      x_row <= 5'd0;
-      x_time <= 12'd0;
-      sweep_pop_time[0] <= 12'd0;
-      sweep_pop_time[1] <= 12'd0;
+      x_row_below <= 5'd0;
+      x_age <= 3'd0;
+      sweep_pop_age[0] <= 3'd7;
+      sweep_pop_age[1] <= 3'd7;
       sweep_pop_row[0] <= 5'd0;
       sweep_pop_row[1] <= 5'd0;
       sweep_pop_column[0] <= 5'd0;
       sweep_pop_column[1] <= 5'd0;
       for (int e = 0; e < 8; e++) begin
-        sweep_fifo[e] <= '0;
+        sweep_ring[e] <= '0;
       end
+      sweep_head_entry <= '0;
+      sweep_read <= 3'd0;
+      sweep_write <= 3'd0;
       sweep_push <= 1'b0;
       sweep_staged <= '0;
       sweep_urgent_valid <= 1'b0;
       sweep_urgent <= '0;
     end
     else if (phase == PH_DRAIN && drain_count == 5'd0 && phase_after == PH_DROP_ROTATE) begin
-      sweep_head <= 3'd0;
-      sweep_tail <= 3'd0;
       sweep_count <= 4'd0;
+      sweep_queued <= 1'b0;
+      sweep_read <= 3'd0;
+      sweep_write <= 3'd0;
       sweep_row <= drop_slot;
       sweep_column <= drop_slot + 5'd3;
       sweep_done <= (q < 6'd2) || (6'(drop_slot) + 6'd3 > 6'(drop_last));
       lead_row <= drop_slot;
       lead_done <= (q < 6'd2) || (6'(drop_slot) + 6'd2 > 6'(drop_last));
       x_valid <= 1'b0;
-      sweep_pop_time[0] <= clock_count - 12'd16;
-      sweep_pop_time[1] <= clock_count - 12'd16;
+      sweep_pop_age[0] <= 3'd7;
+      sweep_pop_age[1] <= 3'd7;
       sweep_pop_row[0] <= 5'd31;
       sweep_pop_row[1] <= 5'd31;
       sweep_push <= 1'b0;
       sweep_urgent_valid <= 1'b0;
     end
     else if (phase == PH_DROP_ROTATE) begin
+      sweep_urgent <= aged(sweep_urgent);
+      sweep_pop_age[0] <= older(sweep_pop_age[0]);
+      sweep_pop_age[1] <= older(sweep_pop_age[1]);
+      x_age <= older(x_age);
+
       if (sweep_issue_b) begin
         if (b_from_urgent) begin
           sweep_urgent_valid <= 1'b0;
         end
-        else begin
-          sweep_head <= sweep_head + 3'd1;
-        end
         if (b_from_urgent) begin
           x_valid <= 1'b1;
-          x_row <= b_row;
-          x_time <= clock_count;
+          x_row_below <= b_row + 5'd1;
+          x_age <= 3'd1;
         end
         else begin
-          sweep_pop_time[b_row[0]] <= clock_count;
+          sweep_pop_age[b_row[0]] <= 3'd1;
           sweep_pop_row[b_row[0]] <= b_row;
           sweep_pop_column[b_row[0]] <= b_column;
         end
       end
       if (lead_issue) begin
         sweep_urgent_valid <= 1'b1;
-        sweep_urgent <= {skip_bits[lead_row], lead_row, a_column, clock_count};
+        sweep_urgent <= {skip_bits[lead_row], lead_row, a_column, 3'd1};
+        sweep_urgent_above <= lead_row - 5'd1;
         lead_row <= lead_row + 5'd1;
         lead_done <= 6'(lead_row) + 6'd3 > 6'(drop_last);
       end
+
       // a new entry waits one cycle in a staging register before it enters the queue
       sweep_push <= sweep_issue_a;
-      sweep_staged <= {skip_bits[sweep_row], sweep_row, sweep_column, clock_count};
-      if (sweep_push) begin
-        sweep_fifo[sweep_tail] <= sweep_staged;
-        sweep_tail <= sweep_tail + 3'd1;
+      sweep_staged <= {skip_bits[sweep_row], sweep_row, sweep_column, 3'd1};
+      // A push into an empty queue, or into one that empties now, goes straight to the head. The
+      // ring slot is written all the same, which is harmless because the pointers do not move.
+      for (int e = 0; e < 8; e++) begin
+        if (sweep_push && sweep_write == 3'(e)) begin
+          sweep_ring[e] <= aged(sweep_staged);
+        end
+        else begin
+          sweep_ring[e] <= aged(sweep_ring[e]);
+        end
       end
+      if (sweep_pop) begin
+        sweep_head_entry <= (sweep_count >= 4'd2) ? aged(sweep_ring[sweep_read]) : aged(sweep_staged);
+      end
+      else if (sweep_count == 4'd0) begin
+        sweep_head_entry <= aged(sweep_staged);
+      end
+      else begin
+        sweep_head_entry <= aged(sweep_head_entry);
+      end
+      if (sweep_pop && sweep_count >= 4'd2) begin
+        sweep_read <= sweep_read + 3'd1;
+      end
+      if (sweep_push && sweep_count != 4'd0 && !(sweep_pop && sweep_count == 4'd1)) begin
+        sweep_write <= sweep_write + 3'd1;
+      end
+      sweep_count <= sweep_count_next;
+      sweep_queued <= sweep_count_next != 4'd0;
+
       if (sweep_issue_a) begin
         if (sweep_column >= drop_last) begin
           // the cursor ends when the next row has no column after its first
@@ -2594,7 +2764,6 @@ module qp_seq (
           sweep_column <= sweep_column + 5'd1;
         end
       end
-      sweep_count <= sweep_count + 4'(sweep_push) - 4'(sweep_issue_b && !b_from_urgent);
     end
   end
 
@@ -2604,12 +2773,22 @@ module qp_seq (
 
   assign drain_end = (phase == PH_DRAIN) && (drain_count == 5'd0);
   assign limit_reached = (perf_iterations == iteration_limit);
-  assign t2_le_t1 = order_key(t2) <= order_key(t1);
-  assign dependent = (q == n) || (order_key(s2) <= order_key(dependence));
-  assign rec_begin = drain_end && (phase_after == PH_ADD || phase_after == PH_DROP_ROTATE);
+  assign dependent_now = (q == n) || ordered_le(s2, dependence);
+
+  always_ff @(posedge clk) begin
+    dependent <= dependent_now;
+  end
+  // registered: every drain passes through a count of 1
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_begin <= 1'b0;
+    end
+    else begin
+      rec_begin <= (phase == PH_DRAIN) && (drain_count == 5'd1) && (phase_after == PH_ADD || phase_after == PH_DROP_ROTATE);
+    end
+  end
   assign rec_begin_drop = (phase_after == PH_DROP_ROTATE);
   assign rec_begin_empty = rec_begin_drop ? ((q < 6'd2) || (drop_slot > drop_last)) : (q + 6'd1 >= n);
-  assign rec_last = rec_drop ? drop_last : 5'(q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -2975,8 +3154,8 @@ module qp_seq (
           if (pending_fault) begin
             fault <= 1'b1;
           end
-          if (perf_cycles + 32'd10 - add_start > 32'(perf_max_add_cycles)) begin
-            perf_max_add_cycles <= 16'(perf_cycles + 32'd10 - add_start);
+          if (add_length > 32'(perf_max_add_cycles)) begin
+            perf_max_add_cycles <= 16'(add_length);
           end
         end
 
@@ -3070,6 +3249,11 @@ module qp_seq (
         end
       endcase
     end
+  end
+
+  // The cycle before PH_ADD_FINISH is busy and leaves add_start alone.
+  always_ff @(posedge clk) begin
+    add_length <= perf_cycles + 32'd11 - add_start;
   end
 
   assign active_count = q;
