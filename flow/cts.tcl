@@ -439,11 +439,18 @@ check_placement
 estimate_parasitics -placement
 
 # REPORT
+# Setup is read in the functional mode and hold with scan_en free, as they were repaired.
 set report [open $report_dir/4_cts.txt w]
-foreach corner {slow fast} {
-  foreach {check side} {setup -max hold -min} {
+foreach {check side} {setup -max hold -min} {
+  if {$check eq "setup"} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  foreach corner {slow fast} {
     puts $report [format "%-5s %-5s WNS %7.3f ns  TNS %9.3f ns" $corner $check \
       [sta::worst_slack $side -corner $corner] [sta::total_negative_slack $side -corner $corner]]
+  }
+  if {$check eq "setup"} {
+    unset_case_analysis [get_ports scan_en]
   }
 }
 close $report

@@ -12,11 +12,18 @@ set_propagated_clock [all_clocks]
 set period 8.695
 
 proc report_corners {label} {
+  # Setup is read in the functional mode and hold with scan_en free, as they are repaired.
   set lines {}
-  foreach corner {slow fast} {
-    foreach {check side} {setup -max hold -min} {
+  foreach {check side} {setup -max hold -min} {
+    if {$check eq "setup"} {
+      set_case_analysis 0 [get_ports scan_en]
+    }
+    foreach corner {slow fast} {
       lappend lines [format "%-16s %-5s %-5s WNS %7.3f ns  TNS %9.3f ns" $label $corner $check \
         [sta::worst_slack $side -corner $corner] [sta::total_negative_slack $side -corner $corner]]
+    }
+    if {$check eq "setup"} {
+      unset_case_analysis [get_ports scan_en]
     }
   }
   foreach line $lines {
@@ -151,7 +158,9 @@ timing_report $report_dir/5_1_grt_timing.txt
 # GATE
 # Detailed routing starts only with no overflow and setup within 5% of the period. ROUTE_ANYWAY=1
 # routes a database that misses them, so that sign-off can see every class of violation.
+set_case_analysis 0 [get_ports scan_en]
 set wns [sta::worst_slack -max -corner slow]
+unset_case_analysis [get_ports scan_en]
 if {$overflow > 0 || $wns < -0.05 * $period} {
   set message [format "route: %d overflow markers and setup WNS %.3f ns" $overflow $wns]
   if {![info exists ::env(ROUTE_ANYWAY)] || $::env(ROUTE_ANYWAY) ne "1"} {
