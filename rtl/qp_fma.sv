@@ -137,12 +137,13 @@ module qp_fma (
   assign far = ~keep_place & ~beyond & shift[6];
 
   // Addend bits that fall below the window only set the sticky bit. Some do
-  // when the shift exceeds 50 plus the addend's trailing zeros, which is
-  // decided from the exponents and c alone, beside the shifter.
+  // when the shift exceeds 50 plus the addend's trailing zeros. Only the
+  // count and two flags are formed here, and stage 2 compares them beside its
+  // adder, because the addend often arrives late from a result fed back.
   logic [22:0] reversed_c;
   logic [4:0]  trailing_c;
-  logic signed [10:0] sticky_gap;
-  logic        align_sticky;
+  logic        sticky_possible;
+  logic        sticky_certain;
 
   always_comb begin
     for (int i = 0; i < 23; i++) begin
@@ -158,15 +159,15 @@ module qp_fma (
     .all_zero ()
   );
 
-  assign sticky_gap = 11'(field_a) + 11'(field_b) - 11'(field_c) - 11'sd151 - 11'(trailing_c);
-  assign align_sticky = ~zero_product & ~zero_c & ~sticky_gap[10];
+  assign sticky_possible = ~keep_place & ~zero_c;
+  assign sticky_certain = sticky_possible & beyond;
 
   // The sum of a NaN result is not used, so each copy of the zero product
   // flag differs there by its own operand bit and synthesis keeps the copies
-  // apart.
+  // apart. Only a NaN factor is used for this, which keeps c out of the flag.
   logic [7:0]  clear_copy;
 
-  assign clear_copy = {8{zero_product}} | ({8{any_nan}} & a[7:0]);
+  assign clear_copy = {8{zero_product}} | ({8{nan_a | nan_b}} & a[7:0]);
 
   logic        stage1_valid;
   logic [75:0] stage1_sum;
@@ -177,8 +178,10 @@ module qp_fma (
   logic [3:0]  stage1_keep_copy;          // the addend stays in place, one copy for each quarter
   logic [3:0]  stage1_near_copy;          // the addend is shifted less than 64
   logic        stage1_far;                // the addend is shifted 64 to 73
-  logic        stage1_carry_in;
-  logic        stage1_sticky;
+  logic [6:0]  stage1_shift;
+  logic [4:0]  stage1_trailing_c;
+  logic        stage1_sticky_possible;    // the addend is shifted and nonzero
+  logic        stage1_sticky_certain;     // and shifted out of the window whole
   logic [7:0]  stage1_clear_copy;         // the product is zero, one copy for each quarter of sum and carry
   logic        stage1_sign_product;
   logic        stage1_sign_c;
@@ -209,8 +212,10 @@ module qp_fma (
     stage1_keep_copy <= keep_copy;
     stage1_near_copy <= near_copy;
     stage1_far <= far;
-    stage1_carry_in <= subtract & ~align_sticky;
-    stage1_sticky <= align_sticky;
+    stage1_shift <= shift;
+    stage1_trailing_c <= trailing_c;
+    stage1_sticky_possible <= sticky_possible;
+    stage1_sticky_certain <= sticky_certain;
     stage1_sign_product <= sign_product;
     stage1_sign_c <= c[31];
     stage1_base <= base_exponent;
@@ -265,11 +270,18 @@ module qp_fma (
     assign product_sum_kept[HIGH:LOW] = stage1_sum[HIGH:LOW] & {19{~stage1_clear_copy[q]}};
     assign product_carry_kept[HIGH:LOW] = stage1_carry[HIGH:LOW] & {19{~stage1_clear_copy[q+4]}};
   end
+
   assign window_sum = product_sum_kept ^ product_carry_kept ^ addend;
   assign window_carry = ((product_sum_kept & product_carry_kept) | (addend & (product_sum_kept | product_carry_kept))) << 1;
 
+  // ALIGNMENT STICKY
   // A subtracted addend with a sticky remainder keeps the ones' complement,
   // because the missing +1 is taken by the fraction below the window.
+  logic        align_sticky;
+  logic        carry_in;
+
+  assign align_sticky = stage1_sticky_certain | (stage1_sticky_possible & ({1'b0, stage1_shift} > 8'd50 + 8'(stage1_trailing_c)));
+  assign carry_in = stage1_subtract & ~align_sticky;
 
   qp_prefix_adder #(
     .WIDTH (76)
@@ -287,7 +299,7 @@ module qp_fma (
   logic [75:0] signed_sum;
   logic [3:0]  negative_copy;
 
-  assign signed_sum = stage1_carry_in ? total_plus_one : total;
+  assign signed_sum = carry_in ? total_plus_one : total;
   assign negative_copy = {4{signed_sum[75]}} | ({4{stage1_nan}} & stage1_shifted[3:0]);
 
   logic        stage2_valid;
@@ -315,7 +327,7 @@ module qp_fma (
   always_ff @(posedge clk) begin
     stage2_signed_sum <= signed_sum;
     stage2_total <= total[74:0];
-    stage2_sticky <= stage1_sticky;
+    stage2_sticky <= align_sticky;
     stage2_sign_product <= stage1_sign_product;
     stage2_sign_c <= stage1_sign_c;
     stage2_base <= stage1_base;
