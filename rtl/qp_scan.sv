@@ -34,12 +34,14 @@ module qp_scan (
   // kept.
   //
   // mode comes from far away, so it only selects late, at the entry
-  // registers. The products and exponent compares take it from a local copy
-  // a cycle old instead. That copy is wrong only for an entry in the cycle of
-  // begin, whose compares are not used, because it starts a new search.
+  // registers. The products and exponent compares of each candidate take it
+  // from a local copy a cycle old instead. That copy is wrong only for an
+  // entry in the cycle of begin, whose compares are not used, because it
+  // starts a new search. For the same reason the copies' reset values do not
+  // matter, so they differ to keep synthesis from merging them.
 
   // STAGE A: CLASSIFY
-  logic        mode_held;
+  logic [1:0]  mode_held;                 // one copy for each candidate
   logic [7:0]  field_u;
   logic [7:0]  field_b;
   logic        zero_u;
@@ -55,10 +57,9 @@ module qp_scan (
   logic        below_limit;
   logic [23:0] mantissa_u;
   logic [23:0] mantissa_b;
-  logic [23:0] mantissa_r;
   logic        u_less;
   logic        u_smaller;
-  logic        u_smaller_held;
+  logic [1:0]  u_smaller_held;
   logic        counts;
 
   assign field_u = in_a[30:23];
@@ -94,10 +95,9 @@ module qp_scan (
   // r is 1 in mode 0, where u is never the smaller mantissa
   assign mantissa_u = {1'b1, in_a[22:0]};
   assign mantissa_b = {1'b1, in_b[22:0]};
-  assign mantissa_r = {1'b1, in_b[22:0] & {23{mode_held}}};
   assign u_less = (mantissa_u < mantissa_b);
   assign u_smaller = mode & u_less;
-  assign u_smaller_held = mode_held & u_less;
+  assign u_smaller_held = mode_held & {2{u_less}};
   assign counts = mode ? positive_b : below_limit;
 
   // RECODED MANTISSAS
@@ -199,7 +199,6 @@ module qp_scan (
   logic        other_negative [2];
   logic        other_zero [2];
   logic signed [9:0] new_exponent;
-  logic signed [9:0] field_difference;
   logic [50:0] new_sum_scaled [2];
   logic [50:0] new_carry_scaled [2];
   logic [50:0] old_sum_scaled [2];
@@ -223,14 +222,19 @@ module qp_scan (
   assign other_negative[1] = best_negative;
   assign other_zero[1] = best_zero;
 
-  assign field_difference = mode_held ? (10'(field_u) - 10'(field_b)) : (10'(field_u) - 10'sd127);
   assign new_exponent = mode ? (10'(field_u) - 10'(field_b) - 10'(u_less)) : (10'(field_u) - 10'sd127);
 
   for (genvar k = 0; k < 2; k++) begin : g_candidate
+    logic [23:0] mantissa_r;
+    logic signed [9:0] field_difference;
     logic [50:0] new_sum;
     logic [50:0] new_carry;
     logic [50:0] old_sum;
     logic [50:0] old_carry;
+
+    // r is 1 in mode 0
+    assign mantissa_r = {1'b1, in_b[22:0] & {23{mode_held[k]}}};
+    assign field_difference = mode_held[k] ? (10'(field_u) - 10'(field_b)) : (10'(field_u) - 10'sd127);
 
     // u_new r_other and r_new u_other
     qp_mul24 #(
@@ -259,8 +263,8 @@ module qp_scan (
       .carry    (old_carry)
     );
 
-    assign new_sum_scaled[k] = u_smaller_held ? {new_sum[49:0], 1'b0} : new_sum;
-    assign new_carry_scaled[k] = u_smaller_held ? {new_carry[49:0], 1'b0} : new_carry;
+    assign new_sum_scaled[k] = u_smaller_held[k] ? {new_sum[49:0], 1'b0} : new_sum;
+    assign new_carry_scaled[k] = u_smaller_held[k] ? {new_carry[49:0], 1'b0} : new_carry;
     assign old_sum_scaled[k] = other_u_doubled[k] ? {old_sum[49:0], 1'b0} : old_sum;
     assign old_carry_scaled[k] = other_u_doubled[k] ? {old_carry[49:0], 1'b0} : old_carry;
 
@@ -273,8 +277,8 @@ module qp_scan (
     logic signed [10:0] exponent_gap;
 
     assign exponent_gap = 11'(field_difference) - 11'(other_exponent[k]);
-    assign exponent_less[k] = u_smaller_held ? (exponent_gap < 11'sd1) : (exponent_gap < 11'sd0);
-    assign exponent_equal[k] = u_smaller_held ? (exponent_gap == 11'sd1) : (exponent_gap == 11'sd0);
+    assign exponent_less[k] = u_smaller_held[k] ? (exponent_gap < 11'sd1) : (exponent_gap < 11'sd0);
+    assign exponent_equal[k] = u_smaller_held[k] ? (exponent_gap == 11'sd1) : (exponent_gap == 11'sd0);
   end
 
   logic [50:0] entry1_new_sum [2];
@@ -292,10 +296,10 @@ module qp_scan (
       entry1_valid <= 1'b0;
       entry1_begin <= 1'b0;
       entry1_finish <= 1'b0;
-      mode_held <= 1'b0;
+      mode_held <= 2'b10;
     end
     else begin
-      mode_held <= mode;
+      mode_held <= {2{mode}};
       entry1_valid <= in_valid;
       entry1_begin <= \begin ;
       entry1_finish <= finish;
