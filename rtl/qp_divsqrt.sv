@@ -342,8 +342,8 @@ module qp_divsqrt (
   logic [22:0] quotient_plus_one;
   logic [22:0] partial_plus_one;
   logic [22:0] partial_minus_plus_one;
-  logic        from_minus [2];
-  logic        round_bit [2];
+  logic [3:0]  from_minus [2];            // one copy for each quarter of the mantissa
+  logic [3:0]  round_bit [2];
 
   assign flush = (result_field < 10'sd1);
   assign overflow = (result_field > 10'sd254);
@@ -355,10 +355,33 @@ module qp_divsqrt (
   assign partial_plus_one = partial[26:4] + 23'd1;
   assign partial_minus_plus_one = partial_minus[26:4] + 23'd1;
 
-  assign from_minus[0] = chunk_value[4];
-  assign round_bit[0] = chunk_low[2];
-  assign from_minus[1] = (chunk_value < 5'sd1);
-  assign round_bit[1] = chunk_low_minus[2];
+  // The last chunk is decoded once for each quarter of the mantissa, from
+  // copies of the chunk registers, so no select fans out to all 23 bits.
+  // The copies matter only in the rounding cycle, so outside the recurrence
+  // each takes its own residual bits and synthesis keeps them apart.
+  logic [2:0]  round_up [4];
+  logic [2:0]  round_down [4];
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      round_up[j] <= advance[11] ? {wide_up[0], step_up[1], step_up[2]} : initial_residual[3*j +: 3];
+      round_down[j] <= advance[11] ? {wide_down[0], step_down[1], step_down[2]} : initial_residual[12+3*j +: 3];
+    end
+  end
+
+  for (genvar j = 0; j < 4; j++) begin : g_chunk
+    logic signed [4:0] value;
+    logic [2:0]        value_less_one;
+
+    assign value = 5'sd4 * $signed({4'd0, round_up[j][2]}) - 5'sd4 * $signed({4'd0, round_down[j][2]})
+                 + 5'sd2 * $signed({4'd0, round_up[j][1]}) - 5'sd2 * $signed({4'd0, round_down[j][1]})
+                 + $signed({4'd0, round_up[j][0]}) - $signed({4'd0, round_down[j][0]});
+    assign value_less_one = value[2:0] - 3'd1;
+    assign from_minus[0][j] = value[4];
+    assign round_bit[0][j] = value[2];
+    assign from_minus[1][j] = (value < 5'sd1);
+    assign round_bit[1][j] = value_less_one[2];
+  end
 
   for (genvar k = 0; k < 2; k++) begin : g_round
     logic [22:0] divide_mantissa;
@@ -366,11 +389,13 @@ module qp_divsqrt (
     logic [22:0] mantissa;
 
     always_comb begin
-      if (from_minus[k]) begin
-        divide_mantissa = round_bit[k] ? quotient[22:0] : quotient_minus[22:0];
-      end
-      else begin
-        divide_mantissa = round_bit[k] ? quotient_plus_one : quotient[22:0];
+      for (int i = 0; i < 23; i++) begin
+        if (from_minus[k][i/6]) begin
+          divide_mantissa[i] = round_bit[k][i/6] ? quotient[i] : quotient_minus[i];
+        end
+        else begin
+          divide_mantissa[i] = round_bit[k][i/6] ? quotient_plus_one[i] : quotient[i];
+        end
       end
     end
 
