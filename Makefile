@@ -10,7 +10,7 @@ all: place
 
 # FUNCTION
 test: test-model test-units
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 test-model:
 	python3 model/fp32.py --selftest

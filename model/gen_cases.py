@@ -168,9 +168,10 @@ def write(filename, records, check=False):
 # FILES
 
 def workload():
-    # one control period's solve at full size: 15 adds and a drop of slot 0 at q = 10
-    prob = random_problem(10, 32, 96, -1.0)
-    return [solved("random n32 m96 seed 10", prob, expect=M.STATUS_OPTIMAL)]
+    # one control period's solve at full size: 15 adds and a drop of slot 8 at q = 12, so rows 0..7
+    # of R shift and slots 9..11 move down
+    prob = random_problem(17, 32, 96, -1.2)
+    return [solved("random n32 m96 seed 17", prob, expect=M.STATUS_OPTIMAL)]
 
 
 def review():
@@ -300,11 +301,19 @@ def numerics():
     prob.j0[1][1] = F.POS_INF
     records.append(solved("infinity in H", prob, expect=M.STATUS_FAULT))
 
+    # the step overflows, so the add writes infinity into x and u and ends with a fault; with
+    # no constraint left to scan, only that check stops the solve
+    prob = problem(identity(1), [0.0], [[0.5]], [3.3e38])
+    records.append(solved("overflow in an add", prob, expect=M.STATUS_FAULT))
+
     # odd sizes
     prob = random_problem(41, 5, 7, -0.5, tol_violation=1e-5)
     records.append(solved("random n5 m7", prob, expect=M.STATUS_OPTIMAL))
     prob = random_problem(42, 17, 33, -0.8, tol_violation=1e-5)
     records.append(solved("random n17 m33", prob, expect=M.STATUS_OPTIMAL))
+    # this one drops slot 2 at q = 4
+    prob = random_problem(48, 7, 15, -0.8, tol_violation=1e-5)
+    records.append(solved("random n7 m15", prob, expect=M.STATUS_OPTIMAL))
     return records
 
 

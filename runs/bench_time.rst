@@ -14,10 +14,11 @@ Fix
 
 We cut cycles, not checks:
 
-- The workload is one full-size problem with 15 adds and a drop of slot 0 at q = 10, 16
-  iterations in 78,000 cycles, which is the control period's worth of solving that the throughput
+- The workload is one full-size problem with 15 adds and a drop of slot 8 at q = 12, 16
+  iterations in 77,000 cycles, which is the control period's worth of solving that the throughput
   figure is about. Its first add is the q = 0 worst case, so the figures stay at 5,169 cycles per
-  add iteration and 38 cycles per rotation.
+  add iteration and 38 cycles per rotation. A first choice that dropped slot 0 left the shift of
+  the rows above the dropped slot untested, which a surviving mutant showed.
 - The full-size infeasible review case adds two violated rows and then meets a third that is their
   negated sum. It is dependent on them and its r has no positive entry, so the solve ends
   infeasible after 3 iterations (14,000 cycles) instead of 39.
