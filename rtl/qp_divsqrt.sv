@@ -350,10 +350,40 @@ module qp_divsqrt (
 
   // The last chunk picks the rounded mantissa of a divide from q - 1, q and
   // q + 1, because quotient_minus + 1 is the quotient. The increments run on
-  // registers, beside the chunk decode.
-  assign quotient_plus_one = quotient[22:0] + 23'd1;
-  assign partial_plus_one = partial[26:4] + 23'd1;
-  assign partial_minus_plus_one = partial_minus[26:4] + 23'd1;
+  // registers, beside the chunk decode, as prefix trees so that a root's
+  // rounding is no longer than a divide's.
+  qp_prefix_adder #(
+    .WIDTH (23)
+  ) u_quotient_increment (
+    .x              (quotient[22:0]),
+    .y              (23'd0),
+    .sum            (),
+    .sum_plus_one   (quotient_plus_one),
+    .carry          (),
+    .carry_plus_one ()
+  );
+
+  qp_prefix_adder #(
+    .WIDTH (23)
+  ) u_partial_increment (
+    .x              (partial[26:4]),
+    .y              (23'd0),
+    .sum            (),
+    .sum_plus_one   (partial_plus_one),
+    .carry          (),
+    .carry_plus_one ()
+  );
+
+  qp_prefix_adder #(
+    .WIDTH (23)
+  ) u_partial_minus_increment (
+    .x              (partial_minus[26:4]),
+    .y              (23'd0),
+    .sum            (),
+    .sum_plus_one   (partial_minus_plus_one),
+    .carry          (),
+    .carry_plus_one ()
+  );
 
   // The last chunk is decoded once for each quarter of the mantissa, from
   // copies of the chunk registers, so no select fans out to all 23 bits.
