@@ -36,7 +36,9 @@ Results
 -------
 
 The second run is ``build/signoff/tb_time``, with the same command on the RTL working tree at
-259693e. Every run passed in both, except the long-drop run in the first, before the drop fix.
+259693e, and the third is ``build/signoff/tb_final`` on the final cases (workload dropping slot 8,
+numerics with two more problems) and the RTL working tree after 32e26e0. Every run passed in the
+second and third, and every run but the long-drop run, before the drop fix, in the first.
 
 .. list-table::
    :header-rows: 1
@@ -45,76 +47,93 @@ The second run is ``build/signoff/tb_time``, with the same command on the RTL wo
      - Cycles before
      - Seconds before
      - Cycles after
-     - Seconds after
+     - Seconds, tb_time
+     - Seconds, tb_final
    * - workload
      - 557,297
      - 30.7
-     - 81,449
+     - 80,651
      - 6.4
+     - 6.8
    * - cases, review
      - 191,897
      - 12.9
      - 39,785
      - 3.1
+     - 3.1
    * - cases, numerics
      - 23,163
      - 2.7
-     - 23,163
+     - 27,243
      - 1.9
+     - 2.4
    * - cases, long_drops
      - 227,427
      - 16.1
      - 178,407
      - 13.8
+     - 15.4
    * - frames
      - 35,923
      - 3.1
      - 7,883
      - 0.6
+     - 0.7
    * - reload
      - 2,147
      - 0.1
      - 2,147
+     - 0.2
      - 0.2
    * - backpressure
      - 118,979
      - 8.6
      - 118,021
      - 9.6
+     - 10.7
    * - axi
      - 5,671
      - 0.3
      - 5,671
      - 0.4
+     - 0.5
    * - reset_core
      - 26,759
      - 1.4
      - 12,737
      - 1.0
+     - 1.1
    * - reset_axi
      - 18,005
      - 1.1
      - 18,005
      - 1.5
+     - 1.7
    * - reset_both
      - 13,213
      - 0.7
      - 13,213
      - 1.1
+     - 1.2
    * - reset_stream
      - 7,015
      - 0.5
      - 7,015
      - 0.5
+     - 0.7
    * - total
      - 1,227,496
      - 78.1
-     - 507,496
+     - 510,778
      - 39.8
+     - 44.5
 
-The second run met three placement and clock-tree jobs on the machine and ran at 12,700 cycles a
-second against 15,700 in the first. At the first run's rate the same cycles take 32 s. The margin
-under 40 s therefore depends on the machine's load.
+The cycle counts of tb_time differ from the column above only in the workload (81,449) and
+numerics (23,163). The runs after the cut went at 12,700 and 11,500 cycles a second, against
+15,700 in the first run, because placement and routing jobs shared the machine. At the first
+run's rate the same cycles take 33 s, and on an idle machine (18,000 cycles a second) 28 s. The
+40 s are therefore met only while the machine is lightly loaded, and the figure stays open.
 
 What is left is mostly fixed by the tests themselves. The 1 ms result stall is 115,000 cycles,
-and the two drops at q = n need 32 and 33 adds first. Together they are 60% of the cycles.
+and the two drops at q = n need 32 and 33 adds first. Together they are 58% of the cycles.
+Dropping the n = 31 case would save 83,000 cycles, but it is the only drop at q = n with an odd n.
