@@ -306,13 +306,34 @@ def numerics():
     prob = problem(identity(1), [0.0], [[0.5]], [3.3e38])
     records.append(solved("overflow in an add", prob, expect=M.STATUS_FAULT))
 
+    # With negative tolerances the second add is taken although d overflows into column q of R.
+    # x and u stay finite (u is clamped from -inf), so only the check of that column at the add
+    # ends the solve with a fault.
+    neg_big = f32(-3e38)
+    prob = M.Problem(2, 2, [[f32(2.0), 0], [0, f32(1.0)]], [0, 0], [[f32(1.0), 0], [neg_big, f32(1.0)]],
+                     [f32(1.0), neg_big + 1], f32(-3e31), f32(-1.0), 500)
+    records.append(solved("overflow into R only", prob, expect=M.STATUS_FAULT))
+
+    # a partial step of 1e20 drops slot 0 and takes the other multiplier to infinity, so the
+    # fault comes at the end of a drop
+    prob = problem(identity(3), [0.0] * 3, [[1.0, 0.0, 0.0], [0.0, 1.0, 0.0], [1e-20, -1e19, 1e-10]],
+                   [1.0, 1e-12, -1e7 + 2], tol_violation=1e-15, tol_dependence=0.0)
+    records.append(solved("overflow in a drop", prob, expect=M.STATUS_FAULT))
+
+    # d overflows to -inf in both active rows of a diagonal R, so the back substitution meets
+    # inf * 0 and the ratio scan sees a NaN
+    prob = problem([[2.0, 0.0, 0.0], [0.0, 2.0, 0.0], [0.0, 0.0, 1.0]], [0.0] * 3,
+                   [[1.0, 0.0, 0.0], [0.0, 1.0, 0.0], [-3e38, -3e38, 1.0]], [1e-30, 1e-30, -6e8 + 1],
+                   tol_violation=1e-35)
+    records.append(solved("NaN in the ratio scan", prob, expect=M.STATUS_FAULT))
+
     # odd sizes
     prob = random_problem(41, 5, 7, -0.5, tol_violation=1e-5)
     records.append(solved("random n5 m7", prob, expect=M.STATUS_OPTIMAL))
     prob = random_problem(42, 17, 33, -0.8, tol_violation=1e-5)
     records.append(solved("random n17 m33", prob, expect=M.STATUS_OPTIMAL))
-    # this one drops slot 2 at q = 4
-    prob = random_problem(48, 7, 15, -0.8, tol_violation=1e-5)
+    # this one drops slot 3 at q = 5, an odd slot whose row is in R_odd
+    prob = random_problem(80, 7, 15, -0.8, tol_violation=1e-5)
     records.append(solved("random n7 m15", prob, expect=M.STATUS_OPTIMAL))
     return records
 
