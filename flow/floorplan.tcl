@@ -373,6 +373,59 @@ foreach inst $load_registers {
   incr index
 }
 
+# C WRITE REGISTERS
+# The registers that drive the pins of C0 to C2 are set down in the channel rows under their macro
+# and held through global placement like the load registers. Left to the placer, the write banks
+# sat south of the R row, and their nets crossed R, which has no vertical tracks for them (2,897
+# overflow at global route).
+proc flops_before {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_flop $inst]} {
+      lappend found $inst
+    } elseif {$depth > 0 && ![[$inst getMaster] isBlock]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend found {*}[flops_before [$input getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set write_registers 0
+foreach role {c0 c1 c2} {
+  set flops {}
+  foreach iterm [[find_macro $role] getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend flops {*}[flops_before $net 1]
+    }
+  }
+  lassign $macro_box($role) x0 y0 x1 y1
+  set row_y [expr {$core_y0 + [snap [expr {$y0 - 40.0 - $row_height - $core_y0}] $row_height down]}]
+  set x $x0
+  foreach inst [lsort -unique $flops] {
+    set width [um [[$inst getMaster] getWidth]]
+    if {$x + $width > $x1} {
+      set x $x0
+      set row_y [expr {$row_y - $row_height}]
+    }
+    set site_x [expr {$core_x0 + [snap [expr {$x - $core_x0}] $site_width up]}]
+    set row_index [expr {round(($row_y - $core_y0) / $row_height)}]
+    $inst setOrient [expr {$row_index % 2 ? "MX" : "R0"}]
+    $inst setLocation [expr {round($site_x * $dbu)}] [expr {round($row_y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    set x [expr {$site_x + $width + 4.0 * $site_width}]
+    incr write_registers
+  }
+}
+
 # REPORT
 set core_area [expr {$core_width * $core_height}]
 set cut_core [expr {$core_area - $keepout_core}]
@@ -396,7 +449,8 @@ foreach {label value} [list \
     "south ECO stretch um" [format %.1f $eco_stretch] \
     "east opening um" [format %.1f $east_opening] \
     "logic band height um" [format %.1f $band_height] \
-    "load registers placed" [llength $load_registers]] {
+    "load registers placed" [llength $load_registers] \
+    "C write registers placed" $write_registers] {
   puts $report [format "%-42s %s" $label $value]
   puts [format "floorplan: %-42s %s" $label $value]
 }
