@@ -85,6 +85,11 @@ captures read data in a register bank inside the wrapper, so a read takes two cy
 register is placed within about 100 um of the macro's output pins with no logic between, because
 the macro leaves little of the cycle for the wire (see the timing budget below).
 
+The 512x64 wrapper (``H`` and ``C0`` to ``C2``) also registers writes beside the macro and performs
+them a cycle later, so the load data cross the die in a cycle of their own. A read requested in the
+cycle after a write is not performed. Only the load port writes these macros, and the engine reads
+them no earlier than two cycles after the last write of a load.
+
 Clocks and resets
 -----------------
 
@@ -260,7 +265,9 @@ macro faces the logic band between the rows.
   scan reads them in turn, one 64-bit word a cycle.
 - ``V``, ``R_even`` and ``R_odd`` form a second row in R0, 100 um below the C row. The channel
   holds a 40 um halo on C's pin edge, 50 um of rows for C's capture and write registers, and 10 um
-  above the R row's pinless edge. C's nets leave the channel at its west opening (250 um, west of
+  above the R row's pinless edge. The write registers are set down under their macro by the
+  floorplan stage and held there through global placement, because the R row has no vertical
+  tracks for nets that would cross it. C's nets leave the channel at its west opening (250 um, west of
   ``V``) and at its east opening, which joins the AXI channel.
 - ``H`` sits in MX directly above the keep-out, and ``J_even`` and ``J_odd`` form the south row in
   MX, east of a free stretch of the south edge. Their pins face north into the logic band, where
@@ -289,8 +296,12 @@ straps that cross them. There is no ring and nothing on TopMetal2, which belongs
 The static drop limit is 3% per rail for the whole supply path. Because the drops of the levels
 add, we hold the block's own drop to 2% (21.6 mV at 1.08 V) and leave 1% for the top level's
 TopMetal2 grid and bumps. Sign-off is fed at the points where the top level's TopMetal2 straps
-cross the block's TopMetal1 pins, on a 100 um pitch, not over whole straps. The strap widths and
-pitches are derived in the power-grid run record from the block's estimated power.
+cross the block's TopMetal1 pins, on a 100 um pitch, not over whole straps. The top level's straps
+are taken as east-west, VDD at y = 50 + 100k um and VSS at y = 100 + 100k um from the block's
+origin. ``scripts/power_sources.tcl`` writes these points from the grid into
+``signoff/oolong_qp.power.toml`` (``make power-sources``), and CI fails if the committed table
+differs from the grid it builds. The strap widths and pitches are derived in the power-grid run
+record from the block's estimated power.
 
 Clock trees
 -----------

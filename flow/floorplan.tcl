@@ -411,6 +411,9 @@ foreach role {c0 c1 c2} {
   set row_y [expr {$core_y0 + [snap [expr {$y0 - 40.0 - $row_height - $core_y0}] $row_height down]}]
   set x $x0
   foreach inst [lsort -unique $flops] {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      continue
+    }
     set width [um [[$inst getMaster] getWidth]]
     if {$x + $width > $x1} {
       set x $x0

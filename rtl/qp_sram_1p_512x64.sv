@@ -18,10 +18,14 @@ module qp_sram_1p_512x64 (
   // address cross the die in a cycle of their own and leave for the macro pins from here. A read
   // requested in the cycle after a write is not performed. Only the load port writes these
   // macros, and the engine reads them no earlier than two cycles after the last write.
+  // Address and data load only on this macro's own writes. Loaded on every edge, the banks of the
+  // four wrappers were equal, and synthesis merged them into one bank far from three of the macros.
   always_ff @(posedge clk) begin
     write_pending <= enable & write_enable;
-    write_address <= address;
-    macro_write_data <= write_data;
+    if (enable & write_enable) begin
+      write_address <= address;
+      macro_write_data <= write_data;
+    end
   end
 
   // Read enable is low on a write, to avoid a write-through that would change the held output.
