@@ -20,43 +20,55 @@ repair_design -slew_margin 20 -cap_margin 20
 # Setup is repaired in the functional mode. scan_en and test_mode are held at 0 there and shift has
 # 40 ns, so their paths need no setup repair; they stay free for the later hold repair.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -skip_last_gasp -max_passes 10 -repair_tns 50
 
 # The repair strings rebuffer cells in series on some paths and then fails on them (75 on one
-# sequencer path). Every rebuffer that drives only another rebuffer goes, and a sizing pass without
-# buffering follows.
-set chain_links {}
-foreach inst [$block getInsts] {
-  if {![string match rebuffer* [$inst getName]]} {
-    continue
-  }
-  set sinks {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      foreach sink [[$iterm getNet] getITerms] {
-        if {![$sink isOutputSignal]} {
-          lappend sinks [$sink getInst]
+# sequencer path). After each buffering pass, every rebuffer that drives only another rebuffer goes,
+# and a sizing pass without buffering follows. One round stopped near -2 ns after buffering and -1 ns
+# after sizing, with weak gates still on long wires, so a second round follows.
+for {set round 1} {$round <= 2} {incr round} {
+  repair_timing -setup -skip_last_gasp -max_passes 10 -repair_tns 50
+
+  set chain_links {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach sink [[$iterm getNet] getITerms] {
+          if {![$sink isOutputSignal]} {
+            lappend sinks [$sink getInst]
+          }
         }
       }
     }
+    if {[llength $sinks] == 1 && [string match rebuffer* [[lindex $sinks 0] getName]]} {
+      lappend chain_links [$inst getName]
+    }
   }
-  if {[llength $sinks] == 1 && [string match rebuffer* [[lindex $sinks 0] getName]]} {
-    lappend chain_links [$inst getName]
+  puts "place: round $round removes [llength $chain_links] chained rebuffer cells"
+  if {[llength $chain_links] > 0} {
+    remove_buffers {*}$chain_links
   }
+  estimate_parasitics -placement
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -skip_last_gasp -max_passes 10 -repair_tns 50 -skip_buffering
+  puts [format "place: round %d setup WNS %.3f ns" $round [sta::worst_slack -max -corner slow]]
 }
-puts "place: removing [llength $chain_links] chained rebuffer cells"
-if {[llength $chain_links] > 0} {
-  remove_buffers {*}$chain_links
-}
-estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -skip_last_gasp -max_passes 10 -repair_tns 50 -skip_buffering
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # LEGAL PLACEMENT
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 optimize_mirroring
+
+# Legalizing moved the worst paths by 0.3 ns, so a sizing pass and a second legalization follow.
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -skip_last_gasp -max_passes 10 -repair_tns 50 -skip_buffering
+unset_case_analysis [get_ports {scan_en test_mode}]
+detailed_placement
 check_placement -verbose
 
 # PLACED TIMING
