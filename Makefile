@@ -29,8 +29,13 @@ mutants:
 -include flow/backend.mk
 
 # SIGN-OFF
+# The whole base level to GDS, every sign-off check, then the project's own checks. A failing check
+# does not stop the others, and the target fails if any did.
 signoff: final
-	signoff run $(CONFIG)
+	status=0; \
+	signoff run $(CONFIG) -j $(BACKEND_THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k check-floorplan check-clocks scan-sim xprop check-power-sources || status=1; \
+	exit $$status
 
 ci: test place early check-floorplan check-power-sources
 
