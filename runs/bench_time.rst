@@ -134,6 +134,16 @@ numerics (23,163). The runs after the cut went at 12,700 and 11,500 cycles a sec
 run's rate the same cycles take 33 s, and on an idle machine (18,000 cycles a second) 28 s. The
 40 s are therefore met only while the machine is lightly loaded, and the figure stays open.
 
+Four numerics cases for fault paths and an odd-slot drop came after tb_final. They bring the
+numerics run to 31,119 cycles and the total to 514,654, which took 42.1 s in
+``build/signoff/tb_mut3`` and 34.9 s in ``build/signoff/tb_cov3``, both beside the mutant or
+coverage builds of the same command.
+
+The profile points at the RTL's own coding. Most of the time goes to the FMA lanes, first to the
+bit loops of ``qp_prefix_adder`` and then to those of ``qp_lzc``, which Verilator runs as loops
+at every edge. A trial copy of the prefix adder written with vector shifts and masks (the same
+logic) ran the workload in 4.7 to 5.2 s instead of 6.8 s, with every check and figure the same.
+
 What is left is mostly fixed by the tests themselves. The 1 ms result stall is 115,000 cycles,
 and the two drops at q = n need 32 and 33 adds first. Together they are 58% of the cycles.
 Dropping the n = 31 case would save 83,000 cycles, but it is the only drop at q = n with an odd n.
