@@ -134,8 +134,8 @@ numerics (23,163). The runs after the cut went at 12,700 and 11,500 cycles a sec
 run's rate the same cycles take 33 s, and on an idle machine (18,000 cycles a second) 28 s. The
 40 s are therefore met only while the machine is lightly loaded, and the figure stays open.
 
-Four numerics cases for fault paths and an odd-slot drop came after tb_final. They bring the
-numerics run to 31,119 cycles and the total to 514,654, which took 42.1 s in
+Three numerics cases for fault paths, and an n = 7 problem that drops an odd slot, came after
+tb_final. They bring the numerics run to 31,119 cycles and the total to 514,654, which took 42.1 s in
 ``build/signoff/tb_mut3`` and 34.9 s in ``build/signoff/tb_cov3``, both beside the mutant or
 coverage builds of the same command.
 
