@@ -169,9 +169,13 @@ def write(filename, records, check=False):
 
 def workload():
     # one control period's solve at full size: 15 adds and a drop of slot 8 at q = 12, so rows 0..7
-    # of R shift and slots 9..11 move down
+    # of R shift and slots 9..11 move down; then a short one back to back
     prob = random_problem(17, 32, 96, -1.2)
-    return [solved("random n32 m96 seed 17", prob, expect=M.STATUS_OPTIMAL)]
+    records = [solved("random n32 m96 seed 17", prob, expect=M.STATUS_OPTIMAL)]
+    # a second full-size solve, loaded and started as soon as the first result is read
+    prob = random_problem(20, 32, 96, -2.2)
+    records.append(solved("random n32 m96 seed 20", prob, expect=M.STATUS_OPTIMAL))
+    return records
 
 
 def review():

@@ -147,3 +147,13 @@ logic) ran the workload in 4.7 to 5.2 s instead of 6.8 s, with every check and f
 What is left is mostly fixed by the tests themselves. The 1 ms result stall is 115,000 cycles,
 and the two drops at q = n need 32 and 33 adds first. Together they are 58% of the cycles.
 Dropping the n = 31 case would save 83,000 cycles, but it is the only drop at q = n with an odd n.
+
+Second workload solve
+---------------------
+
+The workload then gained a second full-size problem (seed 20, three adds), loaded and started as
+soon as the first result is read, so the run holds back-to-back solves as the requirements ask.
+Every record of every run now also fails if its longest rotation interval is over 40 cycles, not
+only the full-size ones. In ``build/signoff/lead_test`` (lock, design, bench, coverage and mutants
+on the RTL of d2d5c1d) the twelve runs took 41 s, coverage read 98.0% of lines and 97.4% of
+branches, and mutants 28 of 30 (93.3%) and 17 of 20 in control (85%).

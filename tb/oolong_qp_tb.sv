@@ -1140,6 +1140,7 @@ module oolong_qp_tb;
     end
     reg_read(REG_PERF_MAX_ROTATE, data);
     check(data[31:8] === 24'd0, {what, ": PERF_MAX_ROTATION_CYCLES upper bits 0"});
+    check(data <= 32'd40, $sformatf("%s: longest rotation interval %0d cycles, over the 40 allowed", what, data));
     $display("%s: %0d iterations in %0d cycles, longest add %0d, longest rotation %0d", what, iterations_of(at), cycles, longest_add,
              data);
     if (flags_of(at)[1] && longint'(data) > max_rotation_cycles) max_rotation_cycles = longint'(data);
