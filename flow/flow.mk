@@ -6,7 +6,7 @@ REPORT_DIR ?= $(FLOW_WORK)/reports
 LOG_DIR ?= $(FLOW_WORK)/logs
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FLOW_SDC ?= constraints/func.sdc
-FLOW_THREADS ?= 5
+FLOW_THREADS ?= 6
 
 export FLOW_DIR := flow
 export OUT_DIR REPORT_DIR FLOW_SDC FLOW_THREADS

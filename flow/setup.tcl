@@ -1,5 +1,5 @@
-# Stages run from other make files may leave the thread count unset; five is the flow's default.
-set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 5}]
+# Stages run from other make files may leave the thread count unset; six is the flow's default.
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 6}]
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

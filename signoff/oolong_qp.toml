@@ -5,10 +5,14 @@ design = "design.json"
 patience = 3
 related_clocks = [["clk", "s_axi_aclk"], ["scan_clk", "scan_aclk"]]   # each pair from one source, rising edges aligned
 
+# A layout in another build folder is judged with -D layout=FOLDER.
+[vars]
+layout = "oolong_qp"
+
 [files]
 synth = "build/oolong_qp/1_synth.v"
-odb = "build/oolong_qp/final.odb"
-gds = "build/oolong_qp/final.gds"
+odb = "build/$layout/final.odb"
+gds = "build/$layout/final.gds"
 
 # MACROS
 [[macro]]
