@@ -144,7 +144,13 @@ if {$repair} {
 
   # ANTENNAS
   # Diodes go in where the router's estimate shows a gate over the ratio, with a 30% margin for the
-  # detailed router's own wiring.
+  # detailed router's own wiring. The macro clock taps and the AXI clock delay chain were fixed
+  # against timing repair at the tree and are released first, since a diode may join any net.
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+    }
+  }
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
   global_connect
   check_placement
