@@ -285,6 +285,32 @@ south edge from the keep-out to ``J_even`` stays free of macros and pins for the
 with a routing path into the logic band. The load stream's boundary registers are placed near the
 keep-out's north-east corner, within reach of both pin sites.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit d2d5c1d. From there on, an RTL change needs a reason from a report, a
+review or a failing test, and is recorded in ``runs/``. The floorplan stage measures the frozen RTL
+at 62,764 cells without ABC buffers and 859,998 um2 of cell area. With the macros' 1,282,730 um2 at
+52% of the core less the keep-out, whose part inside the core is 385,767 um2, the core needs
+4,506,398 um2. At 1.6:1 with core insets of 20.16 um and 18.90 um, and with the core rounded up
+to whole sites and rows, the outline is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 2,736.00 x 1,712.34 um
+   * - ``die_area_um2``
+     - 4,684,962
+   * - Core
+     - 2,695.68 x 1,674.54 um
+   * - Start utilization, core less keep-out
+     - 51.90% (the rounding to rows and sites takes it below 52%)
+   * - Utilization over the whole core
+     - 47.47%
+
 Power grid
 ----------
 

@@ -14,7 +14,7 @@ define backend_stage
 	@tail -1 $(BACKEND_LOGS)/$(1).log
 endef
 
-.PHONY: cts route final signoff-run check-clocks scan-sim xprop
+.PHONY: cts route eco final signoff-run check-clocks scan-sim xprop
 
 cts: $(BACKEND_OUT)/4_cts.odb
 route: $(BACKEND_OUT)/5_route.odb
@@ -25,6 +25,13 @@ $(BACKEND_OUT)/4_cts.odb: $(BACKEND_OUT)/3_place.odb flow/cts.tcl flow/setup.tcl
 
 $(BACKEND_OUT)/5_route.odb: $(BACKEND_OUT)/4_cts.odb flow/route.tcl
 	$(call backend_stage,route)
+
+# Setup and hold repair on the routed database with extracted wires, as a separate stage. It is
+# not yet part of the chain to the GDS.
+eco: $(BACKEND_OUT)/5_2_eco.odb
+
+$(BACKEND_OUT)/5_2_eco.odb: $(BACKEND_OUT)/5_route.odb flow/eco.tcl
+	$(call backend_stage,eco)
 
 $(BACKEND_OUT)/final.gds: $(BACKEND_OUT)/final.odb
 $(BACKEND_OUT)/final.odb: $(BACKEND_OUT)/5_route.odb flow/finish.tcl

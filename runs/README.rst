@@ -220,6 +220,66 @@ placement. Area is the placed design area, macros included.
      - not run
      - 2,400,430
      - cts_sram_clock.rst
+   * - rtl-6c
+     - RTL 804c36f, flow 22d91ae (tie cell per load, macro diodes)
+     - cts, global route; stopped in repair
+     - -3.42
+     - -5,613.8
+     - -0.36 / -0.54
+     - 0
+     - not run
+     - not measured
+     - place_retimed.rst
+   * - rtl-7a
+     - RTL 0abfdbd (sequencer retimed)
+     - place
+     - -0.435
+     - -8.8
+     - not run
+     - not run
+     - not run
+     - 2,372,754
+     - place_retimed.rst
+   * - rtl-7b
+     - RTL 03eb16d (units retimed, drop-sweep lead)
+     - place
+     - -1.105
+     - -46.7
+     - not run
+     - not run
+     - not run
+     - not measured
+     - place_retimed.rst
+   * - rtl-7b-cts
+     - same as rtl-7b
+     - cts
+     - -1.175
+     - -12.4
+     - +0.06 / +0.05
+     - not run
+     - not run
+     - not measured
+     - place_retimed.rst
+   * - rtl-7b-grt
+     - same as rtl-7b
+     - global route; stopped
+     - -13.31
+     - -822.3
+     - -2.01 / -1.83
+     - 2,897
+     - not run
+     - not measured
+     - place_retimed.rst
+   * - rtl-7c
+     - RTL ad5b701, two repair rounds
+     - place
+     - -0.583
+     - -3.4
+     - not run
+     - not run
+     - not run
+     - not measured
+     - place_retimed.rst
 
 From the clock tree on, clocks are propagated, hold is given at the slow and fast corners, and the
 route rows give the global-route estimate. The sign-off row is extracted, and its DRC column counts
