@@ -71,7 +71,7 @@ First review
      - serious
      - 100 um channel: 40 um halo on C's pin edge, 50 um of rows, 10 um on the R row's pinless
        edge.
-     - floorplan stage and ``scripts/check_floorplan.py``; capture register distance in the
+     - floorplan stage and ``scripts/check_floorplan.tcl``; capture register distance in the
        placement record; electrical check at sign-off
      - channel built and held by the floorplan check; capture distance and electrical check not yet run
    * - 7
@@ -151,7 +151,7 @@ First review
        46.6%).
      - minor
      - Both are stated and reported; the project's own check holds the 52%.
-     - floorplan stage report and ``scripts/check_floorplan.py``
+     - floorplan stage report and ``scripts/check_floorplan.tcl``
      - passed
    * - 19
      - Chain 7 cannot be balanced with chains 0 to 6, and s_axi_aclk in shift depends on the top

@@ -51,3 +51,8 @@ xprop:
 
 signoff-run: final
 	signoff run $(CONFIG) -j $(BACKEND_THREADS) --out build/signoff/full
+
+# ROUTED LAYOUT PICTURE
+.PHONY: route-image
+route-image: $(BACKEND_OUT)/final.gds
+	klayout -b -r flow/route_image.py -rd gds=$< -rd image=$(BACKEND_REPORTS)/6_final.png -rd width=1600 -rd height=1000
