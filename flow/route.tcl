@@ -160,6 +160,9 @@ if {$repair} {
 write_db $out_dir/5_1_grt.odb
 write_guides $out_dir/5_1_grt.guide
 timing_report $report_dir/5_1_grt_timing.txt
+# The report frees scan_en and test_mode on its way out; test_mode is held low again, or the gate
+# below reads the test-mode reset bypass against the functional 5 ns bound (-4.28 ns for -0.47 ns).
+set_case_analysis 0 [get_ports test_mode]
 
 # GATE
 # Detailed routing starts only with no overflow and setup within 5% of the period. ROUTE_ANYWAY=1
