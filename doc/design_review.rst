@@ -73,7 +73,9 @@ First review
        edge.
      - floorplan stage and ``scripts/check_floorplan.tcl``; capture register distance in the
        placement record; electrical check at sign-off
-     - channel built and held by the floorplan check; capture distance and electrical check not yet run
+     - channel built and held by the floorplan check (run rtl-8, ``runs/signoff_base.rst``); C's
+       write registers set down in it; capture distance not measured; electrical check not yet run
+       on the frozen RTL
    * - 7
      - The drop recurrence passed through the R update and took 42 cycles against the fixed 40.
      - moderate
@@ -100,7 +102,8 @@ First review
      - moderate
      - Macro clocks built at least 0.6 ns ahead and measured; remaining hold cells counted.
      - clock-tree run record; hold at slow and fast at sign-off
-     - not yet run
+     - every SRAM clocked 0.82 to 2.52 ns ahead at the slow corner, ``CLOCKS PASS`` (run rtl-8,
+       ``runs/signoff_base.rst``); hold at sign-off not yet run on the frozen RTL
    * - 11
      - A core reset at beat 1,000 of a 2,100-beat load made beat 1,001 a new header.
      - moderate

@@ -280,6 +280,36 @@ placement. Area is the placed design area, macros included.
      - not run
      - not measured
      - place_retimed.rst
+   * - rtl-8
+     - RTL d2d5c1d (frozen), flow 44ec022, six threads
+     - place
+     - -0.255
+     - -1.2
+     - not run
+     - not run
+     - not run
+     - 2,397,432
+     - signoff_base.rst
+   * - rtl-8-cts
+     - same as rtl-8
+     - cts
+     - -0.195
+     - -0.2
+     - +0.161 / +0.048
+     - not run
+     - not run
+     - 2,489,997
+     - signoff_base.rst
+   * - rtl-8-grt
+     - same as rtl-8
+     - global route, repaired; routed on request
+     - -0.467
+     - -0.6
+     - +0.140 / -0.084
+     - 0
+     - not run
+     - not measured
+     - signoff_base.rst
 
 From the clock tree on, clocks are propagated, hold is given at the slow and fast corners, and the
 route rows give the global-route estimate. The sign-off row is extracted, and its DRC column counts

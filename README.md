@@ -13,25 +13,29 @@ The picture is the current placement of the full RTL (run rtl-6b in `runs/README
 
 ## State
 
-The design is **not signed off**. The RTL is complete at full size, and the testbench passes every
-run but one: a single drop at q = n (n = 31 and 32) gives multipliers that differ from the model by
-one unit in the last place or more, so the drop sequencer is wrong in its longest rows. The flow
-runs through global placement with setup repair, but placed timing is still short of the 5% gate,
-so clock tree, routing and sign-off have not been run on the full design. Every open item is listed
-in `signoff/pending`.
+The design is **not signed off**. The RTL is complete at full size and frozen at commit d2d5c1d
+(`doc/plan.rst`, RTL freeze, with the outline it gives). The testbench passes all twelve runs, and
+coverage and mutants pass their bars. The frozen RTL has been taken from a clean checkout through
+placement, the clock tree and global routing (run rtl-8); its detailed routing had not finished when
+this state was written, so no layout of the frozen RTL has been judged by `signoff` yet. The only
+whole sign-off run so far is on the older rtl-4 trial (`runs/signoff_first_route.rst`). Every open
+item is listed in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Add-constraint iteration, n = 32, m = 96 | at most 6,000 cycles | 5,169 cycles | bench `test=workload`, RTL 6598166 |
-| Givens recurrence, one rotation to the next | at most 40 cycles | 38 cycles | bench `test=workload`, RTL 6598166 |
-| Results against the model, bit for bit | every case | every case but the two q = n drops | bench, RTL 6598166 |
-| Line and branch coverage | 90% | 96.8% lines, 95.3% branches, before the failing long-drop run was added | `signoff --only coverage`, last run before commit b5e9e92 |
-| Mutants caught | 85% of 30, 70% of 20 | 83% (25 of 30), 85% (17 of 20), before the failing long-drop run was added | `signoff --only mutants`, RTL 6598166 |
-| Cells at synthesis, without ABC buffers | 62,000 planned, 93,000 allowed | 60,926 | CI flow, RTL 6598166 (`runs/synth_cells.rst`) |
-| Start utilization, core less keep-out | 52% | 51.89% (47.39% over the whole core) | CI flow, RTL 6598166 |
-| Outline, long side east-west | about 1.6:1 | 2,716.80 x 1,701.00 um | CI flow, RTL 6598166 |
-| Placed setup slack, slow corner, before routing | at least -0.43 ns | -1.86 ns (TNS -245 ns) in run rtl-6b; -3.23 ns (TNS -397 ns) from a clean checkout of be95796 with 5 threads | RTL 6598166 (`runs/place_chains.rst`, `runs/ci_place.rst`) |
-| Setup and hold at 115 MHz, routed | 0 ns | not routed yet | |
+| Add-constraint iteration, n = 32, m = 96 | at most 6,000 cycles | 5,169 cycles | bench `test=workload`, RTL d2d5c1d |
+| Givens recurrence, one rotation to the next | at most 40 cycles | 38 cycles, every record of every run held to 40 | bench, RTL d2d5c1d |
+| Results against the model, bit for bit | every case | every case | bench, RTL d2d5c1d (`build/signoff/lead_test`) |
+| Bench time, twelve runs | 40 s | 41 s (35 to 45 s with the machine's load) | `runs/bench_time.rst` |
+| Line and branch coverage | 90% | 98.0% lines, 97.4% branches | `signoff --only coverage`, RTL d2d5c1d |
+| Mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30), 85% (17 of 20) | `signoff --only mutants`, RTL d2d5c1d |
+| Cells at synthesis, without ABC buffers | 62,000 planned, 93,000 allowed | 62,764 | flow, RTL d2d5c1d |
+| Start utilization, core less keep-out | 52% | 51.90% (47.47% over the whole core) | flow, RTL d2d5c1d |
+| Outline, long side east-west | about 1.6:1 | 2,736.00 x 1,712.34 um | flow, RTL d2d5c1d |
+| Placed setup slack, slow corner, before routing | at least -0.43 ns | -0.255 ns (TNS -1.2 ns) at six threads; -0.530 ns at five threads on the same netlist | run rtl-8, commit cfea6b7 (`runs/signoff_base.rst`) |
+| Setup slack after the clock tree, slow corner | | -0.195 ns (hold +0.161 / +0.048 ns at slow / fast) | run rtl-8 |
+| Setup at global route after repair | at least -0.43 ns to start detailed routing | -0.467 ns (hold -0.084 ns at fast), routed on request | run rtl-8 |
+| Setup and hold at 115 MHz, routed and extracted | 0 ns | not judged on the frozen RTL | |
 | Static IR drop per rail | 3% | not run | |
 
 ## Use
@@ -44,14 +48,22 @@ The test command, which CI runs, is
 
     make test
 
-It checks the FP32 model, runs the unit testbenches of the FP units, and runs `signoff` on the
-lock, the design description, the top-level testbench and its mutants. `make ci` adds the flow
-through global placement, `signoff run --early` on the placed database and the floorplan check.
-`make signoff` builds the whole base level to GDS and runs every sign-off check. It takes hours and
-runs outside CI.
+It checks the FP32 model and the generated cases, runs the unit testbenches of the FP units, and
+runs `signoff` on the lock, the design description, the top-level testbench, coverage and mutants.
+`make ci` (run as `make -j2 ci`, which took 24 minutes on a clean checkout of baf44f3) adds beside
+it the flow through global placement, `signoff run --early` on the placed database, the floorplan
+check and the check that the committed power sources match the grid.
 
-Make `build/` a link to a scratch folder before the first run. Every result is rebuilt from the
-committed files.
+`make signoff` builds the whole base level to GDS, runs every sign-off check and then the
+project's own checks: the floorplan targets, the clock trees (`scripts/check_clocks.tcl`, skew,
+insertion delay and the SRAM clock advance), the scan shift simulation through every chain on the
+final netlist, the four-state simulation, and the power sources. It runs outside CI. Its stages
+log their wall time and peak memory in `build/flow/logs`. `make eco` repairs a routed database on
+extracted wires; it is not yet part of the chain to the GDS (`runs/eco_trial.rst`).
+`make power-sources` writes the sign-off feed points from the grid after a floorplan change.
+
+The flow stages run at six threads, and results repeat only at the same count. Make `build/` a
+link to a scratch folder before the first run. Every result is rebuilt from the committed files.
 
 ## Layout of the repository
 
