@@ -9,7 +9,7 @@ interrupt. The block is laid out flat as `oolong_qp` in IHP SG13G2 at 115 MHz wi
 
 <img src="runs/place.png" width="480" alt="placed oolong_qp: C row north, V and R below it, H above the keep-out, J row south">
 
-The picture is the current placement of the full RTL (run rtl-6b in `runs/README.rst`).
+The picture is the placement of the frozen RTL (run rtl-8 in `runs/README.rst`).
 
 ## State
 
