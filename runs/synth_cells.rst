@@ -46,3 +46,13 @@ phases of the phase table in the algorithm chapter. By that table (an estimate, 
 iteration would grow from the measured 5,169 cycles to about 9,000 against the specification's
 6,000, so no lane count brings the design near 31,000 cells while meeting the throughput bound. The
 specification's limit of 62,000 planned cells, with 1.5 times that allowed at synthesis, holds.
+
+Frozen RTL
+----------
+
+The flow's synthesis of the frozen RTL (d2d5c1d, run rtl-8) gives 62,764 cells without ABC buffers
+(859,998 um2), 130,278 with them. The units measured alone after their retiming, with the same
+Yosys and ABC steps as above, were ``qp_fma`` 7,565 each, ``qp_scan`` 14,912, ``qp_divsqrt`` 3,694,
+``qp_result`` 836, ``qp_host_regs`` 862 and each 512x64 wrapper 173 (RTL 1f62bef), and ``qp_seq``
+with the register file 20,510 (RTL 259693e, before the merge of its timing rework). ``LANES`` stays
+at 2. The total is 1.2% over the planned 62,000 and well inside the 93,000 allowed at synthesis.
