@@ -7,18 +7,21 @@ unit, a constraint scan and a sequencer that keeps both factors current with Giv
 host sees an AXI4-Lite register slave, a 64-bit load stream, a 64-bit result stream and one
 interrupt. The block is laid out flat as `oolong_qp` in IHP SG13G2 at 115 MHz with nine kit SRAMs.
 
-<img src="runs/place.png" width="480" alt="placed oolong_qp: C row north, V and R below it, H above the keep-out, J row south">
+<img src="runs/route.png" width="480" alt="routed oolong_qp: C row north, V and R below it, H above the keep-out, J row south">
 
-The picture is the placement of the frozen RTL (run rtl-8 in `runs/README.rst`).
+The picture is the routed layout of the frozen RTL (run rtl-8 in `runs/README.rst`), Metal2 to
+TopMetal1; `runs/place.png` is its placement.
 
 ## State
 
 The design is **not signed off**. The RTL is complete at full size and frozen at commit d2d5c1d
 (`doc/plan.rst`, RTL freeze, with the outline it gives). The testbench passes all twelve runs, and
-coverage and mutants pass their bars. The frozen RTL has been taken from a clean checkout through
-placement, the clock tree and global routing (run rtl-8); its detailed routing had not finished when
-this state was written, so no layout of the frozen RTL has been judged by `signoff` yet. The only
-whole sign-off run so far is on the older rtl-4 trial (`runs/signoff_first_route.rst`). Every open
+coverage and mutants pass their bars. The frozen RTL has been taken from a clean checkout to GDS
+(run rtl-8) and judged by `signoff` in both modes: the layout routes clean with no antenna
+violation, and placement, grid, macros, crossings, equivalence, gate-level simulation,
+clocks, power, IR, DRC and LVS pass, but extracted setup (-3.68 ns), recovery, a few hold paths and slew and
+capacitance on long nets fail, the RTL comparison differs on 216 registers, and the scan shift simulation misses 111 bits, because the extracted long wires are far heavier than the flow's
+estimates and nothing is yet repaired on extracted wires (`runs/signoff_base.rst`). Every open
 item is listed in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
@@ -35,8 +38,10 @@ item is listed in `signoff/pending`.
 | Placed setup slack, slow corner, before routing | at least -0.43 ns | -0.255 ns (TNS -1.2 ns) at six threads; -0.530 ns at five threads on the same netlist | run rtl-8, commit cfea6b7 (`runs/signoff_base.rst`) |
 | Setup slack after the clock tree, slow corner | | -0.195 ns (hold +0.161 / +0.048 ns at slow / fast) | run rtl-8 |
 | Setup at global route after repair | at least -0.43 ns to start detailed routing | -0.467 ns (hold -0.084 ns at fast), routed on request | run rtl-8 |
-| Setup and hold at 115 MHz, routed and extracted | 0 ns | not judged on the frozen RTL | |
-| Static IR drop per rail | 3% | not run | |
+| Setup at 115 MHz, routed and extracted, slow corner | 0 ns | -3.684 ns (790 of 15,515 endpoints), recovery -0.447 ns | sign-off of run rtl-8 |
+| Hold, routed and extracted, fast corner | 0 ns | -0.074 ns (3 endpoints) | sign-off of run rtl-8 |
+| Routing, DRC markers from the router, antenna | 0 | 0, 0 | run rtl-8 |
+| Static IR drop per rail | 3% | 0.160% VDD, 0.095% VSS | sign-off of run rtl-8 |
 
 ## Use
 
