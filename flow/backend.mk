@@ -26,15 +26,17 @@ $(BACKEND_OUT)/4_cts.odb: $(BACKEND_OUT)/3_place.odb flow/cts.tcl flow/setup.tcl
 $(BACKEND_OUT)/5_route.odb: $(BACKEND_OUT)/4_cts.odb flow/route.tcl
 	$(call backend_stage,route)
 
-# Setup and hold repair on the routed database with extracted wires, as a separate stage. It is
-# not yet part of the chain to the GDS.
+# Electrical, setup and hold repair on the routed database, judged on extracted wires.
 eco: $(BACKEND_OUT)/5_2_eco.odb
 
-$(BACKEND_OUT)/5_2_eco.odb: $(BACKEND_OUT)/5_route.odb flow/eco.tcl
+$(BACKEND_OUT)/5_2_eco_placed.odb: $(BACKEND_OUT)/5_route.odb flow/eco.tcl flow/eco_common.tcl flow/wire_rc.tcl
 	$(call backend_stage,eco)
 
+$(BACKEND_OUT)/5_2_eco.odb: $(BACKEND_OUT)/5_2_eco_placed.odb flow/eco_route.tcl flow/eco_common.tcl
+	$(call backend_stage,eco_route)
+
 $(BACKEND_OUT)/final.gds: $(BACKEND_OUT)/final.odb
-$(BACKEND_OUT)/final.odb: $(BACKEND_OUT)/5_route.odb flow/finish.tcl
+$(BACKEND_OUT)/final.odb: $(BACKEND_OUT)/5_2_eco.odb flow/finish.tcl
 	$(call backend_stage,finish)
 
 # CHECKS OF OUR OWN

@@ -1,106 +1,64 @@
+# ECO ON THE ROUTED DATABASE
+# Slew, capacitance, setup and hold are repaired on the routed database, judged on wires extracted
+# as sign-off extracts them. The stages before this one estimate wires at the platform's figures,
+# and long routed nets here extract at 1.3 to 2.3 times those (runs/eco_base.rst).
 set input_db 5_route.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
 set_thread_count $::env(BACKEND_THREADS)
 set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# test_mode is held low, as in every repair: its reset bypass is timed in shift only.
 set_case_analysis 0 [get_ports test_mode]
 set_propagated_clock [all_clocks]
 
-# EXTRACTED WIRES
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $report_dir/5_2_eco_before.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $report_dir/5_2_eco_before.spef
-}
+source $::env(FLOW_DIR)/eco_common.tcl
 
-proc report_slack {label} {
-  set_case_analysis 0 [get_ports scan_en]
-  set setup [sta::worst_slack -max -corner slow]
-  unset_case_analysis [get_ports scan_en]
-  set hold_slow [sta::worst_slack -min -corner slow]
-  set hold_fast [sta::worst_slack -min -corner fast]
-  set line [format "%-8s setup slow %7.3f ns, hold slow %7.3f ns, hold fast %7.3f ns" $label $setup $hold_slow $hold_fast]
-  puts "eco: $line"
-  puts $::summary $line
-}
 set summary [open $report_dir/5_2_eco.txt w]
-report_slack "routed"
+extract $report_dir/5_2_eco_before.spef
+report_slack "routed, extracted"
 
-# Every cell's master and place, to find the nets that the repair touches.
+# Every cell's master and place, to count what the repair changes.
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
 # REPAIR
-# Setup is repaired in the functional mode and hold with scan_en free, on the extracted wires,
-# with sizing first so that few new cells need a place.
-global_route -start_incremental
+# Extracted wires stand for every net, and a net that the repair splits or moves is estimated from
+# placement with the calibration in flow/wire_rc.tcl. The global router stays out of the repair:
+# its estimate fails on some routed pins (RSZ-0074) and its incremental mode on others (GRT-0703).
+source $::env(FLOW_DIR)/wire_rc.tcl
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $report_dir/5_2_eco_before.spef
+}
+report_slack "routed, extracted again"
+# Slew and capacitance first, with margin for the estimate, then setup in the functional mode,
+# then hold with scan_en free (the shift paths' hold misses at the fast corner).
+repair_design -slew_margin 15 -cap_margin 15
+report_slack "electrical repair"
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100 -max_utilization 70
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 75
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.02 -max_utilization 70
+report_slack "setup repair"
+repair_timing -hold -hold_margin 0.05 -max_utilization 75
+report_slack "hold repair"
 detailed_placement
 check_placement
+# New buffers have their supply pins joined here; left open, each overlaps the rails as a short.
+global_connect
+report_slack "placed"
 
-# Wires of every net on a new, resized or moved cell are taken up, so that the router draws them
-# again to the pins as they now are.
-set touched {}
+# CHANGES
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[info exists before($name)] && $before($name) eq $now} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
+  if {![info exists before($name)] || $before($name) ne $now} {
+    incr changed
   }
 }
-# The detailed router also refuses the existing wires of nets on the block's pins, which it reads
-# back as non-orthogonal where they jog onto an off-track pin (DRT-1010); those are drawn again too.
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net ne "NULL" && ![$net isSpecial]} {
-    dict set touched [$net getName] $net
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets routed again"
-puts $summary "nets routed again [dict size $touched]"
-global_route -end_incremental
-
-# ROUTE
-detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1
-global_connect
-
-set markers 0
-if {[file exists $report_dir/5_2_eco_drc.rpt]} {
-  set in [open $report_dir/5_2_eco_drc.rpt]
-  while {[gets $in line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr markers
-    }
-  }
-  close $in
-}
-puts $summary "detailed route violations $markers"
-puts $summary "antenna violations [check_antennas -report_file $report_dir/5_2_eco_antenna.log]"
-
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $report_dir/5_2_eco_after.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $report_dir/5_2_eco_after.spef
-}
-report_slack "eco"
+puts "eco: $changed cells new, resized or moved"
+puts $summary "cells new, resized or moved $changed"
+write_db $out_dir/5_2_eco_placed.odb
 close $summary
-
-write_db $out_dir/5_2_eco.odb

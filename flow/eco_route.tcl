@@ -1,0 +1,68 @@
+# ECO ROUTING
+# The repaired database is routed again, with antenna repair, and judged on extracted wires.
+set input_db 5_2_eco_placed.odb
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/setup.tcl
+set_thread_count $::env(BACKEND_THREADS)
+set block [ord::get_db_block]
+set_case_analysis 0 [get_ports test_mode]
+set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/eco_common.tcl
+set summary [open $report_dir/5_2_eco.txt a]
+
+# WIRES TAKEN UP
+# Every signal wire is taken up and the whole layout routed again on a fresh global route. Routing
+# only the nets that the repair changed, around the wires of the rest, left the detailed router
+# with 843,327 violations at 80% of its first pass, against 16,644 for a full route
+# (runs/eco_base.rst). The router also reads a jog onto an off-track pin in an existing wire as a
+# non-orthogonal segment and stops (DRT-1010).
+set taken 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr taken
+  }
+}
+puts "eco: $taken signal wires taken up"
+puts $summary "signal wires taken up $taken"
+
+# Supply pins of every cell, the repair's buffers among them.
+global_connect
+
+# GLOBAL ROUTE
+# Same settings as the route stage (three minutes).
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+global_route -congestion_iterations 50 -allow_congestion
+
+# ROUTE
+detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# Rerouted long nets can break the antenna rule again: diodes and a further route, at most twice.
+for {set round 0} {$round < 2 && [check_antennas -report_file $report_dir/5_2_eco_antenna_$round.log] > 0} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  global_connect
+  detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+global_connect
+
+set markers 0
+if {[file exists $report_dir/5_2_eco_drc.rpt]} {
+  set in [open $report_dir/5_2_eco_drc.rpt]
+  while {[gets $in line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $in
+}
+puts $summary "detailed route violations $markers"
+puts $summary "antenna violations [check_antennas -report_file $report_dir/5_2_eco_antenna.log]"
+
+extract $report_dir/5_2_eco_after.spef
+report_slack "eco, extracted"
+close $summary
+
+write_db $out_dir/5_2_eco.odb

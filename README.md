@@ -63,8 +63,9 @@ check and the check that the committed power sources match the grid.
 project's own checks: the floorplan targets, the clock trees (`scripts/check_clocks.tcl`, skew,
 insertion delay and the SRAM clock advance), the scan shift simulation through every chain on the
 final netlist, the four-state simulation, and the power sources. It runs outside CI. Its stages
-log their wall time and peak memory in `build/flow/logs`. `make eco` repairs a routed database on
-extracted wires; it is not yet part of the chain to the GDS (`runs/eco_trial.rst`).
+log their wall time and peak memory in `build/flow/logs`. Between routing and the finish, `make eco`
+repairs slew, capacitance, setup and hold on the routed database, judged on wires extracted as
+sign-off extracts them, and routes the result again (`runs/eco_base.rst`).
 `make power-sources` writes the sign-off feed points from the grid after a floorplan change.
 
 The flow stages run at six threads, and results repeat only at the same count. Make `build/` a
