@@ -15,6 +15,7 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/eco_common.tcl
 
 set summary [open $report_dir/5_2_eco.txt w]
+# Extraction drops the router's patches; the routing stage draws every wire again anyway.
 extract $report_dir/5_2_eco_before.spef
 report_slack "routed, extracted"
 

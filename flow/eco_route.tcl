@@ -61,8 +61,9 @@ if {[file exists $report_dir/5_2_eco_drc.rpt]} {
 puts $summary "detailed route violations $markers"
 puts $summary "antenna violations [check_antennas -report_file $report_dir/5_2_eco_antenna.log]"
 
+# The database is written before extraction, which drops the router's patches: written after it,
+# run rtl-8-eco lost them and failed 19,592 minimum-area rules at sign-off.
+write_db $out_dir/5_2_eco.odb
 extract $report_dir/5_2_eco_after.spef
 report_slack "eco, extracted"
 close $summary
-
-write_db $out_dir/5_2_eco.odb

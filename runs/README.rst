@@ -310,6 +310,56 @@ placement. Area is the placed design area, macros included.
      - not run
      - not measured
      - signoff_base.rst
+   * - rtl-8-signoff
+     - same as rtl-8, routed and extracted
+     - sign-off
+     - -3.684
+     - -423.6
+     - -0.074 at fast
+     - 0
+     - 0
+     - not measured
+     - signoff_base.rst
+   * - rtl-8-eco-a
+     - rtl-8's routed database, ECO stage, changed and pin nets routed again
+     - ECO route (DRT-1010)
+     - -3.684 before
+     - -440.5 before
+     - -0.153 at fast before
+     -
+     -
+     -
+     - eco_base.rst
+   * - rtl-8-eco-b
+     - same, 2,276 jogged nets taken up as well
+     - ECO route stopped (843,327 violations in the first pass)
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_base.rst
+   * - rtl-8-eco
+     - same, every wire routed again
+     - sign-off without drc
+     - -1.309
+     - -22.8
+     - -0.028 at fast
+     - 0
+     - router 0; deck not finished
+     - 2,516,607
+     - eco_base.rst
+   * - cal-1
+     - RTL d2d5c1d, flow 5d5246b with calibrated wires
+     - route, extracted
+     - -1.078
+     - -11.3
+     - -0.018 at fast
+     - 0
+     - 3
+     - not measured
+     - wire_calibration.rst
 
 From the clock tree on, clocks are propagated, hold is given at the slow and fast corners, and the
 route rows give the global-route estimate. The sign-off row is extracted, and its DRC column counts

@@ -1,0 +1,71 @@
+Run cal-1: the whole flow on calibrated wires
+=============================================
+
+An experiment on the frozen RTL (d2d5c1d, the synthesized netlist of run rtl-8) with the flow of
+commit 5d5246b and one change, in ``flow/setup.tcl`` after ``setRC.tcl``, from the measurements of
+``eco_base.rst``: routing-layer capacitance (the global-route estimate) scaled by 1.5 and signal
+wire capacitance (the placement estimate) by 1.3. Flow stages at six threads, clock tree and
+routing at eight, under a lowered priority beside other runs. The change is not committed: the
+layout signed off in this state of the project is rtl-8 with the ECO stage, and the committed flow
+must rebuild it.
+
+::
+
+   # Calibration to extraction
+   set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance [expr {1.69121E-04 * 1.5}]
+   set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance [expr {1.82832E-04 * 1.5}]
+   set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance [expr {1.66454E-04 * 1.5}]
+   set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance [expr {8.57431E-05 * 1.5}]
+   set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * 1.3}]
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - rtl-8 (platform wires)
+     - cal-1 (calibrated wires)
+   * - place, setup at slow after legalization
+     - -0.255 ns, TNS -1.2 ns
+     - -0.363 ns, TNS -3.9 ns (round 1 -0.606, round 2 -0.251 before legalization)
+   * - cts, setup; hold slow / fast
+     - -0.195 ns; +0.161 / +0.048 ns
+     - -0.741 ns, TNS -4.2 ns; +0.241 / +0.051 ns
+   * - global route before repair
+     - -1.399 ns, TNS -175.7 ns
+     - -3.226 ns, TNS -1,461.1 ns
+   * - global route after repair; hold fast
+     - -0.467 ns, TNS -0.6 ns; -0.084 ns
+     - -0.575 ns, TNS -15.9 ns; -0.074 ns
+   * - detailed route
+     - 0 violations after 8 passes
+     - 3 violations left (2 after 60 passes, then antenna rounds)
+   * - route stage wall
+     - 5,439 s
+     - 8,002 s (shared machine)
+   * - extracted as sign-off, setup at slow
+     - -3.684 ns, TNS -440.5 ns
+     - -1.078 ns, TNS -11.3 ns
+   * - extracted, hold at slow / fast (``scan_en`` free)
+     - +0.024 / -0.153 ns
+     - +0.117 / -0.018 ns
+   * - extracted, slew / capacitance pins over the limits
+     - 394 / 104
+     - 23 / 18
+
+The extracted figures come from ``flow/eco_common.tcl``'s extraction (the ECO stage's, which
+reproduced sign-off's -3.684 ns on rtl-8). Estimating the wires as they extract cuts the extracted
+setup miss from 3.68 ns to 1.08 ns and the electrical misses by nearly twenty times before any ECO:
+repair and placement see the long nets' real load. The global route now reads close to extraction
+(-0.575 ns after repair against -1.078 ns extracted), where it read 3.2 ns optimistic before.
+
+The ECO stage on this run's routed database (four threads) read, before routing again::
+
+   eco: routed, extracted      setup slow  -1.078 ns TNS   -11.311 ns, hold slow   0.117 ns, hold fast  -0.018 ns, slew pins 23, cap pins 18
+   eco: electrical repair      setup slow  -1.007 ns TNS    -8.347 ns, hold slow   0.117 ns, hold fast  -0.018 ns, slew pins 4, cap pins 4
+   eco: setup repair           setup slow  -0.308 ns TNS    -0.510 ns, hold slow   0.117 ns, hold fast  -0.018 ns, slew pins 4, cap pins 4
+   eco: hold repair            setup slow  -0.308 ns TNS    -0.510 ns, hold slow   0.191 ns, hold fast   0.053 ns, slew pins 4, cap pins 4
+   eco: 531 cells new, resized or moved
+
+Not done in this record: its routing (not finished when this was written), extraction after it,
+and sign-off. Adopting the change means a new flow
+run from placement on, then the ECO and sign-off.

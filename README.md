@@ -17,12 +17,17 @@ TopMetal1; `runs/place.png` is its placement.
 The design is **not signed off**. The RTL is complete at full size and frozen at commit d2d5c1d
 (`doc/plan.rst`, RTL freeze, with the outline it gives). The testbench passes all twelve runs, and
 coverage and mutants pass their bars. The frozen RTL has been taken from a clean checkout to GDS
-(run rtl-8) and judged by `signoff` in both modes: the layout routes clean with no antenna
-violation, and placement, grid, macros, crossings, equivalence, gate-level simulation,
-clocks, power, IR, DRC and LVS pass, but extracted setup (-3.68 ns), recovery, a few hold paths and slew and
-capacitance on long nets fail, the RTL comparison differs on 216 registers, and the scan shift simulation misses 111 bits, because the extracted long wires are far heavier than the flow's
-estimates and nothing is yet repaired on extracted wires (`runs/signoff_base.rst`). Every open
-item is listed in `signoff/pending`.
+(run rtl-8, `runs/signoff_base.rst`) and judged by `signoff` in both modes; its extracted setup
+missed by 3.68 ns because the long routed wires are far heavier than the flow's estimates. The
+ECO stage now repairs on extracted wires and routes again (run rtl-8-eco, `runs/eco_base.rst`):
+setup -1.31 ns on 98 endpoints, hold -0.028 ns on one, 49 slew and 31 capacitance pins over, LVS,
+IR, power, clocks, crossings, equivalence and gate-level simulation pass; that layout lost the
+router's patches (minimum-area markers, since corrected in the stage) and kept three antenna
+nets. The whole flow on wires calibrated to extraction reached -1.08 ns before any ECO
+(`runs/wire_calibration.rst`, not yet adopted). The RTL comparison's differences are traced to
+register merges in synthesis, none reachable (`runs/rtl_compare.rst`), and the scan shift
+simulation still misses 111 bits on chain 0, the same on both layouts. Every open item is listed
+in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,10 +43,11 @@ item is listed in `signoff/pending`.
 | Placed setup slack, slow corner, before routing | at least -0.43 ns | -0.255 ns (TNS -1.2 ns) at six threads; -0.530 ns at five threads on the same netlist | run rtl-8, commit cfea6b7 (`runs/signoff_base.rst`) |
 | Setup slack after the clock tree, slow corner | | -0.195 ns (hold +0.161 / +0.048 ns at slow / fast) | run rtl-8 |
 | Setup at global route after repair | at least -0.43 ns to start detailed routing | -0.467 ns (hold -0.084 ns at fast), routed on request | run rtl-8 |
-| Setup at 115 MHz, routed and extracted, slow corner | 0 ns | -3.684 ns (790 of 15,515 endpoints), recovery -0.447 ns | sign-off of run rtl-8 |
-| Hold, routed and extracted, fast corner | 0 ns | -0.074 ns (3 endpoints) | sign-off of run rtl-8 |
-| Routing, DRC markers from the router, antenna | 0 | 0, 0 | run rtl-8 |
-| Static IR drop per rail | 3% | 0.160% VDD, 0.095% VSS | sign-off of run rtl-8 |
+| Setup at 115 MHz, routed and extracted, slow corner | 0 ns | -1.309 ns (98 of 15,515 endpoints, TNS -22.8 ns), recovery met; rtl-8 before the ECO -3.684 ns | sign-off of run rtl-8-eco, commit b7486c9 |
+| Hold, routed and extracted, fast corner | 0 ns | -0.028 ns (1 endpoint); rtl-8 -0.074 ns (3) | sign-off of run rtl-8-eco |
+| Slew and capacitance limits | 0 pins over | 49 slew, 31 capacitance pins at slow; rtl-8 394 and 101 | sign-off of run rtl-8-eco |
+| Routing, DRC markers from the router, antenna | 0 | router 0; sign-off routing 19,603 markers (patches lost), 3 antenna nets; rtl-8 0, 0 | run rtl-8-eco |
+| Static IR drop per rail | 3% | 0.147% (rtl-8: 0.160% VDD, 0.095% VSS) | sign-off of run rtl-8-eco |
 
 ## Use
 
