@@ -75,7 +75,9 @@ First review
        placement record; electrical check at sign-off
      - channel built and held by the floorplan check (run rtl-8, ``runs/signoff_base.rst``); C's
        write registers set down in it; capture distance not measured; the electrical check of
-       rtl-8 fails on 101 pins over 300 fF, the worst on C's capture registers; open
+       rtl-8 fails on 101 pins over 300 fF, the worst on C's capture registers, and after the
+       ECO (run rtl-8-eco, ``runs/eco_base.rst``) on 31, the worst still a C capture register at
+       463 fF; open
    * - 7
      - The drop recurrence passed through the R update and took 42 cycles against the fixed 40.
      - moderate
@@ -104,7 +106,7 @@ First review
      - clock-tree run record; hold at slow and fast at sign-off
      - every SRAM clocked 0.82 to 2.52 ns ahead at the slow corner, ``CLOCKS PASS`` (run rtl-8,
        ``runs/signoff_base.rst``); hold at sign-off of rtl-8 misses by up to 0.074 ns at fast on 3
-       endpoints; open
+       endpoints, and after the ECO (run rtl-8-eco) by 0.028 ns on one AXI read-data path; open
    * - 11
      - A core reset at beat 1,000 of a 2,100-beat load made beat 1,001 a new header.
      - moderate
@@ -150,7 +152,9 @@ First review
      - Capture registers within about 100 um; macro clock slew at most 0.2 ns.
      - read-path slack at sign-off
      - sign-off of rtl-8 fails setup by up to 3.68 ns, and C's capture registers drive their read
-       data out of the channel at up to 631 fF (``runs/signoff_base.rst``); open
+       data out of the channel at up to 631 fF (``runs/signoff_base.rst``); after the ECO (run
+       rtl-8-eco, ``runs/eco_base.rst``) setup misses by 1.31 ns on a sequencer path and the
+       worst C read net carries 463 fF; open
    * - 18
      - The plan's utilization formula differs from sign-off's utilisation_pct (52.0% against
        46.6%).
