@@ -15,7 +15,6 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/eco_common.tcl
 
 set summary [open $report_dir/5_2_eco.txt w]
-# Extraction drops the router's patches; the routing stage draws every wire again anyway.
 extract $report_dir/5_2_eco_before.spef
 report_slack "routed, extracted"
 
@@ -31,7 +30,7 @@ foreach inst [$block getInsts] {
 source $::env(FLOW_DIR)/wire_rc.tcl
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner $report_dir/5_2_eco_before.spef
+  read_spef -corner $corner $report_dir/5_2_eco_before_$corner.spef
 }
 report_slack "routed, extracted again"
 # Slew and capacitance first, with margin for the estimate, then setup in the functional mode,

@@ -12,11 +12,13 @@ proc extract {spef} {
   }
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
   write_spef $spef
-  # Sign-off's SPEF states its capacitance in units of 1.12 pF, 12% over OpenRCX's figure; the
-  # same unit here keeps the ECO's slack equal to sign-off's.
-  exec sed -i {s/^\*C_UNIT 1 PF$/*C_UNIT 1.12 PF/} $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+  # Sign-off's SPEF states its capacitance in units of 1.12 pF at the slow corner and 0.88 pF at
+  # the fast one, 12% either side of OpenRCX's figure; the same units here keep the ECO's slack
+  # equal to sign-off's at both corners.
+  foreach {corner unit} {slow 1.12 fast 0.88} {
+    set copy [file rootname $spef]_$corner.spef
+    exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $unit PF/" $spef > $copy
+    read_spef -corner $corner $copy
   }
 }
 define_process_corner -ext_model_index 0 X

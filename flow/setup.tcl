@@ -35,3 +35,15 @@ source $platform/setRC.tcl
 if {![info exists input_netlist]} {
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 }
+# Routed nets extract at about 1.5 times the global route's layer figures and 1.3 times the
+# placement estimate (runs/wire_calibration.rst), so every stage estimates with those factors and
+# repairs against wires close to the extracted ones.
+foreach {layer resistance capacitance} {
+  Metal2 2.53519E-03 1.69121E-04
+  Metal3 1.54329E-03 1.82832E-04
+  Metal4 6.31424E-04 1.66454E-04
+  Metal5 6.84051E-04 8.57431E-05
+} {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * 1.5}]
+}
+set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * 1.3}]
