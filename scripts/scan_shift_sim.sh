@@ -34,8 +34,16 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {\$routed} {
+  # Extracted as sign-off extracts the fast corner: the LEF's resistance per cut, and capacitance
+  # in units of 0.88 pF. The SPEF is read back, so that every cell delay sees its extracted load.
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer \$layer] setResistance \$ohms
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file \$platform/IHP_rcx_patterns.rules
+  write_spef $out/final.spef
+  exec sed -i {s/^\*C_UNIT 1 PF\$/*C_UNIT 0.88 PF/} $out/final.spef
+  read_spef $out/final.spef
 } else {
   estimate_parasitics -placement
 }
@@ -44,10 +52,12 @@ TCL
 openroad -exit -no_splash "$out/sdf.tcl" >"$out/sdf.log" 2>&1 || { tail -20 "$out/sdf.log"; echo "SCAN FAIL no delays"; exit 1; }
 
 # Icarus reads every dot in an SDF instance name as a level of hierarchy, so the simulated copy of
-# the netlist gives each cell a plain name, and the SDF follows. It also rejects the Liberty
-# conditions and reads no INTERCONNECT of such names, so wire delays (tens of ps here),
-# conditional arcs and timing checks are left out, and each cell keeps its unconditional paths.
-# The SRAMs' bus pins are beyond its SDF reader too, and no scan path passes through a macro.
+# the netlist gives each cell a plain name, and the SDF follows. Its SDF reader takes IOPATH only
+# ("INTERCONNECT not supported"), so each wire delay becomes a delayed copy of the net in front of
+# the cell input that it reaches (assign #(rise, fall)); left out, the wires' tens of ps on the
+# clock trees put flops out of order and lost bits in shift. Liberty conditions are also beyond
+# it, so conditional arcs and timing checks are left out, and each cell keeps its unconditional
+# paths. The SRAMs' bus pins are beyond its SDF reader too, and no scan path passes through a macro.
 python3 - "$netlist" "$out/final.sdf" "$out/netlist.v" "$out/cells.sdf" <<'PY'
 import re
 import sys
@@ -56,14 +66,66 @@ source, sdf, netlist_out, sdf_out = sys.argv[1:]
 names = {}
 declaration = re.compile(r"^(\s*)(sg13g2_\w+|RM_\w+)\s+(\\\S+|[\w$\[\]]+)\s*\(")
 
+# WIRE DELAYS
+# Each INTERCONNECT gives the delay from a net's driver to one cell input, rise and fall.
+unescape = re.compile(r"\\(.)")
+interconnect = re.compile(r"^\s*\(INTERCONNECT\s+(\S+)\s+(\S+)\s+\(([^()]*)\)(?:\s+\(([^()]*)\))?\)\s*$")
+wire_delay = {}
+for line in open(sdf):
+    match = interconnect.match(line)
+    if not match:
+        if "(INTERCONNECT" in line:
+            sys.exit(f"SCAN FAIL unparsed SDF line: {line.strip()}")
+        continue
+    target = match.group(2)
+    split = max(index for index, char in enumerate(target) if char == "/" and target[index - 1] != "\\") \
+        if re.search(r"(?<!\\)/", target) else -1
+    if split < 0:
+        continue  # a top-level port: no cell input to delay
+    instance, pin = unescape.sub(r"\1", target[:split]), target[split + 1:]
+    if "[" in pin:
+        continue  # an SRAM's bus pin, beyond the SDF reader as above
+    # One triple stands for both edges.
+    rise, fall = (float(triple.split(":")[1] or 0) if triple else 0.0
+                  for triple in (match.group(3), match.group(4) if match.group(4) is not None else match.group(3)))
+    if rise > 0 or fall > 0:
+        wire_delay[(instance, pin)] = (rise, fall)
+
 def rename(match):
     name = match.group(3).lstrip("\\")
     names[name] = f"cell_{len(names)}"
     return f"{match.group(1)}{match.group(2)} {names[name]} ("
 
+pin_connection = re.compile(r"\.(\w+)\((\\\S+ |[^()\s]+)\)")
+lines = open(source).read().split("\n")
+first_cell = next(index for index, line in enumerate(lines) if declaration.match(line))
+delayed = []
+current = None
+for index in range(first_cell, len(lines)):
+    match = declaration.match(lines[index])
+    if match:
+        current = match.group(3).lstrip("\\")
+        lines[index] = declaration.sub(rename, lines[index], count=1)
+    if current is None:
+        continue
+
+    def delay(connection, instance=current):
+        pin, net = connection.group(1), connection.group(2)
+        if (instance, pin) not in wire_delay:
+            return connection.group(0)
+        rise, fall = wire_delay.pop((instance, pin))
+        delayed.append(f" wire wire_delay_{len(delayed)};\n assign #({rise:.3f}, {fall:.3f}) wire_delay_{len(delayed)} = {net};")
+        return f".{pin}(wire_delay_{len(delayed) - 1})"
+
+    lines[index] = pin_connection.sub(delay, lines[index])
+    if lines[index].rstrip().endswith(");"):
+        current = None
+if wire_delay:
+    sys.exit(f"SCAN FAIL {len(wire_delay)} wire delays found no cell pin, for example {next(iter(wire_delay))}")
+lines[first_cell:first_cell] = delayed
 with open(netlist_out, "w") as out:
-    for line in open(source):
-        out.write(declaration.sub(rename, line, count=1))
+    out.write("\n".join(lines))
+print(f"scan: {len(delayed)} wire delays in front of cell inputs")
 
 kept = []
 depth = 0
