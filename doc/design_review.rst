@@ -64,7 +64,7 @@ First review
        synchronized reset.
      - the reset runs of row 4 with the edge before, on and after each clock edge; the crossing
        check of sign-off
-     - bench passed; crossing check not yet run
+     - bench passed; crossing check of sign-off passed (run cal-1-eco, 4 of 4 items)
    * - 6
      - An 80 um channel between stacked rows with 40 um halos on both sides left no rows, so C's
        read nets would run 340 to 690 um.
@@ -75,9 +75,9 @@ First review
        placement record; electrical check at sign-off
      - channel built and held by the floorplan check (run rtl-8, ``runs/signoff_base.rst``); C's
        write registers set down in it; capture distance not measured; the electrical check of
-       rtl-8 fails on 101 pins over 300 fF, the worst on C's capture registers, and after the
-       ECO (run rtl-8-eco, ``runs/eco_base.rst``) on 31, the worst still a C capture register at
-       463 fF; open
+       rtl-8 fails on 101 pins over 300 fF, the worst on C's capture registers, and on the
+       calibrated flow with the ECO (run cal-1-eco, ``runs/wire_calibration.rst``) on 13, the
+       worst still a C capture register at 529 fF; open
    * - 7
      - The drop recurrence passed through the R update and took 42 cycles against the fixed 40.
      - moderate
@@ -106,7 +106,8 @@ First review
      - clock-tree run record; hold at slow and fast at sign-off
      - every SRAM clocked 0.82 to 2.52 ns ahead at the slow corner, ``CLOCKS PASS`` (run rtl-8,
        ``runs/signoff_base.rst``); hold at sign-off of rtl-8 misses by up to 0.074 ns at fast on 3
-       endpoints, and after the ECO (run rtl-8-eco) by 0.028 ns on one AXI read-data path; open
+       endpoints, and in run cal-1-eco by 0.043 ns on 5 endpoints, C1's write address registers
+       to its macro; open
    * - 11
      - A core reset at beat 1,000 of a 2,100-beat load made beat 1,001 a new header.
      - moderate
@@ -152,9 +153,9 @@ First review
      - Capture registers within about 100 um; macro clock slew at most 0.2 ns.
      - read-path slack at sign-off
      - sign-off of rtl-8 fails setup by up to 3.68 ns, and C's capture registers drive their read
-       data out of the channel at up to 631 fF (``runs/signoff_base.rst``); after the ECO (run
-       rtl-8-eco, ``runs/eco_base.rst``) setup misses by 1.31 ns on a sequencer path and the
-       worst C read net carries 463 fF; open
+       data out of the channel at up to 631 fF (``runs/signoff_base.rst``); in run cal-1-eco
+       (``runs/wire_calibration.rst``) setup misses by 0.915 ns on a sequencer path and the
+       worst C read net carries 529 fF; open
    * - 18
      - The plan's utilization formula differs from sign-off's utilisation_pct (52.0% against
        46.6%).
@@ -169,7 +170,8 @@ First review
      - Chains 0 to 6 balanced; the integration notes require s_axi_aclk at 25 MHz in phase with
        clk in shift.
      - scan shift simulation of every chain
-     - not yet run
+     - passed on run cal-1-eco (all eight chains, 7,456 flops, chain 7 alone on s_axi_aclk;
+       ``runs/scan_shift.rst``)
 
 Second review
 -------------
@@ -209,7 +211,7 @@ Second review
      - Assertion is synchronized too, by two ordinary flops in each domain, and only their output
        is used or sent across.
      - reset runs of row 4; crossing check of sign-off
-     - bench passed; crossing check not yet run
+     - bench passed; crossing check of sign-off passed (run cal-1-eco, 4 of 4 items)
    * - R4
      - With s_axi_aclk arriving 200 ps after clk at the block, a core-to-AXI path repaired to zero
        hold slack fails by 150 ps.
@@ -217,4 +219,5 @@ Second review
      - A maximum pin skew of 150 ps each way is added to the uncertainty between the two clocks and
        stated in :doc:`integration` as a limit the top level must check.
      - constraints (inter-clock uncertainty) and hold at sign-off
-     - not yet run
+     - uncertainty in the constraints; hold at sign-off of run cal-1-eco has no miss between
+       the two clocks (its 5 misses at fast are C1's write address registers to C1, inside clk)

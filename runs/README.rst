@@ -360,6 +360,26 @@ placement. Area is the placed design area, macros included.
      - 3
      - not measured
      - wire_calibration.rst
+   * - cal-1-eco
+     - cal-1's routed database, ECO stage, every wire routed again (commit e0f5d75)
+     - sign-off
+     - -0.915
+     - -16.0
+     - -0.043 at fast
+     - 0
+     - 0
+     - 2,539,184
+     - wire_calibration.rst
+   * - r9-synth
+     - RTL revision r9, synthesis and scan stage only
+     - scan (sign-off ``rtl`` check on the scan-stage database)
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_compare.rst
 
 From the clock tree on, clocks are propagated, hold is given at the slow and fast corners, and the
 route rows give the global-route estimate. The sign-off row is extracted, and its DRC column counts

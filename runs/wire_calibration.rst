@@ -66,6 +66,58 @@ The ECO stage on this run's routed database (four threads) read, before routing 
    eco: hold repair            setup slow  -0.308 ns TNS    -0.510 ns, hold slow   0.191 ns, hold fast   0.053 ns, slew pins 4, cap pins 4
    eco: 531 cells new, resized or moved
 
-Not done in this record: its routing (not finished when this was written), extraction after it,
-and sign-off. Adopting the change means a new flow
-run from placement on, then the ECO and sign-off.
+ECO and sign-off, run cal-1-eco
+------------------------------
+
+The calibration is adopted in ``flow/setup.tcl`` (commit e0f5d75), whose flow files equal those
+of run cal-1, so cal-1's databases up to ``5_route.odb`` are that commit's. The ECO stage then ran
+at eight threads on ``5_route.odb``, now with the fast corner read in sign-off's 0.88 pF unit,
+which showed a fast hold miss that the 1.12 pF unit had hidden::
+
+   eco: routed, extracted      setup slow  -1.078 ns TNS   -11.311 ns, hold slow   0.117 ns, hold fast  -0.003 ns, slew pins 23, cap pins 17
+   eco: setup repair           setup slow  -0.308 ns TNS    -0.510 ns, hold slow   0.117 ns, hold fast  -0.003 ns, slew pins 4, cap pins 4
+   eco: hold repair            setup slow  -0.308 ns TNS    -0.510 ns, hold slow   0.191 ns, hold fast   0.050 ns, slew pins 4, cap pins 4
+   eco: 509 cells new, resized or moved
+   eco: eco, extracted         setup slow  -0.915 ns TNS   -16.006 ns, hold slow   0.023 ns, hold fast  -0.043 ns, slew pins 47, cap pins 13
+
+Routing every signal wire again (84,357 nets, 4,274 s, 6.6 GB) ended with 0 router violations
+and 2 antenna nets after two repair rounds. The new routes gave back most of what the repair had
+gained, as on rtl-8-eco: the repair is judged on the old wires, and the router draws new ones.
+Keeping the first route's guides for unchanged nets, so that only repaired nets move, is the next
+step for this stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - rtl-8-eco
+     - cal-1-eco
+   * - setup at slow
+     - -1.309 ns, 98 endpoints, TNS -22.8 ns
+     - -0.915 ns, 94 endpoints, TNS -16.0 ns
+   * - hold at fast
+     - -0.028 ns, 1 endpoint
+     - -0.043 ns, 5 endpoints (C1 write address to its macro)
+   * - slew / capacitance pins at slow
+     - 49 / 31
+     - 47 / 13
+   * - routing, antenna
+     - 19,603 markers (patches lost), 3 nets
+     - pass, 2 nets
+   * - clocks
+     - pass
+     - 2 register clock pins at 374.9 ps at typical, against 150 ps
+   * - DRC (KLayout deck)
+     - not finished
+     - clean (862 rules, 6,294 s)
+   * - scan shift simulation
+     - chain 0 failing (simulation without wires, ``scan_shift.rst``)
+     - all eight chains clean, ``SCAN PASS`` (55 min 49 s)
+
+Sign-off ran from commit e0f5d75 in its own build folder and ended ``SIGNOFF FAIL``: clocks fails
+on the two clock pins above, and drc and routing failed only on pending rows that no longer had a
+miss (both rows are now removed). LVS, IR (0.112% VDD, 0.109% VSS), power (86.9 mW), equivalence,
+gate-level simulation, crossings, bench, coverage and mutants pass; slack, electrical and antenna
+are open with the figures above, and ``rtl`` stays open on the register merges of
+``rtl_compare.rst``. ``runs/signoff.csv`` holds this run's figures, taken from its
+``report.json``; its ``record`` check had compared them with rtl-8's.

@@ -9,25 +9,28 @@ interrupt. The block is laid out flat as `oolong_qp` in IHP SG13G2 at 115 MHz wi
 
 <img src="runs/route.png" width="480" alt="routed oolong_qp: C row north, V and R below it, H above the keep-out, J row south">
 
-The picture is the routed layout of the frozen RTL (run rtl-8 in `runs/README.rst`), Metal2 to
-TopMetal1; `runs/place.png` is its placement.
+The picture is the routed layout of the frozen RTL in run cal-1-eco (`runs/README.rst`), Metal2
+to TopMetal1, drawn by `make route-image`; `runs/place.png` is the placement of run rtl-8.
 
 ## State
 
-The design is **not signed off**. The RTL is complete at full size and frozen at commit d2d5c1d
-(`doc/plan.rst`, RTL freeze, with the outline it gives). The testbench passes all twelve runs, and
-coverage and mutants pass their bars. The frozen RTL has been taken from a clean checkout to GDS
-(run rtl-8, `runs/signoff_base.rst`) and judged by `signoff` in both modes; its extracted setup
-missed by 3.68 ns because the long routed wires are far heavier than the flow's estimates. The
-ECO stage now repairs on extracted wires and routes again (run rtl-8-eco, `runs/eco_base.rst`):
-setup -1.31 ns on 98 endpoints, hold -0.028 ns on one, 49 slew and 31 capacitance pins over, LVS,
-IR, power, clocks, crossings, equivalence and gate-level simulation pass; that layout lost the
-router's patches (minimum-area markers, since corrected in the stage) and kept three antenna
-nets. The whole flow on wires calibrated to extraction reached -1.08 ns before any ECO
-(`runs/wire_calibration.rst`, not yet adopted). The RTL comparison's differences are traced to
-register merges in synthesis, none reachable (`runs/rtl_compare.rst`), and the scan shift
-simulation still misses 111 bits on chain 0, the same on both layouts. Every open item is listed
-in `signoff/pending`.
+The design is **not signed off**. The RTL is complete at full size and was frozen at commit
+d2d5c1d (`doc/plan.rst`, RTL freeze, with the outline it gives). The testbench passes all twelve
+runs, and coverage and mutants pass their bars. The frozen RTL has been taken to GDS and judged by
+`signoff` in both modes three times (`runs/README.rst`). The latest layout, run cal-1-eco
+(`runs/wire_calibration.rst`), comes from the flow of commit e0f5d75, which estimates wires at
+the figures calibrated against extraction and repairs the routed database on extracted wires. It
+misses setup by 0.915 ns on 94 endpoints and hold by 0.043 ns on 5, has 47 slew and 13 capacitance
+pins over their limits, 2 antenna nets and 2 register clock pins over the clock slew limit at
+typical. DRC (the KLayout deck, 862 rules, 6,294 s) is clean, and LVS, IR, power, routing, equivalence, gate-level simulation, crossings, bench,
+coverage and mutants pass. The scan shift simulation now takes the wire delays and extracted
+loads, and all eight chains shift clean on that layout (`runs/scan_shift.rst`).
+
+Sign-off's RTL comparison is open on that layout, because synthesis merged registers that the
+RTL keeps apart (`runs/rtl_compare.rst`). RTL revision r9 holds those registers at their true
+widths and keeps one J and R write bank. On its synthesized netlist the comparison proves every
+register, output and macro input, and the bench, coverage and mutants pass as before. No r9 layout
+has been built yet. Every open item is listed in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -40,14 +43,16 @@ in `signoff/pending`.
 | Cells at synthesis, without ABC buffers | 62,000 planned, 93,000 allowed | 62,764 | flow, RTL d2d5c1d |
 | Start utilization, core less keep-out | 52% | 51.90% (47.47% over the whole core) | flow, RTL d2d5c1d |
 | Outline, long side east-west | about 1.6:1 | 2,736.00 x 1,712.34 um | flow, RTL d2d5c1d |
-| Placed setup slack, slow corner, before routing | at least -0.43 ns | -0.255 ns (TNS -1.2 ns) at six threads; -0.530 ns at five threads on the same netlist | run rtl-8, commit cfea6b7 (`runs/signoff_base.rst`) |
-| Setup slack after the clock tree, slow corner | | -0.195 ns (hold +0.161 / +0.048 ns at slow / fast) | run rtl-8 |
-| Setup at global route after repair | at least -0.43 ns to start detailed routing | -0.467 ns (hold -0.084 ns at fast), routed on request | run rtl-8 |
-| Setup at 115 MHz, routed and extracted, slow corner | 0 ns | -1.309 ns (98 of 15,515 endpoints, TNS -22.8 ns), recovery met; rtl-8 before the ECO -3.684 ns | sign-off of run rtl-8-eco, commit b7486c9 |
-| Hold, routed and extracted, fast corner | 0 ns | -0.028 ns (1 endpoint); rtl-8 -0.074 ns (3) | sign-off of run rtl-8-eco |
-| Slew and capacitance limits | 0 pins over | 49 slew, 31 capacitance pins at slow; rtl-8 394 and 101 | sign-off of run rtl-8-eco |
-| Routing, DRC markers from the router, antenna | 0 | router 0; sign-off routing 19,603 markers (patches lost), 3 antenna nets; rtl-8 0, 0 | run rtl-8-eco |
-| Static IR drop per rail | 3% | 0.147% (rtl-8: 0.160% VDD, 0.095% VSS) | sign-off of run rtl-8-eco |
+| Placed setup slack, slow corner, before routing | at least -0.43 ns | -0.363 ns (TNS -3.9 ns) on wires calibrated to extraction; -0.458 ns in CI's placement of commit 1504849 (its own synthesis); rtl-8 on the platform's wire figures -0.255 ns | run cal-1 (`runs/wire_calibration.rst`), CI |
+| Setup slack after the clock tree, slow corner | | -0.741 ns (hold +0.241 / +0.051 ns at slow / fast) | run cal-1 |
+| Setup at global route after repair | at least -0.43 ns to start detailed routing | -0.575 ns (hold -0.074 ns at fast), routed on request | run cal-1 |
+| Setup at 115 MHz, routed and extracted, slow corner | 0 ns | -0.915 ns (94 of 15,517 endpoints, TNS -16.0 ns), recovery met; rtl-8-eco -1.309 ns, rtl-8 -3.684 ns | sign-off of run cal-1-eco, commit e0f5d75 |
+| Hold, routed and extracted, fast corner | 0 ns | -0.043 ns (5 endpoints); rtl-8-eco -0.028 ns (1) | sign-off of run cal-1-eco |
+| Slew and capacitance limits | 0 pins over | 47 slew, 13 capacitance pins at slow; rtl-8-eco 49 and 31, rtl-8 394 and 101 | sign-off of run cal-1-eco |
+| Routing, DRC markers from the router, antenna | 0 | router 0, sign-off routing pass, 2 antenna nets | sign-off of run cal-1-eco |
+| Static IR drop per rail | 3% | 0.112% VDD, 0.109% VSS (rtl-8: 0.160%, 0.095%) | sign-off of run cal-1-eco |
+| DRC, KLayout deck | 0 | 0 (862 rules; density not checked by sign-off) | sign-off of run cal-1-eco |
+| Scan shift through every chain | every bit | every bit of all eight chains (7,456 flops), `SCAN PASS` | `make scan-sim` on run cal-1-eco |
 
 ## Use
 
@@ -61,7 +66,7 @@ The test command, which CI runs, is
 
 It checks the FP32 model and the generated cases, runs the unit testbenches of the FP units, and
 runs `signoff` on the lock, the design description, the top-level testbench, coverage and mutants.
-`make ci` (run as `make -j2 ci`, which took 24 minutes on a clean checkout of baf44f3) adds beside
+`make ci` (run as `make -j2 ci`, which took 32 minutes on a clean checkout of 1504849 with an empty HOME, beside other runs) adds beside
 it the flow through global placement, `signoff run --early` on the placed database, the floorplan
 check and the check that the committed power sources match the grid.
 
