@@ -39,7 +39,7 @@ module qp_fma (
   logic signed [10:0] shift_raw;
   logic [6:0]  shift;
   logic        use_product_exponent;
-  logic signed [10:0] base_exponent;
+  logic [8:0]  base_exponent;
   logic        invalid;
   logic        any_nan;
 
@@ -107,8 +107,10 @@ module qp_fma (
   assign beyond = |shift_raw[9:7];
   assign shift = shift_raw[6:0];
 
-  // biased exponent of window bit 74
-  assign base_exponent = use_product_exponent ? (11'(field_a) + 11'(field_b) - 11'sd99) : (11'(field_c) + 11'sd1);
+  // Biased exponent of window bit 74. It lies in 1 to 411, so it is held in
+  // nine bits: wider, the constant top bits leave registers that synthesis
+  // merges and the RTL comparison cannot pair.
+  assign base_exponent = use_product_exponent ? (9'(field_a) + 9'(field_b) - 9'd99) : (9'(field_c) + 9'd1);
 
   // The addend is aligned beside the tree. It is complemented for a
   // subtraction before the shifter, which fills with the same bit. Stage 1
@@ -165,13 +167,18 @@ module qp_fma (
   // The sum of a NaN result is not used, so each copy of the zero product
   // flag differs there by its own operand bit and synthesis keeps the copies
   // apart. Only a NaN factor is used for this, which keeps c out of the flag.
-  logic [7:0]  clear_copy;
+  // The top quarter of the carry is always zero and needs no copy.
+  logic [6:0]  clear_copy;
 
-  assign clear_copy = {8{zero_product}} | ({8{nan_a | nan_b}} & a[7:0]);
+  assign clear_copy = {7{zero_product}} | ({7{nan_a | nan_b}} & a[6:0]);
 
+  // The hidden bits fix the product's top: sum bits 75:49 are all ones, carry
+  // bits 75:50 are zero and sum bit 48 equals carry bit 48 for every operand.
+  // Only the other bits are registered, because synthesis merges or ties the
+  // fixed ones and the RTL comparison then cannot pair them.
   logic        stage1_valid;
-  logic [75:0] stage1_sum;
-  logic [75:0] stage1_carry;
+  logic [47:0] stage1_sum;
+  logic [49:0] stage1_carry;
   logic [73:0] stage1_shifted;
   logic [23:0] stage1_addend_top;
   logic        stage1_subtract;
@@ -182,10 +189,10 @@ module qp_fma (
   logic [4:0]  stage1_trailing_c;
   logic        stage1_sticky_possible;    // the addend is shifted and nonzero
   logic        stage1_sticky_certain;     // and shifted out of the window whole
-  logic [7:0]  stage1_clear_copy;         // the product is zero, one copy for each quarter of sum and carry
+  logic [6:0]  stage1_clear_copy;         // the product is zero, one copy for each quarter of sum and carry
   logic        stage1_sign_product;
   logic        stage1_sign_c;
-  logic signed [10:0] stage1_base;
+  logic [8:0]  stage1_base;
   logic        stage1_zero_sign;
   logic        stage1_nan;
   logic        stage1_inf;
@@ -203,8 +210,8 @@ module qp_fma (
   // An exact zero from a nonzero sum needs opposite signs, so the AND of the
   // two signs is the IEEE sign of every exact zero.
   always_ff @(posedge clk) begin
-    stage1_sum <= product_sum;
-    stage1_carry <= product_carry;
+    stage1_sum <= product_sum[47:0];
+    stage1_carry <= product_carry[49:0];
     stage1_clear_copy <= clear_copy;
     stage1_shifted <= shifted[73:0];
     stage1_addend_top <= addend_top;
@@ -231,6 +238,8 @@ module qp_fma (
   logic [75:0] total;
   logic [75:0] total_plus_one;
 
+  logic [75:0] product_sum_whole;
+  logic [75:0] product_carry_whole;
   logic [75:0] product_sum_kept;
   logic [75:0] product_carry_kept;
   logic [73:0] aligned;
@@ -263,13 +272,25 @@ module qp_fma (
 
   assign addend = {{2{stage1_subtract}}, aligned};
 
+  // PRODUCT REBUILD AND CLEAR
+  assign product_sum_whole = {{27{1'b1}}, stage1_carry[48], stage1_sum};
+  assign product_carry_whole = {26'd0, stage1_carry};
+
   for (genvar q = 0; q < 4; q++) begin : g_clear
     localparam int LOW = 19 * q;
     localparam int HIGH = 19 * q + 18;
 
-    assign product_sum_kept[HIGH:LOW] = stage1_sum[HIGH:LOW] & {19{~stage1_clear_copy[q]}};
-    assign product_carry_kept[HIGH:LOW] = stage1_carry[HIGH:LOW] & {19{~stage1_clear_copy[q+4]}};
+    assign product_sum_kept[HIGH:LOW] = product_sum_whole[HIGH:LOW] & {19{~stage1_clear_copy[q]}};
   end
+
+  for (genvar q = 0; q < 3; q++) begin : g_clear_carry
+    localparam int LOW = 19 * q;
+    localparam int HIGH = 19 * q + 18;
+
+    assign product_carry_kept[HIGH:LOW] = product_carry_whole[HIGH:LOW] & {19{~stage1_clear_copy[q+4]}};
+  end
+
+  assign product_carry_kept[75:57] = 19'd0;
 
   assign window_sum = product_sum_kept ^ product_carry_kept ^ addend;
   assign window_carry = ((product_sum_kept & product_carry_kept) | (addend & (product_sum_kept | product_carry_kept))) << 1;
@@ -308,7 +329,7 @@ module qp_fma (
   logic        stage2_sticky;
   logic        stage2_sign_product;
   logic        stage2_sign_c;
-  logic signed [10:0] stage2_base;
+  logic [8:0]  stage2_base;
   logic        stage2_zero_sign;
   logic        stage2_nan;
   logic [3:0]  stage2_negative_copy;      // the sign of the sum, for the magnitude select
@@ -404,24 +425,20 @@ module qp_fma (
   // normalization, so the round stage ends in a short select. Each limit is
   // a compare of the count against a bound taken from the base alone.
   logic [7:0]  field;
-  logic signed [10:0] base_less_limit;
-  logic        base_low;
-  logic        base_negative;
+  logic signed [9:0] base_less_limit;
   logic        base_high;
   logic        flush_plain;
   logic        flush_carry;
   logic        overflow;
 
   assign field = 8'(stage2_base) - 8'(leading_zeros);
-  assign base_less_limit = stage2_base - 11'sd255;
-  assign base_low = (stage2_base < 11'sd1);
-  assign base_negative = stage2_base[10];
-  assign base_high = (stage2_base > 11'sd127);
+  assign base_less_limit = signed'(10'(stage2_base)) - 10'sd255;
+  assign base_high = (stage2_base > 9'd127);
 
-  // field < 1, field + 1 < 1 and field > 254
-  assign flush_plain = base_low | (~base_high & (leading_zeros >= stage2_base[6:0]));
-  assign flush_carry = base_negative | (~base_high & (leading_zeros > stage2_base[6:0]));
-  assign overflow = ~base_less_limit[10] & ((base_less_limit > 11'sd127) | (leading_zeros <= base_less_limit[6:0]));
+  // field < 1, field + 1 < 1 and field > 254, for a base of at least 1
+  assign flush_plain = ~base_high & (leading_zeros >= stage2_base[6:0]);
+  assign flush_carry = ~base_high & (leading_zeros > stage2_base[6:0]);
+  assign overflow = ~base_less_limit[9] & ((base_less_limit > 10'sd127) | (leading_zeros <= base_less_limit[6:0]));
 
   logic        stage3_valid;
   logic [24:0] stage3_normalized;
