@@ -191,7 +191,8 @@ module qp_divsqrt (
   logic        result_sign;
   logic signed [9:0] result_field;
   logic        result_special;
-  logic [31:0] result_special_value;
+  logic        result_special_sign;
+  logic [1:0]  result_special_kind;      // 0 zero, 2 infinity, 3 quiet NaN
   logic [31:0] step_sum [STEPS+1];
   logic [31:0] step_carry [STEPS+1];
   logic [31:0] step_partial [STEPS+1];
@@ -306,7 +307,8 @@ module qp_divsqrt (
       result_sign <= sign;
       result_field <= initial_field;
       result_special <= special;
-      result_special_value <= special_value;
+      result_special_sign <= special_value[31];
+      result_special_kind <= {special_value[30], special_value[22]};
     end
   end
 
@@ -388,14 +390,15 @@ module qp_divsqrt (
   // The last chunk is decoded once for each quarter of the mantissa, from
   // copies of the chunk registers, so no select fans out to all 23 bits.
   // The copies matter only in the rounding cycle, so outside the recurrence
-  // each takes its own residual bits and synthesis keeps them apart.
+  // each takes its own residual bits and synthesis keeps them apart. Bits 2:0
+  // of the initial residual are always zero, so the copies start at bit 3.
   logic [2:0]  round_up [4];
   logic [2:0]  round_down [4];
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
-      round_up[j] <= advance[11] ? {wide_up[0], step_up[1], step_up[2]} : initial_residual[3*j +: 3];
-      round_down[j] <= advance[11] ? {wide_down[0], step_down[1], step_down[2]} : initial_residual[12+3*j +: 3];
+      round_up[j] <= advance[11] ? {wide_up[0], step_up[1], step_up[2]} : initial_residual[3+3*j +: 3];
+      round_down[j] <= advance[11] ? {wide_down[0], step_down[1], step_down[2]} : initial_residual[15+3*j +: 3];
     end
   end
 
@@ -440,7 +443,7 @@ module qp_divsqrt (
 
     always_comb begin
       if (result_special) begin
-        packed_result[k] = result_special_value;
+        packed_result[k] = {result_special_sign, {8{result_special_kind[1]}}, result_special_kind[0], 22'd0};
       end
       else if (flush) begin
         packed_result[k] = {result_sign, 31'd0};
