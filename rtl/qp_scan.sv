@@ -152,28 +152,28 @@ module qp_scan (
   logic [38:0] entry1_u_digits;           // one, two, negative of the u mantissa
   logic [38:0] entry1_r_digits;
   logic        entry1_u_doubled;
-  logic signed [9:0] entry1_exponent;     // exponent of the scaled ratio
+  logic signed [8:0] entry1_exponent;     // exponent of the scaled ratio, -256 to 255
   logic        entry1_negative;
   logic        entry1_zero;
 
   logic [38:0] entry2_u_digits;           // the entry before, one cycle on
   logic [38:0] entry2_r_digits;
   logic        entry2_u_doubled;
-  logic signed [9:0] entry2_exponent;
+  logic signed [8:0] entry2_exponent;
   logic        entry2_negative;
   logic        entry2_zero;
 
   logic [38:0] held_u_digits;             // the best unless took is set
   logic [38:0] held_r_digits;
   logic        held_u_doubled;
-  logic signed [9:0] held_exponent;
+  logic signed [8:0] held_exponent;
   logic        held_negative;
   logic        held_zero;
 
   logic [38:0] best_u_digits;
   logic [38:0] best_r_digits;
   logic        best_u_doubled;
-  logic signed [9:0] best_exponent;
+  logic signed [8:0] best_exponent;
   logic        best_negative;
   logic        best_zero;
 
@@ -195,10 +195,10 @@ module qp_scan (
   logic [38:0] other_u_digits [2];
   logic [38:0] other_r_digits [2];
   logic        other_u_doubled [2];
-  logic signed [9:0] other_exponent [2];
+  logic signed [8:0] other_exponent [2];
   logic        other_negative [2];
   logic        other_zero [2];
-  logic signed [9:0] new_exponent;
+  logic signed [8:0] new_exponent;
   logic [50:0] new_sum_scaled [2];
   logic [50:0] new_carry_scaled [2];
   logic [50:0] old_sum_scaled [2];
@@ -222,7 +222,7 @@ module qp_scan (
   assign other_negative[1] = best_negative;
   assign other_zero[1] = best_zero;
 
-  assign new_exponent = mode ? (10'(field_u) - 10'(field_b) - 10'(u_less)) : (10'(field_u) - 10'sd127);
+  assign new_exponent = mode ? (9'(field_u) - 9'(field_b) - 9'(u_less)) : (9'(field_u) - 9'd127);
 
   for (genvar k = 0; k < 2; k++) begin : g_candidate
     logic [23:0] mantissa_r;
@@ -281,10 +281,11 @@ module qp_scan (
     assign exponent_equal[k] = u_smaller_held[k] ? (exponent_gap == 11'sd1) : (exponent_gap == 11'sd0);
   end
 
-  logic [50:0] entry1_new_sum [2];
-  logic [50:0] entry1_new_carry [2];
-  logic [50:0] entry1_old_sum [2];
-  logic [50:0] entry1_old_carry [2];
+  // packed by candidate, so that every reading of the design names their bits alike
+  logic [1:0][50:0] entry1_new_sum;
+  logic [1:0][50:0] entry1_new_carry;
+  logic [1:0][50:0] entry1_old_sum;
+  logic [1:0][50:0] entry1_old_carry;
   logic [1:0]  entry1_class_less;
   logic [1:0]  entry1_both_positive;
   logic [1:0]  entry1_both_negative;
