@@ -380,8 +380,9 @@ module qp_seq (
   end
 
   // FP32 HELPERS
-  function automatic logic signed [9:0] exponent_of(input logic [31:0] value);
-    return 10'(signed'({2'b00, value[30:23]})) - 10'sd127;
+  // -127 to 128, so nine bits hold it
+  function automatic logic signed [8:0] exponent_of(input logic [31:0] value);
+    return signed'({1'b0, value[30:23]}) - 9'sd127;
   endfunction
 
   // value * 2^shift, flushed below 2^-126 and infinite from 2^128
@@ -534,7 +535,7 @@ module qp_seq (
   logic [31:0] rec_scaled_z [2];
   logic [31:0] rec_ri [2];
   logic [31:0] rec_height;                  // h of the rotation whose tail runs
-  logic signed [9:0] rec_shift;             // e of the rotation in the loop
+  logic signed [8:0] rec_shift;             // e of the rotation in the loop
   logic [2:0]  rec_state;
   logic [3:0]  rec_timer;
   logic        rec_tail_active;
@@ -729,11 +730,9 @@ module qp_seq (
   logic [8:0]  v_write_address_q;
   logic [31:0] v_write_data_q;
   logic        j_write_q [2];
-  logic [8:0]  j_write_address_q [2];
-  logic [31:0] j_write_data_q [2];
   logic        r_write_q [2];
-  logic [8:0]  r_write_address_q [2];
-  logic [31:0] r_write_data_q [2];
+  logic [1:0][8:0]  write_address_q;       // J and R alike, one for each lane
+  logic [1:0][31:0] write_data_q;
   logic [31:0] operand_a [2];
   logic [31:0] operand_b [2];
   logic [31:0] operand_c [2];
@@ -750,11 +749,11 @@ module qp_seq (
   logic [31:0] ds_a;
   logic [31:0] ds_b;
   logic        rec_recip_start;
-  logic signed [9:0] rec_e;
+  logic signed [8:0] rec_e;
   logic [31:0] rec_y;
   logic [31:0] rec_z;
   logic        rec_skip;
-  logic signed [9:0] next_e;
+  logic signed [8:0] next_e;
   logic        next_scale_now;
   logic [3:0]  stream_units;
   logic [4:0]  row_columns;
@@ -1836,11 +1835,11 @@ module qp_seq (
       r_read_enable[l] = r_read_enable_q[l];
       r_read_address[l] = r_read_address_q[l];
       j_write_enable[l] = j_write_q[l];
-      j_write_address[l] = j_write_address_q[l];
-      j_write_data[l] = j_write_data_q[l];
+      j_write_address[l] = write_address_q[l];
+      j_write_data[l] = write_data_q[l];
       r_write_enable[l] = r_write_q[l];
-      r_write_address[l] = r_write_address_q[l];
-      r_write_data[l] = r_write_data_q[l];
+      r_write_address[l] = write_address_q[l];
+      r_write_data[l] = write_data_q[l];
     end
     h_enable = h_enable_q;
     h_address = h_address_q;
@@ -1999,12 +1998,12 @@ module qp_seq (
     end
   end
 
+  // One address and data register for each lane serves both J and R, since
+  // only the write enables tell the two apart.
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
-      j_write_address_q[l] <= wb[l].address;
-      j_write_data_q[l] <= lane_result[l];
-      r_write_address_q[l] <= wb[l].address;
-      r_write_data_q[l] <= lane_result[l];
+      write_address_q[l] <= wb[l].address;
+      write_data_q[l] <= lane_result[l];
     end
     if (stage3_action.code == ACT_MOVE) begin
       v_write_address_q <= stage3_action.argument;
@@ -2258,7 +2257,7 @@ module qp_seq (
       perf_max_rotation_cycles <= 8'd0;
       rec_carried <= 32'd0;
       rec_height <= 32'd0;
-      rec_shift <= 10'sd0;
+      rec_shift <= 9'sd0;
       rec_square_adjusted <= 32'd0;
       rec_tail_index <= 5'd0;
       rec_tail_bank <= 1'b0;
