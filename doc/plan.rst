@@ -311,6 +311,11 @@ to whole sites and rows, the outline is:
    * - Utilization over the whole core
      - 47.47%
 
+Revision r9 (commit 1aacc32) changes register widths and merges the J and R write registers,
+because sign-off's RTL comparison of the frozen RTL's layout could not pair registers that
+synthesis had merged or tied (``runs/rtl_compare.rst``). It measures 62,804 cells and
+860,252 um2, which give the same outline at 51.91% start utilization.
+
 Power grid
 ----------
 

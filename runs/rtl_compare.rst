@@ -168,6 +168,8 @@ folder ``build/signoff_rtl``)::
 leaves SCE unconnected until the scan stage, so 6,986 of 7,072 registers were reported as
 different. The scan stage ties SCE to ``scan_en``, which the check holds at 0.
 
-The ``oolong_qp:rtl`` row is taken out of ``signoff/pending``, since nothing fails under it. Not
-done: no r9 layout was placed, routed or signed off, so timing and the other layout checks of r9
-are not known, and the check must be run again on r9's final layout.
+The ``oolong_qp:rtl`` row stays in ``signoff/pending`` until an r9 layout is judged, since the
+latest judged layout (run cal-1-eco) is of d2d5c1d. CI's placement of r9 (commit 1aacc32's RTL on
+the flow of 1504849) read -0.206 ns, TNS -3.6 ns, at the slow corner. Not done: no r9 layout was
+routed or signed off, so timing and the other layout checks of r9 are not known, and the check
+must be run again on r9's final layout.

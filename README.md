@@ -15,7 +15,8 @@ to TopMetal1, drawn by `make route-image`; `runs/place.png` is the placement of 
 ## State
 
 The design is **not signed off**. The RTL is complete at full size and was frozen at commit
-d2d5c1d (`doc/plan.rst`, RTL freeze, with the outline it gives). The testbench passes all twelve
+d2d5c1d (`doc/plan.rst`, RTL freeze, with the outline it gives); revision r9 followed, for the
+reason given below. The testbench passes all twelve
 runs, and coverage and mutants pass their bars. The frozen RTL has been taken to GDS and judged by
 `signoff` in both modes three times (`runs/README.rst`). The latest layout, run cal-1-eco
 (`runs/wire_calibration.rst`), comes from the flow of commit e0f5d75, which estimates wires at
@@ -29,8 +30,9 @@ loads, and all eight chains shift clean on that layout (`runs/scan_shift.rst`).
 Sign-off's RTL comparison is open on that layout, because synthesis merged registers that the
 RTL keeps apart (`runs/rtl_compare.rst`). RTL revision r9 holds those registers at their true
 widths and keeps one J and R write bank. On its synthesized netlist the comparison proves every
-register, output and macro input, and the bench, coverage and mutants pass as before. No r9 layout
-has been built yet. Every open item is listed in `signoff/pending`.
+register, output and macro input, and the bench, coverage and mutants pass as before. CI places
+it at -0.206 ns. No r9 layout has been routed yet, so `make signoff` on this commit builds a layout
+that has not been judged. Every open item is listed in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -40,7 +42,7 @@ has been built yet. Every open item is listed in `signoff/pending`.
 | Bench time, twelve runs | 40 s | 41 s (35 to 45 s with the machine's load) | `runs/bench_time.rst` |
 | Line and branch coverage | 90% | 98.0% lines, 97.4% branches | `signoff --only coverage`, RTL d2d5c1d |
 | Mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30), 85% (17 of 20) | `signoff --only mutants`, RTL d2d5c1d |
-| Cells at synthesis, without ABC buffers | 62,000 planned, 93,000 allowed | 62,764 | flow, RTL d2d5c1d |
+| Cells at synthesis, without ABC buffers | 62,000 planned, 93,000 allowed | 62,764; r9 62,804 (same bench, coverage and mutant figures) | flow, RTL d2d5c1d and r9 (`runs/rtl_compare.rst`) |
 | Start utilization, core less keep-out | 52% | 51.90% (47.47% over the whole core) | flow, RTL d2d5c1d |
 | Outline, long side east-west | about 1.6:1 | 2,736.00 x 1,712.34 um | flow, RTL d2d5c1d |
 | Placed setup slack, slow corner, before routing | at least -0.43 ns | -0.363 ns (TNS -3.9 ns) on wires calibrated to extraction; -0.458 ns in CI's placement of commit 1504849 (its own synthesis); rtl-8 on the platform's wire figures -0.255 ns | run cal-1 (`runs/wire_calibration.rst`), CI |
