@@ -16,15 +16,14 @@ to TopMetal1, drawn by `make route-image`; `runs/place.png` is the placement of 
 
 The design is **not signed off**. The RTL is complete at full size and was frozen at commit
 d2d5c1d (`doc/plan.rst`, RTL freeze, with the outline it gives); revision r9 followed, for the
-reason given below. The testbench passes all twelve
-runs, and coverage and mutants pass their bars. The frozen RTL has been taken to GDS and judged by
-`signoff` in both modes three times (`runs/README.rst`). The latest layout, run cal-1-eco
+reason given below. The testbench passes all twelve runs, and coverage and mutants pass their bars. The frozen RTL has been taken to GDS and judged by
+`signoff` in both modes three times, once without DRC (`runs/README.rst`). The latest layout, run cal-1-eco
 (`runs/wire_calibration.rst`), comes from the flow of commit e0f5d75, which estimates wires at
 the figures calibrated against extraction and repairs the routed database on extracted wires. It
 misses setup by 0.915 ns on 94 endpoints and hold by 0.043 ns on 5, has 47 slew and 13 capacitance
 pins over their limits, 2 antenna nets and 2 register clock pins over the clock slew limit at
-typical. DRC (the KLayout deck, 862 rules, 6,294 s) is clean, and LVS, IR, power, routing, equivalence, gate-level simulation, crossings, bench,
-coverage and mutants pass. The scan shift simulation now takes the wire delays and extracted
+typical. DRC (the KLayout deck, 862 rules, 6,294 s) is clean, and LVS, IR, power, routing,
+equivalence, gate-level simulation, crossings, bench, coverage and mutants pass. The scan shift simulation now takes the wire delays and extracted
 loads, and all eight chains shift clean on that layout (`runs/scan_shift.rst`).
 
 Sign-off's RTL comparison is open on that layout, because synthesis merged registers that the
@@ -54,7 +53,7 @@ that has not been judged. Every open item is listed in `signoff/pending`.
 | Routing, DRC markers from the router, antenna | 0 | router 0, sign-off routing pass, 2 antenna nets | sign-off of run cal-1-eco |
 | Static IR drop per rail | 3% | 0.112% VDD, 0.109% VSS (rtl-8: 0.160%, 0.095%) | sign-off of run cal-1-eco |
 | DRC, KLayout deck | 0 | 0 (862 rules; density not checked by sign-off) | sign-off of run cal-1-eco |
-| Scan shift through every chain | every bit | every bit of all eight chains (7,456 flops), `SCAN PASS` | `make scan-sim` on run cal-1-eco |
+| Scan shift through every chain | every bit | every bit of all eight chains (7,456 flops), `SCAN PASS` | `scripts/scan_shift_sim.sh`, the command of `make scan-sim`, on run cal-1-eco |
 
 ## Use
 
