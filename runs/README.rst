@@ -380,6 +380,16 @@ placement. Area is the placed design area, macros included.
      -
      -
      - rtl_compare.rst
+   * - r9-1
+     - RTL r9, flow d78e775, clean checkout (``make final``)
+     - global route (stopped at the gate)
+     - -0.659
+     -
+     - not read
+     - 0
+     - not run
+     - 2,507,006 at the clock tree
+     - this table (place -0.233 ns, TNS -2.0; cts -0.246 ns, TNS -0.7)
 
 From the clock tree on, clocks are propagated, hold is given at the slow and fast corners, and the
 route rows give the global-route estimate. The sign-off row is extracted, and its DRC column counts
