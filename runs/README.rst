@@ -381,7 +381,7 @@ placement. Area is the placed design area, macros included.
      -
      - rtl_compare.rst
    * - r9-1
-     - RTL r9, flow d78e775, clean checkout (``make final``)
+     - RTL r9, commit f4bc823, clean checkout (``make final``)
      - global route (stopped at the gate)
      - -0.659
      -
