@@ -18,9 +18,25 @@ set summary [open $report_dir/5_2_eco.txt w]
 extract $report_dir/5_2_eco_before.spef
 report_slack "routed, extracted"
 
-# Every cell's master and place, to count what the repair changes.
+# Every cell's master and place, to count what the repair changes, and every signal net's pins, so
+# that the routing stage can keep the first route's guides for each net that the repair leaves alone.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set pins_before([$net getName]) [net_pins $net]
+  }
 }
 
 # REPAIR
@@ -50,15 +66,34 @@ global_connect
 report_slack "placed"
 
 # CHANGES
+# A net counts as changed when its pins differ from the routed database's, or when one of its cells
+# is new, resized or moved; the list goes to the routing stage.
 set changed 0
+set changed_nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   if {![info exists before($name)] || $before($name) ne $now} {
     incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed_nets [$net getName] 1
+      }
+    }
   }
 }
-puts "eco: $changed cells new, resized or moved"
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net])} {
+    dict set changed_nets $name 1
+  }
+}
+puts "eco: $changed cells new, resized or moved; [dict size $changed_nets] nets changed"
 puts $summary "cells new, resized or moved $changed"
+puts $summary "nets changed [dict size $changed_nets]"
+set out [open $out_dir/5_2_eco_changed_nets.txt w]
+puts $out [join [lsort [dict keys $changed_nets]] \n]
+close $out
 write_db $out_dir/5_2_eco_placed.odb
 close $summary

@@ -11,11 +11,10 @@ source $::env(FLOW_DIR)/eco_common.tcl
 set summary [open $report_dir/5_2_eco.txt a]
 
 # WIRES TAKEN UP
-# Every signal wire is taken up and the whole layout routed again on a fresh global route. Routing
-# only the nets that the repair changed, around the wires of the rest, left the detailed router
-# with 843,327 violations at 80% of its first pass, against 16,644 for a full route
-# (runs/eco_base.rst). The router also reads a jog onto an off-track pin in an existing wire as a
-# non-orthogonal segment and stops (DRT-1010).
+# Every signal wire is taken up and the whole layout routed again. Routing only the nets that the
+# repair changed, around the wires of the rest, left the detailed router with 843,327 violations at
+# 80% of its first pass, against 16,644 for a full route (runs/eco_base.rst). The router also reads
+# a jog onto an off-track pin in an existing wire as a non-orthogonal segment and stops (DRT-1010).
 set taken 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -29,6 +28,40 @@ puts $summary "signal wires taken up $taken"
 # Supply pins of every cell, the repair's buffers among them.
 global_connect
 
+# GUIDES KEPT
+# A fresh global route of the whole layout moves most nets: on a placed database with 30 buffers
+# added, it gave 39,352 of 63,275 untouched nets other guides than before. The repair judged every
+# untouched net on its routed, extracted wires, so each net that the ECO stage did not change
+# (flow/eco.tcl's list: new pins, or a cell new, resized or moved) keeps the first route's guides,
+# and only the changed nets take the new global route's. ECO_FRESH_GUIDES=1 routes every net on
+# the new global route instead.
+set keep_guides [expr {![info exists ::env(ECO_FRESH_GUIDES)] || $::env(ECO_FRESH_GUIDES) ne "1"}]
+set changed_nets [dict create]
+set in [open $out_dir/5_2_eco_changed_nets.txt]
+while {[gets $in name] >= 0} {
+  if {$name ne ""} {
+    dict set changed_nets $name 1
+  }
+}
+close $in
+array set saved {}
+if {$keep_guides} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $changed_nets [$net getName]]} {
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    if {[llength $guides] > 0} {
+      set saved([$net getName]) $guides
+    }
+  }
+}
+
 # GLOBAL ROUTE
 # Same settings as the route stage (three minutes).
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -37,6 +70,32 @@ set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 global_route -congestion_iterations 50 -allow_congestion
+
+set restored 0
+set moved 0
+foreach name [array names saved] {
+  set net [$block findNet $name]
+  set now {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend now [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  if {$now ne $saved($name)} {
+    incr moved
+  }
+  $net clearGuides
+  foreach guide $saved($name) {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested jumper to_term
+    set kept [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $kept setIsJumper $jumper
+    $kept setIsConnectedToTerm $to_term
+  }
+  incr restored
+}
+set line "nets changed [dict size $changed_nets], guides kept on $restored nets (the new global route had moved $moved of them)"
+puts "eco: $line"
+puts $summary $line
 
 # ROUTE
 detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1
