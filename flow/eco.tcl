@@ -66,8 +66,9 @@ global_connect
 report_slack "placed"
 
 # CHANGES
-# A net counts as changed when its pins differ from the routed database's, or when one of its cells
-# is new, resized or moved; the list goes to the routing stage.
+# A net counts as changed when its pins differ from the routed database's; the list goes to the
+# routing stage, which also reroutes each net that a moved or resized cell has taken out of its
+# guides.
 set changed 0
 set changed_nets [dict create]
 foreach inst [$block getInsts] {
@@ -75,12 +76,6 @@ foreach inst [$block getInsts] {
   set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   if {![info exists before($name)] || $before($name) ne $now} {
     incr changed
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed_nets [$net getName] 1
-      }
-    }
   }
 }
 foreach net [$block getNets] {

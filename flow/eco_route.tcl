@@ -31,10 +31,30 @@ global_connect
 # GUIDES KEPT
 # A fresh global route of the whole layout moves most nets: on a placed database with 30 buffers
 # added, it gave 39,352 of 63,275 untouched nets other guides than before. The repair judged every
-# untouched net on its routed, extracted wires, so each net that the ECO stage did not change
-# (flow/eco.tcl's list: new pins, or a cell new, resized or moved) keeps the first route's guides,
-# and only the changed nets take the new global route's. ECO_FRESH_GUIDES=1 routes every net on
-# the new global route instead.
+# untouched net on its routed, extracted wires, so each net whose pins are those of the routed
+# database (flow/eco.tcl's list names the others) and still lie inside its guides keeps the first
+# route's guides, and only the rest take the new global route's. A resized cell that stayed in
+# place keeps its nets' guides. ECO_FRESH_GUIDES=1 routes every net on the new global route instead.
+proc pins_in_guides {net} {
+  set boxes {}
+  foreach guide [$net getGuides] {
+    lappend boxes [$guide getBox]
+  }
+  foreach iterm [$net getITerms] {
+    set pin [$iterm getBBox]
+    set inside 0
+    foreach box $boxes {
+      if {[$pin xMin] <= [$box xMax] && [$pin xMax] >= [$box xMin] && [$pin yMin] <= [$box yMax] && [$pin yMax] >= [$box yMin]} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      return 0
+    }
+  }
+  return 1
+}
 set keep_guides [expr {![info exists ::env(ECO_FRESH_GUIDES)] || $::env(ECO_FRESH_GUIDES) ne "1"}]
 set changed_nets [dict create]
 set in [open $out_dir/5_2_eco_changed_nets.txt]
@@ -45,9 +65,14 @@ while {[gets $in name] >= 0} {
 }
 close $in
 array set saved {}
+set outside 0
 if {$keep_guides} {
   foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $changed_nets [$net getName]]} {
+      continue
+    }
+    if {![pins_in_guides $net]} {
+      incr outside
       continue
     }
     set guides {}
@@ -93,7 +118,7 @@ foreach name [array names saved] {
   }
   incr restored
 }
-set line "nets changed [dict size $changed_nets], guides kept on $restored nets (the new global route had moved $moved of them)"
+set line "nets with new pins [dict size $changed_nets], with a pin outside its guides $outside, guides kept on $restored nets (the new global route had moved $moved of them)"
 puts "eco: $line"
 puts $summary $line
 
