@@ -85,6 +85,13 @@ report_slack "chains removed"
 # Slew and capacitance first, with margin for the estimate, then setup in the functional mode: a
 # buffering pass, the chains it strung removed, electrical repair again and a pass that only sizes
 # and swaps pins. Hold follows with scan_en free (the shift paths' hold misses at the fast corner).
+# Transitions are repaired to 1.0 ns here, against the kit's 2.507 ns limit. Many of the kit's
+# complex gates come in one drive strength only (xnor2, xor2, a221oi, o21ai), and on run r9-2 the
+# worst path after repair still had such gates on 46 to 131 fF of wire, with transitions of 0.94 to
+# 1.68 ns and 0.74 to 1.32 ns of delay each. Trial on r9-2's 5_1_grt.odb on placement estimates:
+# -0.375 ns after repair at the kit's limit, +0.266 ns at 1.0 ns, for 6,411 cells new, resized or
+# moved against 257 (runs/r9_route.rst). From here on this stage counts slew pins against 1.0 ns.
+set_max_transition 1.0 [current_design]
 repair_design -slew_margin 15 -cap_margin 15
 report_slack "electrical repair"
 set_case_analysis 0 [get_ports scan_en]
