@@ -14,7 +14,7 @@ define backend_stage
 	@tail -1 $(BACKEND_LOGS)/$(1).log
 endef
 
-.PHONY: cts route eco final signoff-run check-clocks scan-sim xprop
+.PHONY: cts route eco antenna final signoff-run check-clocks scan-sim xprop
 
 cts: $(BACKEND_OUT)/4_cts.odb
 route: $(BACKEND_OUT)/5_route.odb
@@ -35,8 +35,14 @@ $(BACKEND_OUT)/5_2_eco_placed.odb: $(BACKEND_OUT)/5_route.odb flow/eco.tcl flow/
 $(BACKEND_OUT)/5_2_eco.odb: $(BACKEND_OUT)/5_2_eco_placed.odb flow/eco_route.tcl flow/eco_common.tcl
 	$(call backend_stage,eco_route)
 
+# Antenna repair on the routed database, up to four rounds of diodes and routing.
+antenna: $(BACKEND_OUT)/5_3_antenna.odb
+
+$(BACKEND_OUT)/5_3_antenna.odb: $(BACKEND_OUT)/5_2_eco.odb flow/antenna.tcl flow/eco_common.tcl
+	$(call backend_stage,antenna)
+
 $(BACKEND_OUT)/final.gds: $(BACKEND_OUT)/final.odb
-$(BACKEND_OUT)/final.odb: $(BACKEND_OUT)/5_2_eco.odb flow/finish.tcl
+$(BACKEND_OUT)/final.odb: $(BACKEND_OUT)/5_3_antenna.odb flow/finish.tcl
 	$(call backend_stage,finish)
 
 # CHECKS OF OUR OWN
