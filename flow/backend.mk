@@ -14,7 +14,7 @@ define backend_stage
 	@tail -1 $(BACKEND_LOGS)/$(1).log
 endef
 
-.PHONY: cts route eco antenna final signoff-run check-clocks scan-sim xprop
+.PHONY: cts route eco antenna clock-eco hold-eco final signoff-run check-clocks scan-sim xprop
 
 cts: $(BACKEND_OUT)/4_cts.odb
 route: $(BACKEND_OUT)/5_route.odb
@@ -41,8 +41,22 @@ antenna: $(BACKEND_OUT)/5_3_antenna.odb
 $(BACKEND_OUT)/5_3_antenna.odb: $(BACKEND_OUT)/5_2_eco.odb flow/antenna.tcl flow/eco_common.tcl
 	$(call backend_stage,antenna)
 
+# Clock ECO on the routed database: own leaf buffers for registers with a slow clock edge, late port
+# registers' leaves one level up, hold repair, and the changed nets routed again. It reads the
+# antenna stage's extraction of the same database.
+clock-eco: $(BACKEND_OUT)/5_4_clock.odb
+
+$(BACKEND_OUT)/5_4_clock.odb: $(BACKEND_OUT)/5_3_antenna.odb flow/clock_eco.tcl flow/eco_common.tcl
+	$(call backend_stage,clock_eco)
+
+# Hold repair after the clock ECO, on its extraction, with only the changed nets routed again.
+hold-eco: $(BACKEND_OUT)/5_5_hold.odb
+
+$(BACKEND_OUT)/5_5_hold.odb: $(BACKEND_OUT)/5_4_clock.odb flow/hold_eco.tcl flow/eco_common.tcl flow/wire_rc.tcl
+	$(call backend_stage,hold_eco)
+
 $(BACKEND_OUT)/final.gds: $(BACKEND_OUT)/final.odb
-$(BACKEND_OUT)/final.odb: $(BACKEND_OUT)/5_3_antenna.odb flow/finish.tcl
+$(BACKEND_OUT)/final.odb: $(BACKEND_OUT)/5_5_hold.odb flow/finish.tcl
 	$(call backend_stage,finish)
 
 # CHECKS OF OUR OWN

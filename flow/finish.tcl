@@ -1,4 +1,4 @@
-set input_db 5_3_antenna.odb
+set input_db 5_5_hold.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
 set_thread_count $::env(BACKEND_THREADS)

@@ -1,0 +1,149 @@
+RTL revision r9 to GDS, run r9-2
+================================
+
+Run r9-2 takes RTL revision r9 from a clean checkout to GDS with ``make final``, eight threads
+from the clock tree on, in a build folder of its own. The checkout was commit 4849601 up to the
+route stage; the ECO commits below were pulled into it before the ECO stage ran, and they touch
+only ``flow/eco.tcl`` and ``flow/eco_route.tcl``, so the layout is what ``make final`` builds at
+commit 5c643be with ``ROUTE_ANYWAY=1`` (the routing gate read -1.388 ns, past its -0.43 ns bar;
+see below why routing went ahead).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall
+     - Peak memory
+     - Result
+   * - synth
+     - 104 s
+     - 0.67 GB
+     - 62,804 cells without ABC buffers, 860,252 um2 (the same count as run r9-synth)
+   * - floorplan, pdn, scan
+     - 8 s, 4 s, 21 s
+     - 0.40 GB
+     - 2,736.00 x 1,712.34 um, 51.91% start utilization; 8 chains (1,052 or 1,053 flops, and 88 on
+       ``s_axi_aclk``)
+   * - place
+     - 679 s
+     - 0.90 GB
+     - setup -0.201 ns, TNS -3.2 ns (round 1 -1.267 ns, round 2 -0.208 ns before legalization)
+   * - cts
+     - 341 s
+     - 1.19 GB
+     - setup -0.575 ns, TNS -3.5 ns; hold +0.119 / +0.050 ns (slow / fast); SRAM clocks 0.80 to
+       1.24 ns ahead at slow; ``check_clocks.tcl`` CLOCKS PASS
+   * - route
+     - 2,721 s
+     - 6.73 GB
+     - global route 0 overflow; setup -2.877 ns before repair, -1.388 ns (TNS -17.2 ns) after,
+       hold -0.259 ns at fast on one endpoint; routed on request; detailed route clean after 8
+       passes (34,503, 11,475, 10,518, 224, 4, 3, 3, 0 violations), two antenna rounds, 0 antenna
+       nets
+   * - eco
+     - 271 s
+     - 2.12 GB
+     - extracted -1.224 ns, TNS -18.5 ns, 24 slew and 12 capacitance pins; after repair +0.475 ns on
+       estimates for the changed nets; 5,806 cells new, resized or moved, 2,859 nets with new pins
+   * - eco_route
+     - 2,604 s
+     - 9.37 GB
+     - guides kept on 80,754 nets; detailed route clean after 14 passes, two antenna rounds, 2
+       antenna nets left; extracted setup +0.333 ns, hold +0.173 / +0.023 ns, 0 slew and 0
+       capacitance pins
+   * - finish
+     - 24 s
+     - 0.98 GB
+     - fill, ``final.odb``, ``final.gds``
+
+The global route's repair
+-------------------------
+
+The routing gate read the functional setup after the global route's repair at -1.388 ns. The
+worst path, from the sequencer's ``sweep_queued`` to ``stage_writeback[219]``, was read again on
+``5_1_grt.odb`` in a session of its own (global-route estimates, slow corner). Nineteen
+``rebuffer`` cells of the smallest buffer, ``sg13g2_buf_1``, stood in series on it, each driving
+only the next, and took 2.5 ns; the last gate, a ``nand4_1``, drove 115 fF with a 2.06 ns
+transition and took 1.80 ns::
+
+   u_core.u_seq.sweep_queued$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_2)        4.009
+   rebuffer18670/X (sg13g2_buf_1)                                     4.938
+   ... 17 more rebuffer cells (sg13g2_buf_1), one load each
+   rebuffer18632/X (sg13g2_buf_1)                                     7.593
+   _126445_/Y (sg13g2_nand4_1)        0.115 pF  2.064 ns slew         12.480
+   slack (VIOLATED)                                                   -1.386
+
+The same fault of the repair was found in placement (``place_chains.rst``), where ``flow/place.tcl``
+removes such chains. The route stage does not; the ECO stage now does.
+
+The ECO's repair limit on transitions
+-------------------------------------
+
+A trial of the ECO's repair on ``5_1_grt.odb`` (four threads, placement estimates with the
+calibrated wire figures, no extraction) removed 123 chained ``rebuffer`` cells and ended at
+-0.375 ns. Its worst path, ``u_scan.entry1_old_carry[101]`` to ``took_copy[0]``, had gates of
+which the kit has one drive strength only on long wires::
+
+   _188426_/Y (sg13g2_xnor2_1)       0.131 pF  1.679 ns slew   1.320 ns
+   _188623_/Y (sg13g2_a221oi_1)      0.046 pF  0.957 ns slew   0.851 ns
+   _188705_/Y (sg13g2_o21ai_1)       0.098 pF  0.942 ns slew   0.743 ns
+
+None of these transitions breaks the kit's 2.507 ns limit, so the electrical repair left them, and
+the setup repair could not size the gates up. With ``set_max_transition 1.0`` for the repair, the
+same trial ended at +0.266 ns, with 6,411 cells new, resized or moved against 257. Both changes
+are in ``flow/eco.tcl``; the limit holds in the ECO's repair session only, and sign-off still
+judges the kit's limits.
+
+On the routed, extracted database the stage read::
+
+   eco: routed, extracted      setup slow  -1.224 ns TNS   -18.501 ns, hold slow   0.075 ns, hold fast  -0.023 ns, slew pins 24, cap pins 12
+   eco: before repair: 123 chained rebuffer cells removed
+   eco: electrical repair      setup slow   0.475 ns TNS     0.000 ns, hold slow   0.084 ns, hold fast   0.006 ns, slew pins 0, cap pins 0
+   eco: sizing pass            setup slow   0.475 ns TNS     0.000 ns, hold slow   0.084 ns, hold fast   0.006 ns, slew pins 0, cap pins 0
+   eco: hold repair            setup slow   0.475 ns TNS     0.000 ns, hold slow   0.211 ns, hold fast   0.053 ns, slew pins 0, cap pins 0
+   eco: 5806 cells new, resized or moved; 2859 nets changed
+
+(from the electrical repair on, slew pins are counted against the 1.0 ns repair limit.)
+
+Guides kept in the ECO's routing
+--------------------------------
+
+Run cal-1-eco lost most of its repair when every net was routed again on a fresh global route
+(-0.308 ns on estimates, -0.915 ns extracted after the new route). A fresh global route moves most
+untouched nets: on the placed r9 database with 30 buffers added, it gave 39,352 of 63,275
+untouched nets other guides than before. ``flow/eco_route.tcl`` now takes up every signal wire as
+before but gives the detailed router the first route's guides for each net whose pins are
+unchanged and still inside its guides; only the other nets take the new global route's guides::
+
+   eco: 84062 signal wires taken up
+   eco: nets with new pins 2859, with a pin outside its guides 2092, guides kept on 80754 nets (the new global route had moved 31728 of them)
+
+The detailed router read the database's guides and converged in the pattern of the route stage
+(38,927, 13,870, 12,902, 657, 20, 3, 2, 2, 1, 1, 1, 1, 1, 0 violations). After the new route the
+extracted setup was +0.333 ns against +0.475 ns on estimates: 0.14 ns given back, against 0.61 ns
+in run cal-1-eco::
+
+   eco: eco, extracted         setup slow   0.333 ns TNS     0.000 ns, hold slow   0.173 ns, hold fast   0.023 ns, slew pins 0, cap pins 0
+
+Antenna repair after that route put in diodes twice (7 nets and 9 diodes in the second round) and
+left 2 nets over the ratio (``net17387`` at ``fanout17311/A``, ``net11191`` at ``_237494_/A1``);
+the stage allows two rounds.
+
+Antenna stage, run r9-2a
+------------------------
+
+``flow/antenna.tcl`` (commit 3b3ea15) takes the ECO's routed database, puts diodes where
+``check_antennas`` finds a gate over the ratio and routes again, up to four rounds. On r9-2 one
+round cleared both nets (376 s, 5.7 GB, eight threads), and the router ended with no violation::
+
+   nets over the ratio before 2
+   round 1 nets over the ratio 0
+   detailed route violations 0
+   antenna, extracted     setup slow   0.330 ns TNS     0.000 ns, hold slow   0.173 ns, hold fast   0.023 ns, slew pins 0, cap pins 0
+
+The stage runs in a session that has not extracted: extraction in a session rewrites the router's
+wires, and a later detailed route in that session stops on them (DRT-1010, seen in the clock ECO's
+first trial below).
