@@ -342,7 +342,11 @@ library (8) binds the leaves, so the cluster size is at most 8. The SRAM clock p
 the register tree and fed from a tap at least 0.6 ns earlier, measured after the tree is built.
 Registers on port paths are held near the mean arrival, as the port budgets count from it. The
 latency difference between the two trees is closed by the flow's setup and hold repair, since the
-clocks are timed as synchronous.
+clocks are timed as synchronous. The tree builder leaves a few registers directly on branch nets,
+whose routed wires then slow their clock edge, and some leaves late. After routing, a clock ECO on
+the extracted database gives each register with a clock transition over 0.15 ns at the slow corner
+a leaf buffer of its own, moves the leaf of each port register more than 0.45 ns after the port
+registers' mean one level up the tree, and hold is repaired after it (``runs/r9_route.rst``).
 
 ECO provisions
 --------------

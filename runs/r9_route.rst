@@ -147,3 +147,40 @@ round cleared both nets (376 s, 5.7 GB, eight threads), and the router ended wit
 The stage runs in a session that has not extracted: extraction in a session rewrites the router's
 wires, and a later detailed route in that session stops on them (DRT-1010, seen in the clock ECO's
 first trial below).
+
+Clock and hold ECO, run r9-2c
+-----------------------------
+
+Sign-off of r9-2 and r9-2a left the clock check open on two items:
+
+- clock slew at typical over 150 ps on 3 of 7,454 register clock pins: ``u_c2.read_data[42]``
+  384 ps, ``u_c2.read_data[30]`` 355 ps, ``u_c0.read_data[28]`` 241 ps. Each hangs directly on a
+  branch net of the register tree beside leaf buffers (``clknet_7_106_0_clk_regs``, 0.433 pF at
+  slow, and ``clknet_7_58_0_clk_regs``), where the tree builder should have put a leaf buffer;
+- port-register skew at slow 0.523 ns against 0.5 ns: ``u_result.res_data[61]``, ``[51]`` and
+  ``[46]`` at 3.558 ns against a mean of 3.036 ns, behind ``clkbuf_7_59_0_clk_regs``, which drives
+  0.436 pF and takes 0.448 ns.
+
+``flow/clock_eco.tcl`` reads the antenna stage's extraction of the routed database, gives each
+register whose clock transition is over 0.15 ns at slow a ``sg13g2_buf_16`` of its own beside it,
+and moves the leaf buffer of each port register more than 0.45 ns after the port registers' mean
+one level up the tree; the changed nets are routed again around the other wires. Its first trial
+extracted in the same session, and the detailed router then stopped on existing wires of untouched
+nets (``DRT-1010 Unsupported non-orthogonal wire``, on ``res_data[5]`` and ``scan_out[0]`` among others); the stage now reads the antenna stage's SPEF. A
+second trial repaired hold inside the same stage on placement estimates, which read -0.028 ns
+before and +0.051 ns after, but extracted at -0.181 ns at fast after its route; hold now has a
+stage of its own, ``flow/hold_eco.tcl``, which repairs on the clock stage's extraction of its
+own database and routes only the changed nets. On r9-2a's database (commit 0463de7)::
+
+   clock_eco: routed, extracted      register clock slew worst 0.443 ns, 3 over 0.15 ns; port registers 218, mean 3.056 ns, worst off 0.503 ns
+   clock_eco: leaf buffers added 3, leaf buffers moved up 2, nets routed again 16
+   clock_eco: clock eco, extracted   setup slow 0.244 ns, hold slow -0.026 ns, hold fast -0.053 ns
+   clock_eco: clock eco, extracted   register clock slew worst 0.121 ns, 0 over 0.15 ns; port registers 218, mean 3.046 ns, worst off 0.337 ns
+   hold_eco:  hold repair            16 hold buffers for 17 endpoints; setup slow 0.244 ns, hold fast 0.052 ns on estimates for the changed nets
+   hold_eco:  nets routed again 273; detailed route violations 0; antenna violations 0
+   hold_eco:  hold eco, extracted    setup slow 0.277 ns, hold slow 0.202 ns, hold fast 0.017 ns, slew pins 0, cap pins 0
+
+The moved leaf of ``u_c1.macro_write_data[9]`` (0.459 ns late by the stage's mean, within
+sign-off's 0.5 ns) clocked C1's write-data registers earlier and caused most of the hold misses
+into C1's ``A_DIN`` that the hold stage then mended. Stage walls: clock ECO 366 s (6.6 GB), hold
+ECO 695 s (7.2 GB), finish 30 s, at eight threads.
