@@ -64,7 +64,7 @@ First review
        synchronized reset.
      - the reset runs of row 4 with the edge before, on and after each clock edge; the crossing
        check of sign-off
-     - bench passed; crossing check of sign-off passed (run cal-1-eco, 4 of 4 items)
+     - bench passed; crossing check of sign-off passed (run r9-2c, 4 of 4 items)
    * - 6
      - An 80 um channel between stacked rows with 40 um halos on both sides left no rows, so C's
        read nets would run 340 to 690 um.
@@ -73,11 +73,10 @@ First review
        edge.
      - floorplan stage and ``scripts/check_floorplan.tcl``; capture register distance in the
        placement record; electrical check at sign-off
-     - channel built and held by the floorplan check (run rtl-8, ``runs/signoff_base.rst``); C's
-       write registers set down in it; capture distance not measured; the electrical check of
-       rtl-8 fails on 101 pins over 300 fF, the worst on C's capture registers, and on the
-       calibrated flow with the ECO (run cal-1-eco, ``runs/wire_calibration.rst``) on 13, the
-       worst still a C capture register at 529 fF; open
+     - channel built and held by the floorplan check (runs rtl-8 and r9-2); C's write registers
+       set down in it; capture distance not measured; the electrical check failed on rtl-8 (101
+       pins over 300 fF, the worst on C's capture registers) and passes on run r9-2c, after the
+       ECO's repair on extracted wires, with no pin over any limit (``runs/r9_route.rst``)
    * - 7
      - The drop recurrence passed through the R update and took 42 cycles against the fixed 40.
      - moderate
@@ -104,10 +103,9 @@ First review
      - moderate
      - Macro clocks built at least 0.6 ns ahead and measured; remaining hold cells counted.
      - clock-tree run record; hold at slow and fast at sign-off
-     - every SRAM clocked 0.82 to 2.52 ns ahead at the slow corner, ``CLOCKS PASS`` (run rtl-8,
-       ``runs/signoff_base.rst``); hold at sign-off of rtl-8 misses by up to 0.074 ns at fast on 3
-       endpoints, and in run cal-1-eco by 0.043 ns on 5 endpoints, C1's write address registers
-       to its macro; open
+     - every SRAM clocked 0.80 to 1.24 ns ahead at the slow corner, ``CLOCKS PASS`` (run r9-2,
+       ``runs/r9_route.rst``); hold at sign-off of run r9-2c met in both modes at every corner
+       (+0.017 ns at fast), with the ECO's hold buffers counted in that record
    * - 11
      - A core reset at beat 1,000 of a 2,100-beat load made beat 1,001 a new header.
      - moderate
@@ -152,10 +150,8 @@ First review
      - minor
      - Capture registers within about 100 um; macro clock slew at most 0.2 ns.
      - read-path slack at sign-off
-     - sign-off of rtl-8 fails setup by up to 3.68 ns, and C's capture registers drive their read
-       data out of the channel at up to 631 fF (``runs/signoff_base.rst``); in run cal-1-eco
-       (``runs/wire_calibration.rst``) setup misses by 0.915 ns on a sequencer path and the
-       worst C read net carries 529 fF; open
+     - setup at sign-off of run r9-2c met by 0.277 ns at slow, with no capacitance or slew miss
+       (``runs/r9_route.rst``); earlier layouts missed (rtl-8 by 3.68 ns, cal-1-eco by 0.915 ns)
    * - 18
      - The plan's utilization formula differs from sign-off's utilisation_pct (52.0% against
        46.6%).
@@ -170,8 +166,8 @@ First review
      - Chains 0 to 6 balanced; the integration notes require s_axi_aclk at 25 MHz in phase with
        clk in shift.
      - scan shift simulation of every chain
-     - passed on run cal-1-eco (all eight chains, 7,456 flops, chain 7 alone on s_axi_aclk;
-       ``runs/scan_shift.rst``)
+     - passed on runs r9-2 and r9-2c (all eight chains, 7,454 flops, chain 7 alone on
+       s_axi_aclk; ``runs/scan_shift.rst``, ``runs/r9_route.rst``)
 
 Second review
 -------------
@@ -211,7 +207,7 @@ Second review
      - Assertion is synchronized too, by two ordinary flops in each domain, and only their output
        is used or sent across.
      - reset runs of row 4; crossing check of sign-off
-     - bench passed; crossing check of sign-off passed (run cal-1-eco, 4 of 4 items)
+     - bench passed; crossing check of sign-off passed (run r9-2c, 4 of 4 items)
    * - R4
      - With s_axi_aclk arriving 200 ps after clk at the block, a core-to-AXI path repaired to zero
        hold slack fails by 150 ps.
@@ -219,5 +215,5 @@ Second review
      - A maximum pin skew of 150 ps each way is added to the uncertainty between the two clocks and
        stated in :doc:`integration` as a limit the top level must check.
      - constraints (inter-clock uncertainty) and hold at sign-off
-     - uncertainty in the constraints; hold at sign-off of run cal-1-eco has no miss between
-       the two clocks (its 5 misses at fast are C1's write address registers to C1, inside clk)
+     - uncertainty in the constraints; hold at sign-off of run r9-2c met everywhere, between the
+       two clocks too

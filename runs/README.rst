@@ -392,23 +392,33 @@ placement. Area is the placed design area, macros included.
      - this table (place -0.233 ns, TNS -2.0; cts -0.246 ns, TNS -0.7)
    * - r9-2
      - RTL r9, clean checkout of 4849601, ECO stages of 5c643be (``make final``, routed on request)
-     - sign-off (drc, record and goals not judged: the next layout replaced it)
-     - +0.333 (extracted after the ECO; -1.388 at global route)
+     - sign-off (antenna and clocks open)
+     - +0.333 (-1.388 at global route)
      - 0
      - +0.023 at fast
      - 0
-     - 0 (router); 2 antenna nets
-     - see r9_route.rst
+     - 0
+     - 2,560,157
      - r9_route.rst
    * - r9-2a
      - r9-2's routed database, antenna stage (commit 3b3ea15)
-     - sign-off
-     - +0.330 (extracted)
+     - sign-off (clocks open)
+     - +0.330
      - 0
      - +0.023 at fast
      - 0
-     - see r9_route.rst
-     - see r9_route.rst
+     - 0
+     - 2,560,173
+     - r9_route.rst
+   * - r9-2c
+     - r9-2a's database, clock and hold ECO stages (commit 0463de7)
+     - sign-off (every check passes; see r9_route.rst)
+     - +0.277
+     - 0
+     - +0.017 at fast
+     - 0
+     - 0
+     - 2,560,576
      - r9_route.rst
 
 From the clock tree on, clocks are propagated, hold is given at the slow and fast corners, and the

@@ -157,3 +157,14 @@ Every record of every run now also fails if its longest rotation interval is ove
 only the full-size ones. In ``build/signoff/lead_test`` (lock, design, bench, coverage and mutants
 on the RTL of d2d5c1d) the twelve runs took 41 s, coverage read 98.0% of lines and 97.4% of
 branches, and mutants 28 of 30 (93.3%) and 17 of 20 in control (85%).
+
+RTL revision r9
+---------------
+
+Sign-off's bench check reports the twelve runs' simulation time as ``rtl_simulation_s``, the sum
+of Verilator's wall times of the runs. With RTL r9 and the same twelve runs it read 18.1 s (run
+r9-2's sign-off), 17.5 s (r9-2a's) and 24.0 s (r9-2c's, beside another sign-off run and the scan
+shift simulation), all under 40 s. In r9-2c's run the workload took 5.4 s for 892 us of simulated
+time (19,200 cycles a second) and the long-drop run 9.5 s. The bench time is therefore no longer
+listed as open. The earlier 35 to 45 s were read on the machine of the runs above, under heavier
+load, and were not measured again here.

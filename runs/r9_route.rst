@@ -184,3 +184,76 @@ The moved leaf of ``u_c1.macro_write_data[9]`` (0.459 ns late by the stage's mea
 sign-off's 0.5 ns) clocked C1's write-data registers earlier and caused most of the hold misses
 into C1's ``A_DIN`` that the hold stage then mended. Stage walls: clock ECO 366 s (6.6 GB), hold
 ECO 695 s (7.2 GB), finish 30 s, at eight threads.
+
+Sign-off
+--------
+
+Each layout was judged from the build folder of the run (``signoff run signoff/oolong_qp.toml
+-D layout=FOLDER -j 8`` or ``-j 10``, every check, both modes). The checkout was commit 5c643be
+for r9-2, d2da4e9 for r9-2a and 0463de7 for r9-2c; their ``signoff/pending`` and
+``runs/signoff.csv`` were those of the run before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r9-2
+     - r9-2a
+     - r9-2c
+   * - setup at slow, both modes
+     - +0.333 ns
+     - +0.330 ns
+     - +0.277 ns
+   * - hold at fast
+     - +0.023 ns
+     - +0.023 ns
+     - +0.017 ns
+   * - slew, capacitance, fanout
+     - 0 pins over
+     - 0 pins over
+     - 0 pins over
+   * - antenna
+     - 2 nets (594 on Metal4, 230 on Metal3)
+     - 0
+     - 0
+   * - clock slew at register pins, typical
+     - 384.2 ps on 3 pins
+     - 384.2 ps on 3 pins
+     - 76.8 ps
+   * - port-register skew at slow
+     - 0.523 ns on 3 registers
+     - 0.523 ns on 3 registers
+     - 0.353 ns
+   * - RTL comparison
+     - pass
+     - pass
+     - pass
+   * - DRC (862 rules), LVS, routing
+     - pass
+     - pass
+     - pass
+   * - IR drop, VDD / VSS
+     - 0.120% / 0.105%
+     - 0.120% / 0.105%
+     - 0.119% / 0.104%
+   * - power on the workload, typical
+     - 86.96 mW
+     - 86.96 mW
+     - 86.93 mW
+   * - bench, coverage, mutants, gate-level simulation, equivalence, crossings, constraints
+     - pass
+     - pass
+     - pass
+   * - verdict
+     - FAIL: slack, electrical and rtl only for pending rows with nothing under them, record
+       against cal-1-eco's figures; antenna and clocks open
+     - FAIL: record against cal-1-eco's figures; clocks open
+     - FAIL: clocks only for its pending row with nothing under it, record against cal-1-eco's
+       figures
+   * - wall, peak memory
+     - 3,104 s, 8.0 GB
+     - 3,153 s, 7.6 GB
+     - 3,268 s, 8.0 GB
+
+After r9-2c, the pending rows that nothing failed under were removed and ``runs/signoff.csv`` was
+written from r9-2c's report by ``scripts/record_figures.py``.

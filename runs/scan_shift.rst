@@ -49,8 +49,14 @@ delayed copy of the net in front of the cell input that it reaches (``assign #(r
    * - cal-1-eco
      - not run
      - all eight chains 0 wrong, ``SCAN PASS`` (55 min 49 s)
+   * - r9-2
+     - not run
+     - all eight chains 0 wrong, ``SCAN PASS`` (29 min 51 s, 135,859 wire delays)
+   * - r9-2c
+     - not run
+     - all eight chains 0 wrong, ``SCAN PASS`` (33 min 29 s, 135,880 wire delays)
 
 On its first run the new SDF reader stopped at an ``INTERCONNECT`` with a single delay triple
 (``SCAN FAIL unparsed SDF line``, a tie cell to a reset pin), which it now takes for both edges.
-The simulation now takes about 52 minutes on one core, against a few minutes before, because of the
+The simulation now takes 30 to 56 minutes on one core, against a few minutes before, because of the
 delayed copies. It is run by ``make signoff``, outside CI.

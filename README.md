@@ -9,51 +9,58 @@ interrupt. The block is laid out flat as `oolong_qp` in IHP SG13G2 at 115 MHz wi
 
 <img src="runs/route.png" width="480" alt="routed oolong_qp: C row north, V and R below it, H above the keep-out, J row south">
 
-The picture is the routed layout of the frozen RTL in run cal-1-eco (`runs/README.rst`), Metal2
-to TopMetal1, drawn by `make route-image`; `runs/place.png` is the placement of run rtl-8.
+The picture is the routed layout of RTL revision r9 in run r9-2c (`runs/README.rst`), Metal2 to
+TopMetal1, drawn by `flow/route_image.py`; `runs/place.png` is the placement of run rtl-8.
 
 ## State
 
-The design is **not signed off**. The RTL is complete at full size and was frozen at commit
-d2d5c1d (`doc/plan.rst`, RTL freeze, with the outline it gives); revision r9 followed, for the
-reason given below. The testbench passes all twelve runs, and coverage and mutants pass their bars. The frozen RTL has been taken to GDS and judged by
-`signoff` in both modes three times, once without DRC (`runs/README.rst`). The latest layout, run cal-1-eco
-(`runs/wire_calibration.rst`), comes from the flow of commit e0f5d75, which estimates wires at
-the figures calibrated against extraction and repairs the routed database on extracted wires. It
-misses setup by 0.915 ns on 94 endpoints and hold by 0.043 ns on 5, has 47 slew and 13 capacitance
-pins over their limits, 2 antenna nets and 2 register clock pins over the clock slew limit at
-typical. DRC (the KLayout deck, 862 rules, 6,294 s) is clean, and LVS, IR, power, routing,
-equivalence, gate-level simulation, crossings, bench, coverage and mutants pass. The scan shift simulation now takes the wire delays and extracted
-loads, and all eight chains shift clean on that layout (`runs/scan_shift.rst`).
+The RTL is complete at full size. It was frozen at commit d2d5c1d (`doc/plan.rst`, RTL freeze,
+with the outline it gives), and revision r9 followed to hold registers at their true widths, for
+sign-off's RTL comparison (`runs/rtl_compare.rst`). The testbench passes all twelve runs, and
+coverage and mutants pass their bars.
 
-Sign-off's RTL comparison is open on that layout, because synthesis merged registers that the
-RTL keeps apart (`runs/rtl_compare.rst`). RTL revision r9 holds those registers at their true
-widths and keeps one J and R write bank. On its synthesized netlist the comparison proves every
-register, output and macro input, and the bench, coverage and mutants pass as before. CI places
-it at -0.206 ns. No r9 layout has been routed yet, so `make signoff` on this commit builds a layout
-that has not been judged. Every open item is listed in `signoff/pending`.
+The latest layout, run r9-2c (`runs/r9_route.rst`), is RTL r9 from a clean checkout through the
+ECO's routing with `make final`, then the antenna, clock and hold stages and the finish run one by
+one with their committed scripts (commit 0463de7). On it `signoff` passes every check in both
+modes (setup +0.277 ns, hold +0.017 ns, no slew, capacitance or antenna miss, clock slew and port
+skew within their limits, DRC and LVS clean, static drop 0.119%). Its only failures were the
+pending clock row, written for the layout before, under which nothing failed any more, and the
+record, which compared with the previous run's figures. Both are mended in `signoff/pending` and
+`runs/signoff.csv`. The scan shift simulation passes on that netlist, and the floorplan, clock-tree,
+four-state and power-source checks pass on its databases. A second sign-off run on the same layout
+with this commit's files is given in `runs/r9_route.rst`.
+
+The design is **not yet signed off** as the requirements define it: `make signoff` has not been
+run end to end on a clean checkout of this commit. Its stages are the ones that built r9-2c, so it
+should rebuild that layout, but that is not checked. One item of the project's own remains open in
+`signoff/pending`: a difference between the sequencer's fault test and the specification
+(`fault_clamp`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Add-constraint iteration, n = 32, m = 96 | at most 6,000 cycles | 5,169 cycles | bench `test=workload`, RTL d2d5c1d |
-| Givens recurrence, one rotation to the next | at most 40 cycles | 38 cycles, every record of every run held to 40 | bench, RTL d2d5c1d |
-| Results against the model, bit for bit | every case | every case | bench, RTL d2d5c1d (`build/signoff/lead_test`) |
-| Bench time, twelve runs | 40 s | 41 s (35 to 45 s with the machine's load) | `runs/bench_time.rst` |
-| Line and branch coverage | 90% | 98.0% lines, 97.4% branches | `signoff --only coverage`, RTL d2d5c1d |
-| Mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30), 85% (17 of 20) | `signoff --only mutants`, RTL d2d5c1d |
-| Cells at synthesis, without ABC buffers | 62,000 planned, 93,000 allowed | 62,764; r9 62,804 (same bench, coverage and mutant figures) | flow, RTL d2d5c1d and r9 (`runs/rtl_compare.rst`) |
-| Start utilization, core less keep-out | 52% | 51.90% (47.47% over the whole core) | flow, RTL d2d5c1d |
-| Outline, long side east-west | about 1.6:1 | 2,736.00 x 1,712.34 um | flow, RTL d2d5c1d |
-| Placed setup slack, slow corner, before routing | at least -0.43 ns | -0.363 ns (TNS -3.9 ns) on wires calibrated to extraction; -0.458 ns in CI's placement of commit 1504849 (its own synthesis); rtl-8 on the platform's wire figures -0.255 ns | run cal-1 (`runs/wire_calibration.rst`), CI |
-| Setup slack after the clock tree, slow corner | | -0.741 ns (hold +0.241 / +0.051 ns at slow / fast) | run cal-1 |
-| Setup at global route after repair | at least -0.43 ns to start detailed routing | -0.575 ns (hold -0.074 ns at fast), routed on request | run cal-1 |
-| Setup at 115 MHz, routed and extracted, slow corner | 0 ns | -0.915 ns (94 of 15,517 endpoints, TNS -16.0 ns), recovery met; rtl-8-eco -1.309 ns, rtl-8 -3.684 ns | sign-off of run cal-1-eco, commit e0f5d75 |
-| Hold, routed and extracted, fast corner | 0 ns | -0.043 ns (5 endpoints); rtl-8-eco -0.028 ns (1) | sign-off of run cal-1-eco |
-| Slew and capacitance limits | 0 pins over | 47 slew, 13 capacitance pins at slow; rtl-8-eco 49 and 31, rtl-8 394 and 101 | sign-off of run cal-1-eco |
-| Routing, DRC markers from the router, antenna | 0 | router 0, sign-off routing pass, 2 antenna nets | sign-off of run cal-1-eco |
-| Static IR drop per rail | 3% | 0.112% VDD, 0.109% VSS (rtl-8: 0.160%, 0.095%) | sign-off of run cal-1-eco |
-| DRC, KLayout deck | 0 | 0 (862 rules; density not checked by sign-off) | sign-off of run cal-1-eco |
-| Scan shift through every chain | every bit | every bit of all eight chains (7,456 flops), `SCAN PASS` | `scripts/scan_shift_sim.sh`, the command of `make scan-sim`, on run cal-1-eco |
+| Add-constraint iteration, n = 32, m = 96 | at most 6,000 cycles | 5,169 cycles | bench `test=workload`, sign-off of r9-2c |
+| Givens recurrence, one rotation to the next | at most 40 cycles | 38 cycles, every record of every run held to 40 | bench, sign-off of r9-2c |
+| Results against the model, bit for bit | every case | every case | bench, RTL r9 |
+| Bench time, twelve runs | 40 s | 17.5 to 24.0 s (sign-off's `rtl_simulation_s`, with the machine's load) | sign-off of r9-2a and r9-2c (`runs/bench_time.rst`) |
+| Line and branch coverage | 90% | 98.0% lines, 97.4% branches | sign-off of r9-2c |
+| Mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30), 85% (17 of 20) | sign-off of r9-2c |
+| Cells at synthesis, without ABC buffers | 62,000 planned, 93,000 allowed | 62,804 | run r9-2, RTL r9 |
+| Start utilization, core less keep-out | 52% | 51.91% (47.47% over the whole core) | run r9-2 |
+| Outline, long side east-west | about 1.6:1 | 2,736.00 x 1,712.34 um | run r9-2 |
+| Placed setup slack, slow corner, before routing | at least -0.43 ns | -0.201 ns (TNS -3.2 ns); -0.371 ns in CI's placement of commit 81436e3 | run r9-2, CI |
+| Setup slack after the clock tree, slow corner | | -0.575 ns (hold +0.119 / +0.050 ns at slow / fast) | run r9-2 |
+| Setup at global route after repair | at least -0.43 ns to start detailed routing | -1.388 ns (hold -0.259 ns at fast), routed on request | run r9-2 |
+| Setup at 115 MHz, routed and extracted, slow corner | 0 ns | +0.277 ns; r9-2 +0.333 ns; cal-1-eco -0.915 ns | sign-off of r9-2c |
+| Hold, routed and extracted, fast corner | 0 ns | +0.017 ns (both modes) | sign-off of r9-2c |
+| Slew, capacitance and fanout limits | 0 pins over | 0 at every corner | sign-off of r9-2c |
+| Clock slew at register pins, typical | 150 ps | 76.8 ps; r9-2 384.2 ps on 3 pins | sign-off of r9-2c |
+| Port-register skew, slow | 0.5 ns | 0.353 ns; r9-2 0.523 ns | sign-off of r9-2c |
+| Routing, DRC markers from the router, antenna | 0 | 0, 0, 0 nets | sign-off of r9-2c |
+| Static IR drop per rail | 3% | 0.119% VDD, 0.104% VSS | sign-off of r9-2c |
+| DRC, KLayout deck | 0 | 0 (862 rules; density not checked by sign-off) | sign-off of r9-2c |
+| LVS | clean | clean | sign-off of r9-2c |
+| Power on the workload, typical | | 86.9 mW | sign-off of r9-2c |
+| Scan shift through every chain | every bit | every bit of all eight chains (7,454 flops), `SCAN PASS` | `scripts/scan_shift_sim.sh` on r9-2c |
 
 ## Use
 
@@ -74,10 +81,14 @@ check and the check that the committed power sources match the grid.
 `make signoff` builds the whole base level to GDS, runs every sign-off check and then the
 project's own checks: the floorplan targets, the clock trees (`scripts/check_clocks.tcl`, skew,
 insertion delay and the SRAM clock advance), the scan shift simulation through every chain on the
-final netlist, the four-state simulation, and the power sources. It runs outside CI. Its stages
-log their wall time and peak memory in `build/flow/logs`. Between routing and the finish, `make eco`
-repairs slew, capacitance, setup and hold on the routed database, judged on wires extracted as
-sign-off extracts them, and routes the result again (`runs/eco_base.rst`).
+final netlist, the four-state simulation, and the power sources. It runs outside CI, and it routes
+past the routing gate (the Makefile gives the reason). Its stages log their wall time and peak
+memory in `build/flow/logs`. After routing, the ECO stages work on the routed database: `make eco`
+repairs slew, capacitance, setup and hold on wires extracted as sign-off extracts them and routes
+again on the first route's guides (`runs/eco_base.rst`, `runs/r9_route.rst`), `make antenna` adds
+diodes where a gate is over the ratio, `make clock-eco` mends register clock pins with a slow edge
+and late port registers, and `make hold-eco` repairs the hold that this moves. `make record` copies
+the recorded figures of the last full sign-off run into `runs/signoff.csv`.
 `make power-sources` writes the sign-off feed points from the grid after a floorplan change.
 
 The flow stages run at six threads, and results repeat only at the same count. Make `build/` a
