@@ -412,7 +412,7 @@ placement. Area is the placed design area, macros included.
      - r9_route.rst
    * - r9-2c
      - r9-2a's database, clock and hold ECO stages (commit 0463de7)
-     - sign-off (every check passes; see r9_route.rst)
+     - sign-off, ``SIGNOFF PASS`` (r9-2c_signoff.txt)
      - +0.277
      - 0
      - +0.017 at fast

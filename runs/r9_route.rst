@@ -257,3 +257,22 @@ for r9-2, d2da4e9 for r9-2a and 0463de7 for r9-2c; their ``signoff/pending`` and
 
 After r9-2c, the pending rows that nothing failed under were removed and ``runs/signoff.csv`` was
 written from r9-2c's report by ``scripts/record_figures.py``.
+
+The ECO stages through make
+---------------------------
+
+``make final`` at commit a73eae6, in the same checkout, then took r9-2's ECO database
+(``5_2_eco.odb``) through the antenna, clock and hold stages and the finish as make chains them
+(antenna 609 s, clock ECO 485 s, hold ECO 764 s, finish 34 s, beside a sign-off run). Every stage
+summary equals that of r9-2a and r9-2c, and ``6_final.v`` and ``6_final.def`` are identical to
+r9-2c's. The two GDS files have the same size and differ in 2,142 bytes, and KLayout's
+``LayoutDiff`` finds their layouts equal (cells, shapes, instances and texts).
+
+Sign-off after the records, SIGNOFF PASS
+----------------------------------------
+
+With the clock row removed from ``signoff/pending`` and ``runs/signoff.csv`` written from r9-2c's
+report (commit 08f0c77), the same layout was judged again (``-D layout=r9-2c -j 10``, 3,461 s,
+7.5 GB): every check passed, the record within 2% of the recorded figures, and the verdict is
+``SIGNOFF PASS oolong_qp: 30 passed; not applicable: frozen, rebuilt, levels, faults``. The check
+lines are in ``r9-2c_signoff.txt``.

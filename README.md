@@ -21,20 +21,18 @@ coverage and mutants pass their bars.
 
 The latest layout, run r9-2c (`runs/r9_route.rst`), is RTL r9 from a clean checkout through the
 ECO's routing with `make final`, then the antenna, clock and hold stages and the finish run one by
-one with their committed scripts (commit 0463de7). On it `signoff` passes every check in both
-modes (setup +0.277 ns, hold +0.017 ns, no slew, capacitance or antenna miss, clock slew and port
-skew within their limits, DRC and LVS clean, static drop 0.119%). Its only failures were the
-pending clock row, written for the layout before, under which nothing failed any more, and the
-record, which compared with the previous run's figures. Both are mended in `signoff/pending` and
-`runs/signoff.csv`. The scan shift simulation passes on that netlist, and the floorplan, clock-tree,
-four-state and power-source checks pass on its databases. A second sign-off run on the same layout
-with this commit's files is given in `runs/r9_route.rst`.
+one with their committed scripts (commit 0463de7). `make final` later rebuilt those last stages
+from the same ECO database with identical netlist, DEF and layout. On r9-2c, `signoff` gives
+**SIGNOFF PASS** in both modes (`runs/r9-2c_signoff.txt`, commit 08f0c77): setup +0.277 ns, hold
++0.017 ns, no slew, capacitance, fanout or antenna miss, clock slew and port skew within their
+limits, DRC and LVS clean, static drop 0.119%. The scan shift simulation passes on its netlist, and
+the floorplan, clock-tree, four-state and power-source checks pass on its databases.
 
-The design is **not yet signed off** as the requirements define it: `make signoff` has not been
-run end to end on a clean checkout of this commit. Its stages are the ones that built r9-2c, so it
-should rebuild that layout, but that is not checked. One item of the project's own remains open in
-`signoff/pending`: a difference between the sequencer's fault test and the specification
-(`fault_clamp`).
+The design counts as signed off when one `make signoff` from a clean checkout gives
+that verdict and the project's checks pass. That end-to-end run has not been made on this commit:
+r9-2c was built in the steps above, within one checkout, and its stages are the ones that
+`make signoff` runs. One item of the project's own remains open in `signoff/pending`: a difference
+between the sequencer's fault test and the specification (`fault_clamp`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
