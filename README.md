@@ -45,7 +45,7 @@ between the sequencer's fault test and the specification (`fault_clamp`).
 | Cells at synthesis, without ABC buffers | 62,000 planned, 93,000 allowed | 62,804 | run r9-2, RTL r9 |
 | Start utilization, core less keep-out | 52% | 51.91% (47.47% over the whole core) | run r9-2 |
 | Outline, long side east-west | about 1.6:1 | 2,736.00 x 1,712.34 um | run r9-2 |
-| Placed setup slack, slow corner, before routing | at least -0.43 ns | -0.201 ns (TNS -3.2 ns); -0.371 ns in CI's placement of commit 81436e3 | run r9-2, CI |
+| Placed setup slack, slow corner, before routing | at least -0.43 ns | -0.201 ns (TNS -3.2 ns); -0.373 ns (TNS -2.7 ns) in CI's placement of commit 66d7ed5 | run r9-2, CI |
 | Setup slack after the clock tree, slow corner | | -0.575 ns (hold +0.119 / +0.050 ns at slow / fast) | run r9-2 |
 | Setup at global route after repair | at least -0.43 ns to start detailed routing | -1.388 ns (hold -0.259 ns at fast), routed on request | run r9-2 |
 | Setup at 115 MHz, routed and extracted, slow corner | 0 ns | +0.277 ns; r9-2 +0.333 ns; cal-1-eco -0.915 ns | sign-off of r9-2c |
@@ -72,7 +72,7 @@ The test command, which CI runs, is
 
 It checks the FP32 model and the generated cases, runs the unit testbenches of the FP units, and
 runs `signoff` on the lock, the design description, the top-level testbench, coverage and mutants.
-`make ci` (run as `make -j2 ci`, which took 32 minutes on a clean checkout of 1504849 with an empty HOME, beside other runs) adds beside
+`make ci` (run as `make -j2 ci`, which took 16 minutes on a clean checkout of 66d7ed5 with an empty HOME) adds beside
 it the flow through global placement, `signoff run --early` on the placed database, the floorplan
 check and the check that the committed power sources match the grid.
 
