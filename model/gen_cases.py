@@ -111,11 +111,14 @@ class Record:
         return head + self.load + self.expected
 
 
-def solved(name, prob, flags=0, expect=None):
+def solved(name, prob, flags=0, expect=None, kkt=True):
+    """Solve with the model. kkt=False skips the KKT check of an optimal result, for cases whose
+    negative tolerances let the solve stop at a point that is not optimal; the bench still compares
+    every bit with the model."""
     result = M.solve(prob)
     if expect is not None and result.status != expect:
         raise SystemExit("%s: status %d, expected %d" % (name, result.status, expect))
-    if result.status == M.STATUS_OPTIMAL:
+    if result.status == M.STATUS_OPTIMAL and kkt:
         errors = M.kkt_check(prob, result)
         if errors:
             raise SystemExit("%s: KKT check failed: %s" % (name, "; ".join(errors[:4])))
@@ -317,6 +320,14 @@ def numerics():
     prob = M.Problem(2, 2, [[f32(2.0), 0], [0, f32(1.0)]], [0, 0], [[f32(1.0), 0], [neg_big, f32(1.0)]],
                      [f32(1.0), neg_big + 1], f32(-3e31), f32(-1.0), 500)
     records.append(solved("overflow into R only", prob, expect=M.STATUS_FAULT))
+
+    # With negative tolerances the second add's step takes its multiplier update to -inf, which the
+    # clamp at 0 turns into +0. The fault test reads the value written, so the solve ends optimal
+    # (doc/algorithm.rst, the clamp). The negative tolerances leave a point that is not a KKT point,
+    # so its KKT check is skipped.
+    prob = problem(identity(2), [0.0, 0.0], [[0.0, 2.0], [-2.0, -1e20]], [-1.0, -1000.0],
+                   tol_violation=-1e20, tol_dependence=-2.0)
+    records.append(solved("multiplier clamped from -inf", prob, expect=M.STATUS_OPTIMAL, kkt=False))
 
     # a partial step of 1e20 drops slot 0 and takes the other multiplier to infinity, so the
     # fault comes at the end of a drop

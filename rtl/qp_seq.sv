@@ -2839,11 +2839,13 @@ module qp_seq (
       end
 
       // FAULT TESTS ON WRITES
+      // The test reads the value written, after the clamp of a multiplier at 0, so a multiplier
+      // update that overflows to -inf and is clamped to +0 is no fault.
       for (int l = 0; l < 2; l++) begin
-        if (wb[l].valid && wb[l].check && not_finite(lane_result[l])) begin
+        if (wb[l].valid && wb[l].check && not_finite(result_clamped[l])) begin
           fault <= 1'b1;
         end
-        if (wb[l].valid && wb[l].pending && not_finite(lane_result[l])) begin
+        if (wb[l].valid && wb[l].pending && not_finite(result_clamped[l])) begin
           pending_fault <= 1'b1;
         end
       end
