@@ -31,6 +31,49 @@ if {$view eq "common"} {
 
   file copy -force $out_dir/final.gds $views_dir/oolong_qp.gds
   write_abstract_lef -bloat_occupied_layers $views_dir/oolong_qp.lef
+  # The abstract obstructs every used layer over the whole outline. The keep-out in the south-west
+  # corner has no cells and nothing below Metal5 (doc/plan.rst), and the top level places its
+  # sensor macros there, so Metal1 to Metal4 are obstructed only around it.
+  set keepout_property [odb::dbStringProperty_find $block keepout]
+  if {$keepout_property eq "NULL"} {
+    error "views: the database carries no keep-out from the floorplan stage"
+  }
+  lassign [$keepout_property getValue] - - keepout_x1 keepout_y1
+  set die [$block getDieArea]
+  set width [expr {[$die xMax] / double([$block getDbUnitsPerMicron])}]
+  set height [expr {[$die yMax] / double([$block getDbUnitsPerMicron])}]
+  set lef [open $views_dir/oolong_qp.lef]
+  set text [read $lef]
+  close $lef
+  set out {}
+  set layer {}
+  set in_obs 0
+  set split 0
+  foreach line [split [string trimright $text \n] \n] {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {[regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    }
+    if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      lappend out $line
+      continue
+    }
+    if {$in_obs && [lsearch -exact {Metal1 Metal2 Metal3 Metal4} $layer] >= 0
+        && [regexp {^\s*RECT\s+0\s+0\s} $line]} {
+      incr split
+      lappend out [format "     RECT  %g 0 %g %g ;" $keepout_x1 $width $height]
+      lappend out [format "     RECT  0 %g %g %g ;" $keepout_y1 $keepout_x1 $height]
+      continue
+    }
+    lappend out $line
+  }
+  if {$split != 4} {
+    error "views: expected one whole-outline obstruction on each of Metal1 to Metal4, found $split"
+  }
+  set lef [open $views_dir/oolong_qp.lef w]
+  puts $lef [join $out \n]
+  close $lef
 
   set physical {}
   foreach lib [[ord::get_db] getLibs] {
