@@ -75,3 +75,36 @@ Memories
 
 The block contains nine IHP SRAM macros. Their BIST inputs are tied off inside the wrappers, so the
 top level has no memory test port to connect.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed block into ``build/views`` from ``final.odb``
+(``flow/views.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``oolong_qp.gds``
+     - the layout, with the SRAMs' and cells' layouts merged
+   * - ``oolong_qp.lef``
+     - the abstract: outline, signal pins in the written pin order (:doc:`plan`), the supply pins
+       (the TopMetal1 straps), and obstructions over the whole outline on Metal5 and TopMetal1 and
+       outside the keep-out on Metal1 to Metal4
+   * - ``oolong_qp.v``, ``oolong_qp_pg.v``
+     - the netlist without fill cells, and the same with supply pins for LVS at the top level
+   * - ``oolong_qp_slow.spef``, ``oolong_qp_typ.spef``, ``oolong_qp_fast.spef``
+     - OpenRCX extraction with the kit's rules; the slow and fast files state capacitance 12% above
+       and below the typical one, as the ECO stages do to match sign-off's extraction
+   * - ``oolong_qp_func_slow.lib`` and the other five of func and shift at slow, typ and fast
+     - timing models written by OpenSTA, one mode and one corner to a session, without the ports'
+       driving cell, which the top level gives
+   * - ``func.sdc``, ``case_func.sdc``, ``shift.sdc``
+     - the block's constraints by mode
+
+The timing models refer every arc to the block's clock pins: the setup, hold and clock-to-output
+figures include the block's own clock tree, so the top level's clock must reach ``clk`` and
+``s_axi_aclk`` with the skew between them that :doc:`interface` allows and with no latency assumed
+inside the block.
