@@ -316,6 +316,13 @@ because sign-off's RTL comparison of the frozen RTL's layout could not pair regi
 synthesis had merged or tied (``runs/rtl_compare.rst``). It measures 62,804 cells and
 860,252 um2, which give the same outline at 51.91% start utilization.
 
+Revision r10 (commit 6940f2d) makes the sequencer's fault test read a multiplier after its clamp at
+0, as the algorithm specifies (:doc:`algorithm`), because the numerics case "multiplier clamped
+from -inf" failed on r9 with a fault where the model ends optimal (``runs/rtl_r10.rst``). It
+measures 62,816 cells and 861,582 um2, which give an outline one site wider, 2,736.96 x
+1,712.34 um (``die_area_um2`` 4,686,606), at 51.92% start utilization; the power sources were
+written again for it.
+
 Power grid
 ----------
 

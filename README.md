@@ -31,8 +31,9 @@ the floorplan, clock-tree, four-state and power-source checks pass on its databa
 The design counts as signed off when one `make signoff` from a clean checkout gives
 that verdict and the project's checks pass. That end-to-end run has not been made on this commit:
 r9-2c was built in the steps above, within one checkout, and its stages are the ones that
-`make signoff` runs. One item of the project's own remains open in `signoff/pending`: a difference
-between the sequencer's fault test and the specification (`fault_clamp`).
+`make signoff` runs. RTL revision r10 then made the sequencer's fault test read a multiplier after
+its clamp at 0, as the specification does, on a failing case (`runs/rtl_r10.rst`); `signoff/pending`
+is empty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
