@@ -89,6 +89,9 @@ diodes where a gate is over the ratio, `make clock-eco` mends register clock pin
 and late port registers, and `make hold-eco` repairs the hold that this moves. `make record` copies
 the recorded figures of the last full sign-off run into `runs/signoff.csv`.
 `make power-sources` writes the sign-off feed points from the grid after a floorplan change.
+`make views` writes the hand-off views from the final database into `build/views`: GDS, abstract
+LEF, netlists, SPEF at three corners, a timing model for each mode at slow, typical and fast, and
+the SDCs (`doc/integration.rst`, hand-off views).
 
 The flow stages run at six threads, and results repeat only at the same count. Make `build/` a
 link to a scratch folder before the first run. Every result is rebuilt from the committed files.
