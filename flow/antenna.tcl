@@ -3,7 +3,8 @@
 # on Metal4 at 594 against 200, runs/r9_route.rst). On the routed database, each round here puts a
 # diode where check_antennas finds a gate over the ratio and routes the changed nets again, until
 # none is left or four rounds have run. In routed mode the repair places one diode a pin and round.
-set input_db 5_2_eco.odb
+# It takes the database of the ECO's second round, which is the first round's when that met timing.
+set input_db 5_2b_eco.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
 set_thread_count $::env(BACKEND_THREADS)

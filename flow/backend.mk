@@ -6,12 +6,13 @@ BACKEND_SDC ?= constraints/func.sdc
 BACKEND_THREADS ?= 8
 
 # Each stage runs in its own openroad session with eight threads and logs its wall time and peak memory.
+# The third argument names the log when a script runs as more than one stage.
 define backend_stage
 	@mkdir -p $(BACKEND_LOGS) $(BACKEND_REPORTS) $(BACKEND_OUT)
 	FLOW_DIR=flow OUT_DIR=$(BACKEND_OUT) REPORT_DIR=$(BACKEND_REPORTS) FLOW_SDC=$(BACKEND_SDC) \
-	  BACKEND_THREADS=$(BACKEND_THREADS) $(2) /usr/bin/time -f "stage $(1): wall %e s, peak %M kB" \
-	  openroad -no_init -exit flow/$(1).tcl > $(BACKEND_LOGS)/$(1).log 2>&1 || { tail -30 $(BACKEND_LOGS)/$(1).log; exit 1; }
-	@tail -1 $(BACKEND_LOGS)/$(1).log
+	  BACKEND_THREADS=$(BACKEND_THREADS) $(2) /usr/bin/time -f "stage $(or $(3),$(1)): wall %e s, peak %M kB" \
+	  openroad -no_init -exit flow/$(1).tcl > $(BACKEND_LOGS)/$(or $(3),$(1)).log 2>&1 || { tail -30 $(BACKEND_LOGS)/$(or $(3),$(1)).log; exit 1; }
+	@tail -1 $(BACKEND_LOGS)/$(or $(3),$(1)).log
 endef
 
 .PHONY: cts route eco antenna clock-eco hold-eco final signoff-run check-clocks scan-sim xprop
@@ -26,8 +27,9 @@ $(BACKEND_OUT)/4_cts.odb: $(BACKEND_OUT)/3_place.odb flow/cts.tcl flow/setup.tcl
 $(BACKEND_OUT)/5_route.odb: $(BACKEND_OUT)/4_cts.odb flow/route.tcl
 	$(call backend_stage,route)
 
-# Electrical, setup and hold repair on the routed database, judged on extracted wires.
-eco: $(BACKEND_OUT)/5_2_eco.odb
+# Electrical, setup and hold repair on the routed database, judged on extracted wires. A second
+# round on the first round's routed database repairs only if the first left a setup or hold miss.
+eco: $(BACKEND_OUT)/5_2b_eco.odb
 
 $(BACKEND_OUT)/5_2_eco_placed.odb: $(BACKEND_OUT)/5_route.odb flow/eco.tcl flow/eco_common.tcl flow/wire_rc.tcl
 	$(call backend_stage,eco)
@@ -35,10 +37,16 @@ $(BACKEND_OUT)/5_2_eco_placed.odb: $(BACKEND_OUT)/5_route.odb flow/eco.tcl flow/
 $(BACKEND_OUT)/5_2_eco.odb: $(BACKEND_OUT)/5_2_eco_placed.odb flow/eco_route.tcl flow/eco_common.tcl
 	$(call backend_stage,eco_route)
 
+$(BACKEND_OUT)/5_2b_eco_placed.odb: $(BACKEND_OUT)/5_2_eco.odb flow/eco.tcl flow/eco_common.tcl flow/wire_rc.tcl
+	$(call backend_stage,eco,ECO_INPUT=5_2_eco.odb ECO_NAME=5_2b_eco ECO_ONLY_ON_MISS=1,eco_2)
+
+$(BACKEND_OUT)/5_2b_eco.odb: $(BACKEND_OUT)/5_2b_eco_placed.odb flow/eco_route.tcl flow/eco_common.tcl
+	$(call backend_stage,eco_route,ECO_NAME=5_2b_eco,eco_route_2)
+
 # Antenna repair on the routed database, up to four rounds of diodes and routing.
 antenna: $(BACKEND_OUT)/5_3_antenna.odb
 
-$(BACKEND_OUT)/5_3_antenna.odb: $(BACKEND_OUT)/5_2_eco.odb flow/antenna.tcl flow/eco_common.tcl
+$(BACKEND_OUT)/5_3_antenna.odb: $(BACKEND_OUT)/5_2b_eco.odb flow/antenna.tcl flow/eco_common.tcl
 	$(call backend_stage,antenna)
 
 # Clock ECO on the routed database: own leaf buffers for registers with a slow clock edge, late port

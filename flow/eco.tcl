@@ -2,7 +2,17 @@
 # Slew, capacitance, setup and hold are repaired on the routed database, judged on wires extracted
 # as sign-off extracts them. The stages before this one estimate wires at the platform's figures,
 # and long routed nets here extract at 1.3 to 2.3 times those (runs/eco_base.rst).
-set input_db 5_route.odb
+#
+# ROUNDS
+# The first round (5_2_eco) works on the routed database. A second round (5_2b_eco) works on the
+# first round's routed database and repairs only when the first left setup or hold below 0 on
+# extracted wires; otherwise it passes the database on unchanged. On run r10-1 the first round
+# stopped at -0.408 ns on its estimate (RSZ-0062, operand-select paths of the sequencer) and
+# extracted at -0.323 ns after routing (runs/r10_route.rst).
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "5_2_eco"}]
+set input_db [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route.odb"}]
+set only_on_miss [expr {[info exists ::env(ECO_ONLY_ON_MISS)] && $::env(ECO_ONLY_ON_MISS) eq "1"}]
+file delete -force $::env(OUT_DIR)/${eco_name}_passed_on
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
 set_thread_count $::env(BACKEND_THREADS)
@@ -14,9 +24,25 @@ set_propagated_clock [all_clocks]
 
 source $::env(FLOW_DIR)/eco_common.tcl
 
-set summary [open $report_dir/5_2_eco.txt w]
-extract $report_dir/5_2_eco_before.spef
+set summary [open $report_dir/$eco_name.txt w]
+extract $report_dir/${eco_name}_before.spef
 report_slack "routed, extracted"
+
+if {$only_on_miss} {
+  set_case_analysis 0 [get_ports scan_en]
+  set setup [sta::worst_slack -max -corner slow]
+  unset_case_analysis [get_ports scan_en]
+  set hold [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+  if {$setup >= 0.0 && $hold >= 0.0} {
+    puts "eco: setup and hold met on extracted wires; the database passes on unchanged"
+    puts $summary "no repair: setup and hold met"
+    close [open $out_dir/${eco_name}_changed_nets.txt w]
+    close [open $out_dir/${eco_name}_passed_on w]
+    write_db $out_dir/${eco_name}_placed.odb
+    close $summary
+    exit
+  }
+}
 
 # Every cell's master and place, to count what the repair changes, and every signal net's pins, so
 # that the routing stage can keep the first route's guides for each net that the repair leaves alone.
@@ -46,7 +72,7 @@ foreach net [$block getNets] {
 source $::env(FLOW_DIR)/wire_rc.tcl
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner $report_dir/5_2_eco_before_$corner.spef
+  read_spef -corner $corner $report_dir/${eco_name}_before_$corner.spef
 }
 report_slack "routed, extracted again"
 # The repair strings rebuffer cells in series on some paths and then fails on them, as it did in
@@ -132,8 +158,8 @@ foreach net [$block getNets] {
 puts "eco: $changed cells new, resized or moved; [dict size $changed_nets] nets changed"
 puts $summary "cells new, resized or moved $changed"
 puts $summary "nets changed [dict size $changed_nets]"
-set out [open $out_dir/5_2_eco_changed_nets.txt w]
+set out [open $out_dir/${eco_name}_changed_nets.txt w]
 puts $out [join [lsort [dict keys $changed_nets]] \n]
 close $out
-write_db $out_dir/5_2_eco_placed.odb
+write_db $out_dir/${eco_name}_placed.odb
 close $summary

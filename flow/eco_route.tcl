@@ -1,6 +1,7 @@
 # ECO ROUTING
 # The repaired database is routed again, with antenna repair, and judged on extracted wires.
-set input_db 5_2_eco_placed.odb
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "5_2_eco"}]
+set input_db ${eco_name}_placed.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
 set_thread_count $::env(BACKEND_THREADS)
@@ -8,7 +9,25 @@ set block [ord::get_db_block]
 set_case_analysis 0 [get_ports test_mode]
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/eco_common.tcl
-set summary [open $report_dir/5_2_eco.txt a]
+set summary [open $report_dir/$eco_name.txt a]
+
+set changed_nets [dict create]
+set in [open $out_dir/${eco_name}_changed_nets.txt]
+while {[gets $in name] >= 0} {
+  if {$name ne ""} {
+    dict set changed_nets $name 1
+  }
+}
+close $in
+
+# A round that found setup and hold met (flow/eco.tcl) passes the database on unchanged.
+if {[file exists $out_dir/${eco_name}_passed_on]} {
+  puts "eco: no repair in this round; the database passes on unchanged"
+  puts $summary "no repair, not routed again"
+  write_db $out_dir/$eco_name.odb
+  close $summary
+  exit
+}
 
 # WIRES TAKEN UP
 # Every signal wire is taken up and the whole layout routed again. Routing only the nets that the
@@ -56,14 +75,6 @@ proc pins_in_guides {net} {
   return 1
 }
 set keep_guides [expr {![info exists ::env(ECO_FRESH_GUIDES)] || $::env(ECO_FRESH_GUIDES) ne "1"}]
-set changed_nets [dict create]
-set in [open $out_dir/5_2_eco_changed_nets.txt]
-while {[gets $in name] >= 0} {
-  if {$name ne ""} {
-    dict set changed_nets $name 1
-  }
-}
-close $in
 array set saved {}
 set outside 0
 if {$keep_guides} {
@@ -123,18 +134,18 @@ puts "eco: $line"
 puts $summary $line
 
 # ROUTE
-detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $report_dir/${eco_name}_drc.rpt -droute_end_iter 64 -verbose 1
 # Rerouted long nets can break the antenna rule again: diodes and a further route, at most twice.
-for {set round 0} {$round < 2 && [check_antennas -report_file $report_dir/5_2_eco_antenna_$round.log] > 0} {incr round} {
+for {set round 0} {$round < 2 && [check_antennas -report_file $report_dir/${eco_name}_antenna_$round.log] > 0} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
   global_connect
-  detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $report_dir/${eco_name}_drc.rpt -droute_end_iter 64 -verbose 1
 }
 global_connect
 
 set markers 0
-if {[file exists $report_dir/5_2_eco_drc.rpt]} {
-  set in [open $report_dir/5_2_eco_drc.rpt]
+if {[file exists $report_dir/${eco_name}_drc.rpt]} {
+  set in [open $report_dir/${eco_name}_drc.rpt]
   while {[gets $in line] >= 0} {
     if {[string match "violation type:*" [string trim $line]]} {
       incr markers
@@ -143,11 +154,11 @@ if {[file exists $report_dir/5_2_eco_drc.rpt]} {
   close $in
 }
 puts $summary "detailed route violations $markers"
-puts $summary "antenna violations [check_antennas -report_file $report_dir/5_2_eco_antenna.log]"
+puts $summary "antenna violations [check_antennas -report_file $report_dir/${eco_name}_antenna.log]"
 
 # The database is written before extraction, which drops the router's patches: written after it,
 # run rtl-8-eco lost them and failed 19,592 minimum-area rules at sign-off.
-write_db $out_dir/5_2_eco.odb
-extract $report_dir/5_2_eco_after.spef
+write_db $out_dir/$eco_name.odb
+extract $report_dir/${eco_name}_after.spef
 report_slack "eco, extracted"
 close $summary
