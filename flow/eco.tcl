@@ -38,7 +38,10 @@ if {$only_on_miss} {
     puts $summary "no repair: setup and hold met"
     close [open $out_dir/${eco_name}_changed_nets.txt w]
     close [open $out_dir/${eco_name}_passed_on w]
-    write_db $out_dir/${eco_name}_placed.odb
+    # The input file is copied, since a database written after extraction loses the router's
+    # patches (see flow/eco_route.tcl).
+    file copy -force $out_dir/$input_db $out_dir/${eco_name}_placed.odb
+    file mtime $out_dir/${eco_name}_placed.odb [clock seconds]
     close $summary
     exit
   }

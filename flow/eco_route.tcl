@@ -24,7 +24,8 @@ close $in
 if {[file exists $out_dir/${eco_name}_passed_on]} {
   puts "eco: no repair in this round; the database passes on unchanged"
   puts $summary "no repair, not routed again"
-  write_db $out_dir/$eco_name.odb
+  file copy -force $out_dir/$input_db $out_dir/$eco_name.odb
+  file mtime $out_dir/$eco_name.odb [clock seconds]
   close $summary
   exit
 }
