@@ -215,6 +215,63 @@ foreach name [dict keys $port_registers] {
   puts $summary $line
 }
 
+# Later clocks for registers that end a setup miss. On run r10-1 the ECO's two rounds left the
+# sequencer's operand and write-back registers 0.2 to 0.3 ns short (runs/r10_route.rst), at the end
+# of about forty gates of control logic, while the paths that start at them have over 7 ns to
+# spare. Each such register whose own paths have at least 1 ns more slack than it needs gets a
+# leaf of its own behind a chain of small buffers, about 0.12 ns each at slow, enough for its miss
+# and 0.1 ns more. Hold into it is repaired afterwards (flow/hold_eco.tcl).
+set skew_master [[ord::get_db] findMaster sg13g2_buf_2]
+set skew_stage 0.12
+set skewed 0
+set_case_analysis 0 [get_ports scan_en]
+set misses [dict create]
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 500 -slack_max 0.0 -sort_by_slack] {
+  set pin_name [get_full_name [get_property $path endpoint]]
+  # The database escapes the brackets in register names; timing names do not.
+  set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]]
+  if {$inst eq "NULL" || ![is_register $inst] || [dict exists $misses [$inst getName]]} {
+    continue
+  }
+  dict set misses [$inst getName] [get_property $path slack]
+}
+dict for {name slack} $misses {
+  set inst [$block findInst $name]
+  set need [expr {-$slack + 0.1}]
+  set stages [expr {int(ceil($need / $skew_stage))}]
+  set after [find_timing_paths -from [get_cells $name] -path_delay max -corner slow -sort_by_slack]
+  set from_slack [expr {[llength $after] ? [get_property [lindex $after 0] slack] : 1e3}]
+  if {$stages > 5 || $from_slack < $stages * $skew_stage + 1.0} {
+    set line [format "register %s misses setup by %.3f ns; its own paths have %.3f ns, so its clock stays" $name [expr {-$slack}] $from_slack]
+    puts "clock_eco: $line"
+    puts $summary $line
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set from [$clock_pin getNet]
+  dict set changed_nets [$from getName] 1
+  $clock_pin disconnect
+  set location [$inst getLocation]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $skew_master "clkeco_skew_${skewed}_$stage"]
+    set net [odb::dbNet_create $block "clkeco_skew_net_${skewed}_$stage"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $from
+    [$buffer findITerm X] connect $net
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+    dict set changed_nets [$net getName] 1
+    set from $net
+  }
+  $clock_pin connect $from
+  set line [format "register %s misses setup by %.3f ns; its own paths have %.3f ns; clock delayed by %d buffers" \
+    $name [expr {-$slack}] $from_slack $stages]
+  puts "clock_eco: $line"
+  puts $summary $line
+  incr skewed
+}
+unset_case_analysis [get_ports scan_en]
+
 # New cells are legalized; a cell that this moves takes its nets along.
 foreach inst [$block getInsts] {
   set place_before([$inst getName]) [$inst getLocation]
@@ -223,7 +280,7 @@ detailed_placement
 check_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists place_before($name)] && $place_before($name) ne [$inst getLocation] && ![string match clkeco_buf_* $name]} {
+  if {[info exists place_before($name)] && $place_before($name) ne [$inst getLocation] && ![string match clkeco_* $name]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -246,7 +303,7 @@ foreach name [dict keys $changed_nets] {
   }
 }
 global_route -end_incremental -allow_congestion
-set line "leaf buffers added $added, leaf buffers moved up [dict size $moved_leaves], nets routed again [dict size $changed_nets]"
+set line "leaf buffers added $added, leaf buffers moved up [dict size $moved_leaves], registers clocked later $skewed, nets routed again [dict size $changed_nets]"
 puts "clock_eco: $line"
 puts $summary $line
 
