@@ -354,6 +354,11 @@ whose routed wires then slow their clock edge, and some leaves late. After routi
 the extracted database gives each register with a clock transition over 0.15 ns at the slow corner
 a leaf buffer of its own, moves the leaf of each port register more than 0.45 ns after the port
 registers' mean one level up the tree, and hold is repaired after it (``runs/r9_route.rst``).
+The same step clocks later each register that ends a setup miss and whose own paths have at least
+1 ns more slack than it needs, behind one sg13g2_buf_2 for each 0.12 ns of its miss and 0.1 ns
+more; on run r10-1 five operand registers of the sequencer took two or three (``runs/r10_route.rst``).
+The setup repair on the routed database runs in two rounds, the second only when the first leaves
+a setup or hold miss on extracted wires.
 
 ECO provisions
 --------------

@@ -420,6 +420,28 @@ placement. Area is the placed design area, macros included.
      - 0
      - 2,560,576
      - r9_route.rst
+   * - r9-3
+     - RTL r9, clean checkout of 848ea06, ``make signoff`` end to end
+     - sign-off: every check but ``record`` (figures of r9-2c); ``SIGNOFF PASS`` once judged again
+       against its own figures
+     - +0.094 (-1.363 at global route)
+     - 0
+     - +0.052 at fast
+     - 0
+     - 0
+     - 2,557,912
+     - r10_route.rst
+   * - r10-1
+     - RTL r10, clean checkout of 8741c8f to the ECO's first round, then the second ECO round and
+       the clock ECO of commits fd0ee71 and 53c0831 (``make signoff`` in the same checkout)
+     - sign-off: every check but ``record`` (figures of r9-2c)
+     - +0.002 (-1.210 at global route)
+     - 0
+     - +0.041 at fast
+     - 0
+     - 0
+     - 2,562,403
+     - r10_route.rst
 
 From the clock tree on, clocks are propagated, hold is given at the slow and fast corners, and the
 route rows give the global-route estimate. The sign-off row is extracted, and its DRC column counts
