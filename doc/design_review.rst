@@ -64,7 +64,7 @@ First review
        synchronized reset.
      - the reset runs of row 4 with the edge before, on and after each clock edge; the crossing
        check of sign-off
-     - bench passed; crossing check of sign-off passed (run r9-2c, 4 of 4 items)
+     - bench passed; crossing check of sign-off passed (runs r9-2c, r9-3 and r10-1, 4 of 4 items)
    * - 6
      - An 80 um channel between stacked rows with 40 um halos on both sides left no rows, so C's
        read nets would run 340 to 690 um.
@@ -75,8 +75,9 @@ First review
        placement record; electrical check at sign-off
      - channel built and held by the floorplan check (runs rtl-8 and r9-2); C's write registers
        set down in it; capture distance not measured; the electrical check failed on rtl-8 (101
-       pins over 300 fF, the worst on C's capture registers) and passes on run r9-2c, after the
-       ECO's repair on extracted wires, with no pin over any limit (``runs/r9_route.rst``)
+       pins over 300 fF, the worst on C's capture registers) and passes on runs r9-2c, r9-3 and
+       r10-1, after the ECO's repair on extracted wires, with no pin over any limit
+       (``runs/r9_route.rst``, ``runs/r10_route.rst``)
    * - 7
      - The drop recurrence passed through the R update and took 42 cycles against the fixed 40.
      - moderate
@@ -105,7 +106,8 @@ First review
      - clock-tree run record; hold at slow and fast at sign-off
      - every SRAM clocked 0.80 to 1.24 ns ahead at the slow corner, ``CLOCKS PASS`` (run r9-2,
        ``runs/r9_route.rst``); hold at sign-off of run r9-2c met in both modes at every corner
-       (+0.017 ns at fast), with the ECO's hold buffers counted in that record
+       (+0.017 ns at fast), with the ECO's hold buffers counted in that record; r9-3 +0.052 ns and
+       r10-1 +0.041 ns at fast (``runs/r10_route.rst``)
    * - 11
      - A core reset at beat 1,000 of a 2,100-beat load made beat 1,001 a new header.
      - moderate
@@ -150,8 +152,8 @@ First review
      - minor
      - Capture registers within about 100 um; macro clock slew at most 0.2 ns.
      - read-path slack at sign-off
-     - setup at sign-off of run r9-2c met by 0.277 ns at slow, with no capacitance or slew miss
-       (``runs/r9_route.rst``); earlier layouts missed (rtl-8 by 3.68 ns, cal-1-eco by 0.915 ns)
+     - setup at sign-off of run r9-2c met by 0.277 ns at slow, r9-3 by 0.094 ns and r10-1 by
+       0.002 ns, with no capacitance or slew miss (``runs/r9_route.rst``, ``runs/r10_route.rst``); earlier layouts missed (rtl-8 by 3.68 ns, cal-1-eco by 0.915 ns)
    * - 18
      - The plan's utilization formula differs from sign-off's utilisation_pct (52.0% against
        46.6%).
@@ -166,7 +168,7 @@ First review
      - Chains 0 to 6 balanced; the integration notes require s_axi_aclk at 25 MHz in phase with
        clk in shift.
      - scan shift simulation of every chain
-     - passed on runs r9-2 and r9-2c (all eight chains, 7,454 flops, chain 7 alone on
+     - passed on runs r9-2, r9-2c, r9-3 and r10-1 (all eight chains, 7,454 flops, chain 7 alone on
        s_axi_aclk; ``runs/scan_shift.rst``, ``runs/r9_route.rst``)
 
 Second review
@@ -207,7 +209,7 @@ Second review
      - Assertion is synchronized too, by two ordinary flops in each domain, and only their output
        is used or sent across.
      - reset runs of row 4; crossing check of sign-off
-     - bench passed; crossing check of sign-off passed (run r9-2c, 4 of 4 items)
+     - bench passed; crossing check of sign-off passed (runs r9-2c, r9-3 and r10-1, 4 of 4 items)
    * - R4
      - With s_axi_aclk arriving 200 ps after clk at the block, a core-to-AXI path repaired to zero
        hold slack fails by 150 ps.
@@ -215,5 +217,5 @@ Second review
      - A maximum pin skew of 150 ps each way is added to the uncertainty between the two clocks and
        stated in :doc:`integration` as a limit the top level must check.
      - constraints (inter-clock uncertainty) and hold at sign-off
-     - uncertainty in the constraints; hold at sign-off of run r9-2c met everywhere, between the
-       two clocks too
+     - uncertainty in the constraints; hold at sign-off of runs r9-2c, r9-3 and r10-1 met everywhere,
+       between the two clocks too

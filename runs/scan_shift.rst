@@ -55,8 +55,20 @@ delayed copy of the net in front of the cell input that it reaches (``assign #(r
    * - r9-2c
      - not run
      - all eight chains 0 wrong, ``SCAN PASS`` (33 min 29 s, 135,880 wire delays)
+   * - r9-3
+     - not run
+     - all eight chains 0 wrong, ``SCAN PASS`` (in its ``make signoff``, 135,784 wire delays)
+   * - r10-1
+     - not run
+     - all eight chains 0 wrong, ``SCAN PASS`` (36 min 10 s by hand, 135,882 wire delays)
 
 On its first run the new SDF reader stopped at an ``INTERCONNECT`` with a single delay triple
 (``SCAN FAIL unparsed SDF line``, a tie cell to a reset pin), which it now takes for both edges.
 The simulation now takes 30 to 56 minutes on one core, against a few minutes before, because of the
 delayed copies. It is run by ``make signoff``, outside CI.
+
+Weakness: the testbench reads its delay file from ``build/scan`` whatever folder the script writes
+to. A hand run on r10-1 with the output folder moved ran without delays ("SDF WARNING ... Unable to
+open SDF file ... Skipping this annotation") and reported 1,299 mismatches over all chains; it
+should stop with "no delays" instead. The script's own runs use ``build/scan`` and are not
+affected (``runs/r10_route.rst``).
