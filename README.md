@@ -33,11 +33,15 @@ Two `make signoff` runs were made from clean checkouts (`runs/r10_route.rst`):
   later (commits fd0ee71 and 53c0831), which ran in the same checkout from the stage each changes.
   Every sign-off check passed in both modes but `record` (against run r9-2c's figures):
   setup +0.002 ns, hold +0.041 ns, DRC and LVS clean (`runs/r10-1_signoff.txt`).
-  `runs/signoff.csv` now holds r10-1's figures. Judging r10-1 again against its own figures was started after that run; it had not finished when this was written.
+  The project's checks pass on it: floorplan and clock trees in its `make signoff`, scan shift
+  (`SCAN PASS`), four-state simulation and power sources run by hand on its databases.
+  `runs/signoff.csv` now holds r10-1's figures; judging r10-1 again against them was started
+  after that run and had not finished when this was written.
 
-So the flow has signed off a layout of RTL r9 from one clean `make signoff`; RTL r10's layout
-passes every design check but was built in three steps within one checkout, not in one
-uninterrupted run, and its setup margin is 2 ps. The long path behind that margin, the
+So a layout of RTL r9 from one clean `make signoff` is signed off, once its record was written
+from it. The design of this commit, RTL r10, is **not signed off**: its layout passes every design
+check, but it was built in three steps within one checkout rather than one uninterrupted
+`make signoff`, its `record` check has not yet passed, and its setup margin is 2 ps. The long path behind that margin, the
 sequencer's recurrence control (about forty gates into the operand registers), is the open RTL
 item: placement of r10 reads -0.722 ns (r10-1) and -1.052 ns (CI), against the -0.43 ns target.
 
