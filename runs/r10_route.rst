@@ -132,8 +132,9 @@ held run r9-2c's figures, and a new layout differs from them:
   ``make`` status was 1, from the ``record`` failure.
 - r10-1: ``SIGNOFF FAIL ... 29 passed; failed: record`` (``runs/r10-1_signoff.txt``), setup
   +0.002 ns against r9-2c's +0.277 ns. ``runs/signoff.csv`` now holds r10-1's figures (commit of
-  this record). The same layout was being judged again against them when this record was written;
-  see the README for its outcome.
+  this record). Judged again against them (``signoff run signoff/oolong_qp.toml -j 8 --out
+  build/signoff_rec``), the same layout gives **SIGNOFF PASS oolong_qp: 30 passed**
+  (``runs/r10-1_rejudged_signoff.txt``).
 
 r10-1's main figures from its sign-off report (``build/signoff/oolong_qp/report.json``):
 

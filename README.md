@@ -35,13 +35,13 @@ Two `make signoff` runs were made from clean checkouts (`runs/r10_route.rst`):
   setup +0.002 ns, hold +0.041 ns, DRC and LVS clean (`runs/r10-1_signoff.txt`).
   The project's checks pass on it: floorplan and clock trees in its `make signoff`, scan shift
   (`SCAN PASS`), four-state simulation and power sources run by hand on its databases.
-  `runs/signoff.csv` now holds r10-1's figures; judging r10-1 again against them was started
-  after that run and had not finished when this was written.
+  `runs/signoff.csv` now holds r10-1's figures, and judged again against them the same layout
+  gives **SIGNOFF PASS** (30 checks, `runs/r10-1_rejudged_signoff.txt`).
 
 So a layout of RTL r9 from one clean `make signoff` is signed off, once its record was written
 from it. The design of this commit, RTL r10, is **not signed off**: its layout passes every design
-check, but it was built in three steps within one checkout rather than one uninterrupted
-`make signoff`, its `record` check has not yet passed, and its setup margin is 2 ps. The long path behind that margin, the
+check and gives SIGNOFF PASS against its own record, but it was built in three steps within one
+checkout rather than one uninterrupted `make signoff`, and its setup margin is 2 ps. The long path behind that margin, the
 sequencer's recurrence control (about forty gates into the operand registers), is the open RTL
 item: placement of r10 reads -0.722 ns (r10-1) and -1.052 ns (CI), against the -0.43 ns target.
 
