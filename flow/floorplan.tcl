@@ -346,7 +346,8 @@ foreach iterm [[[$block findBTerm ld_ready] getNet] getITerms] {
     lappend load_registers [$iterm getInst]
   }
 }
-set load_registers [lsort -unique $load_registers]
+# Sorted by name: the order of object handles changes from run to run, and so would the placement.
+set load_registers [lmap name [lsort -unique [lmap inst $load_registers {$inst getName}]] {$block findInst $name}]
 
 # SCAN FLOPS
 # scan_replace crashes on this kit once the power grid exists, so flops are swapped here.
@@ -400,17 +401,28 @@ proc flops_before {net depth} {
 
 set write_registers 0
 foreach role {c0 c1 c2} {
-  set flops {}
+  set pin_x [dict create]
   foreach iterm [[find_macro $role] getITerms] {
     set net [$iterm getNet]
     if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      lappend flops {*}[flops_before $net 1]
+      set x [lindex [$iterm getAvgXY] 1]
+      foreach inst [flops_before $net 1] {
+        if {![dict exists $pin_x [$inst getName]]} {
+          dict set pin_x [$inst getName] $x
+        }
+      }
     }
+  }
+
+  # West to east in the order of the pins they drive, so that each wire runs straight up
+  set flops {}
+  foreach item [lsort -integer -index 1 [lsort -index 0 [lmap {name x} $pin_x {list $name $x}]]] {
+    lappend flops [$block findInst [lindex $item 0]]
   }
   lassign $macro_box($role) x0 y0 x1 y1
   set row_y [expr {$core_y0 + [snap [expr {$y0 - 40.0 - $row_height - $core_y0}] $row_height down]}]
   set x $x0
-  foreach inst [lsort -unique $flops] {
+  foreach inst $flops {
     if {[$inst getPlacementStatus] eq "FIRM"} {
       continue
     }
