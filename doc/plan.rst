@@ -323,6 +323,13 @@ measures 62,816 cells and 861,582 um2, which give an outline one site wider, 2,7
 1,712.34 um (``die_area_um2`` 4,686,606), at 51.92% start utilization; the power sources were
 written again for it.
 
+Revision r11 builds the lane operations of a drop's carry sweep after the first pipeline stage
+instead of in the generator, because the sequencer's recurrence control held placement of r10 at
+-0.722 ns against the -0.43 ns gate (``runs/rtl_r11.rst``). It adds no cycle. It measures 62,913
+cells and 865,238 um2, which give an outline 1.92 um wider than r10's, 2,738.88 x 1,712.34 um
+(``die_area_um2`` 4,689,894), at 51.97% start utilization. The power sources were written again
+for it.
+
 Power grid
 ----------
 

@@ -317,6 +317,17 @@ module qp_seq (
   logic [2:0]  pick_b_high [2];
   writeback_t [1:0] wb;
 
+  // sweep operations of a drop, merged into the pipeline after stage 1
+  logic        stage1_carry_issue;
+  logic        stage1_carry_skip;
+  logic [4:0]  stage1_carry_row;
+  logic [4:0]  stage1_carry_column;
+  logic        stage1_product_issue;
+  logic        stage1_product_bank;
+  logic [4:0]  stage1_product_column;
+  operands_t [1:0] stage1_merged_operands;
+  writeback_t [1:0] stage1_merged_writeback;
+
   // memory read requests from the generator
   logic        gen_j_read [2];
   logic [8:0]  gen_j_address [2];
@@ -639,6 +650,7 @@ module qp_seq (
   logic [2:0]  x_age;
   logic        sweep_issue_a;
   logic        sweep_issue_b;
+  logic        sweep_product;               // the product of A takes a lane
 
   // STREAM OF AN ADD OR DROP
   logic [4:0]  stream_index;                // add: column j-1, drop: row i
@@ -836,6 +848,7 @@ module qp_seq (
     rec_grant = 1'b0;
     sweep_issue_a = 1'b0;
     sweep_issue_b = 1'b0;
+    sweep_product = 1'b0;
 
     dot_k0 = {count_group[2:0], count_slot, 1'b0};
     dot_k1 = dot_k0 + 6'd1;
@@ -1419,6 +1432,7 @@ module qp_seq (
         end
         sweep_issue_b = 1'b0;
         sweep_issue_a = 1'b0;
+        // B and A only raise flags here, and their lane operations are built after stage 1.
         // B: the FMA that completes a carry (or copies the row below after a skip)
         // The first column of a row waits in its own slot and goes ahead of the queue, because
         // the recurrence needs it as X; only the row above's FMA for that column must precede it.
@@ -1433,30 +1447,9 @@ module qp_seq (
         b_column = b_entry.column;
         below_row = b_row + 5'd1;
         if (b_ready && !(rec_want && rec_use_lane[b_column[0]]) && !(rec_want && rec_use_r[below_row[0]])) begin
-          op_build = '0;
-          wb_build = '0;
           sweep_issue_b = 1'b1;
           gen_r_read[below_row[0]] = 1'b1;
           gen_r_address[below_row[0]] = {below_row[4:1], 5'(b_column + 5'd1)};
-          if (b_entry.skip) begin
-            op_build.a_select = below_row[0] ? A_RO : A_RE;
-            op_build.b_select = B_ONE;
-            op_build.c_select = C_NEG_ZERO;
-          end
-          else begin
-            op_build.a_select = A_COS;
-            op_build.b_select = below_row[0] ? B_RO : B_RE;
-            op_build.c_select = C_RF;
-            op_build.rf_read = b_column;
-            op_build.bank = b_row[0];
-          end
-          wb_build.valid = 1'b1;
-          wb_build.rf_write = 1'b1;
-          wb_build.rf_word = b_column;
-          wb_build.memory = MEM_R;
-          wb_build.address = {b_column[4:1], 5'(b_row + 5'd1)};
-          gen_operands[b_column[0]] = op_build;
-          gen_writeback[b_column[0]] = wb_build;
         end
         // A: the product -s g_c
         // The first column of a row goes ahead of the rest of the row above as soon as c and s are
@@ -1488,21 +1481,7 @@ module qp_seq (
           if (a_clear && (a_lane_free || skip_bits[a_row])) begin
             lead_issue = lead_want;
             sweep_issue_a = !lead_want;
-            if (!skip_bits[a_row]) begin
-              op_build = '0;
-              wb_build = '0;
-              op_build.a_select = A_SIN;
-              op_build.a_negate = 1'b1;
-              op_build.b_select = B_RF;
-              op_build.rf_read = a_column;
-              op_build.c_select = C_NEG_ZERO;
-              op_build.bank = a_row[0];
-              wb_build.valid = 1'b1;
-              wb_build.rf_write = 1'b1;
-              wb_build.rf_word = a_column;
-              gen_operands[a_column[0]] = op_build;
-              gen_writeback[a_column[0]] = wb_build;
-            end
+            sweep_product = !skip_bits[a_row];
           end
         end
       end
@@ -1782,6 +1761,8 @@ module qp_seq (
       h_enable_q <= 1'b0;
       c_enable_q <= 3'd0;
       v_read_q <= 1'b0;
+      stage1_carry_issue <= 1'b0;
+      stage1_product_issue <= 1'b0;
       stage1_action <= '0;
       stage2_action <= '0;
       stage3_action <= '0;
@@ -1791,13 +1772,16 @@ module qp_seq (
         j_read_enable_q[l] <= gen_j_read[l];
         r_read_enable_q[l] <= gen_r_read[l];
         stage_writeback[l][0] <= gen_writeback[l];
-        for (int s = 1; s < 8; s++) begin
+        stage_writeback[l][1] <= stage1_merged_writeback[l];
+        for (int s = 2; s < 8; s++) begin
           stage_writeback[l][s] <= stage_writeback[l][s-1];
         end
       end
       h_enable_q <= gen_h_read;
       c_enable_q <= gen_c_read ? (3'd1 << gen_c_macro) : 3'd0;
       v_read_q <= gen_v_read;
+      stage1_carry_issue <= sweep_issue_b;
+      stage1_product_issue <= sweep_product;
       stage1_action <= gen_action;
       stage2_action <= stage1_action;
       stage3_action <= stage2_action;
@@ -1810,7 +1794,12 @@ module qp_seq (
       r_read_address_q[l] <= gen_r_address[l];
     end
     stage1_operands <= gen_operands;
-    stage2_operands <= stage1_operands;
+    stage1_carry_skip <= b_entry.skip;
+    stage1_carry_row <= b_row;
+    stage1_carry_column <= b_column;
+    stage1_product_bank <= a_row[0];
+    stage1_product_column <= a_column;
+    stage2_operands <= stage1_merged_operands;
     stage3_operands <= stage2_operands;
     h_address_q <= gen_h_address;
     c_address_q <= gen_c_address;
@@ -1820,6 +1809,60 @@ module qp_seq (
       stage1_c_macro <= gen_c_macro;
     end
     stage2_c_macro <= stage1_c_macro;
+  end
+
+  // SWEEP OPERATIONS AFTER STAGE 1
+  // B and A of a drop take a lane only where the recurrence does not, so each lane gets at most one
+  // of the three. Their issue decisions end late in the generator cycle, behind the recurrence's
+  // requests, so they are registered as flags and the lane operations are built here instead.
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      stage1_merged_operands[l] = stage1_operands[l];
+      stage1_merged_writeback[l] = stage_writeback[l][0];
+
+      // B: the FMA that completes a carry, or the copy of the row below after a skip
+      if (stage1_carry_issue && stage1_carry_column[0] == 1'(l)) begin
+        stage1_merged_operands[l] = '0;
+        stage1_merged_writeback[l] = '0;
+        if (stage1_carry_skip) begin
+          stage1_merged_operands[l].a_select = stage1_carry_row[0] ? A_RE : A_RO;
+          stage1_merged_operands[l].b_select = B_ONE;
+          stage1_merged_operands[l].c_select = C_NEG_ZERO;
+        end
+        else begin
+          stage1_merged_operands[l].a_select = A_COS;
+          stage1_merged_operands[l].b_select = stage1_carry_row[0] ? B_RE : B_RO;
+          stage1_merged_operands[l].c_select = C_RF;
+          stage1_merged_operands[l].rf_read = stage1_carry_column;
+          stage1_merged_operands[l].bank = stage1_carry_row[0];
+        end
+        stage1_merged_writeback[l].valid = 1'b1;
+        stage1_merged_writeback[l].rf_write = 1'b1;
+        stage1_merged_writeback[l].rf_word = stage1_carry_column;
+        stage1_merged_writeback[l].memory = MEM_R;
+        stage1_merged_writeback[l].address = {stage1_carry_column[4:1], 5'(stage1_carry_row + 5'd1)};
+      end
+
+      // A: the product -s g_c
+      if (stage1_product_issue && stage1_product_column[0] == 1'(l)) begin
+        stage1_merged_operands[l] = '0;
+        stage1_merged_writeback[l] = '0;
+        stage1_merged_operands[l].a_select = A_SIN;
+        stage1_merged_operands[l].a_negate = 1'b1;
+        stage1_merged_operands[l].b_select = B_RF;
+        stage1_merged_operands[l].rf_read = stage1_product_column;
+        stage1_merged_operands[l].c_select = C_NEG_ZERO;
+        stage1_merged_operands[l].bank = stage1_product_bank;
+        stage1_merged_writeback[l].valid = 1'b1;
+        stage1_merged_writeback[l].rf_write = 1'b1;
+        stage1_merged_writeback[l].rf_word = stage1_product_column;
+      end
+    end
+
+    // The recurrence's fresh and carried reads set the word of lane 0 over any operation there.
+    if (stage1_action.code == ACT_FRESH || stage1_action.code == ACT_CARRIED) begin
+      stage1_merged_operands[0].rf_read = stage1_operands[0].rf_read;
+    end
   end
 
   assign wb[0] = stage_writeback[0][7];

@@ -442,6 +442,16 @@ placement. Area is the placed design area, macros included.
      - 0
      - 2,562,403
      - r10_route.rst
+   * - r11-1
+     - RTL r11, working tree of the commit that adds rtl_r11.rst, six threads
+     - place
+     - -0.181
+     - -2.7
+     - not judged
+     - not run
+     - not run
+     - 2,419,200
+     - rtl_r11.rst
 
 From the clock tree on, clocks are propagated, hold is given at the slow and fast corners, and the
 route rows give the global-route estimate. The sign-off row is extracted, and its DRC column counts

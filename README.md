@@ -18,7 +18,9 @@ The RTL is complete at full size. It was frozen at commit d2d5c1d (`doc/plan.rst
 with the outline it gives). Revision r9 followed to hold registers at their true widths, for
 sign-off's RTL comparison (`runs/rtl_compare.rst`), and revision r10 made the sequencer's fault
 test read a multiplier after its clamp at 0, as the specification does, on a failing case
-(`runs/rtl_r10.rst`). The testbench passes all twelve runs, and coverage and mutants pass their
+(`runs/rtl_r10.rst`). Revision r11 builds the lane operations of a drop's carry sweep after the
+first pipeline stage, which takes the sequencer's recurrence control off the placed critical path
+(`runs/rtl_r11.rst`). The testbench passes all twelve runs, and coverage and mutants pass their
 bars. `signoff/pending` is empty.
 
 Two `make signoff` runs were made from clean checkouts (`runs/r10_route.rst`):
@@ -28,7 +30,7 @@ Two `make signoff` runs were made from clean checkouts (`runs/r10_route.rst`):
   again against its own figures, the same layout gives **SIGNOFF PASS** (30 checks), and the
   project's checks passed in that `make signoff` (floorplan, clock trees, scan shift through every
   chain, four-state simulation, power sources).
-- Run r10-1, RTL r10, the design of this commit: its first ECO round left setup at -0.323 ns, so
+- Run r10-1, RTL r10: its first ECO round left setup at -0.323 ns, so
   the flow gained a second ECO round and a clock ECO step that clocks setup-critical registers
   later (commits fd0ee71 and 53c0831), which ran in the same checkout from the stage each changes.
   Every sign-off check passed in both modes but `record` (against run r9-2c's figures):
@@ -39,24 +41,25 @@ Two `make signoff` runs were made from clean checkouts (`runs/r10_route.rst`):
   gives **SIGNOFF PASS** (30 checks, `runs/r10-1_rejudged_signoff.txt`).
 
 So a layout of RTL r9 from one clean `make signoff` is signed off, once its record was written
-from it. The design of this commit, RTL r10, is **not signed off**: its layout passes every design
+from it. RTL r10 is **not signed off**: its layout passes every design
 check and gives SIGNOFF PASS against its own record, but it was built in three steps within one
 checkout rather than one uninterrupted `make signoff`, and its setup margin is 2 ps. The long path behind that margin, the
-sequencer's recurrence control (about forty gates into the operand registers), is the open RTL
-item: placement of r10 reads -0.722 ns (r10-1) and -1.052 ns (CI), against the -0.43 ns target.
+sequencer's recurrence control (about forty gates into the operand registers), placed r10 at
+-0.722 ns (r10-1) and -1.052 ns (CI), against the -0.43 ns target. The design of this commit,
+RTL r11, places at -0.181 ns (run r11-1) and has not been taken past placement.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Add-constraint iteration, n = 32, m = 96 | at most 6,000 cycles | 5,169 cycles | bench `test=workload`, sign-off of r10-1 |
-| Givens recurrence, one rotation to the next | at most 40 cycles | 38 cycles, every record of every run held to 40 | bench, sign-off of r10-1 |
-| Results against the model, bit for bit | every case | every case | bench, RTL r10 |
+| Add-constraint iteration, n = 32, m = 96 | at most 6,000 cycles | 5,169 cycles, the same on RTL r11 | bench `test=workload`, sign-off of r10-1 |
+| Givens recurrence, one rotation to the next | at most 40 cycles | 38 cycles, every record of every run held to 40, the same on RTL r11 | bench, sign-off of r10-1 |
+| Results against the model, bit for bit | every case | every case | bench, RTL r10 and r11 |
 | Bench time, twelve runs | 40 s | 15.9 s (sign-off's `rtl_simulation_s`); 17.5 to 24.0 s on r9 (`runs/bench_time.rst`) | sign-off of r10-1 |
-| Line and branch coverage | 90% | 98.0% lines, 97.4% branches | sign-off of r10-1 |
-| Mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30), 90% (18 of 20) | sign-off of r10-1 |
-| Cells at synthesis, without ABC buffers | 62,000 planned, 93,000 allowed | 62,814 (sign-off's count); 62,816 in the floorplan report | run r10-1, RTL r10 |
-| Start utilization, core less keep-out | 52% | 51.92% (47.49% over the whole core) | run r10-1 |
-| Outline, long side east-west | about 1.6:1 | 2,736.96 x 1,712.34 um | run r10-1 |
-| Placed setup slack, slow corner, before routing | at least -0.43 ns | **-0.722 ns** (TNS -13.8 ns); -1.052 ns in CI's placement of 53c0831; RTL r9: -0.105 ns (r9-3) | run r10-1, CI, run r9-3 |
+| Line and branch coverage | 90% | 98.0% lines, 97.4% branches; RTL r11: 98.0%, 97.5% | sign-off of r10-1, RTL r11 |
+| Mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30), 90% (18 of 20); the same on RTL r11 | sign-off of r10-1, RTL r11 |
+| Cells at synthesis, without ABC buffers | 62,000 planned, 93,000 allowed | 62,814 (sign-off's count); 62,816 in the floorplan report; RTL r11: 62,913 in the floorplan report | run r10-1, run r11-1 |
+| Start utilization, core less keep-out | 52% | 51.92% (47.49% over the whole core); RTL r11: 51.97% (47.53%) | run r10-1, run r11-1 |
+| Outline, long side east-west | about 1.6:1 | 2,736.96 x 1,712.34 um; RTL r11: 2,738.88 x 1,712.34 um | run r10-1, run r11-1 |
+| Placed setup slack, slow corner, before routing | at least -0.43 ns | **-0.181 ns** (TNS -2.7 ns) on RTL r11; RTL r10: -0.722 ns (TNS -13.8 ns), -1.052 ns in CI's placement of 53c0831; RTL r9: -0.105 ns (r9-3) | run r11-1, run r10-1, CI, run r9-3 |
 | Setup slack after the clock tree, slow corner | | -2.558 ns (a rebuffer chain); r9-3 -0.061 ns | runs r10-1, r9-3 |
 | Setup at global route after repair | at least -0.43 ns to start detailed routing | -1.210 ns (hold -0.232 ns at fast), routed on request; r9-3 -1.363 ns | runs r10-1, r9-3 |
 | Setup at 115 MHz, routed and extracted, slow corner | 0 ns | +0.002 ns; r9-3 +0.094 ns; r9-2c +0.277 ns | sign-off of r10-1 |
