@@ -452,6 +452,16 @@ placement. Area is the placed design area, macros included.
      - not run
      - 2,419,200
      - rtl_r11.rst
+   * - r11-2
+     - RTL r11, clean clone of 542701e, ``make -j2 ci`` at six threads
+     - place, every CI step passed
+     - -0.177
+     - -3.3
+     - not judged
+     - not run
+     - not run
+     - 2,419,011
+     - rtl_r11.rst
 
 From the clock tree on, clocks are propagated, hold is given at the slow and fast corners, and the
 route rows give the global-route estimate. The sign-off row is extracted, and its DRC column counts

@@ -169,6 +169,14 @@ The old family reads as follows on the placed database (same estimate as the rep
      - 2,736.96 x 1,712.34 um, 51.92%
      - 2,738.88 x 1,712.34 um, 51.97% (47.53% over the whole core)
 
+After the commit, ``make -j2 ci`` in a clean clone of it (run r11-2, six threads) exited 0. Lock was
+not applicable in that clone, and every other step passed: the model and unit tests, bench, coverage and mutants with the same figures, placement,
+``--early``, the floorplan check and the power-source comparison. Its synthesized netlist is
+byte for byte the one of r11-1, but its placement is not, and it reads -0.177 ns, TNS -3.3 ns.
+Its worst sequencer endpoints are the enables of ``rec_ri`` from ``rec_running`` (-0.177 ns).
+The recurrence requests read +0.077 ns at ``stage1_operands``, +0.086 ns at
+``stage1_product_issue`` and -0.037 ns at ``r_read_address[6]``.
+
 The outline is 1.92 um wider, so ``make power-sources`` wrote ``signoff/oolong_qp.power.toml``
 again. ``make check-floorplan`` passed (``check_floorplan: all passed``), ``make
 check-power-sources`` found no difference, and ``signoff run --early`` on the placed database
@@ -179,8 +187,10 @@ Not run and open
 
 - Nothing past placement: clock tree, routing, the ECO stages, sign-off, the scan shift and
   four-state simulations, gate-level simulation and sign-off's RTL comparison.
-- One placement only. The figures of r10-1 and CI differ by 0.33 ns on the same RTL, so a
-  different flow run can read worse than -0.181 ns.
+- Two placements only, which agree within 4 ps although their paths differ. The figures of
+  r10-1 and CI differ by 0.33 ns on the same RTL, so another flow run can read worse.
+- The same netlist at the same thread count placed differently in two checkouts (r11-1 and
+  r11-2), so placement did not repeat exactly here. The cause was not looked into.
 - The remaining sequencer paths to ``r_read_address`` end in small gates on long wires to the
   register that feeds the R macros. The fan-in of the path from ``rec_bank_n`` (-0.088 ns)
   suggests that synthesis shares the zero test of the pair (``rec_skip``) with the request

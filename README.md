@@ -46,7 +46,8 @@ check and gives SIGNOFF PASS against its own record, but it was built in three s
 checkout rather than one uninterrupted `make signoff`, and its setup margin is 2 ps. The long path behind that margin, the
 sequencer's recurrence control (about forty gates into the operand registers), placed r10 at
 -0.722 ns (r10-1) and -1.052 ns (CI), against the -0.43 ns target. The design of this commit,
-RTL r11, places at -0.181 ns (run r11-1) and has not been taken past placement.
+RTL r11, places at -0.181 ns (run r11-1) and -0.177 ns (run r11-2, CI steps in a clean clone) and has
+not been taken past placement.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -59,7 +60,7 @@ RTL r11, places at -0.181 ns (run r11-1) and has not been taken past placement.
 | Cells at synthesis, without ABC buffers | 62,000 planned, 93,000 allowed | 62,814 (sign-off's count); 62,816 in the floorplan report; RTL r11: 62,913 in the floorplan report | run r10-1, run r11-1 |
 | Start utilization, core less keep-out | 52% | 51.92% (47.49% over the whole core); RTL r11: 51.97% (47.53%) | run r10-1, run r11-1 |
 | Outline, long side east-west | about 1.6:1 | 2,736.96 x 1,712.34 um; RTL r11: 2,738.88 x 1,712.34 um | run r10-1, run r11-1 |
-| Placed setup slack, slow corner, before routing | at least -0.43 ns | **-0.181 ns** (TNS -2.7 ns) on RTL r11; RTL r10: -0.722 ns (TNS -13.8 ns), -1.052 ns in CI's placement of 53c0831; RTL r9: -0.105 ns (r9-3) | run r11-1, run r10-1, CI, run r9-3 |
+| Placed setup slack, slow corner, before routing | at least -0.43 ns | **-0.181 ns** (TNS -2.7 ns) on RTL r11, -0.177 ns (TNS -3.3 ns) in run r11-2; RTL r10: -0.722 ns (TNS -13.8 ns), -1.052 ns in CI's placement of 53c0831; RTL r9: -0.105 ns (r9-3) | runs r11-1, r11-2, r10-1, CI, r9-3 |
 | Setup slack after the clock tree, slow corner | | -2.558 ns (a rebuffer chain); r9-3 -0.061 ns | runs r10-1, r9-3 |
 | Setup at global route after repair | at least -0.43 ns to start detailed routing | -1.210 ns (hold -0.232 ns at fast), routed on request; r9-3 -1.363 ns | runs r10-1, r9-3 |
 | Setup at 115 MHz, routed and extracted, slow corner | 0 ns | +0.002 ns; r9-3 +0.094 ns; r9-2c +0.277 ns | sign-off of r10-1 |
