@@ -169,11 +169,12 @@ The old family reads as follows on the placed database (same estimate as the rep
      - 2,736.96 x 1,712.34 um, 51.92%
      - 2,738.88 x 1,712.34 um, 51.97% (47.53% over the whole core)
 
-After the commit, ``make -j2 ci`` in a clean clone of it (run r11-2, six threads) exited 0. Lock was
-not applicable in that clone, and every other step passed: the model and unit tests, bench, coverage and mutants with the same figures, placement,
-``--early``, the floorplan check and the power-source comparison. Its synthesized netlist is
+After the commit, ``make -j2 ci`` in a clean clone of it (run r11-2, six threads) exited 0.
+Lock was not applicable in that clone, and every other step passed: the model and unit tests,
+bench, coverage and mutants with the same figures, placement, ``--early``, the floorplan check
+and the power-source comparison. Its synthesized netlist is
 byte for byte the one of r11-1, but its placement is not, and it reads -0.177 ns, TNS -3.3 ns.
-Its worst sequencer endpoints are the enables of ``rec_ri`` from ``rec_running`` (-0.177 ns).
+Its worst sequencer endpoints are ``rec_ri``, loaded under ``rec_running`` (-0.177 ns).
 The recurrence requests read +0.077 ns at ``stage1_operands``, +0.086 ns at
 ``stage1_product_issue`` and -0.037 ns at ``r_read_address[6]``.
 
