@@ -325,9 +325,10 @@ written again for it.
 
 Revision r11 builds the lane operations of a drop's carry sweep after the first pipeline stage
 instead of in the generator, because the sequencer's recurrence control held placement of r10 at
--0.722 ns against the -0.43 ns gate (``runs/rtl_r11.rst``). It adds no cycle. It measures 62,913
-cells and 865,238 um2, which give an outline 1.92 um wider than r10's, 2,738.88 x 1,712.34 um
-(``die_area_um2`` 4,689,894), at 51.97% start utilization. The power sources were written again
+-0.722 ns against the -0.43 ns gate (``runs/rtl_r11.rst``). It adds no cycle. Its merge was then
+written again so that Icarus compiles it, with the same logic. In that form it measures 63,094
+cells and 861,116 um2, which give an outline one site narrower than r10's, 2,736.48 x 1,712.34 um
+(``die_area_um2`` 4,685,784), at 51.92% start utilization. The power sources were written again
 for it.
 
 Power grid

@@ -327,6 +327,8 @@ module qp_seq (
   logic [4:0]  stage1_product_column;
   operands_t [1:0] stage1_merged_operands;
   writeback_t [1:0] stage1_merged_writeback;
+  operands_t   merge_operands;              // one lane's merged operation, placed at once
+  writeback_t  merge_writeback;
 
   // memory read requests from the generator
   logic        gen_j_read [2];
@@ -1817,46 +1819,49 @@ module qp_seq (
   // requests, so they are registered as flags and the lane operations are built here instead.
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      stage1_merged_operands[l] = stage1_operands[l];
-      stage1_merged_writeback[l] = stage_writeback[l][0];
+      merge_operands = stage1_operands[l];
+      merge_writeback = stage_writeback[l][0];
 
       // B: the FMA that completes a carry, or the copy of the row below after a skip
       if (stage1_carry_issue && stage1_carry_column[0] == 1'(l)) begin
-        stage1_merged_operands[l] = '0;
-        stage1_merged_writeback[l] = '0;
+        merge_operands = '0;
+        merge_writeback = '0;
         if (stage1_carry_skip) begin
-          stage1_merged_operands[l].a_select = stage1_carry_row[0] ? A_RE : A_RO;
-          stage1_merged_operands[l].b_select = B_ONE;
-          stage1_merged_operands[l].c_select = C_NEG_ZERO;
+          merge_operands.a_select = stage1_carry_row[0] ? A_RE : A_RO;
+          merge_operands.b_select = B_ONE;
+          merge_operands.c_select = C_NEG_ZERO;
         end
         else begin
-          stage1_merged_operands[l].a_select = A_COS;
-          stage1_merged_operands[l].b_select = stage1_carry_row[0] ? B_RE : B_RO;
-          stage1_merged_operands[l].c_select = C_RF;
-          stage1_merged_operands[l].rf_read = stage1_carry_column;
-          stage1_merged_operands[l].bank = stage1_carry_row[0];
+          merge_operands.a_select = A_COS;
+          merge_operands.b_select = stage1_carry_row[0] ? B_RE : B_RO;
+          merge_operands.c_select = C_RF;
+          merge_operands.rf_read = stage1_carry_column;
+          merge_operands.bank = stage1_carry_row[0];
         end
-        stage1_merged_writeback[l].valid = 1'b1;
-        stage1_merged_writeback[l].rf_write = 1'b1;
-        stage1_merged_writeback[l].rf_word = stage1_carry_column;
-        stage1_merged_writeback[l].memory = MEM_R;
-        stage1_merged_writeback[l].address = {stage1_carry_column[4:1], 5'(stage1_carry_row + 5'd1)};
+        merge_writeback.valid = 1'b1;
+        merge_writeback.rf_write = 1'b1;
+        merge_writeback.rf_word = stage1_carry_column;
+        merge_writeback.memory = MEM_R;
+        merge_writeback.address = {stage1_carry_column[4:1], 5'(stage1_carry_row + 5'd1)};
       end
 
       // A: the product -s g_c
       if (stage1_product_issue && stage1_product_column[0] == 1'(l)) begin
-        stage1_merged_operands[l] = '0;
-        stage1_merged_writeback[l] = '0;
-        stage1_merged_operands[l].a_select = A_SIN;
-        stage1_merged_operands[l].a_negate = 1'b1;
-        stage1_merged_operands[l].b_select = B_RF;
-        stage1_merged_operands[l].rf_read = stage1_product_column;
-        stage1_merged_operands[l].c_select = C_NEG_ZERO;
-        stage1_merged_operands[l].bank = stage1_product_bank;
-        stage1_merged_writeback[l].valid = 1'b1;
-        stage1_merged_writeback[l].rf_write = 1'b1;
-        stage1_merged_writeback[l].rf_word = stage1_product_column;
+        merge_operands = '0;
+        merge_writeback = '0;
+        merge_operands.a_select = A_SIN;
+        merge_operands.a_negate = 1'b1;
+        merge_operands.b_select = B_RF;
+        merge_operands.rf_read = stage1_product_column;
+        merge_operands.c_select = C_NEG_ZERO;
+        merge_operands.bank = stage1_product_bank;
+        merge_writeback.valid = 1'b1;
+        merge_writeback.rf_write = 1'b1;
+        merge_writeback.rf_word = stage1_product_column;
       end
+
+      stage1_merged_operands[l] = merge_operands;
+      stage1_merged_writeback[l] = merge_writeback;
     end
 
     // The recurrence's fresh and carried reads set the word of lane 0 over any operation there.

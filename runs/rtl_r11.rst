@@ -183,6 +183,62 @@ again. ``make check-floorplan`` passed (``check_floorplan: all passed``), ``make
 check-power-sources`` found no difference, and ``signoff run --early`` on the placed database
 passed lock, exceptions, constrained and sdc.
 
+Four-state simulation and the merge written again
+-------------------------------------------------
+
+``make signoff`` of 280e40c (run r11-3) ran the four-state simulation of the project's own checks
+early, on cores the flow did not use, and it failed to compile::
+
+    rtl/qp_seq.sv:1828: error: A reference to a net or variable (`l') is not allowed in a constant expression.
+    rtl/qp_seq.sv:1828: error: Array index expressions must be constant here.
+    XPROP FAIL the RTL does not compile in Icarus
+
+Icarus does not take a field of a packed-array element whose index is a loop variable
+(``stage1_merged_operands[l].a_select = ...``). Yosys and the bench's simulator do, so neither the
+bench, coverage, mutants nor CI saw it; CI does not run the four-state simulation.
+
+The merge now builds each lane's operation in ``merge_operands`` and ``merge_writeback`` and
+places it on its lane at once, as the generator does with ``op_build``. The logic is the same,
+but the synthesized netlist is not: once the source-line attributes are stripped, it still
+differs from 280e40c's, so run r11-3's layout is not the layout of this change.
+
+The rewritten form, in one working tree on top of 280e40c (run r11-4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - four-state simulation, ``scripts/xprop_sim.sh``
+     - ``XPROP PASS 187 cycles checked``
+   * - ``signoff run --only lock,design,bench,coverage,mutants``
+     - all PASS; bench 16 of 16, lines 98.03%, branches 97.46%, mutants 93.3% and 90%
+   * - ``rotation_cycles``, ``add_iteration_cycles``
+     - 38, 5,169
+   * - cells without ABC buffers, outline
+     - 63,094 (861,116 um2), 2,736.48 x 1,712.34 um, 51.92%
+   * - placement (``make place``, six threads)
+     - WNS -0.311 ns, TNS -2.6 ns
+   * - ``make check-floorplan``
+     - all passed
+   * - ``make power-sources``, then ``make check-power-sources``
+     - sources written again for the narrower outline, no difference after
+
+Its worst placed paths by unit::
+
+    u_core.g_lane     -0.091   -0.3    9  ...g_lane[0].u_fma.g_clamp[0].g_bit[0].kept$_DFF_P_/Q -> ...stage2_negative_copy[2]
+    u_core.u_c0       -0.109   -0.2    4  u_core.u_seq.busy$_DFFE_PN0P_/Q -> u_core.u_c0.macro_write_data[61]$_DFFE_PP_/D
+    u_core.u_scan     -0.311   -0.8   11  u_core.u_scan.entry1_new_sum[99]$_DFF_P_/Q -> u_core.u_scan.took_copy[2]$_DFF_PN0_/D
+    u_core.u_seq      -0.050   -1.2   38  u_core_reset.stage_second$_DFF_P_/Q -> u_core.u_seq.skip_bits[15]$_DFFE_PN0P_/RESET_B
+
+The sequencer is no longer the worst unit; the scan's compare into ``took_copy`` is.
+
+The rewrite was also proved equal to 280e40c's sequencer with Yosys (``read_slang`` of both,
+the register file as a black box and the kit's clock-gate cell as an empty black box, ``proc``,
+``memory``, ``async2sync``, ``equiv_make``, ``equiv_simple -seq 1``, ``equiv_induct -seq 1``):
+all 5,468 equivalence points proved. A control copy with A's ``a_negate`` cleared left 3 points
+unproven. The script was run from a scratch folder and is not committed.
+
 Not run and open
 ----------------
 
@@ -191,7 +247,9 @@ Not run and open
 - Two placements only, which agree within 4 ps although their paths differ. The figures of
   r10-1 and CI differ by 0.33 ns on the same RTL, so another flow run can read worse.
 - The same netlist at the same thread count placed differently in two checkouts (r11-1 and
-  r11-2), so placement did not repeat exactly here. The cause was not looked into.
+  r11-2). Both checkouts lacked the floorplan fix of commit b77fff9, which orders the load and C
+  write registers that the floorplan had set down in an order that changed from run to run
+  (``r10_repeat.rst``).
 - The remaining sequencer paths to ``r_read_address`` end in small gates on long wires to the
   register that feeds the R macros. The fan-in of the path from ``rec_bank_n`` (-0.088 ns)
   suggests that synthesis shares the zero test of the pair (``rec_skip``) with the request

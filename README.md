@@ -113,7 +113,8 @@ the recorded figures of the last full sign-off run into `runs/signoff.csv`.
 LEF, netlists, SPEF at three corners, a timing model for each mode at slow, typical and fast, and
 the SDCs (`doc/integration.rst`, hand-off views).
 
-The flow stages run at six threads, and results repeat only at the same count. Make `build/` a
+Synthesis to placement runs at six threads (`FLOW_THREADS`), the later stages at eight
+(`BACKEND_THREADS`), and results repeat only at the same counts. Make `build/` a
 link to a scratch folder before the first run. Every result is rebuilt from the committed files.
 
 ## Layout of the repository
