@@ -462,6 +462,46 @@ placement. Area is the placed design area, macros included.
      - not run
      - 2,419,011
      - rtl_r11.rst
+   * - r10-2
+     - RTL r10, clean checkout of 29d2222, ``make signoff``
+     - placement, stopped (the floorplan did not repeat r10-1's)
+     - -0.699
+     - -10.2
+     - not judged
+     - not run
+     - not run
+     -
+     - r10_repeat.rst
+   * - r10-3
+     - RTL r10 with the repeatable floorplan, clean checkout of b77fff9, ``make signoff``
+     - clock tree, stopped for RTL r11
+     - -0.967
+     - -19.7
+     - not judged
+     - not run
+     - not run
+     -
+     - r10_repeat.rst
+   * - r11-3
+     - RTL r11 in its first form, clean checkout of 280e40c, ``make signoff``
+     - clock ECO, stopped by DRT-0352 (congested guides)
+     - -0.197 (ECO round 2, extracted; -0.578 at global route)
+     - -0.539
+     - +0.059 at fast
+     - 0
+     - 0
+     -
+     - r11_route.rst
+   * - r11-4
+     - RTL r11 as committed in 47e4186 (merge written for Icarus), working tree, ``make place``
+     - place
+     - -0.311
+     - -2.6
+     - not judged
+     - not run
+     - not run
+     -
+     - rtl_r11.rst
 
 From the clock tree on, clocks are propagated, hold is given at the slow and fast corners, and the
 route rows give the global-route estimate. The sign-off row is extracted, and its DRC column counts

@@ -18,36 +18,30 @@ The RTL is complete at full size. It was frozen at commit d2d5c1d (`doc/plan.rst
 with the outline it gives). Revision r9 followed to hold registers at their true widths, for
 sign-off's RTL comparison (`runs/rtl_compare.rst`), and revision r10 made the sequencer's fault
 test read a multiplier after its clamp at 0, as the specification does, on a failing case
-(`runs/rtl_r10.rst`). Revision r11 builds the lane operations of a drop's carry sweep after the
-first pipeline stage, which takes the sequencer's recurrence control off the placed critical path
-(`runs/rtl_r11.rst`). The testbench passes all twelve runs, and coverage and mutants pass their
-bars. `signoff/pending` is empty.
+(`runs/rtl_r10.rst`). Revision r11, the design of this commit, builds the lane operations of a
+drop's carry sweep after the first pipeline stage, which takes the sequencer's recurrence control
+off the placed critical path, with no added cycle (`runs/rtl_r11.rst`). Its merge was written a
+second time (commit 47e4186) because Icarus did not compile the first form; the two forms are
+proved equal. The testbench passes all twelve runs, coverage and mutants pass their bars, the
+four-state simulation passes, and the design places at -0.311 ns against the -0.43 ns target.
+`signoff/pending` is empty.
 
-Two `make signoff` runs were made from clean checkouts (`runs/r10_route.rst`):
+The design of this commit is **not signed off**, since no `make signoff` has run on it. Of the
+earlier layouts:
 
-- Run r9-3, RTL r9 at commit 848ea06, end to end without intervention: every sign-off check
-  passed in both modes but `record`, which compared its figures with the previous layout's. Judged
-  again against its own figures, the same layout gives **SIGNOFF PASS** (30 checks), and the
-  project's checks passed in that `make signoff` (floorplan, clock trees, scan shift through every
-  chain, four-state simulation, power sources).
-- Run r10-1, RTL r10: its first ECO round left setup at -0.323 ns, so
-  the flow gained a second ECO round and a clock ECO step that clocks setup-critical registers
-  later (commits fd0ee71 and 53c0831), which ran in the same checkout from the stage each changes.
-  Every sign-off check passed in both modes but `record` (against run r9-2c's figures):
-  setup +0.002 ns, hold +0.041 ns, DRC and LVS clean (`runs/r10-1_signoff.txt`).
-  The project's checks pass on it: floorplan and clock trees in its `make signoff`, scan shift
-  (`SCAN PASS`), four-state simulation and power sources run by hand on its databases.
-  `runs/signoff.csv` now holds r10-1's figures, and judged again against them the same layout
-  gives **SIGNOFF PASS** (30 checks, `runs/r10-1_rejudged_signoff.txt`).
-
-So a layout of RTL r9 from one clean `make signoff` is signed off, once its record was written
-from it. RTL r10 is **not signed off**: its layout passes every design
-check and gives SIGNOFF PASS against its own record, but it was built in three steps within one
-checkout rather than one uninterrupted `make signoff`, and its setup margin is 2 ps. The long path behind that margin, the
-sequencer's recurrence control (about forty gates into the operand registers), placed r10 at
--0.722 ns (r10-1) and -1.052 ns (CI), against the -0.43 ns target. The design of this commit,
-RTL r11, places at -0.181 ns (run r11-1) and -0.177 ns (run r11-2, CI steps in a clean clone) and has
-not been taken past placement.
+- Run r9-3, RTL r9 at commit 848ea06, `make signoff` end to end: every sign-off check passed in
+  both modes but `record`, and judged again against its own figures it gives **SIGNOFF PASS**
+  (30 checks). The project's checks passed (`runs/r10_route.rst`).
+- Run r10-1, RTL r10: built in three steps in one checkout, every check but `record`, then
+  **SIGNOFF PASS** against its own figures, with a setup margin of 2 ps (`runs/r10_route.rst`).
+  A clean rerun of its commit placed differently, because the floorplan set its fixed registers
+  down in an order that changed from run to run. Commit b77fff9 fixed that, and placement now
+  repeats byte for byte (`runs/r10_repeat.rst`).
+- Run r11-3, `make signoff` of 280e40c (RTL r11 in its first form, same logic, another netlist):
+  placed at -0.275 ns, -0.043 ns after the clock tree, routed with 0 violations, -0.197 ns
+  extracted after two ECO rounds. Its clock ECO stopped in detailed routing on congested guides
+  (DRT-0352), so it has no GDS and no sign-off verdict. Its four-state simulation, run early by
+  hand, failed to compile, which led to commit 47e4186 (`runs/r11_route.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -55,14 +49,14 @@ not been taken past placement.
 | Givens recurrence, one rotation to the next | at most 40 cycles | 38 cycles, every record of every run held to 40, the same on RTL r11 | bench, sign-off of r10-1 |
 | Results against the model, bit for bit | every case | every case | bench, RTL r10 and r11 |
 | Bench time, twelve runs | 40 s | 15.9 s (sign-off's `rtl_simulation_s`); 17.5 to 24.0 s on r9 (`runs/bench_time.rst`) | sign-off of r10-1 |
-| Line and branch coverage | 90% | 98.0% lines, 97.4% branches; RTL r11: 98.0%, 97.5% | sign-off of r10-1, RTL r11 |
-| Mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30), 90% (18 of 20); the same on RTL r11 | sign-off of r10-1, RTL r11 |
-| Cells at synthesis, without ABC buffers | 62,000 planned, 93,000 allowed | 62,814 (sign-off's count); 62,816 in the floorplan report; RTL r11: 62,913 in the floorplan report | run r10-1, run r11-1 |
-| Start utilization, core less keep-out | 52% | 51.92% (47.49% over the whole core); RTL r11: 51.97% (47.53%) | run r10-1, run r11-1 |
-| Outline, long side east-west | about 1.6:1 | 2,736.96 x 1,712.34 um; RTL r11: 2,738.88 x 1,712.34 um | run r10-1, run r11-1 |
-| Placed setup slack, slow corner, before routing | at least -0.43 ns | **-0.181 ns** (TNS -2.7 ns) on RTL r11, -0.177 ns (TNS -3.3 ns) in run r11-2; RTL r10: -0.722 ns (TNS -13.8 ns), -1.052 ns in CI's placement of 53c0831; RTL r9: -0.105 ns (r9-3) | runs r11-1, r11-2, r10-1, CI, r9-3 |
-| Setup slack after the clock tree, slow corner | | -2.558 ns (a rebuffer chain); r9-3 -0.061 ns | runs r10-1, r9-3 |
-| Setup at global route after repair | at least -0.43 ns to start detailed routing | -1.210 ns (hold -0.232 ns at fast), routed on request; r9-3 -1.363 ns | runs r10-1, r9-3 |
+| Line and branch coverage | 90% | 98.0% lines, 97.5% branches | `signoff run --only ...,coverage` on 47e4186 (RTL r11) |
+| Mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30), 90% (18 of 20) | `--only ...,mutants` on 47e4186 |
+| Cells at synthesis, without ABC buffers | 62,000 planned, 93,000 allowed | 63,094 in the floorplan report (RTL r11); r10: 62,816 | run r11-4, run r10-1 |
+| Start utilization, core less keep-out | 52% | 51.92% (47.48% over the whole core) | run r11-4 |
+| Outline, long side east-west | about 1.6:1 | 2,736.48 x 1,712.34 um (1.598:1) | run r11-4 |
+| Placed setup slack, slow corner, before routing | at least -0.43 ns | **-0.311 ns** (TNS -2.6 ns) on 47e4186; r11's first form -0.275 ns (r11-3, repeated byte for byte by CI); RTL r10: -0.722, -0.699, -0.967 ns | runs r11-4, r11-3, r10-1 to r10-3 |
+| Setup slack after the clock tree, slow corner | | -0.043 ns (r11's first form); r10-1 -2.558 ns (a rebuffer chain) | runs r11-3, r10-1 |
+| Setup at global route after repair | at least -0.43 ns to start detailed routing | -0.578 ns (hold -0.015 ns at fast), routed on request; r10-1 -1.210 ns | runs r11-3, r10-1 |
 | Setup at 115 MHz, routed and extracted, slow corner | 0 ns | +0.002 ns; r9-3 +0.094 ns; r9-2c +0.277 ns | sign-off of r10-1 |
 | Hold, routed and extracted, fast corner | 0 ns | +0.041 ns (both modes); r9-3 +0.052 ns | sign-off of r10-1 |
 | Slew, capacitance and fanout limits | 0 pins over | 0 at every corner | sign-off of r10-1 |
@@ -74,7 +68,7 @@ not been taken past placement.
 | LVS | clean | clean | sign-off of r10-1 |
 | Power on the workload, typical | | 87.0 mW | sign-off of r10-1 |
 | Scan shift through every chain | every bit | every bit of all eight chains (7,454 flops), `SCAN PASS`, on both | `scripts/scan_shift_sim.sh` on r9-3 and r10-1 |
-| `make signoff` from a clean checkout | SIGNOFF PASS | r9-3: every check but `record`, then `SIGNOFF PASS` against its own figures; r10-1: every check but `record` (built in three steps) | runs r9-3, r10-1 |
+| `make signoff` from a clean checkout | SIGNOFF PASS | not run on 47e4186; r9-3: every check but `record`, then `SIGNOFF PASS` against its own figures; r10-1: the same, built in three steps | runs r9-3, r10-1 |
 
 ## Use
 
