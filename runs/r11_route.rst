@@ -76,9 +76,13 @@ the -0.197 ns miss, each with 3.5 ns or more of slack on its own paths::
    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
    [ERROR DRT-0352] Input route guides are congested.
 
+The stage was run again on the same database up to the end of its global route, with
+``-congestion_report_file`` added in a scratch copy of the script. It gave the same registers and
+buffers and GRT-0115 again; legalizing the added cells moved cells by up to 26.5 um (471 um in
+all). The report option wrote no file, so the congested region is still unknown.
+
 The stage routes incrementally with ``-allow_congestion`` and then hands the guides to the
-detailed router, which refuses congested guides. Where the congestion lies was not read before
-this record was written; the stage needs either its added buffers placed where the global route
+detailed router, which refuses congested guides. The stage needs either its added buffers placed where the global route
 has room, or to stop with its own message on GRT-0115 before the detailed route. Until that is
 done, the flow from the clock ECO on is open for RTL r11.
 
