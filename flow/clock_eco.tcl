@@ -148,6 +148,11 @@ set mean [clock_report "routed, extracted"]
 
 # EDITS
 # The global router follows the edits from here, so that only the changed nets get new guides.
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+incremental_route_settings
 global_route -start_incremental
 set changed_nets [dict create]
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_16]
@@ -272,11 +277,12 @@ dict for {name slack} $misses {
 }
 unset_case_analysis [get_ports scan_en]
 
-# New cells are legalized; a cell that this moves takes its nets along.
+# New cells are legalized around the others, which stay where they are; a cell that moves all the
+# same takes its nets along.
 foreach inst [$block getInsts] {
   set place_before([$inst getName]) [$inst getLocation]
 }
-detailed_placement
+legalize_new_cells $masters_before
 check_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]

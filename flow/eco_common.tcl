@@ -39,3 +39,37 @@ proc report_slack {label} {
   puts $::summary $line
   flush $::summary
 }
+
+# INCREMENTAL ROUTING
+# The stages that route a few changed nets around the routed wires (clock and hold ECO) give the
+# global router the route stage's layers and capacity adjustments. Run r11-3's clock ECO routed its
+# changed nets without them and ended congested (GRT-0115); the antenna repair after it then wrote
+# congested guides and the detailed router stopped (DRT-0352). With them, and with only the new
+# cells legalized (below), the same edits on that database ended without congestion
+# (runs/r11_route.rst).
+proc incremental_route_settings {} {
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set_global_routing_layer_adjustment Metal2 0.5
+  set_global_routing_layer_adjustment Metal3 0.25
+  set_global_routing_layer_adjustment Metal4 0.1
+  set_global_routing_layer_adjustment Metal5 0.1
+}
+
+# Legalizes only cells that are new or resized since `names` was taken: every other placed cell is
+# locked for the detailed placer, so that no routed cell moves and its nets keep their wires.
+# Returns the number of cells that were locked.
+proc legalize_new_cells {names} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $names [$inst getName]] \
+        && [dict get $names [$inst getName]] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  return [llength $locked]
+}

@@ -43,11 +43,17 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Hold with scan_en free, so that the shift paths count, and 50 ps to spare.
+# Hold with scan_en free, so that the shift paths count, and 50 ps to spare. Only the buffers that
+# the repair adds or resizes are legalized.
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+incremental_route_settings
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.05 -max_utilization 75
 report_slack "hold repair"
-detailed_placement
+legalize_new_cells $masters_before
 check_placement
 global_connect
 
