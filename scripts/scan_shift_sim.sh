@@ -1,11 +1,12 @@
 #!/bin/bash
 # Usage: scripts/scan_shift_sim.sh [netlist] [database]
+# The working folder is build/scan, or SCAN_OUT; the testbench reads its delay file from there.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 netlist=${1:-build/oolong_qp/6_final.v}
 database=${2:-build/oolong_qp/final.odb}
-out=build/scan
+out=${SCAN_OUT:-build/scan}
 mkdir -p "$out"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
@@ -166,7 +167,7 @@ models=(
     "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
     "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
 )
-if ! iverilog -gspecify -g2012 -I "$out" -o "$out/scan.vvp" -s scan_tb tests/scan/scan_tb.sv "$out/netlist.v" "${models[@]}" \
+if ! iverilog -gspecify -g2012 -DSCAN_SDF="\"$out/cells.sdf\"" -I "$out" -o "$out/scan.vvp" -s scan_tb tests/scan/scan_tb.sv "$out/netlist.v" "${models[@]}" \
         >"$out/compile.log" 2>&1; then
     grep -v "sorry: ifnone\|Timing checks are not supported" "$out/compile.log" | head -40
     echo "SCAN FAIL the netlist does not compile"
@@ -174,6 +175,11 @@ if ! iverilog -gspecify -g2012 -I "$out" -o "$out/scan.vvp" -s scan_tb tests/sca
 fi
 vvp -n "$out/scan.vvp" >"$out/sim.log" 2>&1 || true
 grep -a "SCAN\|scan chain\|SDF ERROR" "$out/sim.log" | head -40 || true
+# A delay file that Icarus cannot open gives only a warning, and the shift then runs without delays.
+if grep -aq "Unable to open SDF" "$out/sim.log"; then
+    echo "SCAN FAIL no delays: the simulator could not open $out/cells.sdf"
+    exit 1
+fi
 if grep -aq "SCAN FAIL\|SDF ERROR" "$out/sim.log" || ! grep -aq "^SCAN PASS" "$out/sim.log"; then
     echo "scan: see $out/sim.log"
     exit 1

@@ -77,7 +77,8 @@ module scan_tb;
   );
 
   initial begin
-    $sdf_annotate("build/scan/cells.sdf", dut);
+    // The delay file of the script's working folder (scripts/scan_shift_sim.sh).
+    $sdf_annotate(`SCAN_SDF, dut);
   end
 
   // CLOCKS
