@@ -45,14 +45,17 @@ report in ``build/flow/reports``.
      - 0 nets
    * - clock ECO
      - 4 leaf buffers, 5 ``rec_carried`` registers clocked later by 1 to 3 buffers, 135 nets
-       routed again; the incremental global route ended with congestion (GRT-0115) and detailed
-       routing stopped at once: ``[ERROR DRT-0352] Input route guides are congested``; 483 s
+       routed again; the incremental global route ended with congestion (GRT-0115); the first
+       detailed route ended with 0 violations and 1 antenna net, and the detailed route after its
+       diode stopped: ``[ERROR DRT-0352] Input route guides are congested``; 483 s
      - +0.002 ns
 
 On the first round's extracted database the worst paths were slew-bound: electrical repair alone
-took setup from -1.680 to +0.065 ns by the estimate. The second round's electrical repair, which
-mended the one capacitance pin, left 49 slew pins by the estimate; that is recorded here as a flow
-weakness to read on the routed database.
+took setup from -1.680 to +0.065 ns by the estimate. The second round's 49 slew pins after its
+electrical repair are counted against the stage's own bar of 1.0 ns, which the stage sets just
+before that repair (``flow/eco.tcl``); the lines before it count against the kit's limit of
+2.507 ns. So they are not pins that the repair made worse. The routed, extracted database after
+round 2 has 1 pin over the kit's limit.
 
 Four-state simulation
 ---------------------
@@ -79,12 +82,52 @@ the -0.197 ns miss, each with 3.5 ns or more of slack on its own paths::
 The stage was run again on the same database up to the end of its global route, with
 ``-congestion_report_file`` added in a scratch copy of the script. It gave the same registers and
 buffers and GRT-0115 again; legalizing the added cells moved cells by up to 26.5 um (471 um in
-all). The report option wrote no file, so the congested region is still unknown.
+all). The report option wrote no file.
 
-The stage routes incrementally with ``-allow_congestion`` and then hands the guides to the
-detailed router, which refuses congested guides. The stage needs either its added buffers placed where the global route
-has room, or to stop with its own message on GRT-0115 before the detailed route. Until that is
-done, the flow from the clock ECO on is open for RTL r11.
+Clock ECO trials on r11-3's database
+------------------------------------
 
-Not run: the hold ECO, finishing, sign-off, the scan shift simulation and the strict antenna deck
-on r11.
+Three further trials on r11-3's ``5_3_antenna.odb`` and its extraction, each in a scratch folder
+with six threads (cores 8 to 13), from scratch copies of the stage that end after the global
+route and list every guide the router marks congested:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change against the stage of commit ad4a79d
+     - Nets routed again
+     - Global route
+   * - A
+     - none
+     - 135
+     - GRT-0115; 0 guides marked congested
+   * - B
+     - the route stage's layers and capacity adjustments (0.5, 0.25, 0.1, 0.1) set before the
+       incremental route, and every cell but the new ones locked while they are legalized
+     - 24
+     - no congestion; new cells moved by up to 22.7 um
+
+Trial A shows that the guides handed to the first detailed route carry no congestion mark, which
+is why that route ran and ended clean; the marks come with the diode's incremental route after it.
+The stage sets neither the route stage's adjustments nor any lock, so its incremental route works
+on another capacity model than the one that routed the database, and its legalizer moved 135
+nets' cells. Commit 1217073 puts both changes of trial B into the clock ECO and the hold ECO
+(``flow/eco_common.tcl``, ``incremental_route_settings`` and ``legalize_new_cells``).
+
+Trial C ran the committed clock ECO and then the hold ECO of 1217073 to their ends on the same
+database (``/usr/bin/time``: 480 s, 6.2 GB and 481 s, 6.5 GB)::
+
+   clock_eco: leaf buffers added 4, leaf buffers moved up 0, registers clocked later 5, nets routed again 24
+   clock_eco: 0 route violations, 0 antenna nets
+   eco: clock eco, extracted   setup slow  -0.002 ns TNS    -0.002 ns, hold slow   0.195 ns, hold fast   0.033 ns, slew pins 1, cap pins 0
+   clock_eco: clock eco, extracted   register clock slew worst 0.139 ns, 0 over 0.15 ns; port registers 218, mean 3.158 ns, worst off 0.294 ns
+   hold_eco: nets routed again 2
+   hold_eco: 0 route violations, 0 antenna nets
+   eco: hold eco, extracted    setup slow  -0.002 ns TNS    -0.002 ns, hold slow   0.204 ns, hold fast   0.057 ns, slew pins 1, cap pins 0
+
+So on r11-3's database the clock ECO took setup from -0.197 to -0.002 ns and every register's clock
+slew under 0.15 ns, and the hold ECO took hold at fast from +0.033 to +0.057 ns. No antenna round
+ran in trial C, so the path that failed in r11-3 (a diode and a further detailed route) was not
+exercised. Trial C is of r11's first form, not of the design in the repository; the run of
+``make signoff`` on 1217073 is recorded on its own.
