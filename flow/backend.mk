@@ -54,13 +54,15 @@ $(BACKEND_OUT)/5_3_antenna.odb: $(BACKEND_OUT)/5_2b_eco.odb flow/antenna.tcl flo
 # antenna stage's extraction of the same database.
 clock-eco: $(BACKEND_OUT)/5_4_clock.odb
 
-$(BACKEND_OUT)/5_4_clock.odb: $(BACKEND_OUT)/5_3_antenna.odb flow/clock_eco.tcl flow/eco_common.tcl
+$(BACKEND_OUT)/5_4_clock.odb: $(BACKEND_OUT)/5_3_antenna.odb flow/clock_eco.tcl flow/eco_common.tcl flow/eco_antenna.tcl
 	$(call backend_stage,clock_eco)
 
-# Hold repair after the clock ECO, on its extraction, with only the changed nets routed again.
+# Electrical and hold repair after the clock ECO, on its extraction, with only the changed nets
+# routed again.
 hold-eco: $(BACKEND_OUT)/5_5_hold.odb
 
-$(BACKEND_OUT)/5_5_hold.odb: $(BACKEND_OUT)/5_4_clock.odb flow/hold_eco.tcl flow/eco_common.tcl flow/wire_rc.tcl
+$(BACKEND_OUT)/5_5_hold.odb: $(BACKEND_OUT)/5_4_clock.odb flow/hold_eco.tcl flow/eco_common.tcl flow/eco_antenna.tcl \
+  flow/wire_rc.tcl
 	$(call backend_stage,hold_eco)
 
 $(BACKEND_OUT)/final.gds: $(BACKEND_OUT)/final.odb

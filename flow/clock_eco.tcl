@@ -226,12 +226,16 @@ foreach name [dict keys $port_registers] {
 # spare. Each such register whose own paths have at least 1 ns more slack than it needs gets a
 # leaf of its own behind a chain of small buffers, about 0.12 ns each at slow, enough for its miss
 # and 0.1 ns more. Hold into it is repaired afterwards (flow/hold_eco.tcl).
+# A register within 0.05 ns of a miss counts too, the margin of the ECO's setup repair: on run
+# r11-3's database (trial C, runs/r11_route.rst) the stage's own buffers and routes moved a
+# neighbour of the five registers it delayed, rec_carried[10], from a few ps of slack to -0.002 ns.
 set skew_master [[ord::get_db] findMaster sg13g2_buf_2]
 set skew_stage 0.12
+set skew_margin 0.05
 set skewed 0
 set_case_analysis 0 [get_ports scan_en]
 set misses [dict create]
-foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 500 -slack_max 0.0 -sort_by_slack] {
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 500 -slack_max $skew_margin -sort_by_slack] {
   set pin_name [get_full_name [get_property $path endpoint]]
   # The database escapes the brackets in register names; timing names do not.
   set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]]
@@ -247,7 +251,7 @@ dict for {name slack} $misses {
   set after [find_timing_paths -from [get_cells $name] -path_delay max -corner slow -sort_by_slack]
   set from_slack [expr {[llength $after] ? [get_property [lindex $after 0] slack] : 1e3}]
   if {$stages > 5 || $from_slack < $stages * $skew_stage + 1.0} {
-    set line [format "register %s misses setup by %.3f ns; its own paths have %.3f ns, so its clock stays" $name [expr {-$slack}] $from_slack]
+    set line [format "register %s has %.3f ns of setup slack; its own paths have %.3f ns, so its clock stays" $name $slack $from_slack]
     puts "clock_eco: $line"
     puts $summary $line
     continue
@@ -269,8 +273,8 @@ dict for {name slack} $misses {
     set from $net
   }
   $clock_pin connect $from
-  set line [format "register %s misses setup by %.3f ns; its own paths have %.3f ns; clock delayed by %d buffers" \
-    $name [expr {-$slack}] $from_slack $stages]
+  set line [format "register %s has %.3f ns of setup slack; its own paths have %.3f ns; clock delayed by %d buffers" \
+    $name $slack $from_slack $stages]
   puts "clock_eco: $line"
   puts $summary $line
   incr skewed
@@ -315,16 +319,8 @@ puts $summary $line
 
 # ROUTE
 # Diodes and a further route where a rerouted net breaks the antenna rule, at most four rounds.
-detailed_route -output_drc $report_dir/5_4_clock_drc.rpt -droute_end_iter 64 -verbose 1
-set rounds 0
-set left [check_antennas -report_file $report_dir/5_4_clock_antenna.log]
-while {$left > 0 && $rounds < 4} {
-  incr rounds
-  repair_antennas sg13g2_antennanp -ratio_margin 10
-  global_connect
-  detailed_route -output_drc $report_dir/5_4_clock_drc.rpt -droute_end_iter 64 -verbose 1
-  set left [check_antennas -report_file $report_dir/5_4_clock_antenna.log]
-}
+source $::env(FLOW_DIR)/eco_antenna.tcl
+set left [route_changed_nets clock_eco $report_dir/5_4_clock_drc.rpt $report_dir/5_4_clock_antenna.log]
 global_connect
 set markers 0
 if {[file exists $report_dir/5_4_clock_drc.rpt]} {

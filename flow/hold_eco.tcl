@@ -1,4 +1,5 @@
 # HOLD ECO
+# Electrical and hold repair after the clock ECO, the last repair on the routed database.
 # The clock ECO moves clock arrivals, and on run r9-2 it left hold at -0.053 ns at fast after its
 # route (runs/r9_route.rst). Hold is repaired here on the clock ECO's own extraction of its
 # database, which stands for every net the repair does not change; the nets it changes are
@@ -43,14 +44,81 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Hold with scan_en free, so that the shift paths count, and 50 ps to spare. Only the buffers that
-# the repair adds or resizes are legalized.
+# Only the cells that the repairs add or resize are legalized.
 set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 incremental_route_settings
 global_route -start_incremental
+# Slew and capacitance first. The ECO's second round repairs them on placement estimates for the
+# nets it changes, and on run r11-3's database one such net, an o21ai_1 60 um from SRAM V's
+# A_DIN[23] pin, extracted at 0.711 ns against the pin's 0.595 ns after the clock and hold ECOs;
+# sign-off failed it in both modes (trial C, runs/r11_route.rst). repair_design on the extracted
+# database mended it, but also split three nets whose diodes it counts as fanout (sign-off does
+# not) and left the incremental global route congested (trial E). So here each net with a pin
+# over its slew or capacitance limit gets one buffer beside its driver, which drives every load.
+proc limit_violators {} {
+  set pins [dict create]
+  foreach check {-max_slew -max_capacitance} {
+    # The body is substituted here: with_output_to_variable does not see this procedure's variables.
+    with_output_to_variable text "report_check_types $check -violators -corner slow"
+    foreach line [split $text \n] {
+      if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+        dict set pins $pin 1
+      }
+    }
+  }
+  return [dict keys $pins]
+}
+set electrical_master [[ord::get_db] findMaster sg13g2_buf_4]
+set electrical 0
+set buffered_nets [dict create]
+foreach pin_name [limit_violators] {
+  # The database escapes the brackets in instance names; timing names do not.
+  set split [string last / $pin_name]
+  set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {$split - 1}]]]]
+  if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]] eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [dict exists $buffered_nets [$net getName]] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $electrical_master "holdeco_elec_buf_$electrical"]
+  set load_net [odb::dbNet_create $block "holdeco_elec_net_$electrical"]
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      $iterm disconnect
+      $iterm connect $load_net
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $load_net
+  set location [[$driver getInst] getLocation]
+  $buffer setLocation [lindex $location 0] [lindex $location 1]
+  $buffer setPlacementStatus PLACED
+  dict set buffered_nets [$net getName] 1
+  set line "electrical: buffer holdeco_elec_buf_$electrical beside [[$driver getInst] getName] for $pin_name (net [$net getName])"
+  puts "hold_eco: $line"
+  puts $summary $line
+  incr electrical
+}
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $report_dir/5_4_clock_$corner.spef
+}
+report_slack "electrical repair"
+# Hold with scan_en free, so that the shift paths count, and 50 ps to spare.
 repair_timing -hold -hold_margin 0.05 -max_utilization 75
 report_slack "hold repair"
 legalize_new_cells $masters_before
@@ -89,16 +157,8 @@ puts $summary "nets routed again [dict size $changed_nets]"
 
 # ROUTE
 # Diodes and a further route where a rerouted net breaks the antenna rule, at most four rounds.
-detailed_route -output_drc $report_dir/5_5_hold_drc.rpt -droute_end_iter 64 -verbose 1
-set rounds 0
-set left [check_antennas -report_file $report_dir/5_5_hold_antenna.log]
-while {$left > 0 && $rounds < 4} {
-  incr rounds
-  repair_antennas sg13g2_antennanp -ratio_margin 10
-  global_connect
-  detailed_route -output_drc $report_dir/5_5_hold_drc.rpt -droute_end_iter 64 -verbose 1
-  set left [check_antennas -report_file $report_dir/5_5_hold_antenna.log]
-}
+source $::env(FLOW_DIR)/eco_antenna.tcl
+set left [route_changed_nets hold_eco $report_dir/5_5_hold_drc.rpt $report_dir/5_5_hold_antenna.log]
 global_connect
 set markers 0
 if {[file exists $report_dir/5_5_hold_drc.rpt]} {
