@@ -131,3 +131,52 @@ slew under 0.15 ns, and the hold ECO took hold at fast from +0.033 to +0.057 ns.
 ran in trial C, so the path that failed in r11-3 (a diode and a further detailed route) was not
 exercised. Trial C is of r11's first form, not of the design in the repository; the run of
 ``make signoff`` on 1217073 is recorded on its own.
+
+Sign-off of trial C, and trials D and E
+---------------------------------------
+
+``signoff run signoff/oolong_qp.toml -D layout=trialC -j 7`` in r11-3's checkout (280e40c, whose
+netlist the layout is built from) judged trial C's finished layout. Two checks failed, both on
+figures that the flow's own report gave as well::
+
+   FAIL  electrical   17 of 19 items passed, 386 s
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst u_core.u_v.u_macro/A_DIN[23] 0.7109 ns (at most 0.5952)
+           fail slew/shift/slow_1p08V_125C: 1 pins over; worst u_core.u_v.u_macro/A_DIN[23] 0.7109 ns (at most 0.5952)
+   FAIL  slack        38 of 39 items passed, 454 s
+           fail setup/func/slow_1p08V_125C: -0.002467 ns (at least 0), u_core.u_divsqrt.result[30]$_DFFE_PP_/Q to u_core.u_seq.rec_carried[10]$_DFFE_PN0P_/D; 1 of 15551 endpoints miss, by 0.002467 ns in all
+
+The setup miss ends on ``rec_carried[10]``, a neighbour of the five registers that the clock ECO
+delayed, which had no miss when the stage chose its registers. The slew pin is driven by an
+``sg13g2_o21ai_1`` (a gate with one drive strength) over 60 um of wire and a diode; it has been over
+the pin's limit since the ECO's second round, which repairs a changed net on its placement
+estimate. In a scratch session on trial C's database, ``repair_design -slew_margin 15
+-cap_margin 15`` on the extracted wires buffered it (8 buffers on 5 nets in all).
+
+Two changes follow, each tried on r11-3's database:
+
+- Trial D: the clock ECO also delays registers within 0.05 ns of a miss, the setup margin of the
+  ECO's repair. It delayed seven registers (``rec_carried[10]`` at 0.000 ns and ``rec_carried[17]``
+  at +0.025 ns with one buffer each), routed 27 nets again, and its extraction read setup
+  **+0.063 ns**, hold fast +0.031 ns, every register clock under 0.15 ns, port registers at most
+  0.411 ns off the mean; the hold ECO of 1217073 then gave hold fast +0.057 ns, setup +0.063 ns,
+  1 slew pin (718 s and 767 s on four threads).
+- Trial E: the hold ECO runs ``repair_design`` on the extracted wires before hold, on trial D's
+  clock ECO database. It mended the slew pin, but it also split three nets that it reads as over
+  the fanout limit of 8 because it counts their diodes as loads (sign-off does not, and passed
+  fanout on trial C), 8 buffers on 5 nets in all. The incremental global route of its 15 changed
+  nets ended congested (GRT-0115), the detailed route ended with 3 shorts, and the route after a
+  diode stopped on DRT-0352. Not kept.
+- Trial F: the hold ECO gives each net with a pin over its slew or capacitance limit one
+  ``sg13g2_buf_4`` beside its driver, which then drives every load, and nothing else. On trial D's
+  database it buffered the one net (``holdeco_elec_buf_0`` beside ``_214953_``), routed 4 nets
+  again, and ended with 0 route violations and 0 antenna nets; extracted: setup **+0.063 ns**, hold
+  slow +0.206 ns, hold fast **+0.057 ns**, 0 slew pins, 0 capacitance pins (654 s, 6.8 GB).
+
+Trial G tested the reading of DRT-0352 on trial D's database in a scratch session: one guide of
+one net written again with its congestion mark set made ``detailed_route`` stop at once with
+DRT-0352 after reading 100,000 guides; after ``unmark_congested_guides`` (``flow/eco_antenna.tcl``)
+wrote it again unmarked, ``detailed_route`` read all 700,000 guides and went on to its guide and
+pin queries, where the session, on one shared core, reached its own 25-minute time limit before
+routing. So the mark alone stops the router, and the clock and hold ECOs now write
+the marked guides again unmarked after each diode round, with their places logged. What the router
+then cannot mend stays as a marker in the stage's DRC report and in sign-off's routing check.

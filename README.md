@@ -99,8 +99,10 @@ repairs slew, capacitance, setup and hold on wires extracted as sign-off extract
 again on the first route's guides (`runs/eco_base.rst`, `runs/r9_route.rst`), a second round runs
 only when the first leaves a setup or hold miss, `make antenna` adds diodes where a gate is over
 the ratio, `make clock-eco` mends register clock pins with a slow edge and late port registers and
-clocks later the registers that end a setup miss, and `make hold-eco` repairs the hold that this
-moves. `make record` copies
+clocks later the registers that end a setup miss or come within 0.05 ns of one, and `make
+hold-eco` buffers each net left over its slew or capacitance limit beside its driver and repairs
+the hold that the clock ECO moves. Both route only their changed nets, with the route stage's
+layer adjustments and with every other cell locked (`runs/r11_route.rst`). `make record` copies
 the recorded figures of the last full sign-off run into `runs/signoff.csv`.
 `make power-sources` writes the sign-off feed points from the grid after a floorplan change.
 `make views` writes the hand-off views from the final database into `build/views`: GDS, abstract
