@@ -30,6 +30,10 @@ the protection that the driver's own junction gives.
      - 23 min, 3.8 GB, one thread
      - 5 gate pairs, each marked on the layers from its top metal up
      - 210.3 (Metal3, at 407.2, 695.4 um); the others 200.1 to 202.5
+   * - r11-5 (RTL r11, ``make signoff`` of 1217073 and 0656285)
+     - 21 min, 3.8 GB, one thread
+     - 2 sites, 4 gate shapes, each marked on the layers from its top metal up
+     - 206.0 (Metal3, at 407.2, 695.4 um, inside SRAM H); 200.6 at 2,062.3, 866.2 um
 
 Two of the five sites lie inside SRAM outlines by their pin rows, so they are gates of the SRAMs'
 own input stages: in H (210.3) and in R_even (202.5). The other three are standard cells in the
@@ -38,3 +42,8 @@ logic band: ``sg13g2_nand2_1`` at 1,781.4, 829.9 um (200.1), ``sg13g2_nor2_1`` a
 1,018.9 um (200.3 and 200.1). Every one is under 220, so r10-1 has no site that this copy treats
 as a fault, but the two SRAM inputs show that the diodes of ``flow/route.tcl`` leave H's input at
 5% over the kit's ratio. The check is not part of ``make signoff``.
+
+On r11-5 the worst site is again inside H's outline by its pin row (``u_core.u_h.u_macro``), two
+gate shapes at 206.0; the other is a scan flop, ``u_core.u_seq.rf_read_address[6]``
+(``sg13g2_sdfrbpq_2``), at 200.6. Both are under 220. The sites were placed by reading the
+report's shapes and finding the cell under each in ``final.odb``.

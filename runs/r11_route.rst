@@ -180,3 +180,18 @@ pin queries, where the session, on one shared core, reached its own 25-minute ti
 routing. So the mark alone stops the router, and the clock and hold ECOs now write
 the marked guides again unmarked after each diode round, with their places logged. What the router
 then cannot mend stays as a marker in the stage's DRC report and in sign-off's routing check.
+
+Trial F was finished (``flow/finish.tcl``) and judged like trial C, in r11-3's checkout
+(``/usr/bin/time``: 62 min, 7.1 GB, seven jobs)::
+
+   PASS  electrical   19 of 19 items passed, 424 s
+   PASS  slack        39 of 39 items passed, 432 s
+   PASS  drc          3 of 3 items passed, 3729 s
+   FAIL  record       16 of 17 items passed, 0 s
+           fail excepted_endpoints: 4818, recorded as 4810 (within 0.02)
+   SIGNOFF FAIL oolong_qp (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Every check but ``record`` passed; ``record`` compares with the figures of r10-1, another design,
+and fails on the count of endpoints under timing exceptions. Setup at sign-off was +0.063 ns and
+hold +0.057 ns. Trial F is r11's first form built by scratch copies of the stages of 0656285 on
+r11-3's routed database, not a ``make signoff``.

@@ -1,16 +1,16 @@
 name,figure,value
 oolong_qp,bench_add_iteration_cycles,5169
 oolong_qp,bench_rotation_cycles,38
-oolong_qp,cell_area_um2,1.27967e+06
-oolong_qp,core_area_um2,4.51563e+06
-oolong_qp,die_area_um2,4.68661e+06
-oolong_qp,excepted_endpoints,4810
+oolong_qp,cell_area_um2,1.27867e+06
+oolong_qp,core_area_um2,4.51483e+06
+oolong_qp,die_area_um2,4.68578e+06
+oolong_qp,excepted_endpoints,4838
 oolong_qp,exceptions,8
-oolong_qp,hold_slack_ns,0.040593
+oolong_qp,hold_slack_ns,0.053292
 oolong_qp,max_delays_ns,35
 oolong_qp,period_ns,8.695
-oolong_qp,power_mw,86.9807
-oolong_qp,setup_slack_ns,0.001956
-oolong_qp,synth_cells,130382
-oolong_qp,timed_endpoints,35591
-oolong_qp,wire_length_um,6.80976e+06
+oolong_qp,power_mw,86.6181
+oolong_qp,setup_slack_ns,0.491092
+oolong_qp,synth_cells,131149
+oolong_qp,timed_endpoints,35683
+oolong_qp,wire_length_um,6.88322e+06
