@@ -75,9 +75,9 @@ First review
        placement record; electrical check at sign-off
      - channel built and held by the floorplan check (runs rtl-8 and r9-2); C's write registers
        set down in it; capture distance not measured; the electrical check failed on rtl-8 (101
-       pins over 300 fF, the worst on C's capture registers) and passes on runs r9-2c, r9-3 and
-       r10-1, after the ECO's repair on extracted wires, with no pin over any limit
-       (``runs/r9_route.rst``, ``runs/r10_route.rst``)
+       pins over 300 fF, the worst on C's capture registers) and passes on runs r9-2c, r9-3,
+       r10-1 and r11-5, after the ECO's repair on extracted wires, with no pin over any limit
+       (``runs/r9_route.rst``, ``runs/r10_route.rst``, ``runs/r11_signoff.rst``)
    * - 7
      - The drop recurrence passed through the R update and took 42 cycles against the fixed 40.
      - moderate
@@ -106,8 +106,9 @@ First review
      - clock-tree run record; hold at slow and fast at sign-off
      - every SRAM clocked 0.80 to 1.24 ns ahead at the slow corner, ``CLOCKS PASS`` (run r9-2,
        ``runs/r9_route.rst``); hold at sign-off of run r9-2c met in both modes at every corner
-       (+0.017 ns at fast), with the ECO's hold buffers counted in that record; r9-3 +0.052 ns and
-       r10-1 +0.041 ns at fast (``runs/r10_route.rst``)
+       (+0.017 ns at fast), with the ECO's hold buffers counted in that record; r9-3 +0.052 ns,
+       r10-1 +0.041 ns and r11-5 +0.053 ns at fast (``runs/r10_route.rst``); on r11-5 every SRAM
+       clocked 0.80 to 2.34 ns ahead at slow, ``CLOCKS PASS`` (``runs/r11_signoff.rst``)
    * - 11
      - A core reset at beat 1,000 of a 2,100-beat load made beat 1,001 a new header.
      - moderate
@@ -152,15 +153,18 @@ First review
      - minor
      - Capture registers within about 100 um; macro clock slew at most 0.2 ns.
      - read-path slack at sign-off
-     - setup at sign-off of run r9-2c met by 0.277 ns at slow, r9-3 by 0.094 ns and r10-1 by
-       0.002 ns, with no capacitance or slew miss (``runs/r9_route.rst``, ``runs/r10_route.rst``); earlier layouts missed (rtl-8 by 3.68 ns, cal-1-eco by 0.915 ns)
+     - setup at sign-off of run r9-2c met by 0.277 ns at slow, r9-3 by 0.094 ns, r10-1 by
+       0.002 ns and r11-5 by 0.491 ns, with no capacitance or slew miss
+       (``runs/r11_signoff.rst``) (``runs/r9_route.rst``, ``runs/r10_route.rst``); earlier layouts missed (rtl-8 by 3.68 ns, cal-1-eco by 0.915 ns)
    * - 18
      - The plan's utilization formula differs from sign-off's utilisation_pct (52.0% against
        46.6%).
      - minor
      - Both are stated and reported; the project's own check holds the 52%.
      - floorplan stage report and ``scripts/check_floorplan.tcl``
-     - passed
+     - passed; on run r11-5 51.92% by the plan's formula (``check_floorplan: all passed``) and
+       56.7% by sign-off's utilisation_pct, which counts the routed cell area
+       (``runs/r11_signoff.rst``)
    * - 19
      - Chain 7 cannot be balanced with chains 0 to 6, and s_axi_aclk in shift depends on the top
        level.

@@ -502,6 +502,28 @@ placement. Area is the placed design area, macros included.
      - not run
      -
      - rtl_r11.rst
+   * - r11-3 trials C to F
+     - r11-3's routed database (280e40c), the clock and hold ECOs of 1217073 and 0656285 in
+       scratch folders
+     - GDS (trials C and F), sign-off
+     - C: -0.002; F: +0.063 (sign-off)
+     - C: -0.002; F: 0
+     - C: +0.057; F: +0.057 at fast
+     - 0
+     - 0
+     -
+     - r11_route.rst
+   * - r11-5
+     - RTL r11 (47e4186), clean clone of 1217073 brought to 0656285 during the first ECO round,
+       ``make signoff``
+     - sign-off
+     - +0.491 (extracted; -2.968 at global route)
+     - 0
+     - +0.053 at fast
+     - 0
+     - 0
+     -
+     - r11_signoff.rst
 
 From the clock tree on, clocks are propagated, hold is given at the slow and fast corners, and the
 route rows give the global-route estimate. The sign-off row is extracted, and its DRC column counts

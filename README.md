@@ -9,8 +9,9 @@ interrupt. The block is laid out flat as `oolong_qp` in IHP SG13G2 at 115 MHz wi
 
 <img src="runs/route.png" width="480" alt="routed oolong_qp: C row north, V and R below it, H above the keep-out, J row south">
 
-The picture is the routed layout of RTL revision r10 in run r10-1 (`runs/README.rst`), Metal2 to
-TopMetal1, drawn by `flow/route_image.py`; `runs/place.png` is the placement of run rtl-8.
+The picture is the routed layout of RTL revision r11 in run r11-5 (`runs/r11_signoff.rst`),
+Metal2 to TopMetal1, drawn by `flow/route_image.py`; `runs/place.png` is the placement of run
+rtl-8.
 
 ## State
 
@@ -26,8 +27,16 @@ proved equal. The testbench passes all twelve runs, coverage and mutants pass th
 four-state simulation passes, and the design places at -0.311 ns against the -0.43 ns target.
 `signoff/pending` is empty.
 
-The design of this commit is **not signed off**, since no `make signoff` has run on it. Of the
-earlier layouts:
+Run r11-5, `make signoff` of RTL r11 in a clean clone (started at 1217073 and brought to 0656285
+during its first ECO round, before any stage that the step changed; `runs/r11_signoff.rst`),
+reached GDS in 2 hours 47 minutes. Every sign-off check passed in both modes but `record`, which
+compared with r10-1's figures (`runs/r11-5_signoff.txt`). Its figures were then written to
+`runs/signoff.csv` (`make record`) and the layout judged again: **SIGNOFF PASS** (30 checks, `runs/r11-5_rejudged_signoff.txt`). The project's own
+checks in that run: the floorplan targets and the clock trees passed (`check_floorplan: all
+passed`, `CLOCKS PASS`), the scan shift simulation through all eight chains (`SCAN PASS`), the four-state
+simulation (`XPROP PASS`) and the power sources (no difference).
+
+Earlier layouts:
 
 - Run r9-3, RTL r9 at commit 848ea06, `make signoff` end to end: every sign-off check passed in
   both modes but `record`, and judged again against its own figures it gives **SIGNOFF PASS**
@@ -37,38 +46,38 @@ earlier layouts:
   A clean rerun of its commit placed differently, because the floorplan set its fixed registers
   down in an order that changed from run to run. Commit b77fff9 fixed that, and placement now
   repeats byte for byte (`runs/r10_repeat.rst`).
-- Run r11-3, `make signoff` of 280e40c (RTL r11 in its first form, same logic, another netlist):
-  placed at -0.275 ns, -0.043 ns after the clock tree, routed with 0 violations, -0.197 ns
-  extracted after two ECO rounds. Its clock ECO stopped in detailed routing on congested guides
-  (DRT-0352), so it has no GDS and no sign-off verdict. Its four-state simulation, run early by
-  hand, failed to compile, which led to commit 47e4186 (`runs/r11_route.rst`).
+- Run r11-3, `make signoff` of 280e40c (RTL r11 in its first form): its clock ECO stopped on
+  congested guides (DRT-0352), so it has no GDS of its own. The cause was found and the clock and
+  hold ECOs changed; those stages, run again on r11-3's database in scratch folders, gave layouts
+  that sign-off passed but for `record` (trial F, `runs/r11_route.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Add-constraint iteration, n = 32, m = 96 | at most 6,000 cycles | 5,169 cycles, the same on RTL r11 | bench `test=workload`, sign-off of r10-1 |
-| Givens recurrence, one rotation to the next | at most 40 cycles | 38 cycles, every record of every run held to 40, the same on RTL r11 | bench, sign-off of r10-1 |
+| Add-constraint iteration, n = 32, m = 96 | at most 6,000 cycles | 5,169 cycles | bench `test=workload`, sign-off of r11-5 |
+| Givens recurrence, one rotation to the next | at most 40 cycles | 38 cycles, every record of every run held to 40 | bench, sign-off of r11-5 |
 | Results against the model, bit for bit | every case | every case | bench, RTL r10 and r11 |
-| Bench time, twelve runs | 40 s | 15.9 s (sign-off's `rtl_simulation_s`); 17.5 to 24.0 s on r9 (`runs/bench_time.rst`) | sign-off of r10-1 |
+| Bench time, twelve runs | 40 s | 18.5 s (sign-off's `rtl_simulation_s`); r10-1 15.9 s; 17.5 to 24.0 s on r9 (`runs/bench_time.rst`) | sign-off of r11-5 |
 | Line and branch coverage | 90% | 98.0% lines, 97.5% branches | `signoff run --only ...,coverage` on 47e4186 (RTL r11) |
 | Mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30), 90% (18 of 20) | `--only ...,mutants` on 47e4186 |
-| Cells at synthesis, without ABC buffers | 62,000 planned, 93,000 allowed | 63,094 in the floorplan report (RTL r11); r10: 62,816 | run r11-4, run r10-1 |
+| Cells at synthesis, without ABC buffers | 62,000 planned, 93,000 allowed | 63,094 in the floorplan report (RTL r11), 63,092 by sign-off's count; r10: 62,816 | runs r11-4, r11-5, r10-1 |
 | Start utilization, core less keep-out | 52% | 51.92% (47.48% over the whole core) | run r11-4 |
 | Outline, long side east-west | about 1.6:1 | 2,736.48 x 1,712.34 um (1.598:1) | run r11-4 |
 | Placed setup slack, slow corner, before routing | at least -0.43 ns | **-0.311 ns** (TNS -2.6 ns) on 47e4186; r11's first form -0.275 ns (r11-3, repeated byte for byte by CI); RTL r10: -0.722, -0.699, -0.967 ns | runs r11-4, r11-3, r10-1 to r10-3 |
-| Setup slack after the clock tree, slow corner | | -0.043 ns (r11's first form); r10-1 -2.558 ns (a rebuffer chain) | runs r11-3, r10-1 |
-| Setup at global route after repair | at least -0.43 ns to start detailed routing | -0.578 ns (hold -0.015 ns at fast), routed on request; r10-1 -1.210 ns | runs r11-3, r10-1 |
-| Setup at 115 MHz, routed and extracted, slow corner | 0 ns | +0.002 ns; r9-3 +0.094 ns; r9-2c +0.277 ns | sign-off of r10-1 |
-| Hold, routed and extracted, fast corner | 0 ns | +0.041 ns (both modes); r9-3 +0.052 ns | sign-off of r10-1 |
-| Slew, capacitance and fanout limits | 0 pins over | 0 at every corner | sign-off of r10-1 |
-| Clock slew at register pins, typical | 150 ps | 102.8 ps; r9-3 79.9 ps | sign-off of r10-1 |
-| Port-register skew, slow | 0.5 ns | 0.433 ns; r9-3 0.243 ns | sign-off of r10-1 |
-| Routing, DRC markers from the router, antenna | 0 | 0, 0, 0 nets | sign-off of r10-1 |
-| Static IR drop per rail | 3% | 0.087% VDD, 0.095% VSS | sign-off of r10-1 |
-| DRC, KLayout deck | 0 | 0 (862 rules; density not checked by sign-off) | sign-off of r10-1 |
-| LVS | clean | clean | sign-off of r10-1 |
-| Power on the workload, typical | | 87.0 mW | sign-off of r10-1 |
-| Scan shift through every chain | every bit | every bit of all eight chains (7,454 flops), `SCAN PASS`, on both | `scripts/scan_shift_sim.sh` on r9-3 and r10-1 |
-| `make signoff` from a clean checkout | SIGNOFF PASS | not run on 47e4186; r9-3: every check but `record`, then `SIGNOFF PASS` against its own figures; r10-1: the same, built in three steps | runs r9-3, r10-1 |
+| Setup slack after the clock tree, slow corner | | -0.611 ns; r11's first form -0.043 ns; r10-1 -2.558 ns (a rebuffer chain) | runs r11-5, r11-3, r10-1 |
+| Setup at global route after repair | at least -0.43 ns to start detailed routing | **-2.968 ns** (TNS -8.2 ns, a chain of about forty rebuffer cells), hold +0.038 ns at fast, routed on request; r11-3 -0.578 ns; r10-1 -1.210 ns | runs r11-5, r11-3, r10-1 |
+| Setup at 115 MHz, routed and extracted, slow corner | 0 ns | +0.491 ns; r10-1 +0.002 ns; r9-3 +0.094 ns | sign-off of r11-5 |
+| Hold, routed and extracted, fast corner | 0 ns | +0.053 ns (both modes); r10-1 +0.041 ns | sign-off of r11-5 |
+| Slew, capacitance and fanout limits | 0 pins over | 0 at every corner; the closest, C1's A_ADDR[0], 0.590 ns against 0.595 ns at slow | sign-off of r11-5 |
+| Clock slew at register pins, typical | 150 ps | 99.4 ps; r10-1 102.8 ps | sign-off of r11-5 |
+| Port-register skew, slow | 0.5 ns | 0.390 ns (`clk`), 0.048 ns (`s_axi_aclk`); r10-1 0.433 ns | sign-off of r11-5 |
+| Routing, DRC markers from the router, antenna | 0 | 0, 0, 0 nets | sign-off of r11-5 |
+| Static IR drop per rail | 3% | 0.141% VDD, 0.125% VSS | sign-off of r11-5 |
+| DRC, KLayout deck | 0 | 0 (862 rules; density not checked by sign-off) | sign-off of r11-5 |
+| LVS | clean | clean (241,236 instances, 86,554 nets, 265 ports) | sign-off of r11-5 |
+| Power on the workload, typical | | 86.6 mW | sign-off of r11-5 |
+| Scan shift through every chain | every bit | every bit of all eight chains (7,473 flops), `SCAN PASS`; r9-3 and r10-1 the same (7,454 flops) | `scripts/scan_shift_sim.sh` in run r11-5 |
+| Four-state simulation, control outputs after reset | none unknown | `XPROP PASS 187 cycles checked` | `scripts/xprop_sim.sh` in run r11-5 |
+| `make signoff` from a clean checkout | SIGNOFF PASS | RTL r11: every check but `record` (against r10-1's figures), then `SIGNOFF PASS` against its own figures; r9-3 the same; r10-1 the same, built in three steps | runs r11-5, r9-3, r10-1 |
 
 ## Use
 
@@ -90,10 +99,10 @@ check and the check that the committed power sources match the grid.
 project's own checks: the floorplan targets, the clock trees (`scripts/check_clocks.tcl`, skew,
 insertion delay and the SRAM clock advance), the scan shift simulation through every chain on the
 final netlist, the four-state simulation, and the power sources. It runs outside CI, and it routes
-past the routing gate (the Makefile gives the reason). On a clean checkout of 848ea06 (run r9-3,
-eight threads, beside another run) it took 3 hours 59 minutes with a peak of 9.6 GB: 2 hours
-29 minutes to GDS, 54 minutes of sign-off and 37 minutes of the project's checks, most of it the
-scan shift simulation. Its stages log their wall time and peak
+past the routing gate (the Makefile gives the reason). In run r11-5 (a clean clone of RTL r11,
+eight threads, `runs/r11_signoff.rst`) it took 4 hours 22 minutes with a peak of 9.7 GB: 2 hours
+47 minutes to GDS, 58 minutes of sign-off and 37 minutes of the project's checks, most of it the
+scan shift simulation; run r9-3 took 3 hours 59 minutes. Its stages log their wall time and peak
 memory in `build/flow/logs`. After routing, the ECO stages work on the routed database: `make eco`
 repairs slew, capacitance, setup and hold on wires extracted as sign-off extracts them and routes
 again on the first route's guides (`runs/eco_base.rst`, `runs/r9_route.rst`), a second round runs
