@@ -173,7 +173,8 @@ First review
        clk in shift.
      - scan shift simulation of every chain
      - passed on runs r9-2, r9-2c, r9-3 and r10-1 (all eight chains, 7,454 flops, chain 7 alone on
-       s_axi_aclk; ``runs/scan_shift.rst``, ``runs/r9_route.rst``)
+       s_axi_aclk; ``runs/scan_shift.rst``, ``runs/r9_route.rst``) and on r11-5 (7,473 flops, 0
+       wrong bits; ``runs/r11_signoff.rst``)
 
 Second review
 -------------
