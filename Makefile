@@ -27,28 +27,34 @@ mutants:
 
 -include flow/flow.mk
 -include flow/backend.mk
+-include eco/eco.mk
 
 # SIGN-OFF
-# The whole base level to GDS, every sign-off check, then the project's own checks. A failing check
-# does not stop the others, and the target fails if any did.
+# Both revisions to GDS, every sign-off check on each, then the project's own checks. The two
+# sign-off runs share the cores. A failing check does not stop the others, and the target fails
+# if any did.
 # The sign-off build routes past the routing gate of flow/route.tcl. The gate reads the global
 # route's estimate after its repair, which on run r9-2 was -1.388 ns, largely from chained rebuffer
 # cells that the ECO stage removes; the ECO stages on extracted wires then closed the routed layout
 # (runs/r9_route.rst). Working runs (make route, make final) keep the gate.
 signoff: export ROUTE_ANYWAY = 1
-signoff: final
+signoff: final eco-revision
 	status=0; \
+	signoff run $(ECO_CONFIG) -j 6 > build/signoff_eco.log 2>&1 & eco_run=$$!; \
 	signoff run $(CONFIG) -j $(BACKEND_THREADS) || status=1; \
-	$(MAKE) --no-print-directory -k check-floorplan check-clocks scan-sim xprop check-power-sources || status=1; \
+	wait $$eco_run || status=1; \
+	cat build/signoff_eco.log; \
+	$(MAKE) --no-print-directory -k -j 3 check-floorplan check-clocks scan-sim eco-scan-sim check-eco-pins xprop \
+	  check-power-sources || status=1; \
 	exit $$status
 
-ci: test place early check-floorplan check-power-sources
+ci: test place early check-floorplan check-power-sources eco-config
 
-# The run record that sign-off's 'record' check compares with, from the last full sign-off run.
+# A whole sign-off run of the base level that also writes its figures to runs/signoff.csv, the
+# record that later runs are held to. Run it after a change that moves them, and commit the file.
 .PHONY: record
 record:
-	python3 scripts/record_figures.py build/signoff/oolong_qp/report.json > runs/signoff.csv.new
-	mv runs/signoff.csv.new runs/signoff.csv
+	signoff run $(CONFIG) -j $(BACKEND_THREADS) --record
 
 clean:
-	rm -rf build/oolong_qp build/flow build/signoff
+	rm -rf build/oolong_qp build/oolong_qp_eco build/flow build/signoff

@@ -104,6 +104,11 @@ Hand-off views
    * - ``func.sdc``, ``case_func.sdc``, ``shift.sdc``
      - the block's constraints by mode
 
+``make eco-views`` writes the same views of the ECO revision into ``build/views_eco``. Its
+functional constraints are ``func.sdc`` followed by ``func_budgets.sdc``, which is copied beside
+them and read in the same order for its functional timing models. Its abstract has the load pins
+on the south edge between 800 um and 998 um from the west edge.
+
 The timing models refer every arc to the block's clock pins: the setup, hold and clock-to-output
 figures include the block's own clock tree, so the top level's clock must reach ``clk`` and
 ``s_axi_aclk`` with the skew between them that :doc:`interface` allows and with no latency assumed

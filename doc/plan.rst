@@ -368,10 +368,31 @@ more; on run r10-1 five operand registers of the sequencer took two or three (``
 The setup repair on the routed database runs in two rounds, the second only when the first leaves
 a setup or hold miss on extracted wires.
 
-ECO provisions
---------------
+ECO revision
+------------
 
-The ECO runs on the routed base database. It moves the four load pins to the south edge between
-the keep-out and ``J_even``, reads the tightened constraints, and repairs with the clock tree,
-macros, grid and all other pins locked. It touches under 3% of instances, and a moved flop stays on
-its clock leaf. The RTL does not change.
+The ECO revision is a stage on the base's routed database before fill (``eco/load_south.tcl``),
+followed by the base's own fill and stream stage. The RTL, the base's scripts and its database
+stay as they are, so ``make`` rebuilds the base first and the ECO on top of it.
+
+- The 67 load-stream pins move to the south edge, from 10 um east of the keep-out at a 3 um pitch,
+  on Metal2 and Metal4 in turn. They keep the written order (``flow/pin_order.tcl``), read west to
+  east. The stretch from the keep-out to ``J_even``'s halo is 515 um wide, so the pins use the
+  part nearest the load registers.
+- ``eco/func_budgets.sdc`` is read after ``constraints/func.sdc`` and replaces the three budgets
+  with the ECO column of the port-budget table.
+- Each port's buffer moves to the end of its wire that has the weak driver. An input's buffer goes
+  beside its pin, so the top level's driver sees only the stub, and ``ld_ready``'s goes beside the
+  register that drives it. Each then drives 0.5 to 0.8 mm of wire, so all 67 become
+  ``sg13g2_buf_8``.
+- Setup and hold are repaired with 50 ps of margin. Nets that the ECO touches are estimated from
+  placement, and every other net keeps the base's extraction. Only new and moved cells are
+  legalized, and only changed nets are routed again, with antenna repair on them.
+- No register moves, and no clock net or clock cell changes, so every register stays on its leaf.
+
+The ECO's sign-off configuration, ``signoff/oolong_qp_eco.toml``, reads the same locked limits with
+the ECO's budgets ahead of them (``signoff/oolong_qp_eco.limits.toml``). Its ``[frozen]`` table
+holds the ports, the logic, the clock tree, the outline, and the pins and their order against the
+base's sign-off database, with the 67 load pins excepted. A goal bounds the cells that the ECO
+adds, removes, resizes or moves at 3% of the placed cells. ``scripts/check_eco_pins.tcl`` checks
+the moved pins' edge, stretch, layers and order, which the frozen check leaves out.

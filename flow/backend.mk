@@ -93,12 +93,13 @@ route-image: $(BACKEND_OUT)/final.gds
 # GDS, abstract LEF, netlists, SPEF at three corners and the SDCs in one session, then a timing
 # model for each mode and corner, each in a session of its own (flow/views.tcl).
 VIEWS_DIR ?= build/views
+VIEWS_SOURCE ?= $(BACKEND_OUT)
 VIEW_MODELS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(VIEWS_DIR)/oolong_qp_$(mode)_$(corner).lib))
 
 define view_session
 	@mkdir -p $(VIEWS_DIR) $(BACKEND_LOGS)
-	FLOW_DIR=flow OUT_DIR=$(BACKEND_OUT) REPORT_DIR=$(BACKEND_REPORTS) FLOW_SDC=$(BACKEND_SDC) \
-	  VIEWS_DIR=$(VIEWS_DIR) VIEW=$(1) BACKEND_THREADS=$(2) \
+	FLOW_DIR=flow OUT_DIR=$(VIEWS_SOURCE) REPORT_DIR=$(BACKEND_REPORTS) FLOW_SDC=$(BACKEND_SDC) \
+	  VIEWS_DIR=$(VIEWS_DIR) VIEW=$(1) BACKEND_THREADS=$(2) $(if $(ECO_SDC),ECO_SDC=$(ECO_SDC)) \
 	  /usr/bin/time -f "views $(1): wall %e s, peak %M kB" \
 	  openroad -no_init -exit flow/views.tcl > $(BACKEND_LOGS)/views_$(1).log 2>&1 || { tail -30 $(BACKEND_LOGS)/views_$(1).log; exit 1; }
 	@tail -1 $(BACKEND_LOGS)/views_$(1).log
@@ -107,7 +108,7 @@ endef
 .PHONY: views
 views: $(VIEWS_DIR)/oolong_qp.lef $(VIEW_MODELS)
 
-$(VIEWS_DIR)/oolong_qp.lef: $(BACKEND_OUT)/final.odb $(BACKEND_OUT)/final.gds flow/views.tcl flow/eco_common.tcl \
+$(VIEWS_DIR)/oolong_qp.lef: $(VIEWS_SOURCE)/final.odb $(VIEWS_SOURCE)/final.gds flow/views.tcl flow/eco_common.tcl \
   constraints/func.sdc constraints/case_func.sdc constraints/shift.sdc
 	$(call view_session,common,4)
 

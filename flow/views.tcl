@@ -10,7 +10,8 @@
 #   oolong_qp_{slow,typ,fast}.spef  extraction by OpenRCX with the kit's rules; the slow and fast
 #                               files state capacitance 12% above and below it, as the ECO stages
 #                               do (flow/eco_common.tcl), which matches sign-off's extraction
-#   func.sdc, case_func.sdc, shift.sdc  the constraints of both modes
+#   func.sdc, case_func.sdc, shift.sdc  the constraints of both modes, and for the ECO revision
+#                               its budgets (ECO_SDC), read after func.sdc
 # VIEW=MODE_CORNER (MODE func or shift, CORNER slow, typ or fast) writes oolong_qp_MODE_CORNER.lib,
 # the block's timing model in that mode at that corner. Each model is written in a session with
 # only its own corner loaded, since with several corners loaded a model gets the delays of the
@@ -92,6 +93,9 @@ if {$view eq "common"} {
   foreach sdc {func.sdc case_func.sdc shift.sdc} {
     file copy -force $::env(FLOW_DIR)/../constraints/$sdc $views_dir/$sdc
   }
+  if {[info exists ::env(ECO_SDC)]} {
+    file copy -force $::env(ECO_SDC) $views_dir/[file tail $::env(ECO_SDC)]
+  }
   puts "views: wrote the common views into $views_dir"
   exit
 }
@@ -122,6 +126,9 @@ proc set_driving_cell {args} {}
 set sdc_files [dict get {func {case_func.sdc func.sdc} shift {shift.sdc}} $mode]
 foreach sdc $sdc_files {
   read_sdc $::env(FLOW_DIR)/../constraints/$sdc
+}
+if {$mode eq "func" && [info exists ::env(ECO_SDC)]} {
+  read_sdc $::env(ECO_SDC)
 }
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
