@@ -524,6 +524,38 @@ placement. Area is the placed design area, macros included.
      - 0
      -
      - r11_signoff.rst
+   * - r11-6
+     - RTL r11, clean clone of 6c928ef, ``make signoff``; ``5_5_hold.odb`` equal byte for byte to
+       r11-5's
+     - sign-off
+     - +0.491 (extracted)
+     - 0
+     - +0.053 at fast
+     - 0
+     - 0
+     -
+     - r11_signoff.rst
+   * - eco-1
+     - ECO revision on r11-5's database, scratch folders, six threads
+     - sign-off (all but ``record``)
+     - +0.456 (extracted)
+     - 0
+     - +0.053 at fast
+     - 0
+     - 0
+     -
+     - eco_revision.rst
+   * - eco-2
+     - ECO revision of b598807 on r11-6's database, ``make eco-revision``, eight threads; database
+       equal byte for byte to eco-1's
+     - sign-off with ``--record``
+     - +0.456 (extracted)
+     - 0
+     - +0.053 at fast
+     - 0
+     - 0
+     -
+     - eco_revision.rst
 
 From the clock tree on, clocks are propagated, hold is given at the slow and fast corners, and the
 route rows give the global-route estimate. The sign-off row is extracted, and its DRC column counts

@@ -165,3 +165,23 @@ Weaknesses seen in this run
 - C1's ``A_ADDR[0]`` has 5 ps of slew margin at slow (0.590 ns against 0.595 ns).
 - The clone was brought to a new commit during the run, as described at the top; the make's rules
   for the two ECO stages came from 1217073.
+
+Run r11-6: make signoff of 6c928ef
+----------------------------------
+
+To remove the mid-run pull of r11-5, ``make signoff BACKEND_THREADS=8`` was run again in a clean
+clone of 6c928ef, pinned to cores 0 to 7, with nothing changed in the clone during the run. Every
+database from ``3_place.odb`` to ``final.odb`` and the final netlist equal r11-5's byte for byte
+(compared with ``cmp``). The GDS differs in 2,856 bytes, and the first thirty of them lie in the
+date fields of the stream's structure headers. GDS after 2 hours 50 minutes, sign-off in 51
+minutes.
+
+Sign-off read ``runs/signoff.csv`` as recorded from r11-5, so ``record`` passed, and the verdict
+is ``SIGNOFF PASS oolong_qp: 30 passed; not applicable: frozen, rebuilt, levels, faults``
+(``r11-6_signoff.txt``).
+
+The project's checks in the same make all passed: ``check_floorplan: all passed``, ``CLOCKS
+PASS`` (the same figures as r11-5), ``SCAN PASS`` (all eight chains, 7,473 flops, 0 wrong bits,
+135,745 wire delays), ``XPROP PASS 187 cycles checked``, and the power sources equal to the
+committed table. The make ended with status 0. ``/usr/bin/time`` for the whole ``make signoff``:
+4 hours 14 minutes wall, 9.7 GB peak.

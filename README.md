@@ -6,11 +6,14 @@ active-set method, once per 1 ms control period. It has two FP32 FMA lanes, a di
 unit, a constraint scan and a sequencer that keeps both factors current with Givens rotations. The
 host sees an AXI4-Lite register slave, a 64-bit load stream, a 64-bit result stream and one
 interrupt. The block is laid out flat as `oolong_qp` in IHP SG13G2 at 115 MHz with nine kit SRAMs.
+It ships in two revisions: the base, and an ECO revision with the load stream on the south edge and
+tighter budgets on the load and result ports, made on the base's routed database.
 
 <img src="runs/route.png" width="480" alt="routed oolong_qp: C row north, V and R below it, H above the keep-out, J row south">
 
-The picture is the routed layout of RTL revision r11 in run r11-5 (`runs/r11_signoff.rst`),
-Metal2 to TopMetal1, drawn by `flow/route_image.py`; `runs/place.png` is the placement of run
+The picture is the routed base layout of RTL revision r11 in run r11-5 (`runs/r11_signoff.rst`),
+Metal2 to TopMetal1, drawn by `flow/route_image.py`. Run r11-6 repeats it byte for byte.
+`runs/route_eco.png` is the ECO revision of run eco-2, and `runs/place.png` the placement of run
 rtl-8.
 
 ## State
@@ -27,11 +30,26 @@ proved equal. The testbench passes all twelve runs, coverage and mutants pass th
 four-state simulation passes, and the design places at -0.311 ns against the -0.43 ns target.
 `signoff/pending` is empty.
 
+Run r11-6, `make signoff` of commit 6c928ef in a clean clone with nothing changed during the run,
+gives **SIGNOFF PASS** (30 checks, `runs/r11-6_signoff.txt`) with the figures that r11-5 recorded.
+Its databases and netlist equal r11-5's byte for byte, so the figures below hold for both. The
+project's checks in that run passed (`check_floorplan: all passed`, `CLOCKS PASS`, `SCAN PASS`
+with 0 wrong bits in all eight chains, `XPROP PASS 187 cycles checked`, power sources equal), and
+the make ended with status 0 after 4 hours 14 minutes, 9.7 GB peak (`runs/r11_signoff.rst`).
+
+The ECO revision (run eco-2, `runs/eco_revision.rst`) is built on r11-6's routed database by
+`make eco-revision`. It moves the 67 load-stream pins to the south edge and meets the tightened
+budgets with +0.456 ns of setup and +0.053 ns of hold, touching 0.226% of the cells. Its sign-off
+gives **SIGNOFF PASS** (30 checks, `runs/eco-2_signoff.txt`). That run wrote the ECO revision's
+rows of `runs/signoff.csv` (`--record`), so its `record` check compared nothing. The same layout
+from run eco-1 (equal byte for byte) passed every check but `record`, for which the file had no
+ECO row then. The scan shift simulation passed on eco-1's netlist and the pin check on both.
+
 Run r11-5, `make signoff` of RTL r11 in a clean clone (started at 1217073 and brought to 0656285
 during its first ECO round, before any stage that the step changed; `runs/r11_signoff.rst`),
 reached GDS in 2 hours 47 minutes. Every sign-off check passed in both modes but `record`, which
 compared with r10-1's figures (`runs/r11-5_signoff.txt`). Its figures were then written to
-`runs/signoff.csv` (`make record`) and the layout judged again: **SIGNOFF PASS** (30 checks, `runs/r11-5_rejudged_signoff.txt`). The project's own
+`runs/signoff.csv` (by a script that `signoff run --record` has since replaced) and the layout judged again: **SIGNOFF PASS** (30 checks, `runs/r11-5_rejudged_signoff.txt`). The project's own
 checks in that run: the floorplan targets and the clock trees passed (`check_floorplan: all
 passed`, `CLOCKS PASS`), the scan shift simulation through all eight chains (`SCAN PASS`), the four-state
 simulation (`XPROP PASS`) and the power sources (no difference).
@@ -77,7 +95,14 @@ Earlier layouts:
 | Power on the workload, typical | | 86.6 mW | sign-off of r11-5 |
 | Scan shift through every chain | every bit | every bit of all eight chains (7,473 flops), `SCAN PASS`; r9-3 and r10-1 the same (7,454 flops) | `scripts/scan_shift_sim.sh` in run r11-5 |
 | Four-state simulation, control outputs after reset | none unknown | `XPROP PASS 187 cycles checked` | `scripts/xprop_sim.sh` in run r11-5 |
-| `make signoff` from a clean checkout | SIGNOFF PASS | RTL r11: every check but `record` (against r10-1's figures), then `SIGNOFF PASS` against its own figures; r9-3 the same; r10-1 the same, built in three steps | runs r11-5, r9-3, r10-1 |
+| ECO revision: setup at slow with the ECO's budgets, routed and extracted | 0 ns | +0.456 ns (load inputs +0.461 ns, `ld_ready` +2.976 ns, result outputs +1.461 ns in the ECO stage's extraction); the base read with the ECO's budgets +0.424 ns | sign-off of eco-1, stage report of eco-2 (`runs/eco_revision.rst`) |
+| ECO revision: hold at fast | 0 ns | +0.053 ns | sign-off of eco-1 |
+| ECO revision: cells added, removed, resized or moved | under 3% | 0.226% (64 added, 67 port buffers moved and resized, of 87,457) | sign-off's `frozen` and `goals` on eco-1 |
+| ECO revision: clock tree, logic, other pins, outline | unchanged | unchanged (`frozen` passes, 67 load pins excepted) | sign-off of eco-1 |
+| ECO revision: load pins on the south edge east of the keep-out, in the written order | | 67 pins from 800.16 um to 997.92 um, in order (`check_eco_pins: PASS`) | `scripts/check_eco_pins.tcl` on eco-1 |
+| ECO revision: DRC, LVS, antenna, IR | 0, clean, 0, 3% | 0, clean, 0, 0.141% | sign-off of eco-1 |
+| ECO revision: scan shift through every chain | every bit | every bit, `SCAN PASS` | `scripts/scan_shift_sim.sh` on eco-1 |
+| `make signoff` from a clean checkout | SIGNOFF PASS | base, RTL r11: `SIGNOFF PASS` (30 checks) in r11-6; in r11-5 every check but `record` (against r10-1's figures), then `SIGNOFF PASS` against its own figures; r9-3 the same. ECO revision: `SIGNOFF PASS` (30 checks, with `--record`, so `record` not compared), built by `make eco-revision` on r11-6's database, not yet by `make signoff` as a whole | runs r11-6, r11-5, r9-3, eco-2 |
 
 ## Use
 
@@ -91,18 +116,23 @@ The test command, which CI runs, is
 
 It checks the FP32 model and the generated cases, runs the unit testbenches of the FP units, and
 runs `signoff` on the lock, the design description, the top-level testbench, coverage and mutants.
-`make ci` (run as `make -j2 ci`, which took 16 minutes on a clean checkout of 66d7ed5 with an empty HOME) adds beside
-it the flow through global placement, `signoff run --early` on the placed database, the floorplan
-check and the check that the committed power sources match the grid.
+`make ci` (run as `make -j2 ci`, which took 20 minutes on a clean checkout of b598807 with an
+empty HOME) adds beside it the flow through global placement, `signoff run --early` on the placed
+database, the floorplan check, the check that the committed power sources match the grid, and the
+ECO revision's configuration against the lock.
 
-`make signoff` builds the whole base level to GDS, runs every sign-off check and then the
-project's own checks: the floorplan targets, the clock trees (`scripts/check_clocks.tcl`, skew,
-insertion delay and the SRAM clock advance), the scan shift simulation through every chain on the
-final netlist, the four-state simulation, and the power sources. It runs outside CI, and it routes
-past the routing gate (the Makefile gives the reason). In run r11-5 (a clean clone of RTL r11,
-eight threads, `runs/r11_signoff.rst`) it took 4 hours 22 minutes with a peak of 9.7 GB: 2 hours
-47 minutes to GDS, 58 minutes of sign-off and 37 minutes of the project's checks, most of it the
-scan shift simulation; run r9-3 took 3 hours 59 minutes. Its stages log their wall time and peak
+`make signoff` builds the base to GDS and the ECO revision on it, runs every sign-off check on
+each revision (the two runs share the cores), and then the project's own checks: the floorplan
+targets, the clock trees (`scripts/check_clocks.tcl`, skew, insertion delay and the SRAM clock
+advance), the scan shift simulation through every chain on each revision's final netlist, the ECO
+revision's pins (`scripts/check_eco_pins.tcl`), the four-state simulation, and the power sources.
+It runs outside CI, and it routes past the routing gate (the Makefile gives the reason). In this
+form, with the ECO revision, it has not yet run end to end. For the base alone, run r11-6 (a
+clean clone of 6c928ef, eight threads, `runs/r11_signoff.rst`) took 4 hours 14 minutes with a peak
+of 9.7 GB: 2 hours 50 minutes to GDS, 51 minutes of sign-off and 32 minutes of the project's
+checks, most of it the scan shift simulation. The ECO revision adds 17 minutes to build and about
+an hour of sign-off and 35 minutes of scan shift simulation, which run beside the base's (runs
+eco-1 and eco-2). Its stages log their wall time and peak
 memory in `build/flow/logs`. After routing, the ECO stages work on the routed database: `make eco`
 repairs slew, capacitance, setup and hold on wires extracted as sign-off extracts them and routes
 again on the first route's guides (`runs/eco_base.rst`, `runs/r9_route.rst`), a second round runs
@@ -111,12 +141,17 @@ the ratio, `make clock-eco` mends register clock pins with a slow edge and late 
 clocks later the registers that end a setup miss or come within 0.05 ns of one, and `make
 hold-eco` buffers each net left over its slew or capacitance limit beside its driver and repairs
 the hold that the clock ECO moves. Both route only their changed nets, with the route stage's
-layer adjustments and with every other cell locked (`runs/r11_route.rst`). `make record` copies
-the recorded figures of the last full sign-off run into `runs/signoff.csv`.
+layer adjustments and with every other cell locked (`runs/r11_route.rst`). `make record` runs
+sign-off on the base with `--record`, which writes its figures to `runs/signoff.csv`, and `signoff
+run signoff/oolong_qp_eco.toml --record` does the same for the ECO revision.
+`make eco-revision` builds the ECO revision from the base's routed database into
+`build/oolong_qp_eco` (`eco/load_south.tcl`, then the base's finishing stage, 17 minutes at eight
+threads in run eco-2).
 `make power-sources` writes the sign-off feed points from the grid after a floorplan change.
 `make views` writes the hand-off views from the final database into `build/views`: GDS, abstract
 LEF, netlists, SPEF at three corners, a timing model for each mode at slow, typical and fast, and
-the SDCs (`doc/integration.rst`, hand-off views).
+the SDCs (`doc/integration.rst`, hand-off views), and `make eco-views` the same of the ECO
+revision into `build/views_eco`.
 
 Synthesis to placement runs at six threads (`FLOW_THREADS`), the later stages at eight
 (`BACKEND_THREADS`), and results repeat only at the same counts. Make `build/` a
@@ -133,8 +168,9 @@ link to a scratch folder before the first run. Every result is rebuilt from the 
 | `tests/unit/` | unit testbenches of the FMA, the divide unit and the scan |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | synthesis settings and the Tcl stages from floorplan to GDS |
-| `scripts/` | the project's own checks (floorplan targets, clocks, scan shift, four-state simulation) |
-| `signoff/` | sign-off configuration and the specification's locked limits |
+| `eco/` | the ECO revision's stage, its port budgets and its make rules |
+| `scripts/` | the project's own checks (floorplan targets, clocks, scan shift, four-state simulation, the ECO's pins) |
+| `signoff/` | sign-off configuration of both revisions and the specification's locked limits |
 | `doc/` | specification (`plan.rst`, `algorithm.rst`), `interface.rst`, `integration.rst`, `design_review.rst` |
 | `runs/` | run table, run records and pictures |
 
