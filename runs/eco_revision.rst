@@ -105,6 +105,15 @@ faults, record`` (``eco-2_signoff.txt``, 66 min at seven cores). Its ``record`` 
 nothing, since the run wrote the figures. eco-2's ``final.odb`` and netlist equal eco-1's byte for
 byte, and ``scripts/check_eco_pins.tcl`` passed on eco-2's database as well.
 
+Hand-off views
+--------------
+
+The ECO revision's views were written from eco-2's database by the rule that ``make eco-views``
+calls (``make views VIEWS_SOURCE=build/oolong_qp_eco VIEWS_DIR=build/views_eco
+ECO_SDC=eco/func_budgets.sdc``, with ``-o`` on the ECO's ``final.odb`` and ``final.gds``, since
+the clone's base files were links to r11-6's folder): 17 files in 2 min 23 s, the LEF equal to the
+one written from eco-1. Its load pins are on Metal2 and Metal4 at the south edge.
+
 Not checked
 -----------
 
