@@ -34,6 +34,10 @@ the protection that the driver's own junction gives.
      - 21 min, 3.8 GB, one thread
      - 2 sites, 4 gate shapes, each marked on the layers from its top metal up
      - 206.0 (Metal3, at 407.2, 695.4 um, inside SRAM H); 200.6 at 2,062.3, 866.2 um
+   * - eco-2 (ECO revision on r11-6, equal to r11-5)
+     - 19 min, 3.8 GB, one thread
+     - the same 2 sites as r11-5, 4 gate shapes
+     - 206.0 (Metal3, at 407.2, 695.4 um, inside SRAM H); 200.6 at 2,062.3, 866.2 um
 
 Two of the five sites lie inside SRAM outlines by their pin rows, so they are gates of the SRAMs'
 own input stages: in H (210.3) and in R_even (202.5). The other three are standard cells in the

@@ -105,6 +105,9 @@ faults, record`` (``eco-2_signoff.txt``, 66 min at seven cores). Its ``record`` 
 nothing, since the run wrote the figures. eco-2's ``final.odb`` and netlist equal eco-1's byte for
 byte, and ``scripts/check_eco_pins.tcl`` passed on eco-2's database as well.
 
+The stricter antenna deck (``antenna_strict.rst``) on eco-2's GDS found the same two sites as on
+the base, 206.0 and 200.6, both under 220, at the places where r11-5's GDS had them.
+
 Hand-off views
 --------------
 
@@ -119,4 +122,3 @@ Not checked
 
 - ``make signoff`` with both revisions, as now written, has not run end to end. The base of eco-2
   comes from run r11-6, whose ``make signoff`` was started before the ECO targets existed.
-- The strict antenna deck was not run on the ECO revision's GDS.
