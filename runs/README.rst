@@ -548,7 +548,7 @@ placement. Area is the placed design area, macros included.
    * - eco-2
      - ECO revision of b598807 on r11-6's database, ``make eco-revision``, eight threads; database
        equal byte for byte to eco-1's
-     - sign-off with ``--record``
+     - sign-off with ``--record``, then judged again: SIGNOFF PASS
      - +0.456 (extracted)
      - 0
      - +0.053 at fast

@@ -102,8 +102,10 @@ edge (134 problems, exit 1).
 Run eco-2 was judged with ``--record`` in its clone, which wrote the ECO revision's 16 rows into
 ``runs/signoff.csv``: ``SIGNOFF PASS oolong_qp_eco: 30 passed; not applicable: rebuilt, levels,
 faults, record`` (``eco-2_signoff.txt``, 66 min at seven cores). Its ``record`` check compared
-nothing, since the run wrote the figures. eco-2's ``final.odb`` and netlist equal eco-1's byte for
-byte, and ``scripts/check_eco_pins.tcl`` passed on eco-2's database as well.
+nothing, since the run wrote the figures. Judged again in the same clone against those rows
+(``-j 8``, 50 min): ``SIGNOFF PASS oolong_qp_eco: 31 passed; not applicable: rebuilt, levels,
+faults``, with ``record`` 18 of 18 items passed (``eco-2_rejudged_signoff.txt``). eco-2's
+``final.odb`` and netlist equal eco-1's byte for byte, and ``scripts/check_eco_pins.tcl`` passed on eco-2's database as well.
 
 The stricter antenna deck (``antenna_strict.rst``) on eco-2's GDS found the same two sites as on
 the base, 206.0 and 200.6, both under 220, at the places where r11-5's GDS had them.

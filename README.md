@@ -41,7 +41,9 @@ The ECO revision (run eco-2, `runs/eco_revision.rst`) is built on r11-6's routed
 `make eco-revision`. It moves the 67 load-stream pins to the south edge and meets the tightened
 budgets with +0.456 ns of setup and +0.053 ns of hold, touching 0.226% of the cells. Its sign-off
 gives **SIGNOFF PASS** (30 checks, `runs/eco-2_signoff.txt`). That run wrote the ECO revision's
-rows of `runs/signoff.csv` (`--record`), so its `record` check compared nothing. The same layout
+rows of `runs/signoff.csv` (`--record`), so its `record` check compared nothing. Judged again
+against those rows, the layout gives **SIGNOFF PASS** with `record` passing (31 checks,
+`runs/eco-2_rejudged_signoff.txt`). The same layout
 from run eco-1 (equal byte for byte) passed every check but `record`, for which the file had no
 ECO row then. The scan shift simulation passed on eco-1's netlist and the pin check on both.
 
@@ -102,7 +104,7 @@ Earlier layouts:
 | ECO revision: load pins on the south edge east of the keep-out, in the written order | | 67 pins from 800.16 um to 997.92 um, in order (`check_eco_pins: PASS`) | `scripts/check_eco_pins.tcl` on eco-1 |
 | ECO revision: DRC, LVS, antenna, IR | 0, clean, 0, 3% | 0, clean, 0, 0.141% | sign-off of eco-1 |
 | ECO revision: scan shift through every chain | every bit | every bit, `SCAN PASS` | `scripts/scan_shift_sim.sh` on eco-1 |
-| `make signoff` from a clean checkout | SIGNOFF PASS | base, RTL r11: `SIGNOFF PASS` (30 checks) in r11-6; in r11-5 every check but `record` (against r10-1's figures), then `SIGNOFF PASS` against its own figures; r9-3 the same. ECO revision: `SIGNOFF PASS` (30 checks, with `--record`, so `record` not compared), built by `make eco-revision` on r11-6's database, not yet by `make signoff` as a whole | runs r11-6, r11-5, r9-3, eco-2 |
+| `make signoff` from a clean checkout | SIGNOFF PASS | base, RTL r11: `SIGNOFF PASS` (30 checks) in r11-6; in r11-5 every check but `record` (against r10-1's figures), then `SIGNOFF PASS` against its own figures; r9-3 the same. ECO revision: `SIGNOFF PASS` (30 checks, with `--record`), then `SIGNOFF PASS` with `record` compared (31 checks), built by `make eco-revision` on r11-6's database, not yet by `make signoff` as a whole | runs r11-6, r11-5, r9-3, eco-2 |
 
 ## Use
 
