@@ -85,3 +85,7 @@ max = 6000
 [[goal]]
 figure = "bench_rotation_cycles"        # longest Givens recurrence, one rotation to the next
 max = 40
+
+[[goal]]
+figure = "die_area_um2"                 # the outline at RTL freeze, 2,736.48 x 1,712.34 um, at 52% start utilization
+max = 4690000
