@@ -230,10 +230,12 @@ local repair.
 Floorplan
 ---------
 
-The outline is derived from the synthesized area. The start utilization is the cell area at
-synthesis plus the macro area, over the core area less the keep-out, and it is 52%. Sign-off's
+The outline was first derived from the synthesized area, at a start utilization of 52%: the cell
+area at synthesis plus the macro area, over the core area less the keep-out. Sign-off's
 ``utilisation_pct`` divides the same area by the whole core, so it reads lower for the same
-floorplan. Both figures are reported by the floorplan stage and held by the floorplan check.
+floorplan. Both figures are reported by the floorplan stage and held by the floorplan check. Since
+RTL revision r11 the outline is frozen (below), and the start utilization is what the netlist gives
+inside it.
 
 With the plan's estimate of 560,000 um2 of cells:
 
@@ -255,8 +257,7 @@ With the plan's estimate of 560,000 um2 of cells:
    * - Sign-off's utilisation_pct
      - about 46.6%
 
-The measured outline, from the synthesized area of the frozen RTL, is given in the floorplan run
-record and replaces these figures.
+The frozen outline under RTL freeze replaces these figures.
 
 The macros are arranged from the data flow. Every macro has all its pins on one edge, and every
 macro faces the logic band between the rows.
@@ -289,11 +290,24 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit d2d5c1d. From there on, an RTL change needs a reason from a report, a
-review or a failing test, and is recorded in ``runs/``. The floorplan stage measures the frozen RTL
-at 62,764 cells without ABC buffers and 859,998 um2 of cell area. With the macros' 1,282,730 um2 at
-52% of the core less the keep-out, whose part inside the core is 385,767 um2, the core needs
-4,506,398 um2. At 1.6:1 with core insets of 20.16 um and 18.90 um, and with the core rounded up
-to whole sites and rows, the outline is:
+review or a failing test, and is recorded in ``runs/``.
+
+Revision r9 (commit 1aacc32) changes register widths and merges the J and R write registers,
+because sign-off's RTL comparison of the frozen RTL's layout could not pair registers that
+synthesis had merged or tied (``runs/rtl_compare.rst``). Revision r10 (commit 6940f2d) makes the
+sequencer's fault test read a multiplier after its clamp at 0, as the algorithm specifies
+(:doc:`algorithm`), because the numerics case "multiplier clamped from -inf" failed on r9 with a
+fault where the model ends optimal (``runs/rtl_r10.rst``). Revision r11 builds the lane operations
+of a drop's carry sweep after the first pipeline stage instead of in the generator, because the
+sequencer's recurrence control held placement of r10 at -0.722 ns against the -0.43 ns gate
+(``runs/rtl_r11.rst``). It adds no cycle. Its merge was then written again so that Icarus compiles
+it, with the same logic.
+
+Until r11 the floorplan stage sized the die from each revision's synthesized area, so the outline
+moved by a site with each revision and the power sources were written again. A top level reserves
+the block's outline, so the outline that r11 gave is now frozen. The floorplan stage takes it as
+fixed figures (``flow/outline.tcl``), reports the start utilization that the netlist gives inside
+it, and the floorplan check fails on any other outline.
 
 .. list-table::
    :header-rows: 1
@@ -301,35 +315,22 @@ to whole sites and rows, the outline is:
    * - Item
      - Value
    * - Die
-     - 2,736.00 x 1,712.34 um
+     - 2,736.48 x 1,712.34 um
    * - ``die_area_um2``
-     - 4,684,962
+     - 4,685,784 (the specification allows at most 4,690,000)
    * - Core
-     - 2,695.68 x 1,674.54 um
+     - 2,696.16 x 1,674.54 um, inset 20.16 um east and west, 18.90 um north and south
+   * - Keep-out part inside the core
+     - 385,767 um2
+   * - r11 netlist without ABC buffers
+     - 63,094 cells, 861,116 um2
    * - Start utilization, core less keep-out
-     - 51.90% (the rounding to rows and sites takes it below 52%)
+     - 51.92%
    * - Utilization over the whole core
-     - 47.47%
+     - 47.48%
 
-Revision r9 (commit 1aacc32) changes register widths and merges the J and R write registers,
-because sign-off's RTL comparison of the frozen RTL's layout could not pair registers that
-synthesis had merged or tied (``runs/rtl_compare.rst``). It measures 62,804 cells and
-860,252 um2, which give the same outline at 51.91% start utilization.
-
-Revision r10 (commit 6940f2d) makes the sequencer's fault test read a multiplier after its clamp at
-0, as the algorithm specifies (:doc:`algorithm`), because the numerics case "multiplier clamped
-from -inf" failed on r9 with a fault where the model ends optimal (``runs/rtl_r10.rst``). It
-measures 62,816 cells and 861,582 um2, which give an outline one site wider, 2,736.96 x
-1,712.34 um (``die_area_um2`` 4,686,606), at 51.92% start utilization; the power sources were
-written again for it.
-
-Revision r11 builds the lane operations of a drop's carry sweep after the first pipeline stage
-instead of in the generator, because the sequencer's recurrence control held placement of r10 at
--0.722 ns against the -0.43 ns gate (``runs/rtl_r11.rst``). It adds no cycle. Its merge was then
-written again so that Icarus compiles it, with the same logic. In that form it measures 63,094
-cells and 861,116 um2, which give an outline one site narrower than r10's, 2,736.48 x 1,712.34 um
-(``die_area_um2`` 4,685,784), at 51.92% start utilization. The power sources were written again
-for it.
+The core insets put rows (3.78 um), sites (0.48 um) and horizontal tracks (0.42 um) on the core's
+corner, and the core is a whole number of rows and sites.
 
 Power grid
 ----------

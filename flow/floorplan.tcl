@@ -26,7 +26,7 @@ proc cell_area {} {
 }
 
 # SYNTHESIZED AREA
-# ABC's buffers are stripped before anything else; the outline counts the cells without them and
+# ABC's buffers are stripped before anything else; the utilization counts the cells without them and
 # repair inserts what the placed wires need.
 lassign [cell_area] synth_cells synth_buffers synth_area
 remove_buffers
@@ -45,28 +45,25 @@ if {[llength $macros] != 9} {
 }
 
 # OUTLINE
-# The core sits 20.16 um inside the die east and west and 18.90 um north and south, so that rows
-# (3.78 um), sites (0.48 um) and horizontal tracks (0.42 um) all start on the core's corner.
-set inset_x 20.16
-set inset_y 18.90
-set aspect 1.6
-set start_utilization 0.52
+source $::env(FLOW_DIR)/outline.tcl
 set site_width 0.48
 set row_height 3.78
 set keepout {0.0 0.0 790.0 520.0}
 lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
 set keepout_core [expr {($keepout_x1 - $inset_x) * ($keepout_y1 - $inset_y)}]
+set core_x0 $inset_x
+set core_y0 $inset_y
+set core_x1 [expr {$die_width - $inset_x}]
+set core_y1 [expr {$die_height - $inset_y}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+foreach {name length pitch} [list "core width" $core_width $site_width "core height" $core_height $row_height] {
+  if {abs($length / $pitch - round($length / $pitch)) > 1e-6} {
+    error "$name [format %.2f $length] um is not a whole number of [format %.2f $pitch] um steps"
+  }
+}
 
-# Cells plus macros over the core less the keep-out is 52%; solve for the die height.
-set need [expr {($cell_area + $macro_area) / $start_utilization + $keepout_core}]
-set a $aspect
-set b [expr {-2.0 * ($inset_x + $aspect * $inset_y)}]
-set c [expr {4.0 * $inset_x * $inset_y - $need}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_width [expr {$aspect * $die_height - 2.0 * $inset_x}]
-
-# The C row and the narrowest AXI channel that still takes the north pins set a floor on the
-# width. Below it the die grows at the same aspect and the start utilization falls.
+# The C row and the narrowest AXI channel that still takes the north pins must fit the width.
 set row_gap 20.0
 set min_axi_channel 60.0
 set c_row 0.0
@@ -75,21 +72,9 @@ foreach inst $macros {
     set c_row [expr {$c_row + [um [[$inst getMaster] getWidth]] + $row_gap}]
   }
 }
-set min_core_width [expr {$c_row + $min_axi_channel}]
-if {$core_width < $min_core_width} {
-  puts "floorplan: WARNING core width [format %.1f $core_width] um from the start utilization is below\
-    [format %.1f $min_core_width] um for the C row and the AXI channel, so the die grows"
-  set core_width $min_core_width
-  set die_height [expr {($core_width + 2.0 * $inset_x) / $aspect}]
+if {$core_width < $c_row + $min_axi_channel} {
+  error "core width [format %.1f $core_width] um is below [format %.1f [expr {$c_row + $min_axi_channel}]] um for the C row and the AXI channel"
 }
-set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
-set core_height [expr {ceil(($die_height - 2.0 * $inset_y) / $row_height - 1e-6) * $row_height}]
-set die_width [expr {$core_width + 2.0 * $inset_x}]
-set die_height [expr {$core_height + 2.0 * $inset_y}]
-set core_x0 $inset_x
-set core_y0 $inset_y
-set core_x1 [expr {$inset_x + $core_width}]
-set core_y1 [expr {$inset_y + $core_height}]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

@@ -39,7 +39,7 @@ $(OUT_DIR)/1_synth.v: $(RTL_FILES) flow/config.mk flow/synth.tcl $(FLOW_SDC)
 # FLOORPLAN, GRID, SCAN AND PLACEMENT
 floorplan: $(OUT_DIR)/2_floorplan.odb
 
-$(OUT_DIR)/2_floorplan.odb: $(OUT_DIR)/1_synth.v flow/floorplan.tcl flow/pin_order.tcl $(SETUP)
+$(OUT_DIR)/2_floorplan.odb: $(OUT_DIR)/1_synth.v flow/floorplan.tcl flow/outline.tcl flow/pin_order.tcl $(SETUP)
 	$(call stage,floorplan,SYNTH_NETLIST=$<)
 
 pdn: $(OUT_DIR)/2_pdn.odb
@@ -54,7 +54,7 @@ $(OUT_DIR)/3_scan.odb: $(OUT_DIR)/2_pdn.odb flow/scan.tcl $(SETUP)
 
 place: $(OUT_DIR)/3_place.odb
 
-$(OUT_DIR)/3_place.odb: $(OUT_DIR)/3_scan.odb flow/place.tcl flow/timing_report.tcl $(SETUP)
+$(OUT_DIR)/3_place.odb: $(OUT_DIR)/3_scan.odb flow/place.tcl flow/rebuffer_chains.tcl flow/timing_report.tcl $(SETUP)
 	$(call stage,place)
 
 # CHECKS

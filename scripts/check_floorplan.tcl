@@ -56,6 +56,27 @@ lassign $core core_x0 core_y0 core_x1 core_y1
 set die_width [expr {$die_x1 - $die_x0}]
 set die_height [expr {$die_y1 - $die_y0}]
 set aspect [expr {$die_width / $die_height}]
+set outline_file [file join [file dirname [info script]] .. flow outline.tcl]
+set reader [interp create]
+$reader eval [list source $outline_file]
+namespace eval frozen {}
+foreach name {die_width die_height inset_x inset_y} {
+  set frozen::$name [$reader eval [list set $name]]
+}
+interp delete $reader
+set frozen_core [list $frozen::inset_x $frozen::inset_y [expr {$frozen::die_width - $frozen::inset_x}] \
+  [expr {$frozen::die_height - $frozen::inset_y}]]
+set same_core 1
+foreach have $core want $frozen_core {
+  if {abs($have - $want) > 0.001} {
+    set same_core 0
+  }
+}
+verdict [expr {$die_x0 == 0 && $die_y0 == 0 && abs($die_width - $frozen::die_width) <= 0.001 && \
+    abs($die_height - $frozen::die_height) <= 0.001 && $same_core}] "frozen outline" \
+  [format "die %.2f x %.2f um, core %s um (frozen: %.2f x %.2f um, core %s um)" $die_width $die_height \
+    [lmap value $core {format %.2f $value}] $frozen::die_width $frozen::die_height \
+    [lmap value $frozen_core {format %.2f $value}]]
 verdict [expr {abs($aspect - 1.6) <= 0.03}] "outline" \
   [format "%.2f x %.2f um, %.3f:1, long side east-west" $die_width $die_height $aspect]
 
