@@ -33,10 +33,11 @@ mutants:
 # Both revisions to GDS, every sign-off check on each, then the project's own checks. The two
 # sign-off runs share the cores. A failing check does not stop the others, and the target fails
 # if any did.
-# The sign-off build routes past the routing gate of flow/route.tcl. The gate reads the global
-# route's estimate after its repair, which on run r9-2 was -1.388 ns, largely from chained rebuffer
-# cells that the ECO stage removes; the ECO stages on extracted wires then closed the routed layout
-# (runs/r9_route.rst). Working runs (make route, make final) keep the gate.
+# The sign-off build routes past the routing gate of flow/route.tcl (-0.43 ns). With the rebuffer
+# chains removed and the incremental route open through the repair, global route reads -0.513 ns
+# on r11-6's placement, from the fanout tree of the sequencer's busy register to the address pins
+# of C2 (runs/route_gate.rst). The ECO stages on extracted wires then close the routed layout.
+# Working runs (make route, make final) keep the gate.
 signoff: export ROUTE_ANYWAY = 1
 signoff: final eco-revision
 	status=0; \

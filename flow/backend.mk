@@ -21,23 +21,23 @@ cts: $(BACKEND_OUT)/4_cts.odb
 route: $(BACKEND_OUT)/5_route.odb
 final: $(BACKEND_OUT)/final.odb $(BACKEND_OUT)/final.gds
 
-$(BACKEND_OUT)/4_cts.odb: $(BACKEND_OUT)/3_place.odb flow/cts.tcl flow/setup.tcl $(BACKEND_SDC)
+$(BACKEND_OUT)/4_cts.odb: $(BACKEND_OUT)/3_place.odb flow/cts.tcl flow/rebuffer_chains.tcl flow/setup.tcl $(BACKEND_SDC)
 	$(call backend_stage,cts)
 
-$(BACKEND_OUT)/5_route.odb: $(BACKEND_OUT)/4_cts.odb flow/route.tcl
+$(BACKEND_OUT)/5_route.odb: $(BACKEND_OUT)/4_cts.odb flow/route.tcl flow/rebuffer_chains.tcl
 	$(call backend_stage,route)
 
 # Electrical, setup and hold repair on the routed database, judged on extracted wires. A second
 # round on the first round's routed database repairs only if the first left a setup or hold miss.
 eco: $(BACKEND_OUT)/5_2b_eco.odb
 
-$(BACKEND_OUT)/5_2_eco_placed.odb: $(BACKEND_OUT)/5_route.odb flow/eco.tcl flow/eco_common.tcl flow/wire_rc.tcl
+$(BACKEND_OUT)/5_2_eco_placed.odb: $(BACKEND_OUT)/5_route.odb flow/eco.tcl flow/rebuffer_chains.tcl flow/eco_common.tcl flow/wire_rc.tcl
 	$(call backend_stage,eco)
 
 $(BACKEND_OUT)/5_2_eco.odb: $(BACKEND_OUT)/5_2_eco_placed.odb flow/eco_route.tcl flow/eco_common.tcl
 	$(call backend_stage,eco_route)
 
-$(BACKEND_OUT)/5_2b_eco_placed.odb: $(BACKEND_OUT)/5_2_eco.odb flow/eco.tcl flow/eco_common.tcl flow/wire_rc.tcl
+$(BACKEND_OUT)/5_2b_eco_placed.odb: $(BACKEND_OUT)/5_2_eco.odb flow/eco.tcl flow/rebuffer_chains.tcl flow/eco_common.tcl flow/wire_rc.tcl
 	$(call backend_stage,eco,ECO_INPUT=5_2_eco.odb ECO_NAME=5_2b_eco ECO_ONLY_ON_MISS=1,eco_2)
 
 $(BACKEND_OUT)/5_2b_eco.odb: $(BACKEND_OUT)/5_2b_eco_placed.odb flow/eco_route.tcl flow/eco_common.tcl
@@ -91,10 +91,14 @@ route-image: $(BACKEND_OUT)/final.gds
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, netlists, SPEF at three corners and the SDCs in one session, then a timing
-# model for each mode and corner, each in a session of its own (flow/views.tcl).
+# model for each mode and corner, each in a session of its own (flow/views.tcl), and the pin list
+# from the same database (scripts/pin_list.tcl).
 VIEWS_DIR ?= build/views
 VIEWS_SOURCE ?= $(BACKEND_OUT)
+VIEW_COMMON := $(addprefix $(VIEWS_DIR)/,oolong_qp.gds oolong_qp.lef oolong_qp.v oolong_qp_pg.v \
+  $(foreach corner,slow typ fast,oolong_qp_$(corner).spef) func.sdc case_func.sdc shift.sdc $(notdir $(ECO_SDC)))
 VIEW_MODELS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(VIEWS_DIR)/oolong_qp_$(mode)_$(corner).lib))
+VIEW_PINS := $(VIEWS_DIR)/oolong_qp_pins.csv
 
 define view_session
 	@mkdir -p $(VIEWS_DIR) $(BACKEND_LOGS)
@@ -106,11 +110,35 @@ define view_session
 endef
 
 .PHONY: views
-views: $(VIEWS_DIR)/oolong_qp.lef $(VIEW_MODELS)
+views: $(VIEW_COMMON) $(VIEW_MODELS) $(VIEW_PINS)
 
-$(VIEWS_DIR)/oolong_qp.lef: $(VIEWS_SOURCE)/final.odb $(VIEWS_SOURCE)/final.gds flow/views.tcl flow/eco_common.tcl \
-  constraints/func.sdc constraints/case_func.sdc constraints/shift.sdc
+# The common session writes every file of VIEW_COMMON. They are removed first, so that a file the
+# session failed to write is not left over from an earlier run, and touched after it, because Tcl's
+# file copy keeps the GDS's and SDCs' times and make would otherwise find the GDS out of date.
+$(VIEW_COMMON) &: $(VIEWS_SOURCE)/final.odb $(VIEWS_SOURCE)/final.gds flow/views.tcl flow/eco_common.tcl \
+  constraints/func.sdc constraints/case_func.sdc constraints/shift.sdc $(ECO_SDC)
+	@rm -f $(VIEW_COMMON)
 	$(call view_session,common,4)
+	@for view in $(VIEW_COMMON); do test -s $$view || { echo "views: $$view was not written"; exit 1; }; done
+	@touch $(VIEW_COMMON)
 
-$(VIEWS_DIR)/oolong_qp_%.lib: $(VIEWS_DIR)/oolong_qp.lef flow/views.tcl
+$(VIEWS_DIR)/oolong_qp_%.lib: $(VIEWS_DIR)/oolong_qp.lef flow/views.tcl $(ECO_SDC)
 	$(call view_session,$*,2)
+
+$(VIEW_PINS): $(VIEWS_SOURCE)/final.odb scripts/pin_list.tcl
+	@mkdir -p $(VIEWS_DIR) $(BACKEND_LOGS)
+	PIN_DB=$< PIN_LIST=$@ openroad -no_init -exit scripts/pin_list.tcl > $(BACKEND_LOGS)/views_pins.log 2>&1 \
+	  || { tail -30 $(BACKEND_LOGS)/views_pins.log; exit 1; }
+	@tail -1 $(BACKEND_LOGS)/views_pins.log
+
+# SIGNED-OFF LAYOUT PICTURE
+# The labels are painted with Qt, which batch mode (-b) cannot do, so klayout runs headless instead.
+.PHONY: final-image
+final-image: $(BACKEND_REPORTS)/final.png
+
+$(BACKEND_REPORTS)/final.png: $(BACKEND_OUT)/final.odb flow/layout_image.tcl flow/layout_image.py
+	@mkdir -p $(BACKEND_REPORTS)
+	IMAGE_DB=$< IMAGE_BOXES=$(BACKEND_REPORTS)/final_boxes.txt IMAGE_CLOCK=1 IMAGE_STRAPS=TopMetal1 IMAGE_PIN_NAMES=1 \
+	  openroad -no_init -exit flow/layout_image.tcl > /dev/null
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/layout_image.py -rd boxes=$(BACKEND_REPORTS)/final_boxes.txt \
+	  -rd image=$@ -rd width=1600 -rd labels=45 -rd "title=oolong_qp base revision, final.odb"

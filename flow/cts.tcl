@@ -428,8 +428,16 @@ estimate_parasitics -placement
 repair_design
 # Setup is repaired in the functional mode, where scan_en is held at 0. Shift has 40 ns, and the
 # scan enable stays free for hold repair, which must cover the shift paths.
+# The buffering pass is followed, as in placement, by the removal of the rebuffer chains it strings
+# and a pass that only sizes and swaps pins. On run r11-6 the buffering pass alone ended at
+# -0.260 ns with 43 chained rebuffer cells, which read -0.611 ns once legalized.
+source $::env(FLOW_DIR)/rebuffer_chains.tcl
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -max_utilization 70
+puts "cts: [remove_rebuffer_chains] chained rebuffer cells removed"
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100 -max_utilization 70 -skip_buffering
 unset_case_analysis [get_ports scan_en]
 # Hold is repaired with 50 ps to spare at both corners, which covers the change from placement
 # estimates to extracted wires.

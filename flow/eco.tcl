@@ -78,38 +78,16 @@ foreach corner {slow fast} {
   read_spef -corner $corner $report_dir/${eco_name}_before_$corner.spef
 }
 report_slack "routed, extracted again"
-# The repair strings rebuffer cells in series on some paths and then fails on them, as it did in
-# placement (runs/place_chains.rst): on run r9-2's global route, 19 rebuffer cells of the smallest
-# size in series took 2.5 ns of the worst path (runs/r9_route.rst). Every rebuffer cell whose
-# only load is another rebuffer cell goes, before the repair and after its buffering pass.
-proc remove_rebuffer_chains {label} {
-  set links {}
-  foreach inst [$::block getInsts] {
-    if {![string match rebuffer* [$inst getName]]} {
-      continue
-    }
-    set sinks {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        foreach sink [[$iterm getNet] getITerms] {
-          if {![$sink isOutputSignal]} {
-            lappend sinks [$sink getInst]
-          }
-        }
-      }
-    }
-    if {[llength $sinks] == 1 && [string match rebuffer* [[lindex $sinks 0] getName]]} {
-      lappend links [$inst getName]
-    }
-  }
-  puts "eco: $label: [llength $links] chained rebuffer cells removed"
-  puts $::summary "$label: chained rebuffer cells removed [llength $links]"
-  # remove_buffers with no argument would strip every buffer, the clock trees too.
-  if {[llength $links] > 0} {
-    remove_buffers {*}$links
-  }
+# The repair strings rebuffer cells in series, as it did in placement (runs/place_chains.rst): on
+# run r9-2's global route, 19 rebuffer cells of the smallest size in series took 2.5 ns of the worst
+# path (runs/r9_route.rst). The chains go before the repair and after its buffering pass.
+source $::env(FLOW_DIR)/rebuffer_chains.tcl
+proc remove_chains {label} {
+  set count [remove_rebuffer_chains]
+  puts "eco: $label: $count chained rebuffer cells removed"
+  puts $::summary "$label: chained rebuffer cells removed $count"
 }
-remove_rebuffer_chains "before repair"
+remove_chains "before repair"
 report_slack "chains removed"
 # Slew and capacitance first, with margin for the estimate, then setup in the functional mode: a
 # buffering pass, the chains it strung removed, electrical repair again and a pass that only sizes
@@ -126,7 +104,7 @@ report_slack "electrical repair"
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 75
 report_slack "setup repair"
-remove_rebuffer_chains "after setup repair"
+remove_chains "after setup repair"
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 75 -skip_buffering
 unset_case_analysis [get_ports scan_en]

@@ -17,6 +17,7 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
 # SETUP REPAIR
+source $::env(FLOW_DIR)/rebuffer_chains.tcl
 # Setup is repaired in the functional mode. scan_en and test_mode are held at 0 there and shift has
 # 40 ns, so their paths need no setup repair; they stay free for the later hold repair.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -28,29 +29,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 for {set round 1} {$round <= 2} {incr round} {
   repair_timing -setup -skip_last_gasp -max_passes 10 -repair_tns 50
 
-  set chain_links {}
-  foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]]} {
-      continue
-    }
-    set sinks {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        foreach sink [[$iterm getNet] getITerms] {
-          if {![$sink isOutputSignal]} {
-            lappend sinks [$sink getInst]
-          }
-        }
-      }
-    }
-    if {[llength $sinks] == 1 && [string match rebuffer* [[lindex $sinks 0] getName]]} {
-      lappend chain_links [$inst getName]
-    }
-  }
-  puts "place: round $round removes [llength $chain_links] chained rebuffer cells"
-  if {[llength $chain_links] > 0} {
-    remove_buffers {*}$chain_links
-  }
+  puts "place: round $round removes [remove_rebuffer_chains] chained rebuffer cells"
   estimate_parasitics -placement
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -skip_last_gasp -max_passes 10 -repair_tns 50 -skip_buffering

@@ -127,14 +127,28 @@ report_corners "global route"
 # of violation.
 set repair [expr {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR) ne "0"}]
 if {$repair} {
+  # The incremental session is open through the repair, so that every net the repair changes is
+  # routed again and estimated from its route. Opened only after the repair, as up to run r11-6, it
+  # left the repair judging new buffers on placement estimates: on r11-6 the repair ended at
+  # -0.747 ns and read -2.968 ns once the changed nets were routed (runs/route_gate.rst).
+  global_route -start_incremental
   repair_design
   # Setup is repaired in the functional mode, where scan_en is held at 0. Shift has 40 ns, and the
   # scan enable stays free for hold repair, which must cover the shift paths.
+  # The buffering pass isolates the late branch of a critical net behind one more rebuffer cell in
+  # each pass. On r11-6 that strung 48 buf_1 cells ahead of perf_cycles[3]. As in placement, the
+  # chains go after the buffering pass, and a pass that only sizes and swaps pins follows.
+  source $::env(FLOW_DIR)/rebuffer_chains.tcl
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -repair_tns 100 -max_utilization 70
+  set chains [remove_rebuffer_chains]
+  puts "route: $chains chained rebuffer cells removed"
+  puts $summary "chained rebuffer cells removed $chains"
+  estimate_parasitics -global_routing
+  repair_design
+  repair_timing -setup -repair_tns 100 -max_utilization 70 -skip_buffering
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 0.05 -max_utilization 70
-  global_route -start_incremental
   detailed_placement
   file delete -force $congestion
   global_route -end_incremental -congestion_report_file $congestion -allow_congestion

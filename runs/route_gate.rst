@@ -1,0 +1,112 @@
+Routing gate: rebuffer chains at the clock tree and at global route
+===================================================================
+
+Run r11-6 routed past the gate of ``flow/route.tcl`` (setup within 5% of the period, -0.43 ns)
+because the global route read -2.968 ns after its repair. The worst path ran from the sequencer's
+``busy`` register through 48 ``sg13g2_buf_1`` cells in series to ``perf_cycles[3]``:
+
+.. code-block:: text
+
+   2    0.015    0.133    0.158    6.414 ^ _129511_/Y (sg13g2_nor2b_2)
+   1    0.006    0.054    0.159    6.573 ^ rebuffer18740/X (sg13g2_buf_1)
+   1    0.005    0.050    0.119    6.692 ^ rebuffer18739/X (sg13g2_buf_1)
+   ...
+   1    0.011    0.081    0.154   14.275 ^ rebuffer18688/X (sg13g2_buf_1)
+                                 -2.968   slack (VIOLATED)
+
+The first post-route ECO round then changed 6,291 cells and 3,004 nets on the routed layout
+before it reached +0.491 ns.
+
+Diagnosis
+---------
+
+We ran the global-route stage again on r11-6's ``4_cts.odb`` with the worst slack, the slack at
+``perf_cycles[3]`` and the count of chained rebuffer cells printed after each step (trial grt0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - WNS ns
+     - ``perf_cycles[3]`` ns
+     - Rebuffer cells, chained
+   * - Global route, before repair
+     - -3.063
+     - +2.397
+     - 272, 43
+   * - After the setup repair
+     - -0.747
+     - -0.725
+     - 875, 85
+   * - After hold repair and legalization
+     - -0.747
+     - -0.725
+     - 875, 85
+   * - After the incremental route
+     - -2.968
+     - -2.968
+     - 875, 85
+
+The net from ``_129511_`` feeds the critical ``perf_cycles[31]`` carry chain and the short
+``perf_cycles[3]`` branch. Each buffering pass put the short branch behind one more rebuffer cell,
+which unloads the critical branch, until the short branch was as late as the critical one. The
+repair judged those cells before the incremental route was opened, on estimates that counted their
+nets as nearly free. Once routed, the 48 nets added 2.2 ns. The clock-tree stage does the same on a
+smaller scale: its repair ended at -0.260 ns with 43 chained cells and read -0.611 ns after
+legalization.
+
+Fix
+---
+
+- Clock tree and global route follow the buffering pass with the removal of chained rebuffer
+  cells, electrical repair, and a pass that only sizes and swaps pins, as placement does
+  (``place_chains.rst``). The removal is one procedure, ``flow/rebuffer_chains.tcl``, shared by
+  placement, clock tree, global route and the ECO stage.
+- The global route's incremental session is opened before the repair instead of after it, so that
+  every net the repair changes is routed again and estimated from its route.
+
+Each was judged at global route on r11-6's placement (the frozen outline leaves
+``2_floorplan.odb`` equal byte for byte to r11-6's). Trials ctsA, grtA, grtB and grtC, six or
+eight threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Clock tree WNS, TNS ns
+     - Global route after repair WNS, TNS ns
+     - Worst endpoint
+   * - r11-6
+     - -0.611, -3.667
+     - -2.968, -8.225
+     - ``perf_cycles[3]``
+   * - grtA: chains removed and sizing pass at clock tree and global route
+     - -0.225, -0.443
+     - -0.592, -2.775
+     - ``perf_cycles[31]``
+   * - grtB: grtA with the incremental session open through the repair
+     - -0.225, -0.443
+     - -0.513, -2.848
+     - C2 ``A_ADDR[1]``
+   * - grtC: grtB with a second round of buffering, chain removal and sizing
+     - -0.225, -0.443
+     - -0.512, -2.608
+     - C2 ``A_ADDR[1]``
+
+The flow takes grtB. The second round of grtC took the repair's own figure from -0.621 to
+-0.544 ns, but after the incremental route it gained 1 ps, so it is not worth the run time.
+
+Open
+----
+
+The three attempts miss the gate by 0.08 ns, so ``make signoff`` still routes past it
+(``ROUTE_ANYWAY``). What is left is geometry, not chains. The worst path leaves ``busy`` through
+its fanout tree (a ``buf_16`` with 0.745 ns on its wire) and a string of ``o21ai_1`` gates with
+wire buffers to C2's address pins at the north edge. The next worst is ``busy`` to
+``perf_cycles[31]`` through the counter's ripple carry. Repair cannot restructure either path, and
+the RTL is frozen.
+
+The hold repair at global route now stops early (RSZ-0064) at ``u_core.u_c2.read_data[26]``'s scan
+input, -0.264 ns at fast, and inserts 4 buffers where r11-6's inserted 164. After the incremental
+route the fast corner reads -0.242 ns, TNS -0.381 ns. The hold ECO stages on extracted wires repair
+it.
