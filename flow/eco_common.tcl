@@ -73,3 +73,26 @@ proc legalize_new_cells {names} {
   }
   return [llength $locked]
 }
+
+# SRAM INPUT SLEW
+# Every SRAM input pin is held to 90% of 0.5952 ns at the slow corner, the last input slew of the
+# macros' timing tables and the limit of most of their pins. Returns each signal and clock input pin
+# of a macro with its worst slew over the corners (the slow one's), the largest first.
+set macro_slew_edge 0.5952
+proc macro_input_slews {} {
+  set slews {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      lappend slews [list $name [get_property [sta::find_pin $name] slew_max]]
+    }
+  }
+  return [lsort -real -decreasing -index 1 $slews]
+}

@@ -71,10 +71,20 @@ proc limit_violators {} {
   }
   return [dict keys $pins]
 }
+# SRAM data pins are buffered from 85% of the table edge up, which leaves 5% for the new route.
+# On run r11-6 the first ECO round routed C1's A_ADDR[0] again from its o21ai_1 and the pin read
+# 0.590 ns at sign-off, 5 ps inside the table.
+set macro_pins {}
+foreach item [macro_input_slews] {
+  lassign $item pin_name slew
+  if {$slew > 0.85 * $macro_slew_edge} {
+    lappend macro_pins $pin_name
+  }
+}
 set electrical_master [[ord::get_db] findMaster sg13g2_buf_4]
 set electrical 0
 set buffered_nets [dict create]
-foreach pin_name [limit_violators] {
+foreach pin_name [concat [limit_violators] $macro_pins] {
   # The database escapes the brackets in instance names; timing names do not.
   set split [string last / $pin_name]
   set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {$split - 1}]]]]
@@ -178,4 +188,13 @@ puts "hold_eco: $markers route violations, $left antenna nets"
 write_db $out_dir/5_5_hold.odb
 extract $report_dir/5_5_hold.spef
 report_slack "hold eco, extracted"
+
+# The five SRAM input pins closest to the table edge
+foreach item [lrange [macro_input_slews] 0 4] {
+  lassign $item pin_name slew
+  set line [format "SRAM pin %-40s slew %.3f ns, %.1f%% below %.4f ns" $pin_name $slew \
+    [expr {100.0 * (1.0 - $slew / $macro_slew_edge)}] $macro_slew_edge]
+  puts "hold_eco: $line"
+  puts $summary $line
+}
 close $summary
