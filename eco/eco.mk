@@ -5,7 +5,7 @@ ECO_OUT ?= build/oolong_qp_eco
 ECO_REPORTS ?= build/flow/reports_eco
 ECO_CONFIG := signoff/oolong_qp_eco.toml
 
-.PHONY: eco-revision eco-signoff-run eco-views eco-scan-sim check-eco-pins eco-config
+.PHONY: eco-revision eco-signoff-run eco-views compare-views eco-scan-sim check-eco-pins eco-config
 
 eco-revision: $(ECO_OUT)/final.odb $(ECO_OUT)/final.gds
 
@@ -33,9 +33,16 @@ eco-signoff-run: eco-revision
 	signoff run $(ECO_CONFIG) -j $(BACKEND_THREADS)
 
 # The ECO revision's hand-off views, written as the base's are, with its budgets.
+ECO_VIEWS_DIR ?= build/views_eco
+
 eco-views: eco-revision
 	$(MAKE) --no-print-directory views VIEWS_SOURCE=$(ECO_OUT) BACKEND_LOGS=build/flow/logs_eco \
-	  VIEWS_DIR=build/views_eco ECO_SDC=eco/func_budgets.sdc
+	  VIEWS_DIR=$(ECO_VIEWS_DIR) ECO_SDC=eco/func_budgets.sdc
+
+# Only the load-stream pins may differ between the two revisions' abstracts and pin lists. The
+# folders are read as they stand, so make views and make eco-views must have written them.
+compare-views:
+	python3 scripts/compare_views.py $(VIEWS_DIR) $(ECO_VIEWS_DIR)
 
 eco-scan-sim: $(ECO_OUT)/final.odb
 	SCAN_OUT=build/scan_eco scripts/scan_shift_sim.sh $(ECO_OUT)/6_final.v $(ECO_OUT)/final.odb
@@ -49,3 +56,14 @@ check-eco-pins: $(ECO_OUT)/final.odb
 # The ECO revision's configuration, read against the lock, in CI.
 eco-config:
 	signoff run $(ECO_CONFIG) --only lock,design
+
+# SIGNED-OFF LAYOUT PICTURE
+.PHONY: eco-image
+eco-image: $(ECO_REPORTS)/final.png
+
+$(ECO_REPORTS)/final.png: $(ECO_OUT)/final.odb flow/layout_image.tcl flow/layout_image.py
+	@mkdir -p $(ECO_REPORTS)
+	IMAGE_DB=$< IMAGE_BOXES=$(ECO_REPORTS)/final_boxes.txt IMAGE_CLOCK=1 IMAGE_STRAPS=TopMetal1 IMAGE_PIN_NAMES=1 \
+	  openroad -no_init -exit flow/layout_image.tcl > /dev/null
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/layout_image.py -rd boxes=$(ECO_REPORTS)/final_boxes.txt \
+	  -rd image=$@ -rd width=1600 -rd labels=45 -rd "title=oolong_qp ECO revision, final.odb"

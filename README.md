@@ -9,12 +9,15 @@ interrupt. The block is laid out flat as `oolong_qp` in IHP SG13G2 at 115 MHz wi
 It ships in two revisions: the base, and an ECO revision with the load stream on the south edge and
 tighter budgets on the load and result ports, made on the base's routed database.
 
-<img src="runs/route.png" width="480" alt="routed oolong_qp: C row north, V and R below it, H above the keep-out, J row south">
+<img src="runs/final.png" width="800" alt="signed-off oolong_qp: C row north, V and R below it, H above the keep-out, J row south, cells in the logic band, pins on the north, west and east edges">
 
-The picture is the routed base layout of RTL revision r11 in run r11-5 (`runs/r11_signoff.rst`),
-Metal2 to TopMetal1, drawn by `flow/route_image.py`. Run r11-6 repeats it byte for byte.
-`runs/route_eco.png` is the ECO revision of run eco-2, and `runs/place.png` the placement of run
-rtl-8.
+The picture is the signed-off base layout of RTL revision r11 in run r11-6 (`runs/r11_signoff.rst`):
+macros, keep-out, soft blockages, standard cells, scan flops, clock tree cells, TopMetal1 straps
+and pin groups, drawn from `final.odb` by `flow/layout_image.tcl` and `flow/layout_image.py`
+(`make final-image`). `runs/final_eco.png` is the ECO revision of run eco-2 (`make eco-image`),
+with the load stream on the south edge. The metal overlays `runs/route.png` (r11-5) and
+`runs/route_eco.png` (eco-2) are drawn by `flow/route_image.py`, and `runs/place.png` is the
+placement of run rtl-8.
 
 ## State
 
