@@ -51,6 +51,14 @@ signoff: final eco-revision
 
 ci: test place early check-floorplan check-power-sources eco-config
 
+# RELEASE
+# Sign-off of both revisions and the project's checks, then each revision's hand-off views, their
+# comparison and the layout pictures. Nothing is written when a check fails.
+.PHONY: release
+release: signoff
+	$(MAKE) --no-print-directory -j 3 views eco-views
+	$(MAKE) --no-print-directory compare-views final-image eco-image
+
 # A whole sign-off run of the base level that also writes its figures to runs/signoff.csv, the
 # record that later runs are held to. Run it after a change that moves them, and commit the file.
 .PHONY: record

@@ -97,7 +97,11 @@ First review
      - moderate
      - n_p is read from C, and z^T n_p is taken as d2.d2.
      - synthesis cell count of ``qp_seq`` against its estimate (runs/)
-     - measured 27,649 cells for qp_seq with the register file against 5,500 (runs/synth_cells.rst); open
+     - measured 27,649 cells for qp_seq with the register file against 5,500 (runs/synth_cells.rst).
+       Closed as a size statement: the design measures 63,094 cells without buffers at ``LANES`` = 2
+       (run r11-4), twice the 31,000 estimate, mostly the sequencer and the scan's product trees.
+       The specification's 62,000 is a ceiling, which synthesis may exceed by half; one lane
+       would miss the add-iteration bound.
    * - 10
      - SRAM input hold at the slow corner (A_DIN 0.91 ns, A_ADDR 0.75 ns) was not budgeted, about
        530 hold cells.

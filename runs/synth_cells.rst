@@ -45,7 +45,9 @@ registers.
 phases of the phase table in the algorithm chapter. By that table (an estimate, not a run) the add
 iteration would grow from the measured 5,169 cycles to about 9,000 against the specification's
 6,000, so no lane count brings the design near 31,000 cells while meeting the throughput bound. The
-specification's limit of 62,000 planned cells, with 1.5 times that allowed at synthesis, holds.
+specification's ``cells`` figure of 62,000 is a ceiling of twice the 31,000 estimate, with 1.5
+times the ceiling allowed at synthesis, and the design is sized against that ceiling, not against
+the estimate.
 
 Frozen RTL
 ----------
@@ -55,4 +57,5 @@ The flow's synthesis of the frozen RTL (d2d5c1d, run rtl-8) gives 62,764 cells w
 Yosys and ABC steps as above, were ``qp_fma`` 7,565 each, ``qp_scan`` 14,912, ``qp_divsqrt`` 3,694,
 ``qp_result`` 836, ``qp_host_regs`` 862 and each 512x64 wrapper 173 (RTL 1f62bef), and ``qp_seq``
 with the register file 20,510 (RTL 259693e, before the merge of its timing rework). ``LANES`` stays
-at 2. The total is 1.2% over the planned 62,000 and well inside the 93,000 allowed at synthesis.
+at 2. The total is 1.2% over the 62,000 ceiling, twice the 31,000 estimate, and well inside the 93,000
+allowed at synthesis. Revision r11 measures 63,094 (run r11-4).

@@ -82,7 +82,7 @@ Earlier layouts:
 | Bench time, twelve runs | 40 s | 18.5 s (sign-off's `rtl_simulation_s`); r10-1 15.9 s; 17.5 to 24.0 s on r9 (`runs/bench_time.rst`) | sign-off of r11-5 |
 | Line and branch coverage | 90% | 98.0% lines, 97.5% branches | `signoff run --only ...,coverage` on 47e4186 (RTL r11) |
 | Mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30), 90% (18 of 20) | `--only ...,mutants` on 47e4186 |
-| Cells at synthesis, without ABC buffers | 62,000 planned, 93,000 allowed | 63,094 in the floorplan report (RTL r11), 63,092 by sign-off's count; r10: 62,816 | runs r11-4, r11-5, r10-1 |
+| Cells at synthesis, without ABC buffers | about 31,000 estimated; 62,000 ceiling, 93,000 allowed | 63,094 in the floorplan report (RTL r11), 63,092 by sign-off's count, twice the estimate because of the scan's product trees and the sequencer with its register file (`runs/synth_cells.rst`); r10: 62,816 | runs r11-4, r11-5, r10-1 |
 | Start utilization, core less keep-out | 52% | 51.92% (47.48% over the whole core) | run r11-4 |
 | Outline, long side east-west | about 1.6:1 | 2,736.48 x 1,712.34 um (1.598:1) | run r11-4 |
 | Placed setup slack, slow corner, before routing | at least -0.43 ns | **-0.311 ns** (TNS -2.6 ns) on 47e4186; r11's first form -0.275 ns (r11-3, repeated byte for byte by CI); RTL r10: -0.722, -0.699, -0.967 ns | runs r11-4, r11-3, r10-1 to r10-3 |
