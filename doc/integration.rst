@@ -67,9 +67,9 @@ Power and floorplan
 - The 3% static drop is shared. The block holds its own drop to 2%, and the top level's grid and
   bumps must stay within the remaining 1%.
 - The south-west corner of the outline is a keep-out for the temperature sensor and process monitor.
-  The block has no cells and no routing below Metal5 there. The top level may place those macros in
-  it and route to them on Metal5 and above. Note that the views do not allow Metal5 there, as the
-  next section shows.
+  The block has no cells and no routing below Metal5 there, and the top level may place those
+  macros in it. The block's Metal5 and TopMetal1 straps cross the keep-out, so the layers left to
+  the top level there are those of the next section.
 
 Layers over the keep-out
 ------------------------
@@ -104,8 +104,8 @@ overlaps it), for run r11-6 and for run eco-2 (``runs/views.rst``). The two revi
      - nothing
 
 The abstract therefore leaves exactly Metal1 to Metal4 (with Via1 to Via3) and TopMetal2 free over
-the keep-out. This disagrees with the rule above, that the top level may route to
-its sensor macros on Metal5 and above. Metal5 is obstructed in the abstract, and in the layout the
+the keep-out. The top level cannot route to its sensor macros on Metal5 and above there, although
+the keep-out was meant for that. Metal5 is obstructed in the abstract, and in the layout the
 supply straps occupy it with 28.24 um gaps between them. Since Metal5 and TopMetal1 are both
 obstructed, a top-level route cannot come down from TopMetal2 into the keep-out either. With these
 views the sensor macros must be reached on Metal1 to Metal4 across the block's south or west edge,
