@@ -149,7 +149,10 @@ Hand-off views
      - timing models written by OpenSTA, one mode and one corner to a session, without the ports'
        driving cell, which the top level gives
    * - ``func.sdc``, ``case_func.sdc``, ``shift.sdc``
-     - the block's constraints by mode
+     - the block's constraints by mode, as sign-off reads them
+   * - ``oolong_qp_func_slow.sdc`` and the other five of func and shift at slow, typ and fast
+     - each mode's constraints as OpenSTA holds them in the model's session (``write_sdc``), with
+       the port budgets resolved against that corner's clock tree and without the driving cell
 
 ``make eco-views`` writes the same views of the ECO revision into ``build/views_eco``. Its
 functional constraints are ``func.sdc`` followed by ``func_budgets.sdc``, which is copied beside
@@ -208,6 +211,8 @@ the top level balances against.
 The SDCs source the sign-off tool's clock-arrival procedures from its installation and pick the
 register nearest the mean clock arrival as the reference of each port budget. They describe the
 block in its own context and can be read only with the block's netlist and that installation.
+The resolved SDCs (``oolong_qp_MODE_CORNER.sdc``) need neither. Each names its reference registers
+by their clock pins, so it is read with the block's netlist.
 
 Hand-off by revision
 --------------------
@@ -260,6 +265,9 @@ Base revision, from run r11-6:
    * - ``shift.sdc``
      - the block's constraints
      - shift
+   * - ``oolong_qp_func_slow.sdc`` to ``oolong_qp_shift_fast.sdc``
+     - the constraints resolved at one corner, readable without the sign-off tool
+     - func and shift at slow, typ and fast
 
 ECO revision, from run eco-2:
 
@@ -302,6 +310,9 @@ ECO revision, from run eco-2:
    * - ``shift.sdc``
      - the block's constraints
      - shift
+   * - ``oolong_qp_func_slow.sdc`` to ``oolong_qp_shift_fast.sdc``
+     - the constraints resolved at one corner, readable without the sign-off tool
+     - func and shift at slow, typ and fast
 
 What the top level must check
 -----------------------------

@@ -98,6 +98,7 @@ VIEWS_SOURCE ?= $(BACKEND_OUT)
 VIEW_COMMON := $(addprefix $(VIEWS_DIR)/,oolong_qp.gds oolong_qp.lef oolong_qp.v oolong_qp_pg.v \
   $(foreach corner,slow typ fast,oolong_qp_$(corner).spef) func.sdc case_func.sdc shift.sdc $(notdir $(ECO_SDC)))
 VIEW_MODELS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(VIEWS_DIR)/oolong_qp_$(mode)_$(corner).lib))
+VIEW_SDCS := $(VIEW_MODELS:.lib=.sdc)
 VIEW_PINS := $(VIEWS_DIR)/oolong_qp_pins.csv
 
 define view_session
@@ -110,7 +111,7 @@ define view_session
 endef
 
 .PHONY: views
-views: $(VIEW_COMMON) $(VIEW_MODELS) $(VIEW_PINS)
+views: $(VIEW_COMMON) $(VIEW_MODELS) $(VIEW_SDCS) $(VIEW_PINS)
 
 # The common session writes every file of VIEW_COMMON. They are removed first, so that a file the
 # session failed to write is not left over from an earlier run, and touched after it, because Tcl's
@@ -122,7 +123,7 @@ $(VIEW_COMMON) &: $(VIEWS_SOURCE)/final.odb $(VIEWS_SOURCE)/final.gds flow/views
 	@for view in $(VIEW_COMMON); do test -s $$view || { echo "views: $$view was not written"; exit 1; }; done
 	@touch $(VIEW_COMMON)
 
-$(VIEWS_DIR)/oolong_qp_%.lib: $(VIEWS_DIR)/oolong_qp.lef flow/views.tcl $(ECO_SDC)
+$(VIEWS_DIR)/oolong_qp_%.lib $(VIEWS_DIR)/oolong_qp_%.sdc: $(VIEWS_DIR)/oolong_qp.lef flow/views.tcl $(ECO_SDC)
 	$(call view_session,$*,2)
 
 $(VIEW_PINS): $(VIEWS_SOURCE)/final.odb scripts/pin_list.tcl

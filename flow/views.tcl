@@ -13,7 +13,8 @@
 #   func.sdc, case_func.sdc, shift.sdc  the constraints of both modes, and for the ECO revision
 #                               its budgets (ECO_SDC), read after func.sdc
 # VIEW=MODE_CORNER (MODE func or shift, CORNER slow, typ or fast) writes oolong_qp_MODE_CORNER.lib,
-# the block's timing model in that mode at that corner. Each model is written in a session with
+# the block's timing model in that mode at that corner, and oolong_qp_MODE_CORNER.sdc, the mode's
+# constraints as OpenSTA holds them there. Each model is written in a session with
 # only its own corner loaded, since with several corners loaded a model gets the delays of the
 # first. The ports' driving cell is left out of the models, since write_timing_model would count
 # it into every arc; the top gives its own drivers.
@@ -136,3 +137,9 @@ rename sdc_set_driving_cell set_driving_cell
 write_timing_model -library_name oolong_qp_${mode}_${corner} -cell_name oolong_qp \
   $views_dir/oolong_qp_${mode}_${corner}.lib
 puts "views: wrote $views_dir/oolong_qp_${mode}_${corner}.lib"
+
+# The constraints as read, with the port delays resolved against this corner's clock tree, so that
+# the top level can read them without the sign-off tool's procedures. The driving cell is left out,
+# as in the model.
+write_sdc -no_timestamp -digits 4 $views_dir/oolong_qp_${mode}_${corner}.sdc
+puts "views: wrote $views_dir/oolong_qp_${mode}_${corner}.sdc"
