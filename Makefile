@@ -35,14 +35,16 @@ mutants:
 # if any did.
 # The sign-off build routes past the routing gate of flow/route.tcl (-0.43 ns). With the rebuffer
 # chains removed and the incremental route open through the repair, global route reads -0.513 ns
-# on r11-6's placement, from the fanout tree of the sequencer's busy register to the address pins
-# of C2 (runs/route_gate.rst). The ECO stages on extracted wires then close the routed layout.
-# Working runs (make route, make final) keep the gate.
+# on r11-6's placement at 6 threads and -0.457 ns at 8 (run r11-7), from the fanout tree of the
+# sequencer's busy register to the address pins of C2 (runs/route_gate.rst). The ECO stages on
+# extracted wires then close the routed layout. Working runs (make route, make final) keep the gate.
+# SIGNOFF_ARGS=--record makes both sign-off runs write their figures to runs/signoff.csv (a release).
+SIGNOFF_ARGS ?=
 signoff: export ROUTE_ANYWAY = 1
 signoff: final eco-revision
 	status=0; \
-	signoff run $(ECO_CONFIG) -j 6 > build/signoff_eco.log 2>&1 & eco_run=$$!; \
-	signoff run $(CONFIG) -j $(BACKEND_THREADS) || status=1; \
+	signoff run $(ECO_CONFIG) -j 6 $(SIGNOFF_ARGS) > build/signoff_eco.log 2>&1 & eco_run=$$!; \
+	signoff run $(CONFIG) -j $(BACKEND_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	wait $$eco_run || status=1; \
 	cat build/signoff_eco.log; \
 	$(MAKE) --no-print-directory -k -j 3 check-floorplan check-clocks scan-sim eco-scan-sim check-eco-pins xprop \

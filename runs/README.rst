@@ -556,6 +556,38 @@ placement. Area is the placed design area, macros included.
      - 0
      -
      - eco_revision.rst
+   * - grtA, grtB, grtC
+     - RTL r11, r11-6's placement; clock tree with the rebuffer chains removed (trial ctsA,
+       -0.225 ns), then three forms of the global route's repair, six or eight threads
+     - global route
+     - -0.592, -0.513, -0.512
+     - -2.8, -2.8, -2.6
+     - -0.242 at fast
+     - 0
+     -
+     -
+     - route_gate.rst
+   * - r11-7
+     - RTL r11, clean clone of d561599, eight threads; ``make final`` with ``ROUTE_ANYWAY``, then
+       both sign-offs with ``--record``
+     - GDS in 2 h 55 min (global route -0.457 ns, routed on request)
+     - +0.149 (flow's extraction)
+     - 0
+     - +0.051 at fast
+     - 0
+     - 0
+     -
+     - route_gate.rst
+   * - rT
+     - r11-7's ``4_cts.odb``, global route repaired to 1.0 ns transitions, six threads
+     - first ECO round
+     - -0.813 at global route, +0.180 routed and extracted
+     -
+     - +0.017 at fast before the ECO
+     - 0
+     - 0
+     -
+     - route_gate.rst
 
 From the clock tree on, clocks are propagated, hold is given at the slow and fast corners, and the
 route rows give the global-route estimate. The sign-off row is extracted, and its DRC column counts

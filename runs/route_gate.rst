@@ -96,11 +96,66 @@ eight threads:
 The flow takes grtB. The second round of grtC took the repair's own figure from -0.621 to
 -0.544 ns, but after the incremental route it gained 1 ps, so it is not worth the run time.
 
+Run r11-7
+---------
+
+Run r11-7 built commit d561599 from synthesis in a clean clone at eight threads. Placement and the
+clock tree equal trial ctsA byte for byte. At eight threads the global route reads -0.457 ns after
+repair (TNS -1.853 ns, 0 overflow, 57 chained rebuffer cells removed), 27 ps short of the gate, so
+the route was started on request. The same repair at six threads gave -0.513 ns (grtB): the
+repair does not repeat across thread counts, so the flow pins the count (``BACKEND_THREADS``).
+
+.. code-block:: text
+
+   chained rebuffer cells removed 57
+   repaired         slow  setup WNS  -0.457 ns  TNS    -1.853 ns
+   repaired         fast  hold  WNS  -0.242 ns  TNS    -0.417 ns
+   route: 0 overflow markers and setup WNS -0.457 ns, routed on request
+
+The first post-route ECO round is not yet a cleanup. It changes about as much as it did on r11-6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Global route after repair
+     - Routed, extracted
+     - ECO round 1: cells new, resized or moved
+     - Nets changed
+   * - r11-6
+     - -2.968 ns
+     - -0.959 ns
+     - 6,291
+     - 3,004
+   * - r11-7
+     - -0.457 ns
+     - -1.354 ns
+     - 6,152
+     - 2,987
+   * - trial rT (1.0 ns slew bound at global route)
+     - -0.813 ns
+     - +0.180 ns
+     - 2,947
+     - 1,248
+
+Most of the round's work is its electrical repair. The ECO stage holds transitions to 1.0 ns
+(``flow/eco.tcl``, from run r9-2), while the stages before it repair against the kit's 2.507 ns.
+On r11-7's routed database that repair alone takes setup from -1.354 to +0.251 ns. The global
+route's estimate does not show those slow transitions on long wires, which is why it reads
+-0.457 ns where the extraction reads -1.354 ns.
+
+Trial rT moved the 1.0 ns bound into the global route's repair (``set_max_transition 1.0`` before
+its ``repair_design``, on r11-7's ``4_cts.odb``, six threads). The repair buffered 1,317 nets for
+slew, and the estimate at global route fell to -0.813 ns, but the routed, extracted database met
+setup at +0.180 ns before any ECO, and the first round changed 2,947 cells and 1,248 nets, mostly
+for slew margin and hold. The trial has not been taken to GDS or sign-off, so the flow does not
+carry it yet.
+
 Open
 ----
 
-The three attempts miss the gate by 0.08 ns, so ``make signoff`` still routes past it
-(``ROUTE_ANYWAY``). What is left is geometry, not chains. The worst path leaves ``busy`` through
+The three attempts miss the gate, by 0.08 ns at six threads and by 0.027 ns in run r11-7, so
+``make signoff`` still routes past it (``ROUTE_ANYWAY``). What is left is geometry, not chains. The worst path leaves ``busy`` through
 its fanout tree (a ``buf_16`` with 0.745 ns on its wire) and a string of ``o21ai_1`` gates with
 wire buffers to C2's address pins at the north edge. The next worst is ``busy`` to
 ``perf_cycles[31]`` through the counter's ripple carry. Repair cannot restructure either path, and
