@@ -151,10 +151,45 @@ setup at +0.180 ns before any ECO, and the first round changed 2,947 cells and 1
 for slew margin and hold. The trial has not been taken to GDS or sign-off, so the flow does not
 carry it yet.
 
+Trial c2: C2 clocked at the aim
+-------------------------------
+
+The clock tree stage hangs each SRAM's clock pins on a tap of the register tree that clocks the
+macro 0.75 ns ahead of its registers (``flow/cts.tcl``). Of the taps that can make that aim, it
+takes the one with the fewest buffers. In r11-7 and in the release run that gave C2 a tap at level
+1, 115 um from its clock pins, and an advance of 2.347 ns where the other eight macros have 0.796
+to 0.973 ns. Paths into C2 (address, data, enables) therefore lose about 1.5 ns against the other
+macros, and C2's address pins end the worst path at global route.
+
+The trial took the latest tap that makes the aim with at most three buffers (a copy of
+``flow/cts.tcl`` outside the repository), on the release run's ``3_place.odb``, six threads. C2
+got a level-9 tap, 675 um and two buffers away, and an advance of 0.800 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Release run (flow as committed)
+     - Trial c2
+   * - clock tree, after repair, slow setup
+     - -0.225 ns, TNS -0.443 ns
+     - -0.192 ns, TNS -0.513 ns
+   * - global route, after repair, slow setup
+     - -0.457 ns, TNS -1.853 ns, 0 overflow; fast hold -0.242 ns (as in r11-7)
+     - -0.646 ns, TNS -3.156 ns, 0 overflow; fast hold -0.040 ns
+   * - worst endpoint at global route
+     - C2's address pins
+     - ``u_core.u_seq.perf_cycles[3]`` and ``[31]`` (``busy`` through the counter's carry)
+
+With C2's inputs relieved, the repair at global route ends on the cycle counter instead, 0.19 ns
+worse than the committed flow. The trial was stopped at the gate (not routed) and is not adopted.
+It shows that the gap is not C2's clock alone: the counter path behind ``busy`` misses the gate
+whichever macro path the repair spends its effort on.
+
 Open
 ----
 
-The three attempts miss the gate, by 0.08 ns at six threads and by 0.027 ns in run r11-7, so
+The three attempts (and trial c2 as a fourth) miss the gate, by 0.08 ns at six threads and by 0.027 ns in run r11-7, so
 ``make signoff`` still routes past it (``ROUTE_ANYWAY``). What is left is geometry, not chains. The worst path leaves ``busy`` through
 its fanout tree (a ``buf_16`` with 0.745 ns on its wire) and a string of ``o21ai_1`` gates with
 wire buffers to C2's address pins at the north edge. The next worst is ``busy`` to
