@@ -1,0 +1,124 @@
+Release 1.0: run rel-1
+======================
+
+Run rel-1 builds release 1.0 from commit f47aed1 in a clean clone, with ``build/`` a link to an
+empty scratch folder and the checkout unchanged during the run. It started as::
+
+    make release BACKEND_THREADS=8 SIGNOFF_ARGS=--record
+
+at 12:46:49 (synthesis to placement at six threads, ``FLOW_THREADS``, the later stages at eight).
+The base revision reached GDS at 17:44:18, 4 hours 57 minutes later. At that pace the make's
+remaining steps (the ECO revision, then both sign-off runs, then the project's checks, then the
+views) would have ended after 20:00, so the make was stopped once the base's finishing stage had
+ended (``make: *** ... Terminated`` while it copied the base database for the ECO revision; that
+folder was removed), and the remaining targets of ``make release`` were started by hand in the
+same clone, on the same build folder, some side by side:
+
+.. code-block:: text
+
+    17:44  make eco-revision BACKEND_THREADS=8
+    17:44  signoff run signoff/oolong_qp.toml -j 6 --record
+    (after eco-revision)
+           signoff run signoff/oolong_qp_eco.toml -j 6 --record
+           make views final-image BACKEND_THREADS=8
+           make eco-views eco-image BACKEND_THREADS=8
+           make compare-views
+           make -k -j 3 check-floorplan check-clocks scan-sim eco-scan-sim check-eco-pins xprop \
+             check-power-sources BACKEND_THREADS=8
+
+These are the commands of the ``signoff`` and ``release`` recipes of the ``Makefile`` with the
+same arguments, but for the base sign-off's ``-j 6`` in place of ``-j 8``, which sets only how
+many checks run at once. ``make release`` as one command has therefore still not run end to end.
+
+During its first hour the run shared the machine with a CI check of the next commit (four cores,
+13:07 to 13:41) and with trial c2 (six threads, 13:50 to 14:20, ``route_gate.rst``), which
+lengthened placement, the clock tree and the route stage. Its results do not depend on that: the
+clock tree (-0.225 ns, TNS -0.443 ns), global route after repair (-0.457 ns, TNS -1.853 ns) and
+the first ECO round (6,152 cells, 2,987 nets, +0.251 ns placed) equal run r11-7's figures.
+
+Stages
+------
+
+Wall times and peaks from ``/usr/bin/time`` in each stage's log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+     - Wall, peak
+   * - synthesis to scan
+     - 63,094 cells without ABC buffers, 861,116 um2
+     - 174 s + 14 s + 7 s + 40 s
+   * - placement
+     - -0.311 ns at slow (functional mode)
+     - 1,087 s, 0.9 GB
+   * - clock tree, after repair
+     - -0.225 ns, TNS -0.443 ns; hold +0.174 ns slow, +0.051 ns fast; 43 chained rebuffer
+       cells removed; SRAMs clocked 0.796 to 2.347 ns ahead of their registers (C2 the most)
+     - 587 s, 1.2 GB
+   * - global route, after repair
+     - -0.457 ns, TNS -1.853 ns, 0 overflow; 57 chained rebuffer cells removed; fast hold
+       -0.242 ns; routed past the gate (``ROUTE_ANYWAY``); detailed route 0 violations
+     - 5,108 s, 6.5 GB
+   * - ECO round 1
+     - extracted -1.354 ns, TNS -8.956 ns, 35 slew and 15 capacitance pins; after electrical
+       repair +0.251 ns; 6,152 cells new, resized or moved, 2,987 nets
+     - 452 s, 2.0 GB
+   * - ECO round 1, routing
+     - two antenna rounds (107 + 4 + 1 diodes, 3 jumpers), 0 violations
+     - 8,016 s, 9.3 GB
+   * - ECO round 2
+     - +0.149 ns, hold +0.144 ns slow, +0.024 ns fast: no repair
+     - 185 s + 22 s
+   * - antenna stage
+     - 0 nets over the ratio
+     - 169 s, 1.8 GB
+   * - clock ECO
+     - 2 leaf buffers (register clock slew 0.515 ns at worst before, 0.147 ns after), port
+       registers at most 0.252 ns off their mean
+     - 932 s, 6.6 GB
+   * - hold ECO
+     - hold fast -0.003 ns to +0.051 ns; V ``A_DIN[25]`` and C2 ``A_DIN[17]`` buffered for slew
+       margin; 14 nets routed again, 0 violations, 0 antenna nets; setup +0.149 ns
+     - 997 s, 7.2 GB
+   * - finish (fill, netlist, GDS)
+     -
+     - 60 s, 1.0 GB
+
+The five SRAM input pins with the least slew margin at slow after the hold ECO
+(``5_5_hold.txt``), against the macros' 0.5952 ns table edge:
+
+.. code-block:: text
+
+    SRAM pin u_core.u_h.u_macro/A_ADDR[0]             slew 0.494 ns, 16.9% below 0.5952 ns
+    SRAM pin u_core.u_c1.u_macro/A_ADDR[4]            slew 0.478 ns, 19.7% below 0.5952 ns
+    SRAM pin u_core.u_c0.u_macro/A_DIN[15]            slew 0.474 ns, 20.4% below 0.5952 ns
+    SRAM pin u_core.u_c1.u_macro/A_DIN[17]            slew 0.473 ns, 20.5% below 0.5952 ns
+    SRAM pin u_core.u_c1.u_macro/A_DIN[18]            slew 0.462 ns, 22.4% below 0.5952 ns
+
+The ECO revision
+----------------
+
+``make eco-revision`` on the base's ``5_5_hold.odb`` (17:44 to 18:23, beside the base's sign-off):
+the load stage took 2,273 s with a peak of 10.6 GB, the finishing stage 56 s. Its extracted
+figures: setup +0.145 ns at slow, hold +0.142 ns slow and +0.051 ns fast; load inputs +0.414 ns,
+``ld_ready`` +2.928 ns, result outputs +1.621 ns with the ECO's budgets. These equal run r11-7's
+ECO revision.
+
+Views
+-----
+
+``make views final-image`` (18:23 to 18:33) and ``make eco-views eco-image`` (18:33 to 18:43):
+each revision's common session (172 s and 138 s, 1.36 GB) and six model sessions, one mode and one
+corner each (54 to 86 s). Every file of the hand-off list was written for both revisions
+(``build/views``, ``build/views_eco``): GDS (103,507,900 and 103,623,270 bytes), abstract LEF
+(45,448 and 45,392), pin list (13,936 and 13,979), netlists with and without supplies, SPEF at
+slow, typical and fast, the func and shift models at the three corners with their resolved SDCs,
+and the mode SDCs (the ECO's with ``func_budgets.sdc``). ``make compare-views``::
+
+    compare_views: abstract: 67 pins differ, 67 of them ld_*, 0 others; 0 ld_* pins unchanged; other differences: none
+    compare_views: pin list: 67 pins differ, 67 of them ld_*, 0 others; 0 ld_* pins unchanged; other differences: none
+    compare_views: PASS exactly the 67 ld_* pins differ, in the abstract and in the pin list
+
+The pictures ``final.png`` and ``final_eco.png`` in this folder are those two images.
