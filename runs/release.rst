@@ -122,3 +122,72 @@ and the mode SDCs (the ECO's with ``func_budgets.sdc``). ``make compare-views``:
     compare_views: PASS exactly the 67 ld_* pins differ, in the abstract and in the pin list
 
 The pictures ``final.png`` and ``final_eco.png`` in this folder are those two images.
+
+Sign-off
+--------
+
+Base, ``signoff run signoff/oolong_qp.toml -j 6 --record`` (17:44 to 19:37, 6,745 s, 8.3 GB;
+``rel-1_signoff.txt``)::
+
+    SIGNOFF PASS oolong_qp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``record`` is not applicable because the run wrote its figures to ``runs/signoff.csv`` (the base
+rows of that file are now rel-1's). DRC took most of the run (about 97 minutes in one deck). Its
+figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - rel-1, base
+   * - setup, slow, func
+     - +0.149 ns, ``u_core.u_seq.rec_state[1]`` to ``u_core.u_seq.divsqrt_b[11]``
+   * - hold, fast, func and shift
+     - +0.052 ns, ``u_core.u_c1.macro_write_data[26]`` to ``u_core.u_c1.u_macro/A_DIN[26]``
+       (the same endpoint is the worst hold at slow, +0.142 ns)
+   * - setup, shift, slow
+     - +22.813 ns, ``rst_n`` to ``u_host_regs.acknowledge_rdata[22]``
+   * - slew, capacitance, fanout
+     - 0 pins over at every corner; worst slew at slow H's ``A_ADDR[0]`` 0.4944 ns (at most
+       0.5952); worst capacitance V's ``A_DOUT[14]`` 62.08 fF (at most 64); fanout 8 (at most 8)
+   * - register clock slew, typical
+     - 101.75 ps (at most 150)
+   * - port-register skew, slow
+     - 0.323 ns ``clk`` (at most 0.5), 0.054 ns ``s_axi_aclk`` (at most 0.522)
+   * - IR drop
+     - 0.146% VDD, 0.126% VSS (at most 3%)
+   * - power, workload, typical
+     - 86.68 mW
+   * - endpoints
+     - 35,676 timed, 4,824 under the 8 exceptions
+
+ECO revision, ``signoff run signoff/oolong_qp_eco.toml -j 6 --record`` (from 18:23): when this
+record was committed it had passed 29 checks (lock, design, size, structure, placement, antenna,
+grid, equiv, bench, crossings, parasitics, electrical, slack, corners, frozen, macros, coverage,
+exceptions, constrained, clocks, sdc, power, routing, rtl, ir, gatesim, lvs, mutants; ``rebuilt``
+not applicable) and ``drc`` was still running, so it has no verdict here, and the ECO rows of
+``runs/signoff.csv`` are still run eco-2's. The ECO revision of release 1.0 is therefore not
+signed off by this run.
+
+The project's checks
+--------------------
+
+``make -k -j 3 check-floorplan check-clocks scan-sim eco-scan-sim check-eco-pins xprop
+check-power-sources`` (18:43 to 19:38, status 0)::
+
+    check_floorplan: all passed
+    clocks: CLOCKS PASS
+    SCAN PASS        (base, build/oolong_qp/6_final.v)
+    SCAN PASS        (ECO, build/oolong_qp_eco/6_final.v)
+    check_eco_pins: PASS 67 load pins on the south edge from 800.16 to 997.92 um, in the written order
+    XPROP PASS 187 cycles checked
+
+and ``diff signoff/oolong_qp.power.toml build/flow/reports/power_sources.toml`` printed nothing.
+
+What did not run
+----------------
+
+- ``make release`` as one command, end to end (stopped after the base's GDS, as above).
+- The ECO revision's ``drc`` check and therefore its verdict and ``--record`` rows.
+- The views' figures in ``doc/integration.rst`` (clock tree path arcs, hold arcs) were not read
+  again from rel-1's models; they remain those of runs r11-6 and eco-2.

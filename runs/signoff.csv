@@ -1,19 +1,19 @@
 name,figure,value
 oolong_qp,bench_add_iteration_cycles,5169
 oolong_qp,bench_rotation_cycles,38
-oolong_qp,cell_area_um2,1.27867e+06
+oolong_qp,cell_area_um2,1.27874e+06
 oolong_qp,core_area_um2,4.51483e+06
 oolong_qp,die_area_um2,4.68578e+06
-oolong_qp,excepted_endpoints,4838
+oolong_qp,excepted_endpoints,4824
 oolong_qp,exceptions,8
-oolong_qp,hold_slack_ns,0.053292
+oolong_qp,hold_slack_ns,0.05151
 oolong_qp,max_delays_ns,35
 oolong_qp,period_ns,8.695
-oolong_qp,power_mw,86.6181
-oolong_qp,setup_slack_ns,0.491092
+oolong_qp,power_mw,86.6798
+oolong_qp,setup_slack_ns,0.149252
 oolong_qp,synth_cells,131149
-oolong_qp,timed_endpoints,35683
-oolong_qp,wire_length_um,6.88322e+06
+oolong_qp,timed_endpoints,35676
+oolong_qp,wire_length_um,6.88991e+06
 oolong_qp_eco,bench_add_iteration_cycles,5169
 oolong_qp_eco,bench_rotation_cycles,38
 oolong_qp_eco,cell_area_um2,1.28075e+06

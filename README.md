@@ -11,13 +11,66 @@ tighter budgets on the load and result ports, made on the base's routed database
 
 <img src="runs/final.png" width="800" alt="signed-off oolong_qp: C row north, V and R below it, H above the keep-out, J row south, cells in the logic band, pins on the north, west and east edges">
 
-The picture is the signed-off base layout of RTL revision r11 in run r11-6 (`runs/r11_signoff.rst`):
+The picture is the base layout of release 1.0, run rel-1 (`runs/release.rst`):
 macros, keep-out, soft blockages, standard cells, scan flops, clock tree cells, TopMetal1 straps
 and pin groups, drawn from `final.odb` by `flow/layout_image.tcl` and `flow/layout_image.py`
-(`make final-image`). `runs/final_eco.png` is the ECO revision of run eco-2 (`make eco-image`),
+(`make final-image`). `runs/final_eco.png` is the ECO revision of run rel-1 (`make eco-image`),
 with the load stream on the south edge. The metal overlays `runs/route.png` (r11-5) and
 `runs/route_eco.png` (eco-2) are drawn by `flow/route_image.py`, and `runs/place.png` is the
 placement of run rtl-8.
+
+## Release 1.0
+
+Release 1.0 is commit f47aed1, built in run rel-1 (`runs/release.rst`) from a clean clone with
+`build/` empty and the checkout unchanged: `make release BACKEND_THREADS=8 SIGNOFF_ARGS=--record`
+to the base's GDS (4 hours 57 minutes, 9.3 GB peak in the first ECO round's routing), then the
+make's remaining targets started by hand in the same clone, side by side, so that the run ended
+within the working day: `make eco-revision`, both sign-off runs with `--record`, `make views
+final-image eco-views eco-image compare-views`, and the project's checks. `make release` as one
+command has not yet run end to end.
+
+- Signed off: the base, `SIGNOFF PASS oolong_qp: 29 passed; not applicable: frozen, rebuilt,
+  levels, faults, record` (`runs/rel-1_signoff.txt`; `record` is not applicable because the run
+  wrote its figures). The ECO revision's sign-off (`signoff run signoff/oolong_qp_eco.toml -j 6
+  --record`) had passed 29 checks, all but `drc` (still running), when this commit was made, so the
+  ECO revision of release 1.0 is not signed off here; its last complete verdict is run eco-2's
+  (`runs/eco-2_signoff.txt`), on a layout of the same flow.
+- Project checks of run rel-1, all passing: `check_floorplan: all passed`, `clocks: CLOCKS PASS`,
+  `SCAN PASS` on each revision's final netlist, `check_eco_pins: PASS 67 load pins on the south
+  edge from 800.16 to 997.92 um, in the written order`, `XPROP PASS 187 cycles checked`, power
+  sources equal to the committed file.
+- Views of both revisions written (`build/views`, `build/views_eco`), and `compare_views: PASS
+  exactly the 67 ld_* pins differ, in the abstract and in the pin list`.
+- Figures (base sign-off of rel-1): setup +0.149 ns at slow, `u_seq.rec_state[1]` to
+  `u_seq.divsqrt_b[11]`; hold +0.052 ns at fast (both modes), `u_c1.macro_write_data[26]` to C1's
+  `A_DIN[26]`; 0 slew, capacitance and fanout pins over, the closest slew H's `A_ADDR[0]` 0.494 ns
+  against 0.595 ns; register clock slew 101.8 ps; port-register skew 0.323 ns (`clk`) and
+  0.054 ns (`s_axi_aclk`); IR drop 0.146% VDD, 0.126% VSS; DRC, LVS, routing and antenna clean;
+  86.7 mW on the workload at typical. The ECO revision's flow figures: setup +0.145 ns, hold
+  +0.051 ns.
+
+Open, each with its figure:
+
+- Global route after repair reads -0.457 ns against the flow's own -0.43 ns gate (TNS -1.853 ns),
+  so `make signoff` routes past it (`ROUTE_ANYWAY`), and the first post-route ECO round is a
+  repair, not a cleanup: 6,152 cells and 2,987 nets. Four attempts are recorded in
+  `runs/route_gate.rst`; the worst paths run from the sequencer's `busy` register to C2's address
+  pins and to the cycle counter.
+- Four mutants survive every run (3, 29, 92, 96); `runs/mutants.rst` gives the argument for each,
+  and no test kills them.
+- The abstract obstructs Metal5 and TopMetal1 over the whole outline and the block's straps cross
+  the keep-out, so the top level can route over the keep-out only on TopMetal2 (Metal1 to Metal4
+  are free there, `doc/integration.rst`).
+- The timing models' input hold arcs are 0.99 to 1.95 ns after `clk` (the block's clock tree is
+  inside them, r11-6's views); the top level balances its clocks to them.
+- The SDCs as written source the sign-off tool's clock-arrival procedures; the resolved SDCs
+  (`oolong_qp_MODE_CORNER.sdc`) do not.
+- The timing repair does not repeat across thread counts (global route -0.513 ns at six threads,
+  -0.457 ns at eight); results repeat byte for byte at a fixed count.
+- The size: the requirements estimate about 31,000 cells; the design measures 63,094 without
+  buffers at `LANES` = 2, twice the estimate, from the scan's product trees and the sequencer with
+  its register file (`runs/synth_cells.rst`). The locked `cells` figure, 62,000, is a ceiling of
+  twice the estimate that synthesis may exceed by half (93,000); sign-off's `size` check passes.
 
 ## State
 
@@ -86,11 +139,11 @@ Earlier layouts:
 | Start utilization, core less keep-out | 52% | 51.92% (47.48% over the whole core) | run r11-4 |
 | Outline, long side east-west | about 1.6:1 | 2,736.48 x 1,712.34 um (1.598:1) | run r11-4 |
 | Placed setup slack, slow corner, before routing | at least -0.43 ns | **-0.311 ns** (TNS -2.6 ns) on 47e4186; r11's first form -0.275 ns (r11-3, repeated byte for byte by CI); RTL r10: -0.722, -0.699, -0.967 ns | runs r11-4, r11-3, r10-1 to r10-3 |
-| Setup slack after the clock tree, slow corner | | -0.611 ns; r11's first form -0.043 ns; r10-1 -2.558 ns (a rebuffer chain) | runs r11-5, r11-3, r10-1 |
-| Setup at global route after repair | at least -0.43 ns to start detailed routing | **-2.968 ns** (TNS -8.2 ns, a chain of about forty rebuffer cells), hold +0.038 ns at fast, routed on request; r11-3 -0.578 ns; r10-1 -1.210 ns | runs r11-5, r11-3, r10-1 |
-| Setup at 115 MHz, routed and extracted, slow corner | 0 ns | +0.491 ns; r10-1 +0.002 ns; r9-3 +0.094 ns | sign-off of r11-5 |
-| Hold, routed and extracted, fast corner | 0 ns | +0.053 ns (both modes); r10-1 +0.041 ns | sign-off of r11-5 |
-| Slew, capacitance and fanout limits | 0 pins over | 0 at every corner; the closest, C1's A_ADDR[0], 0.590 ns against 0.595 ns at slow | sign-off of r11-5 |
+| Setup slack after the clock tree, slow corner | | -0.225 ns (TNS -0.443 ns); r11-5 -0.611 ns; r10-1 -2.558 ns (a rebuffer chain) | runs rel-1 and r11-7, r11-5, r10-1 |
+| Setup at global route after repair | at least -0.43 ns to start detailed routing | **-0.457 ns** (TNS -1.853 ns, 0 overflow), missed by 27 ps, routed on request (`runs/route_gate.rst`); r11-5 -2.968 ns (a rebuffer chain); r10-1 -1.210 ns | runs rel-1 and r11-7, r11-5, r10-1 |
+| Setup at 115 MHz, routed and extracted, slow corner | 0 ns | +0.149 ns; r11-5 +0.491 ns; r10-1 +0.002 ns | sign-off of rel-1, r11-5, r10-1 |
+| Hold, routed and extracted, fast corner | 0 ns | +0.052 ns (both modes); r11-5 +0.053 ns | sign-off of rel-1, r11-5 |
+| Slew, capacitance and fanout limits | 0 pins over | 0 at every corner; the closest SRAM input, H's A_ADDR[0], 0.494 ns against 0.595 ns at slow (16.9% margin); r11-5: C1's A_ADDR[0] 0.590 ns | sign-off of rel-1, r11-5 |
 | Clock slew at register pins, typical | 150 ps | 99.4 ps; r10-1 102.8 ps | sign-off of r11-5 |
 | Port-register skew, slow | 0.5 ns | 0.390 ns (`clk`), 0.048 ns (`s_axi_aclk`); r10-1 0.433 ns | sign-off of r11-5 |
 | Routing, DRC markers from the router, antenna | 0 | 0, 0, 0 nets | sign-off of r11-5 |
@@ -107,7 +160,7 @@ Earlier layouts:
 | ECO revision: load pins on the south edge east of the keep-out, in the written order | | 67 pins from 800.16 um to 997.92 um, in order (`check_eco_pins: PASS`) | `scripts/check_eco_pins.tcl` on eco-1 |
 | ECO revision: DRC, LVS, antenna, IR | 0, clean, 0, 3% | 0, clean, 0, 0.141% | sign-off of eco-1 |
 | ECO revision: scan shift through every chain | every bit | every bit, `SCAN PASS` | `scripts/scan_shift_sim.sh` on eco-1 |
-| `make signoff` from a clean checkout | SIGNOFF PASS | base, RTL r11: `SIGNOFF PASS` (30 checks) in r11-6; in r11-5 every check but `record` (against r10-1's figures), then `SIGNOFF PASS` against its own figures; r9-3 the same. ECO revision: `SIGNOFF PASS` (30 checks, with `--record`), then `SIGNOFF PASS` with `record` compared (31 checks), built by `make eco-revision` on r11-6's database, not yet by `make signoff` as a whole | runs r11-6, r11-5, r9-3, eco-2 |
+| `make signoff` from a clean checkout | SIGNOFF PASS | base: `SIGNOFF PASS` (29 checks, `--record`) in rel-1, `make release` to the base's GDS, then its remaining targets by hand in the same clone; r11-6 `SIGNOFF PASS` (30 checks). ECO revision: rel-1's sign-off had passed every check but `drc` (still running) when this was written; eco-2 `SIGNOFF PASS` (30 checks, then 31 with `record` compared) | runs rel-1, r11-6, eco-2 |
 
 ## Use
 
