@@ -588,6 +588,26 @@ placement. Area is the placed design area, macros included.
      - 0
      -
      - route_gate.rst
+   * - c2
+     - release run's ``3_place.odb``, C2's clock tap at the aim (0.80 ns ahead, not 2.35), six threads
+     - global route (stopped at the gate)
+     - -0.192 after the tree, -0.646 at global route
+     - -3.2
+     - -0.040 at fast
+     - 0
+     -
+     -
+     - route_gate.rst
+   * - rel-1
+     - f47aed1 (RTL r11), clean clone, ``make release`` to the base's GDS, the rest by hand
+     - sign-off of the base; ECO revision built, its sign-off without ``drc`` at landing
+     - -0.457 at global route, +0.149 signed off
+     - -1.853 at global route, 0 signed off
+     - +0.052 at fast
+     - 0
+     - 0
+     -
+     - release.rst
 
 From the clock tree on, clocks are propagated, hold is given at the slow and fast corners, and the
 route rows give the global-route estimate. The sign-off row is extracted, and its DRC column counts
