@@ -123,6 +123,42 @@ and the mode SDCs (the ECO's with ``func_budgets.sdc``). ``make compare-views``:
 
 The pictures ``final.png`` and ``final_eco.png`` in this folder are those two images.
 
+Clock tree path arcs of rel-1's func models (the first value of each ``cell_rise`` table of the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on the clock pins, read from the .lib
+files with a short Python script that is not committed), in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - ``clk`` min
+     - ``clk`` max
+     - ``s_axi_aclk`` min
+     - ``s_axi_aclk`` max
+   * - base, slow
+     - 0.359
+     - 2.922
+     - 2.993
+     - 3.063
+   * - base, typ
+     - 0.239
+     - 1.980
+     - 1.893
+     - 1.955
+   * - base, fast
+     - 0.169
+     - 1.451
+     - 1.283
+     - 1.327
+   * - ECO, slow
+     - 0.359
+     - 2.922
+     - 2.993
+     - 3.063
+
+``doc/integration.rst`` still gives r11-6's (0.382, 2.984, 2.966 and 3.026 ns at slow); the two
+differ by at most 0.062 ns.
+
 Sign-off
 --------
 
@@ -189,5 +225,6 @@ What did not run
 
 - ``make release`` as one command, end to end (stopped after the base's GDS, as above).
 - The ECO revision's ``drc`` check and therefore its verdict and ``--record`` rows.
-- The views' figures in ``doc/integration.rst`` (clock tree path arcs, hold arcs) were not read
-  again from rel-1's models; they remain those of runs r11-6 and eco-2.
+- ``doc/integration.rst`` was not brought to rel-1's models: its clock tree path and hold arc
+  figures remain those of runs r11-6 and eco-2 (rel-1's clock tree path arcs are in the table
+  above).
