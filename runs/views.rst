@@ -1,5 +1,5 @@
-Hand-off views of runs r11-6 and eco-2
-======================================
+Hand-off views of runs r11-6, eco-2 and rel-1
+=============================================
 
 The views of both revisions were written from their signed-off databases, with nothing upstream
 built again: the base from run r11-6's ``final.odb`` and ``final.gds``, the ECO revision from run
@@ -153,6 +153,114 @@ obstructed in the abstract and carry supply straps in the layout. What is free o
 Metal1 to Metal4 and TopMetal2. The obstruction logic of ``flow/views.tcl`` was not changed, and
 the integration notes now state the finding.
 
+Figures of run rel-1's views
+----------------------------
+
+Run rel-1 (``release.rst``) wrote both revisions' views into its build folder, ``build/views``
+and ``build/views_eco``, from ``build/oolong_qp/final.odb`` and ``build/oolong_qp_eco/final.odb``.
+The figures that ``doc/integration.rst`` quotes were read from those files by two scripts of
+this checkout, nothing being written into the build folder (``REL1`` stands for it)::
+
+    python3 scripts/view_figures.py $REL1/views
+    python3 scripts/view_figures.py $REL1/views_eco
+    KEEPOUT_DB=$REL1/oolong_qp/final.odb KEEPOUT_LEF=$REL1/views/oolong_qp.lef \
+      openroad -no_init -exit -threads 1 scripts/keepout_layers.tcl
+    KEEPOUT_DB=$REL1/oolong_qp_eco/final.odb KEEPOUT_LEF=$REL1/views_eco/oolong_qp.lef \
+      openroad -no_init -exit -threads 1 scripts/keepout_layers.tcl
+
+``scripts/view_figures.py`` reads the three func models of a folder. It took under a second for
+each folder and printed, for the base::
+
+    clock tree path, func, cell_rise, ns: clk min, clk max, s_axi_aclk min, s_axi_aclk max
+      slow 0.359 2.922 2.993 3.063
+      typ  0.239 1.980 1.893 1.955
+      fast 0.169 1.451 1.283 1.327
+    clock-to-output, func slow, cell_rise over every output and load, ns
+      clk        3.576 (scan_out[5], 0.001 pF) to 6.369 (scan_out[0], 0.300 pF), 75 outputs
+      s_axi_aclk 4.628 (scan_out[7], 0.001 pF) to 6.951 (s_axi_wready, 0.300 pF), 40 outputs
+    hold, func slow, rise_constraint over every input, ns
+      clk        0.924 (ld_valid) to 1.957 (ld_data[47]), 74 inputs
+      s_axi_aclk 0.764 (s_axi_wdata[21]) to 1.561 (s_axi_wdata[27]), 62 inputs
+
+and for the ECO revision the same clock tree path arcs but for ``s_axi_aclk`` min 1.282 ns at
+fast, with::
+
+    clock-to-output, func slow, cell_rise over every output and load, ns
+      clk        3.577 (scan_out[5], 0.001 pF) to 6.369 (scan_out[0], 0.300 pF), 75 outputs
+      s_axi_aclk 4.651 (scan_out[7], 0.001 pF) to 6.940 (s_axi_wready, 0.300 pF), 40 outputs
+    hold, func slow, rise_constraint over every input, ns
+      clk        1.002 (ld_data[1]) to 1.731 (scan_in[2]), 74 inputs
+      s_axi_aclk 0.763 (s_axi_wdata[21]) to 1.561 (s_axi_wdata[27]), 62 inputs
+
+The clock tree path arcs are those that ``release.rst`` lists for rel-1 (the first value of each
+``cell_rise`` table), and the integration notes give r11-6's as the rise arcs too. How the notes'
+other ranges were read from r11-6's models is not recorded, and those models were not at hand
+here, so their definition was inferred: the script reads the rise values, and at each end of each
+range rel-1's rise values lie within 0.07 ns of r11-6's (clock-to-output 3.60 to 6.05 ns from ``clk``, 4.60 to
+6.91 ns from ``s_axi_aclk``; hold 0.99 to 1.95 ns after ``clk``, 0.80 to 1.63 ns after
+``s_axi_aclk``), while the fall constraints would put the smallest hold after ``clk`` at 1.21 ns
+(``ld_valid``). The one exception is the latest clock-to-output from ``clk``, 6.369 ns in rel-1
+against r11-6's 6.05 ns: it is ``scan_out[0]`` at the tables' largest load (0.30 pF), whose arc
+at the smallest load is 5.063 ns, with ``irq`` next at 6.162 ns. Which output gave r11-6's figure
+was not checked.
+
+The script stops with exit 1 on a bad input, as seen on copies in ``/tmp`` of rel-1's base
+models:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Message
+   * - ``func_slow.lib`` cut to its first 100,000 bytes
+     - ``the file ends inside cell_fall(template_1) opened at line 3230, in the middle of a
+       statement``
+   * - ``func_slow.lib`` cut to its first 3,000 lines
+     - ``the file ends inside pin(res_data[28]) opened at line 3000``
+   * - ``func_typ.lib`` removed
+     - ``.../oolong_qp_func_typ.lib: missing``
+   * - ``ld_last``'s hold value written ``1.71O33``
+     - ``line 165: pin ld_last: rise_constraint value '1.71O33' is not a number (line 168)``
+   * - ``s_axi_aclk``'s ``max_clock_tree_path`` arc removed
+     - ``no max_clock_tree_path arc on s_axi_aclk``
+
+``scripts/keepout_layers.tcl`` is the keep-out query above written as a script. It took 17 s
+(base) and 20 s (ECO) at one thread and printed for the base::
+
+    keepout_layers: visited 86134 nets (1270107 signal shapes and vias, 49298 special), 241301 instances, 265 block terminals, 4 obstructions, 2 blockages
+    over keep-out: obstruction Metal1 1, Metal2 1, Metal3 1, Metal4 1
+    over keep-out: blockage none
+    over keep-out: instance none
+    over keep-out: pin TopMetal1 16
+    over keep-out: special Metal5 16, TopMetal1 16
+    over keep-out: special_via Metal5 128, TopMetal1 128, TopVia1 128
+    over keep-out: signal none
+    over keep-out: signal_via none
+    over keep-out: special Metal5: VSS 8, VDD 8, east-west, width 2.0 um, y = 34.91 to 490.51 um (centres 35.91 to 489.51, steps 30.24 um)
+    over keep-out: special TopMetal1: VSS 8, VDD 8, north-south, width 4.0 um, x = 39.84 to 776.32 um (centres 41.84 to 774.32, steps 30.24/70.08 um)
+    keepout_layers: abstract .../views/oolong_qp.lef, 327 rectangles, keep-out 0.0 0.0 790.0 520.0 um
+    abstract over keep-out: obstruction Metal5 1, TopMetal1 1
+    abstract over keep-out: pin TopMetal1 16
+    abstract over keep-out: obstruction Metal1 covers 0.0% of it
+    ...
+    abstract over keep-out: obstruction Metal4 covers 0.0% of it
+    abstract over keep-out: obstruction Metal5 covers 100.0% of it
+    abstract over keep-out: obstruction TopMetal1 covers 100.0% of it
+    abstract over keep-out: pin TopMetal1: 16 shapes of 2 pins: VSS 8, VDD 8
+
+The ECO revision printed the same lines but for its paths and the visited line (86,197 nets,
+1,272,137 signal shapes and vias, 241,242 instances). These are the counts that r11-6 and eco-2
+gave above. A via counts once on each layer it has a box on, so the 128 supply vias, each with
+four TopVia1 cuts, count 128 on TopVia1. The number of signal shapes visited differs from that
+given above for r11-6 and eco-2 (1,272,111 and 1,273,723), since the databases differ and that
+query's way of counting was not kept. To see that the walk finds signal wiring where there is
+some, the base was read over the rectangle north of the keep-out,
+``KEEPOUT_UM="0 520 790 1040"``: 55,046 signal wire shapes on Metal2 to Metal5, 19,839 instances
+(one SRAM macro and 11,763 fill and decap cells among them), and 46 Metal3 pins in the database
+and in the abstract.
+An abstract with a ``POLYGON`` in place of the Metal5 obstruction, a ``RECT`` with three numbers,
+and a missing file each stopped the script with a message (exit 1).
+
 Not checked
 -----------
 
@@ -163,4 +271,5 @@ Not checked
   the layout in ``build/``. ``make eco-views`` passes the same settings to the same rule as above.
 - The SDCs source the sign-off tool's procedures from its installation, so they cannot be read
   where that is not installed.
-- The keep-out query is not a committed script.
+- The keep-out counts of r11-6 and eco-2 came from a query that was not kept.
+  ``scripts/keepout_layers.tcl`` gives the same counts on rel-1's databases and abstracts.
