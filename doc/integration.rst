@@ -335,9 +335,9 @@ What the top level must check
      - at most 1% of the supply. The limit for the whole path is 3%, of which the block holds 2%
      - :doc:`plan`, Power grid
    * - The block's own static drop (for reference against its 2%)
-     - base: ``VDD`` 0.146% (1.76 mV), ``VSS`` 0.1255% (1.51 mV). ECO revision: ``VDD`` 0.141%
-       (1.69 mV), ``VSS`` 0.125% (1.50 mV)
-     - sign-off ``ir`` check of run rel-1 (base) and of run eco-2 (ECO revision)
+     - base: ``VDD`` 0.146% (1.76 mV), ``VSS`` 0.1255% (1.51 mV). ECO revision: ``VDD`` 0.146%
+       (1.75 mV), ``VSS`` 0.1255% (1.51 mV)
+     - sign-off ``ir`` check of run rel-1, both revisions
    * - Feed points of the top level's TopMetal2 grid
      - the points at which the block's drop was computed, listed below
      - sign-off power table, written by ``scripts/power_sources.tcl``

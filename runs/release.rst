@@ -197,13 +197,38 @@ figures:
    * - endpoints
      - 35,676 timed, 4,824 under the 8 exceptions
 
-ECO revision, ``signoff run signoff/oolong_qp_eco.toml -j 6 --record`` (from 18:23): when this
-record was committed it had passed 29 checks (lock, design, size, structure, placement, antenna,
-grid, equiv, bench, crossings, parasitics, electrical, slack, corners, frozen, macros, coverage,
-exceptions, constrained, clocks, sdc, power, routing, rtl, ir, gatesim, lvs, mutants; ``rebuilt``
-not applicable) and ``drc`` was still running, so it has no verdict here, and the ECO rows of
-``runs/signoff.csv`` are still run eco-2's. The ECO revision of release 1.0 is therefore not
-signed off by this run.
+ECO revision, ``signoff run signoff/oolong_qp_eco.toml -j 6 --record``. The first start (from
+18:23) had passed 29 checks when the machine's session ended during ``drc``. It was started again
+on the same clone and databases, unchanged, from 20:53 to 22:50 (7,011 s, 9.8 GB;
+``rel-1_eco_signoff.txt``)::
+
+    SIGNOFF PASS oolong_qp_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+``drc`` took 6,992 s of it. The ECO rows of ``runs/signoff.csv`` are now rel-1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - rel-1, ECO revision
+   * - setup, slow, func (the ECO's budgets)
+     - +0.145 ns, ``u_core.u_seq.rec_state[1]`` to ``u_core.u_seq.divsqrt_b[11]``; outputs
+       +1.629 ns (``res_data[30]``)
+   * - hold, fast, func
+     - +0.051 ns, ``u_core.u_c1.macro_write_data[26]`` to ``u_core.u_c1.u_macro/A_DIN[26]``;
+       outputs +0.340 ns (``scan_out[6]``)
+   * - slew, capacitance, fanout
+     - 0 pins over at every corner; worst slew at slow H's ``A_ADDR[0]`` 0.4952 ns (at most
+       0.5952); worst capacitance V's ``A_DOUT[14]`` 62.08 fF (at most 64); fanout 8 (at most 8)
+   * - IR drop
+     - 0.146% VDD, 0.126% VSS (at most 3%)
+   * - power, workload, typical
+     - 86.70 mW
+   * - cells touched by the ECO
+     - 0.225% (``eco_touched_pct``)
+
+Both revisions of rel-1 therefore sign off, each in a ``signoff run`` of its own on the databases
+of one clean build. They did not come from one ``make release`` (below).
 
 The project's checks
 --------------------
@@ -224,7 +249,5 @@ What did not run
 ----------------
 
 - ``make release`` as one command, end to end (stopped after the base's GDS, as above).
-- The ECO revision's ``drc`` check and therefore its verdict and ``--record`` rows.
-- ``doc/integration.rst`` was not brought to rel-1's models: its clock tree path and hold arc
-  figures remain those of runs r11-6 and eco-2 (rel-1's clock tree path arcs are in the table
-  above).
+- The ECO revision's sign-off did not end in the run's own session; its verdict above comes from
+  a second start on the unchanged databases.

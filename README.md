@@ -31,10 +31,9 @@ command has not yet run end to end.
 
 - Signed off: the base, `SIGNOFF PASS oolong_qp: 29 passed; not applicable: frozen, rebuilt,
   levels, faults, record` (`runs/rel-1_signoff.txt`; `record` is not applicable because the run
-  wrote its figures). The ECO revision's sign-off (`signoff run signoff/oolong_qp_eco.toml -j 6
-  --record`) had passed 29 checks, all but `drc` (still running), when this commit was made, so the
-  ECO revision of release 1.0 is not signed off here; its last complete verdict is run eco-2's
-  (`runs/eco-2_signoff.txt`), on a layout of the same flow.
+  wrote its figures). The ECO revision, `SIGNOFF PASS oolong_qp_eco: 30 passed; not applicable:
+  rebuilt, levels, faults, record` (`runs/rel-1_eco_signoff.txt`), from a second start of its
+  sign-off on the same databases after the first was cut off in `drc`.
 - Project checks of run rel-1, all passing: `check_floorplan: all passed`, `clocks: CLOCKS PASS`,
   `SCAN PASS` on each revision's final netlist, `check_eco_pins: PASS 67 load pins on the south
   edge from 800.16 to 997.92 um, in the written order`, `XPROP PASS 187 cycles checked`, power
@@ -61,8 +60,8 @@ Open, each with its figure:
 - The abstract obstructs Metal5 and TopMetal1 over the whole outline and the block's straps cross
   the keep-out, so the top level can route over the keep-out only on TopMetal2 (Metal1 to Metal4
   are free there, `doc/integration.rst`).
-- The timing models' input hold arcs are 0.99 to 1.95 ns after `clk` (the block's clock tree is
-  inside them, r11-6's views); the top level balances its clocks to them.
+- The timing models' input hold arcs are 0.92 to 1.96 ns after `clk` (the block's clock tree is
+  inside them, rel-1's base views at slow); the top level balances its clocks to them.
 - The SDCs as written source the sign-off tool's clock-arrival procedures; the resolved SDCs
   (`oolong_qp_MODE_CORNER.sdc`) do not.
 - The timing repair does not repeat across thread counts (global route -0.513 ns at six threads,
@@ -147,20 +146,20 @@ Earlier layouts:
 | Clock slew at register pins, typical | 150 ps | 99.4 ps; r10-1 102.8 ps | sign-off of r11-5 |
 | Port-register skew, slow | 0.5 ns | 0.390 ns (`clk`), 0.048 ns (`s_axi_aclk`); r10-1 0.433 ns | sign-off of r11-5 |
 | Routing, DRC markers from the router, antenna | 0 | 0, 0, 0 nets | sign-off of r11-5 |
-| Static IR drop per rail | 3% | 0.141% VDD, 0.125% VSS | sign-off of r11-5 |
+| Static IR drop per rail | 3% | 0.146% VDD, 0.126% VSS | sign-off of rel-1 |
 | DRC, KLayout deck | 0 | 0 (862 rules; density not checked by sign-off) | sign-off of r11-5 |
 | LVS | clean | clean (241,236 instances, 86,554 nets, 265 ports) | sign-off of r11-5 |
 | Power on the workload, typical | | 86.6 mW | sign-off of r11-5 |
 | Scan shift through every chain | every bit | every bit of all eight chains (7,473 flops), `SCAN PASS`; r9-3 and r10-1 the same (7,454 flops) | `scripts/scan_shift_sim.sh` in run r11-5 |
 | Four-state simulation, control outputs after reset | none unknown | `XPROP PASS 187 cycles checked` | `scripts/xprop_sim.sh` in run r11-5 |
-| ECO revision: setup at slow with the ECO's budgets, routed and extracted | 0 ns | +0.456 ns (load inputs +0.461 ns, `ld_ready` +2.976 ns, result outputs +1.461 ns in the ECO stage's extraction); the base read with the ECO's budgets +0.424 ns | sign-off of eco-1, stage report of eco-2 (`runs/eco_revision.rst`) |
-| ECO revision: hold at fast | 0 ns | +0.053 ns | sign-off of eco-1 |
-| ECO revision: cells added, removed, resized or moved | under 3% | 0.226% (64 added, 67 port buffers moved and resized, of 87,457) | sign-off's `frozen` and `goals` on eco-1 |
-| ECO revision: clock tree, logic, other pins, outline | unchanged | unchanged (`frozen` passes, 67 load pins excepted) | sign-off of eco-1 |
-| ECO revision: load pins on the south edge east of the keep-out, in the written order | | 67 pins from 800.16 um to 997.92 um, in order (`check_eco_pins: PASS`) | `scripts/check_eco_pins.tcl` on eco-1 |
-| ECO revision: DRC, LVS, antenna, IR | 0, clean, 0, 3% | 0, clean, 0, 0.141% | sign-off of eco-1 |
-| ECO revision: scan shift through every chain | every bit | every bit, `SCAN PASS` | `scripts/scan_shift_sim.sh` on eco-1 |
-| `make signoff` from a clean checkout | SIGNOFF PASS | base: `SIGNOFF PASS` (29 checks, `--record`) in rel-1, `make release` to the base's GDS, then its remaining targets by hand in the same clone; r11-6 `SIGNOFF PASS` (30 checks). ECO revision: rel-1's sign-off had passed every check but `drc` (still running) when this was written; eco-2 `SIGNOFF PASS` (30 checks, then 31 with `record` compared) | runs rel-1, r11-6, eco-2 |
+| ECO revision: setup at slow with the ECO's budgets, routed and extracted | 0 ns | +0.145 ns (load inputs +0.414 ns, `ld_ready` +2.928 ns, result outputs +1.621 ns in the ECO stage's extraction) | sign-off and ECO stage report of rel-1 (`runs/release.rst`) |
+| ECO revision: hold at fast | 0 ns | +0.051 ns | sign-off of rel-1 |
+| ECO revision: cells added, removed, resized or moved | under 3% | 0.225% | sign-off's `frozen` and `goals` on rel-1 |
+| ECO revision: clock tree, logic, other pins, outline | unchanged | unchanged (`frozen` passes, 67 load pins excepted) | sign-off of rel-1 |
+| ECO revision: load pins on the south edge east of the keep-out, in the written order | | 67 pins from 800.16 um to 997.92 um, in order (`check_eco_pins: PASS`) | `scripts/check_eco_pins.tcl` on rel-1 |
+| ECO revision: DRC, LVS, antenna, IR | 0, clean, 0, 3% | 0, clean, 0, 0.146% | sign-off of rel-1 |
+| ECO revision: scan shift through every chain | every bit | every bit, `SCAN PASS` | `scripts/scan_shift_sim.sh` on rel-1 |
+| `make signoff` from a clean checkout | SIGNOFF PASS | rel-1: `make release` to the base's GDS, then its remaining targets by hand in the same clone; base `SIGNOFF PASS` (29 checks, `--record`), ECO revision `SIGNOFF PASS` (30 checks, `--record`, second start). Not yet one `make release` end to end | run rel-1 |
 
 ## Use
 
