@@ -30,21 +30,23 @@ mutants:
 -include eco/eco.mk
 
 # SIGN-OFF
-# Both revisions to GDS, every sign-off check on each, then the project's own checks. The two
-# sign-off runs share the cores. A failing check does not stop the others, and the target fails
-# if any did.
-# The sign-off build routes past the routing gate of flow/route.tcl (-0.43 ns). With the rebuffer
-# chains removed and the incremental route open through the repair, global route reads -0.513 ns
-# on r11-6's placement at 6 threads and -0.457 ns at 8 (run r11-7), from the fanout tree of the
-# sequencer's busy register to the address pins of C2 (runs/route_gate.rst). The ECO stages on
-# extracted wires then close the routed layout. Working runs (make route, make final) keep the gate.
+# Both revisions to GDS, every sign-off check on each, then the project's own checks. The base's
+# sign-off starts once its GDS is written, while the ECO revision is built from the base's routed
+# database and then signed off beside it. A failing check does not stop the others, and the target
+# fails if any did.
+# The sign-off build routes past the routing gate of flow/route.tcl (-0.43 ns). Global route reads
+# -0.813 ns after repair on rel-1's tree (trial rP), from the sequencer's busy register to the cycle
+# counter, while the routed layout extracts at +0.180 ns: the estimate there carries about twice the
+# extracted capacitance on short nets and 1.5 times on the clock tree (runs/route_gate.rst).
+# Working runs (make route, make final) keep the gate.
 # SIGNOFF_ARGS=--record makes both sign-off runs write their figures to runs/signoff.csv (a release).
 SIGNOFF_ARGS ?=
 signoff: export ROUTE_ANYWAY = 1
-signoff: final eco-revision
+signoff: final
 	status=0; \
-	signoff run $(ECO_CONFIG) -j 6 $(SIGNOFF_ARGS) > build/signoff_eco.log 2>&1 & eco_run=$$!; \
-	signoff run $(CONFIG) -j $(BACKEND_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	{ $(MAKE) --no-print-directory eco-revision && signoff run $(ECO_CONFIG) -j 6 $(SIGNOFF_ARGS); } \
+	  > build/signoff_eco.log 2>&1 & eco_run=$$!; \
+	signoff run $(CONFIG) -j 6 $(SIGNOFF_ARGS) || status=1; \
 	wait $$eco_run || status=1; \
 	cat build/signoff_eco.log; \
 	$(MAKE) --no-print-directory -k -j 3 check-floorplan check-clocks scan-sim eco-scan-sim check-eco-pins xprop \

@@ -158,7 +158,13 @@ report_slack "pins moved"
 port_slack "pins moved"
 
 # REPAIR
+# Setup is repaired in the functional mode, as in every stage of the flow. With scan_en free, the
+# repair on trial rP's database took up the scan enable's 3.5 ns input budget to 1,952 scan inputs
+# (-1.961 ns), which the functional mode does not time, and stopped on a net that the incremental
+# global route left open (RSZ-0074).
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.05 -max_utilization 75
+unset_case_analysis [get_ports scan_en]
 report_slack "setup repair"
 port_slack "setup repair"
 repair_timing -hold -hold_margin 0.05 -max_utilization 75

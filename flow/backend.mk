@@ -27,12 +27,13 @@ $(BACKEND_OUT)/4_cts.odb: $(BACKEND_OUT)/3_place.odb flow/cts.tcl flow/rebuffer_
 $(BACKEND_OUT)/5_route.odb: $(BACKEND_OUT)/4_cts.odb flow/route.tcl flow/rebuffer_chains.tcl
 	$(call backend_stage,route)
 
-# Electrical, setup and hold repair on the routed database, judged on extracted wires. A second
-# round on the first round's routed database repairs only if the first left a setup or hold miss.
+# Electrical, setup and hold repair on the routed database, judged on extracted wires. Each round
+# repairs only on a setup, slew or capacitance miss, since a repair routes the whole layout again;
+# a round that finds none passes the database on.
 eco: $(BACKEND_OUT)/5_2b_eco.odb
 
 $(BACKEND_OUT)/5_2_eco_placed.odb: $(BACKEND_OUT)/5_route.odb flow/eco.tcl flow/rebuffer_chains.tcl flow/eco_common.tcl flow/wire_rc.tcl
-	$(call backend_stage,eco)
+	$(call backend_stage,eco,ECO_ONLY_ON_MISS=1)
 
 $(BACKEND_OUT)/5_2_eco.odb: $(BACKEND_OUT)/5_2_eco_placed.odb flow/eco_route.tcl flow/eco_common.tcl
 	$(call backend_stage,eco_route)

@@ -4,9 +4,10 @@
 # and long routed nets here extract at 1.3 to 2.3 times those (runs/eco_base.rst).
 #
 # ROUNDS
-# The first round (5_2_eco) works on the routed database. A second round (5_2b_eco) works on the
-# first round's routed database and repairs only when the first left setup or hold below 0 on
-# extracted wires; otherwise it passes the database on unchanged. On run r10-1 the first round
+# The first round (5_2_eco) works on the routed database and a second (5_2b_eco) on the first
+# round's. Each repairs only on a miss (below), and otherwise passes the database on unchanged.
+# On trial rP the route stage's database met setup at +0.180 ns with no slew or capacitance pin, so
+# neither round routed the layout again (runs/route_gate.rst). On run r10-1 the first round
 # stopped at -0.408 ns on its estimate (RSZ-0062, operand-select paths of the sequencer) and
 # extracted at -0.323 ns after routing (runs/r10_route.rst).
 set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "5_2_eco"}]
@@ -28,14 +29,17 @@ set summary [open $report_dir/$eco_name.txt w]
 extract $report_dir/${eco_name}_before.spef
 report_slack "routed, extracted"
 
+# A round repairs only on a setup miss or a slew or capacitance pin over its limit on extracted
+# wires. Hold is left to the clock and hold ECOs, which repair it on the extraction with only the
+# changed nets routed again; a repair here routes the whole layout again.
 if {$only_on_miss} {
   set_case_analysis 0 [get_ports scan_en]
   set setup [sta::worst_slack -max -corner slow]
   unset_case_analysis [get_ports scan_en]
-  set hold [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
-  if {$setup >= 0.0 && $hold >= 0.0} {
-    puts "eco: setup and hold met on extracted wires; the database passes on unchanged"
-    puts $summary "no repair: setup and hold met"
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {$setup >= 0.0 && $electrical == 0} {
+    puts "eco: setup, slew and capacitance met on extracted wires; the database passes on unchanged"
+    puts $summary "no repair: setup, slew and capacitance met"
     close [open $out_dir/${eco_name}_changed_nets.txt w]
     close [open $out_dir/${eco_name}_passed_on w]
     # The input file is copied, since a database written after extraction loses the router's

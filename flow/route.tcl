@@ -132,6 +132,12 @@ if {$repair} {
   # left the repair judging new buffers on placement estimates: on r11-6 the repair ended at
   # -0.747 ns and read -2.968 ns once the changed nets were routed (runs/route_gate.rst).
   global_route -start_incremental
+  # Transitions are repaired to 1.0 ns here, as in the ECO stage, against the kit's 2.507 ns limit.
+  # Left at the kit's limit, r11-7's routed database extracted at -1.354 ns with 35 slew pins, and
+  # the first ECO round changed 6,152 cells and 2,987 nets to reach +0.251 ns, which routed the
+  # whole layout again (2 h 14 min of run rel-1). With the bound here (trial rT on r11-7's tree),
+  # the routed database extracted at +0.180 ns before any ECO (runs/route_gate.rst).
+  set_max_transition 1.0 [current_design]
   repair_design
   # Setup is repaired in the functional mode, where scan_en is held at 0. Shift has 40 ns, and the
   # scan enable stays free for hold repair, which must cover the shift paths.

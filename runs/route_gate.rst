@@ -186,15 +186,148 @@ worse than the committed flow. The trial was stopped at the gate (not routed) an
 It shows that the gap is not C2's clock alone: the counter path behind ``busy`` misses the gate
 whichever macro path the repair spends its effort on.
 
+Trial rP: slew bound at global route, ECO rounds only on a miss
+---------------------------------------------------------------
+
+In rel-1 the route stage's database extracted at -1.354 ns with 35 slew pins. The first ECO round
+then changed 6,152 cells and 2,987 nets, nearly all in its electrical pass (to +0.251 ns before
+its setup pass changed anything), and since a repair there takes up every wire, routing that round
+again took 8,016 s of the run's 17,850 s to GDS. Trial rT had shown that the ECO's 1.0 ns slew
+bound, applied at the global route's repair instead, gives a routed database that extracts at
++0.180 ns. Trial rP takes both steps. ``flow/route.tcl`` repairs transitions to 1.0 ns at global
+route, and each ECO round repairs only on a setup, slew or capacitance miss on extracted wires,
+leaving hold to the clock and hold ECOs, which route only the nets they change. It ran on rel-1's
+``4_cts.odb`` at eight threads, from 21:01, beside rel-1's ECO sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - rel-1 (flow of f47aed1)
+     - Trial rP
+   * - global route, after repair, slow setup
+     - -0.457 ns, TNS -1.853 ns, 0 overflow
+     - -0.813 ns, TNS -7.133 ns, 0 overflow; fast hold -0.085 ns
+   * - route stage wall
+     - 5,108 s
+     - 5,447 s (shared cores)
+   * - routed, extracted, before any ECO
+     - -1.354 ns, TNS -8.956 ns, hold +0.077 / +0.012 ns, 35 slew and 15 capacitance pins
+     - +0.180 ns, hold +0.092 / +0.017 ns (slow / fast), no slew or capacitance pin
+   * - ECO rounds 1 and 2
+     - 6,152 cells and 2,987 nets, whole layout routed again; 8,675 s with round 2
+     - nothing to repair, database passed on; 368 s
+   * - clock ECO
+     - 2 leaf buffers
+     - 2 leaf buffers, fast hold -0.030 ns after it
+   * - hold ECO
+     - 2 buffers for SRAM pin slew, fast hold -0.003 to +0.051 ns, 14 nets routed again
+     - 2 buffers for SRAM pin slew, fast hold -0.030 to +0.050 ns, 92 nets routed again
+   * - after the hold ECO, extracted
+     - setup +0.149 ns, hold +0.142 / +0.051 ns; closest SRAM pin 16.9% below its slew limit
+     - setup +0.180 ns, hold +0.163 / +0.050 ns; closest SRAM pin 16.0% below its slew limit
+       (C2's ``A_DIN[17]``, 0.500 ns)
+   * - route stage to GDS, wall
+     - 15,941 s
+     - 7,841 s
+
+The stage report of the first round::
+
+    routed, extracted      setup slow   0.180 ns TNS     0.000 ns, hold slow   0.092 ns, hold fast   0.017 ns, slew pins 0, cap pins 0
+    no repair: setup, slew and capacitance met
+
+The global route reads 1 ns worse than the routed layout extracts. The worst path at global route
+(``busy`` to ``perf_cycles[31]``) has 1.112 ns between its launch and capture clock arrivals and
+8.011 ns of data path there, against 0.611 ns and 6.559 ns on the extracted wires (+1.110 ns).
+``scripts/grt_wire_cap.tcl`` compares the wire capacitance of every clock net and every 25th signal
+net as the global route estimates it (the platform's layer figures times 1.5, ``flow/setup.tcl``)
+with the routed layout's extraction at slow (``scripts/wire_cap_ratio.py``)::
+
+    class       estimate fF   nets   estimate  extracted  ratio median
+    signal              all   3347    69098.3    53831.4  0.779  0.525
+    signal              0-5   1177     3886.1     1637.8  0.421  0.412
+    signal             5-20   1343    12699.3     6559.5  0.517  0.479
+    signal            20-50    452    14644.7    10918.0  0.746  0.686
+    signal           50-100    247    17175.5    14090.8  0.820  0.761
+    signal             100-    128    20692.8    20625.2  0.997  0.897
+    clock               all   1839    83130.0    56266.5  0.677  0.642
+
+The factor of 1.5 was fitted to long nets (``wire_calibration.rst``), and only nets above 100 fF
+extract at their estimate. Short signal nets carry twice their extracted capacitance at global
+route and the clock tree 1.5 times, which delays the late launch clocks of the sequencer's
+registers. Trial rP's gate figure is therefore pessimistic by about 1 ns, where rel-1's was
+optimistic by 0.9 ns on nets whose transitions the repair had left above 1.0 ns.
+
+Trial rP, continued: the ECO revision
+------------------------------------
+
+``eco/load_south.tcl`` stopped on trial rP's database in its setup repair (RSZ-0074, a net that the
+incremental global route left open). The repair ran with ``scan_en`` free and took up the scan
+enable's 3.5 ns input budget to 1,952 scan inputs (-1.961 ns), which the functional mode does not
+time; on rel-1's database it had found no setup miss. It now repairs setup with ``scan_en`` held at
+0, as every other stage does, and on trial rP's database::
+
+    pins moved             setup slow   0.180 ns TNS     0.000 ns, hold slow  -0.133 ns, hold fast  -0.075 ns, slew pins 0, cap pins 0
+    cells: 60 added, 0 resized, 67 port buffers moved and sized up, 0 others moved, 0 removed, of 86517
+    ECO, extracted         setup slow   0.180 ns TNS     0.000 ns, hold slow   0.163 ns, hold fast   0.050 ns, slew pins 0, cap pins 0
+    ECO, extracted         load inputs     setup slow   0.904 ns
+    ECO, extracted         ld_ready        setup slow   3.141 ns
+    ECO, extracted         result outputs  setup slow   1.280 ns
+
+``check_eco_pins: PASS 67 load pins on the south edge from 800.16 to 997.92 um, in the written
+order``. Sign-off of both revisions of trial rP: see below.
+
+Base, ``signoff run signoff/oolong_qp.toml -j 6`` on trial rP's GDS (23:13 to 01:19, 7,566 s;
+``rP_signoff.txt``)::
+
+    FAIL  record       16 of 17 items passed, 0 s
+            fail excepted_endpoints: 4832, recorded as 4824 (within 0.02)
+    SIGNOFF FAIL oolong_qp (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Every check of the layout passed. ``record`` compares with rel-1's figures in ``runs/signoff.csv``,
+and eight more endpoints fall under the exceptions in the new netlist (4,832 of 35,680 timed, against
+4,824 of 35,676). A flow that moves the figures is recorded again with ``--record`` by its own
+sign-off run; this trial's run did not record, so the file keeps rel-1's rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - rel-1, base
+     - Trial rP, base
+   * - setup, slow, func
+     - +0.149 ns
+     - +0.180 ns, ``u_seq.stage3_operands[26]`` to ``u_seq.lane1_b[29]``
+   * - hold, fast, func and shift
+     - +0.052 ns
+     - +0.050 ns, ``u_seq.u_regfile`` word 25 to word 28 (scan input)
+   * - closest SRAM pin slew, slow
+     - H's ``A_ADDR[0]`` 0.494 ns
+     - C2's ``A_DIN[17]`` 0.500 ns (at most 0.5952)
+   * - register clock slew, typical; port-register skew, slow
+     - 101.75 ps; 0.323 / 0.054 ns
+     - 90.08 ps; 0.330 / 0.053 ns
+   * - IR drop
+     - 0.146% / 0.126%
+     - 0.131% / 0.118%
+   * - cell area, wire length, power
+     - 1.2787e6 um2, 6.890e6 um, 86.68 mW
+     - 1.2664e6 um2, 6.864e6 um, 86.48 mW
+
+ECO revision: its sign-off (``signoff run signoff/oolong_qp_eco.toml -j 6``, from 00:23) had not ended when this
+was written.
+
 Open
 ----
 
-The three attempts (and trial c2 as a fourth) miss the gate, by 0.08 ns at six threads and by 0.027 ns in run r11-7, so
-``make signoff`` still routes past it (``ROUTE_ANYWAY``). What is left is geometry, not chains. The worst path leaves ``busy`` through
-its fanout tree (a ``buf_16`` with 0.745 ns on its wire) and a string of ``o21ai_1`` gates with
-wire buffers to C2's address pins at the north edge. The next worst is ``busy`` to
-``perf_cycles[31]`` through the counter's ripple carry. Repair cannot restructure either path, and
-the RTL is frozen.
+The gate is still missed, so ``make signoff`` still routes past it (``ROUTE_ANYWAY``). The best
+figure is -0.457 ns (r11-7 and rel-1, eight threads); with trial rP's slew bound the same tree reads
+-0.813 ns, while its routed layout extracts at +0.180 ns before any ECO. The worst paths leave the
+sequencer's ``busy`` register through its fanout tree to C2's address pins and to
+``perf_cycles[31]`` through the counter's ripple carry, which repair cannot restructure with the
+RTL frozen. The estimate at global route is the remaining cause: it overstates short nets and the
+clock tree by 1.5 to 2.5 times (table above), so the gate's figure no longer predicts the routed
+layout. A length-dependent calibration of that estimate has not been tried.
 
 The hold repair at global route now stops early (RSZ-0064) at ``u_core.u_c2.read_data[26]``'s scan
 input, -0.264 ns at fast, and inserts 4 buffers where r11-6's inserted 164. After the incremental
