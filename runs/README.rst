@@ -600,7 +600,7 @@ placement. Area is the placed design area, macros included.
      - route_gate.rst
    * - rel-1
      - f47aed1 (RTL r11), clean clone, ``make release`` to the base's GDS, the rest by hand
-     - sign-off of the base; ECO revision built, its sign-off without ``drc`` at landing
+     - sign-off of both revisions (the ECO's from a second start)
      - -0.457 at global route, +0.149 signed off
      - -1.853 at global route, 0 signed off
      - +0.052 at fast
@@ -608,6 +608,17 @@ placement. Area is the placed design area, macros included.
      - 0
      -
      - release.rst
+   * - rP
+     - rel-1's ``4_cts.odb``, 1.0 ns slew bound at global route, ECO rounds only on a miss, eight
+       threads
+     - sign-off of the base (all but ``record``), ECO revision built
+     - -0.813 at global route, +0.180 extracted before any ECO, +0.180 at sign-off
+     - -7.133 at global route, 0 signed off
+     - +0.050 at fast
+     - 0
+     - 0
+     -
+     - route_gate.rst
 
 From the clock tree on, clocks are propagated, hold is given at the slow and fast corners, and the
 route rows give the global-route estimate. The sign-off row is extracted, and its DRC column counts

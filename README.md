@@ -50,11 +50,11 @@ command has not yet run end to end.
 
 Open, each with its figure:
 
-- Global route after repair reads -0.457 ns against the flow's own -0.43 ns gate (TNS -1.853 ns),
-  so `make signoff` routes past it (`ROUTE_ANYWAY`), and the first post-route ECO round is a
-  repair, not a cleanup: 6,152 cells and 2,987 nets. Four attempts are recorded in
-  `runs/route_gate.rst`; the worst paths run from the sequencer's `busy` register to C2's address
-  pins and to the cycle counter.
+- Global route after repair misses the flow's own -0.43 ns gate, so `make signoff` routes past it
+  (`ROUTE_ANYWAY`): -0.457 ns in rel-1 (TNS -1.853 ns). The worst paths run from the sequencer's
+  `busy` register to C2's address pins and to the cycle counter (`runs/route_gate.rst`, five
+  attempts). In rel-1 the first post-route ECO round was a repair, not a cleanup (6,152 cells,
+  2,987 nets); with the flow as it stands since (below) it finds nothing to repair.
 - Four mutants survive every run (3, 29, 92, 96); `runs/mutants.rst` gives the argument for each,
   and no test kills them.
 - The abstract obstructs Metal5 and TopMetal1 over the whole outline and the block's straps cross
@@ -70,6 +70,20 @@ Open, each with its figure:
   buffers at `LANES` = 2, twice the estimate, from the scan's product trees and the sequencer with
   its register file (`runs/synth_cells.rst`). The locked `cells` figure, 62,000, is a ceiling of
   twice the estimate that synthesis may exceed by half (93,000); sign-off's `size` check passes.
+
+### Since release 1.0
+
+The flow after release 1.0 repairs transitions to 1.0 ns at global route, and each post-route ECO
+round repairs only on a setup, slew or capacitance miss on extracted wires, leaving hold to the
+clock and hold ECOs. On rel-1's clock tree (trial rP, `runs/route_gate.rst`) the routed layout
+extracted at +0.180 ns with no slew or capacitance pin before any ECO, both ECO rounds passed it
+on, and the route stage reached GDS in 7,841 s instead of 15,941 s. Global route reads -0.813 ns
+there, since its wire estimate carries about twice the extracted capacitance on short nets and 1.5
+times on the clock tree. The ECO revision's setup repair now holds `scan_en` at 0, as every other
+stage does. The base's sign-off of trial rP passed every check of the layout (setup +0.180 ns,
+hold +0.050 ns) and failed only `record`, which compares with rel-1's figures (4,832 endpoints
+under the exceptions against 4,824, `runs/rP_signoff.txt`). The ECO revision built on it (setup +0.180 ns, hold +0.050 ns, `check_eco_pins: PASS`), and the scan shift simulation passed on both netlists; the ECO revision's sign-off had not ended when this was written. This flow has not
+yet run as one `make release`.
 
 ## State
 
@@ -139,7 +153,7 @@ Earlier layouts:
 | Outline, long side east-west | about 1.6:1 | 2,736.48 x 1,712.34 um (1.598:1) | run r11-4 |
 | Placed setup slack, slow corner, before routing | at least -0.43 ns | **-0.311 ns** (TNS -2.6 ns) on 47e4186; r11's first form -0.275 ns (r11-3, repeated byte for byte by CI); RTL r10: -0.722, -0.699, -0.967 ns | runs r11-4, r11-3, r10-1 to r10-3 |
 | Setup slack after the clock tree, slow corner | | -0.225 ns (TNS -0.443 ns); r11-5 -0.611 ns; r10-1 -2.558 ns (a rebuffer chain) | runs rel-1 and r11-7, r11-5, r10-1 |
-| Setup at global route after repair | at least -0.43 ns to start detailed routing | **-0.457 ns** (TNS -1.853 ns, 0 overflow), missed by 27 ps, routed on request (`runs/route_gate.rst`); r11-5 -2.968 ns (a rebuffer chain); r10-1 -1.210 ns | runs rel-1 and r11-7, r11-5, r10-1 |
+| Setup at global route after repair | at least -0.43 ns to start detailed routing | **-0.457 ns** (TNS -1.853 ns, 0 overflow), missed by 27 ps, routed on request (`runs/route_gate.rst`); -0.813 ns with the flow since release 1.0, whose routed layout extracts at +0.180 ns; r11-5 -2.968 ns (a rebuffer chain); r10-1 -1.210 ns | runs rel-1 and r11-7, trial rP, r11-5, r10-1 |
 | Setup at 115 MHz, routed and extracted, slow corner | 0 ns | +0.149 ns; r11-5 +0.491 ns; r10-1 +0.002 ns | sign-off of rel-1, r11-5, r10-1 |
 | Hold, routed and extracted, fast corner | 0 ns | +0.052 ns (both modes); r11-5 +0.053 ns | sign-off of rel-1, r11-5 |
 | Slew, capacitance and fanout limits | 0 pins over | 0 at every corner; the closest SRAM input, H's A_ADDR[0], 0.494 ns against 0.595 ns at slow (16.9% margin); r11-5: C1's A_ADDR[0] 0.590 ns | sign-off of rel-1, r11-5 |
@@ -178,8 +192,8 @@ empty HOME) adds beside it the flow through global placement, `signoff run --ear
 database, the floorplan check, the check that the committed power sources match the grid, and the
 ECO revision's configuration against the lock.
 
-`make signoff` builds the base to GDS and the ECO revision on it, runs every sign-off check on
-each revision (the two runs share the cores), and then the project's own checks: the floorplan
+`make signoff` builds the base to GDS, runs every sign-off check on it while the ECO revision is
+built on the base's routed database and then signed off beside it, and then the project's own checks: the floorplan
 targets, the clock trees (`scripts/check_clocks.tcl`, skew, insertion delay and the SRAM clock
 advance), the scan shift simulation through every chain on each revision's final netlist, the ECO
 revision's pins (`scripts/check_eco_pins.tcl`), the four-state simulation, and the power sources.
@@ -191,9 +205,9 @@ checks, most of it the scan shift simulation. The ECO revision adds 17 minutes t
 an hour of sign-off and 35 minutes of scan shift simulation, which run beside the base's (runs
 eco-1 and eco-2). Its stages log their wall time and peak
 memory in `build/flow/logs`. After routing, the ECO stages work on the routed database: `make eco`
-repairs slew, capacitance, setup and hold on wires extracted as sign-off extracts them and routes
-again on the first route's guides (`runs/eco_base.rst`, `runs/r9_route.rst`), a second round runs
-only when the first leaves a setup or hold miss, `make antenna` adds diodes where a gate is over
+judges the routed database on wires extracted as sign-off extracts them and, only on a setup, slew
+or capacitance miss, repairs slew, capacitance, setup and hold and routes again on the first route's
+guides (`runs/eco_base.rst`, `runs/r9_route.rst`), in up to two rounds, `make antenna` adds diodes where a gate is over
 the ratio, `make clock-eco` mends register clock pins with a slow edge and late port registers and
 clocks later the registers that end a setup miss or come within 0.05 ns of one, and `make
 hold-eco` buffers each net left over its slew or capacitance limit beside its driver and repairs
