@@ -314,8 +314,17 @@ sign-off run; this trial's run did not record, so the file keeps rel-1's rows.
      - 1.2787e6 um2, 6.890e6 um, 86.68 mW
      - 1.2664e6 um2, 6.864e6 um, 86.48 mW
 
-ECO revision: its sign-off (``signoff run signoff/oolong_qp_eco.toml -j 6``, from 00:23) had not ended when this
-was written.
+ECO revision, ``signoff run signoff/oolong_qp_eco.toml -j 6`` (00:23 to 02:05, ``rP_eco_signoff.txt``)::
+
+    FAIL  record       16 of 18 items passed, 0 s
+            fail excepted_endpoints: 4832, recorded as 4838 (within 0.02)
+            fail setup_slack_ns: 0.17991, recorded as 0.45593 (within 0.174)
+    SIGNOFF FAIL oolong_qp_eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+Every check of the layout passed here too (setup +0.180 ns, hold +0.050 ns, 0.224% of the cells
+touched). The trial's clone still held run eco-2's ECO rows, so ``record`` compared with eco-2
+(+0.456 ns), not with rel-1 (+0.145 ns). Neither revision of the trial is signed off until a
+sign-off run of this flow records its figures.
 
 Open
 ----

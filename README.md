@@ -82,7 +82,7 @@ there, since its wire estimate carries about twice the extracted capacitance on 
 times on the clock tree. The ECO revision's setup repair now holds `scan_en` at 0, as every other
 stage does. The base's sign-off of trial rP passed every check of the layout (setup +0.180 ns,
 hold +0.050 ns) and failed only `record`, which compares with rel-1's figures (4,832 endpoints
-under the exceptions against 4,824, `runs/rP_signoff.txt`). The ECO revision built on it (setup +0.180 ns, hold +0.050 ns, `check_eco_pins: PASS`), and the scan shift simulation passed on both netlists; the ECO revision's sign-off had not ended when this was written. This flow has not
+under the exceptions against 4,824, `runs/rP_signoff.txt`). The ECO revision built on it (setup +0.180 ns, hold +0.050 ns, `check_eco_pins: PASS`), and the scan shift simulation passed on both netlists; its sign-off passed every check of the layout and failed only `record` (compared with run eco-2's rows, setup +0.180 ns against +0.456 ns, `runs/rP_eco_signoff.txt`). Neither revision of the trial is signed off until a sign-off run of this flow records its figures. This flow has not
 yet run as one `make release`.
 
 ## State
