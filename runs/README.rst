@@ -611,7 +611,7 @@ placement. Area is the placed design area, macros included.
    * - rP
      - rel-1's ``4_cts.odb``, 1.0 ns slew bound at global route, ECO rounds only on a miss, eight
        threads
-     - sign-off of the base (all but ``record``), ECO revision built
+     - sign-off of both revisions, every check but ``record``
      - -0.813 at global route, +0.180 extracted before any ECO, +0.180 at sign-off
      - -7.133 at global route, 0 signed off
      - +0.050 at fast
