@@ -1,32 +1,32 @@
 name,figure,value
 oolong_qp,bench_add_iteration_cycles,5169
 oolong_qp,bench_rotation_cycles,38
-oolong_qp,cell_area_um2,1.27874e+06
+oolong_qp,cell_area_um2,1.26638e+06
 oolong_qp,core_area_um2,4.51483e+06
 oolong_qp,die_area_um2,4.68578e+06
-oolong_qp,excepted_endpoints,4824
+oolong_qp,excepted_endpoints,4832
 oolong_qp,exceptions,8
-oolong_qp,hold_slack_ns,0.05151
+oolong_qp,hold_slack_ns,0.050452
 oolong_qp,max_delays_ns,35
 oolong_qp,period_ns,8.695
-oolong_qp,power_mw,86.6798
-oolong_qp,setup_slack_ns,0.149252
+oolong_qp,power_mw,86.4758
+oolong_qp,setup_slack_ns,0.180486
 oolong_qp,synth_cells,131149
-oolong_qp,timed_endpoints,35676
-oolong_qp,wire_length_um,6.88991e+06
+oolong_qp,timed_endpoints,35680
+oolong_qp,wire_length_um,6.86381e+06
 oolong_qp_eco,bench_add_iteration_cycles,5169
 oolong_qp_eco,bench_rotation_cycles,38
-oolong_qp_eco,cell_area_um2,1.28079e+06
+oolong_qp_eco,cell_area_um2,1.26841e+06
 oolong_qp_eco,core_area_um2,4.51483e+06
 oolong_qp_eco,die_area_um2,4.68578e+06
-oolong_qp_eco,eco_touched_pct,0.225331
-oolong_qp_eco,excepted_endpoints,4824
+oolong_qp_eco,eco_touched_pct,0.224099
+oolong_qp_eco,excepted_endpoints,4832
 oolong_qp_eco,exceptions,8
-oolong_qp_eco,hold_slack_ns,0.051466
+oolong_qp_eco,hold_slack_ns,0.050452
 oolong_qp_eco,max_delays_ns,35
 oolong_qp_eco,period_ns,8.695
-oolong_qp_eco,power_mw,86.7048
-oolong_qp_eco,setup_slack_ns,0.144789
+oolong_qp_eco,power_mw,86.4898
+oolong_qp_eco,setup_slack_ns,0.179909
 oolong_qp_eco,synth_cells,131149
-oolong_qp_eco,timed_endpoints,35676
-oolong_qp_eco,wire_length_um,6.94115e+06
+oolong_qp_eco,timed_endpoints,35680
+oolong_qp_eco,wire_length_um,6.89918e+06
