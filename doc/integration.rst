@@ -77,8 +77,9 @@ Layers over the keep-out
 The keep-out is the rectangle from (0, 0) to (790, 520) um of the outline. Which layers are taken
 there was read from the abstract that ``make views`` writes (its obstructions and pins over that
 rectangle) and from the final database (every wire, via, cell, pin and obstruction whose box
-overlaps it) by ``scripts/keepout_layers.tcl``, for both revisions of run rel-1
-(``runs/views.rst``). The two revisions are the same, and the same as runs r11-6 and eco-2 were.
+overlaps it) by ``scripts/keepout_layers.tcl``, for both revisions of run rel-2
+(``runs/views.rst``). The two revisions are the same, and the same as runs r11-6, eco-2 and rel-1
+were.
 
 .. list-table::
    :header-rows: 1
@@ -174,8 +175,8 @@ the SPEF of that corner, and only then reads the SDC, so that the mean clock arr
 budgets refer to are taken on the extracted tree. The ports' driving cell is left out and the model
 is written by OpenSTA's ``write_timing_model``. Each clock pin carries its insertion delay as
 clock tree path arcs, and the clock-to-output arcs include it (rise arcs at slow in func, base,
-run rel-1, from the smallest to the largest load of the tables: 3.58 to 6.37 ns from ``clk``,
-4.63 to 6.95 ns from ``s_axi_aclk``).
+run rel-2, from the smallest to the largest load of the tables: 3.57 to 6.14 ns from ``clk``,
+4.44 to 6.89 ns from ``s_axi_aclk``).
 
 .. list-table::
    :header-rows: 1
@@ -186,27 +187,27 @@ run rel-1, from the smallest to the largest load of the tables: 3.58 to 6.37 ns 
      - ``s_axi_aclk`` min
      - ``s_axi_aclk`` max
    * - slow, base
-     - 0.359
-     - 2.922
-     - 2.993
-     - 3.063
+     - 0.351
+     - 2.957
+     - 2.871
+     - 2.939
    * - typ, base
-     - 0.239
-     - 1.980
-     - 1.893
-     - 1.955
+     - 0.232
+     - 2.006
+     - 1.844
+     - 1.901
    * - fast, base
-     - 0.169
-     - 1.451
-     - 1.283
-     - 1.327
+     - 0.164
+     - 1.458
+     - 1.261
+     - 1.302
    * - slow, ECO
-     - 0.359
-     - 2.922
-     - 2.993
-     - 3.063
+     - 0.351
+     - 2.956
+     - 2.869
+     - 2.936
 
-These are the rise arcs of the models that run rel-1's base and ECO databases gave, as
+These are the rise arcs of the models that run rel-2's base and ECO databases gave, as
 ``scripts/view_figures.py`` prints them from ``build/views`` and ``build/views_eco``
 (``runs/views.rst``). The minimum on ``clk`` is the earliest of its sinks, and the maximum is what
 the top level balances against.
@@ -226,7 +227,7 @@ The modes are defined by the SDCs. In func, ``case_func.sdc`` holds ``scan_en`` 
 ``shift.sdc`` holds both at 1 and clocks both pins at 40 ns. The corners are those of the kit's
 libraries that each model session loads.
 
-Base revision, from run rel-1:
+Base revision, from run rel-2:
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +273,7 @@ Base revision, from run rel-1:
      - the constraints resolved at one corner, readable without the sign-off tool
      - func and shift at slow, typ and fast
 
-ECO revision, from run rel-1:
+ECO revision, from run rel-2:
 
 .. list-table::
    :header-rows: 1
@@ -335,9 +336,9 @@ What the top level must check
      - at most 1% of the supply. The limit for the whole path is 3%, of which the block holds 2%
      - :doc:`plan`, Power grid
    * - The block's own static drop (for reference against its 2%)
-     - base: ``VDD`` 0.146% (1.76 mV), ``VSS`` 0.1255% (1.51 mV). ECO revision: ``VDD`` 0.146%
-       (1.75 mV), ``VSS`` 0.1255% (1.51 mV)
-     - sign-off ``ir`` check of run rel-1, both revisions
+     - base: ``VDD`` 0.131% (1.57 mV), ``VSS`` 0.118% (1.42 mV). ECO revision: the same,
+       ``VDD`` 0.131% (1.57 mV), ``VSS`` 0.118% (1.42 mV)
+     - sign-off ``ir`` check of run rel-2, both revisions
    * - Feed points of the top level's TopMetal2 grid
      - the points at which the block's drop was computed, listed below
      - sign-off power table, written by ``scripts/power_sources.tcl``
@@ -350,9 +351,9 @@ What the top level must check
      - :doc:`plan`, Port budgets
    * - Hold at the block's inputs against the timing models
      - the hold arcs are large because the block's insertion delay is inside them (rise, func,
-       slow, base: 0.92 to 1.96 ns after ``clk``, 0.76 to 1.56 ns after ``s_axi_aclk``; ECO
-       revision: 1.00 to 1.73 ns after ``clk``, 0.76 to 1.56 ns after ``s_axi_aclk``)
-     - the func models of run rel-1 (``runs/views.rst``)
+       slow, base: 0.81 to 1.90 ns after ``clk``, 0.85 to 1.37 ns after ``s_axi_aclk``; ECO
+       revision: 0.99 to 1.90 ns after ``clk``, 0.87 to 1.37 ns after ``s_axi_aclk``)
+     - the func models of run rel-2 (``runs/views.rst``)
 
 A reset pulse longer than one period more than the edge count (43.5 ns for ``rst_n`` and 69.6 ns
 for ``s_axi_aresetn`` at 115 MHz) gives the required edges at any phase.

@@ -619,6 +619,17 @@ placement. Area is the placed design area, macros included.
      - 0
      -
      - route_gate.rst
+   * - rel-2
+     - fc16b23 (RTL r11, the flow of trial rP), clean clone, ``make release`` as one command, eight
+       threads
+     - sign-off of both revisions, project checks, views of both revisions
+     - -0.813 at global route, +0.180 signed off
+     - -7.133 at global route, 0 signed off
+     - +0.050 at fast
+     - 0
+     - 0
+     -
+     - release.rst
 
 From the clock tree on, clocks are propagated, hold is given at the slow and fast corners, and the
 route rows give the global-route estimate. The sign-off row is extracted, and its DRC column counts

@@ -1,7 +1,224 @@
-Release 1.0: run rel-1
+Release 1.0: run rel-2
 ======================
 
-Run rel-1 builds release 1.0 from commit f47aed1 in a clean clone, with ``build/`` a link to an
+Run rel-2 builds release 1.0 from commit fc16b23 in a clean clone, with ``build/`` a link to an
+empty scratch folder and the checkout unchanged during the run, as one command::
+
+    make release BACKEND_THREADS=8 SIGNOFF_ARGS=--record
+
+It started at 02:39:32 and ended at 09:05:07, 23,135 s (6 hours 26 minutes) later, with a peak
+of 10,042,692 kB in one process (``/usr/bin/time`` around the make). Synthesis to placement ran at six threads (``FLOW_THREADS``),
+the later stages at eight; the two sign-off runs took six checks at a time each (``-j 6``). Beside
+it ran a CI check of the same commit (``.ci/run``, 03:56 to 04:28, during the route stage) and,
+from 06:15 to 06:22, four timing-model sessions of ``flow/views.tcl`` on trial rP's database in
+a scratch folder (``views.rst``); nothing else ran in the run's clone or build folder. Every target of ``make release`` ran in that one make: the base to GDS, the
+base's sign-off beside the ECO revision and then the ECO revision's sign-off, the project's checks,
+the views of both revisions, their comparison and the two pictures.
+
+The base's ``4_cts.odb`` equals rel-1's byte for byte, and from there on its databases equal
+trial rP's (``5_3_antenna.odb``, ``5_5_hold.odb``, ``6_final.v``, ``6_final.def``;
+``route_gate.rst``), which started from rel-1's ``4_cts.odb`` with the flow files of this commit
+(the commits after cb40ed3 change only the README and ``runs/``) at the same thread count.
+
+Stages
+------
+
+Wall times and peaks from ``/usr/bin/time`` in the make's log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+     - Wall, peak
+   * - synthesis, floorplan, power grid, scan
+     - 63,092 logic cells, 131,149 with ABC buffers (sign-off's count)
+     - 184 s + 10 s + 5 s + 36 s
+   * - placement
+     - -0.311 ns, TNS -2.6 ns at slow (functional mode)
+     - 1,002 s, 0.9 GB
+   * - clock tree, after repair
+     - -0.225 ns, TNS -0.443 ns; hold +0.174 ns slow, +0.051 ns fast (210 hold buffers); 43
+       chained rebuffer cells removed
+     - 473 s, 1.2 GB
+   * - global route, after repair
+     - -0.813 ns, TNS -7.133 ns at slow, 0 overflow; fast hold -0.085 ns; 58 chained rebuffer
+       cells removed; routed past the gate (``ROUTE_ANYWAY``); detailed route 0 violations
+     - 5,283 s, 6.7 GB
+   * - ECO rounds 1 and 2
+     - extracted +0.180 ns, hold +0.092 / +0.017 ns (slow / fast), 0 slew and 0 capacitance
+       pins: no repair, database passed on, not routed again (both rounds)
+     - 128 + 18 s, 131 + 17 s
+   * - antenna stage
+     - 0 nets over the ratio
+     - 122 s, 1.8 GB
+   * - clock ECO
+     - 2 leaf buffers (register clock slew 0.482 ns at worst before, 0.136 ns after), 4 nets
+       routed again; port registers at most 0.265 ns off their mean
+     - 827 s, 6.6 GB
+   * - hold ECO
+     - H's and C1's ``A_ADDR[0]`` buffered for slew margin; hold fast -0.030 ns to +0.050 ns;
+       92 nets routed again, 0 violations, 0 antenna nets; setup +0.180 ns
+     - 917 s, 6.9 GB
+   * - finish (fill, netlist, GDS)
+     -
+     - 47 s, 1.0 GB
+
+Base to GDS: 02:39:32 to 05:12:51. The five SRAM input pins with the least slew margin at slow after
+the hold ECO (``5_5_hold.txt``), against the macros' 0.5952 ns table edge::
+
+    SRAM pin u_core.u_c2.u_macro/A_DIN[17]            slew 0.500 ns, 16.0% below 0.5952 ns
+    SRAM pin u_core.u_c0.u_macro/A_DIN[15]            slew 0.499 ns, 16.1% below 0.5952 ns
+    SRAM pin u_core.u_v.u_macro/A_DIN[24]             slew 0.490 ns, 17.7% below 0.5952 ns
+    SRAM pin u_core.u_v.u_macro/A_DIN[25]             slew 0.485 ns, 18.5% below 0.5952 ns
+    SRAM pin u_core.u_c1.u_macro/A_DIN[17]            slew 0.482 ns, 19.1% below 0.5952 ns
+
+The ECO revision
+----------------
+
+``make eco-revision`` on the base's ``5_5_hold.odb``, beside the base's sign-off (05:13 to 05:59):
+the load stage took 2,717 s with a peak of 8.8 GB, the finishing stage 47 s. Its report
+(``build/flow/reports_eco``)::
+
+    cells: 60 added, 0 resized, 67 port buffers moved and sized up, 0 others moved, 0 removed, of 86517
+    ECO, extracted         setup slow   0.180 ns TNS     0.000 ns, hold slow   0.163 ns, hold fast   0.050 ns, slew pins 0, cap pins 0
+    ECO, extracted         load inputs     setup slow   0.904 ns
+    ECO, extracted         ld_ready        setup slow   3.141 ns
+    ECO, extracted         result outputs  setup slow   1.280 ns
+
+These equal trial rP's ECO revision (``route_gate.rst``).
+
+Sign-off
+--------
+
+Base, ``signoff run signoff/oolong_qp.toml -j 6 --record`` (05:13 to 07:05, beside the ECO
+revision's build and sign-off; ``rel-2_signoff.txt``)::
+
+    SIGNOFF PASS oolong_qp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``record`` is not applicable because the run wrote its 15 figures to ``runs/signoff.csv``, whose
+base rows are now rel-2's. ``drc`` took 6,761 s of it. Every figure equals trial rP's sign-off of
+the same layout (``rP_signoff.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - rel-2, base
+   * - setup, slow, func
+     - +0.180 ns, ``u_core.u_seq.stage3_operands[26]`` to ``u_core.u_seq.lane1_b[29]``; outputs
+       +2.129 ns (``irq``)
+   * - hold, fast, func and shift
+     - +0.050 ns, ``u_core.u_seq.u_regfile.g_word[25].value[9]`` to the scan input (SCD) of
+       ``u_core.u_seq.u_regfile.g_word[28].value[9]``; at slow +0.163 ns, word 19 to word 27's
+       scan input; outputs +0.336 ns at fast (``ld_ready``)
+   * - setup, shift, slow
+     - +21.845 ns, ``rst_n`` to ``u_host_regs.acknowledge_rdata[22]``
+   * - slew, capacitance, fanout
+     - 0 pins over at every corner; worst slew at slow C2's ``A_DIN[17]`` 0.4999 ns (at most
+       0.5952); worst capacitance V's ``A_DOUT[3]`` 55.63 fF (at most 64); fanout 8 (at most 8)
+   * - register clock slew, typical
+     - 90.08 ps (at most 150)
+   * - port-register skew, slow
+     - 0.330 ns ``clk`` (at most 0.5), 0.053 ns ``s_axi_aclk`` (at most 0.522)
+   * - IR drop
+     - 0.131% VDD (1.57 mV), 0.118% VSS (1.42 mV) (at most 3%)
+   * - power, workload, typical
+     - 86.48 mW
+   * - cell area, wire length, utilization
+     - 1.2664e6 um2, 6.864e6 um, 56.5%
+   * - endpoints
+     - 35,680 timed, 4,832 under the 8 exceptions
+
+ECO revision, ``signoff run signoff/oolong_qp_eco.toml -j 6 --record`` (05:59 to 07:53, after the
+ECO revision's build and beside the base's sign-off until 07:05; ``rel-2_eco_signoff.txt``)::
+
+    SIGNOFF PASS oolong_qp_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+``drc`` took 6,834 s of it. The ECO rows of ``runs/signoff.csv`` (16 figures) are now rel-2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - rel-2, ECO revision
+   * - setup, slow, func (the ECO's budgets)
+     - +0.180 ns, ``u_core.u_seq.stage3_operands[26]`` to ``u_core.u_seq.lane1_b[29]``; outputs
+       +1.284 ns (``res_data[19]``)
+   * - hold, fast, func
+     - +0.050 ns, the base's path (register file word 25 to word 28's scan input); outputs
+       +0.334 ns (``ld_ready``)
+   * - slew, capacitance, fanout
+     - 0 pins over at every corner; worst slew at slow C2's ``A_DIN[17]`` 0.4999 ns (at most
+       0.5952); worst capacitance V's ``A_DOUT[3]`` 55.63 fF (at most 64); fanout 8 (at most 8)
+   * - port-register skew, slow
+     - 0.328 ns ``clk``, 0.053 ns ``s_axi_aclk``
+   * - IR drop
+     - 0.131% VDD (1.57 mV), 0.118% VSS (1.42 mV)
+   * - power, workload, typical
+     - 86.49 mW
+   * - frozen: ports, logic, clock tree, pins, pin order, outline
+     - 0 changes each (the 67 load pins excepted)
+   * - cells touched by the ECO
+     - 0.224% (``eco_touched_pct``)
+   * - LVS
+     - 241,827 instances, 85,894 nets and 265 ports compared (base: 241,885, 85,834, 265)
+
+Both revisions of release 1.0 sign off in one ``make release``.
+
+The project's checks
+--------------------
+
+``make -k -j 3 check-floorplan check-clocks scan-sim eco-scan-sim check-eco-pins xprop
+check-power-sources``, the last step of ``make signoff`` (07:53 to 08:57, status 0)::
+
+    check_floorplan: all passed
+    clocks: CLOCKS PASS
+    SCAN PASS        (base, build/oolong_qp/6_final.v)
+    SCAN PASS        (ECO, build/oolong_qp_eco/6_final.v)
+    check_eco_pins: PASS 67 load pins on the south edge from 800.16 to 997.92 um, in the written order
+    XPROP PASS 187 cycles checked
+
+and ``diff signoff/oolong_qp.power.toml build/flow/reports/power_sources.toml`` printed nothing.
+The scan shift simulation compared every bit of all eight chains (seven of 1,055 flops and one of
+88, 7,473 in all) on each revision's final netlist.
+
+Views
+-----
+
+``make -j 3 views eco-views`` (08:57 to 09:04), then ``make compare-views final-image eco-image``
+(to 09:05). Each revision's common session took 165 s and 176 s (1.35 GB), and each of the twelve
+model sessions, one mode and one corner each, 57 to 73 s. Every file of the hand-off list was
+written for both revisions (``build/views``, 23 files, and ``build/views_eco``, 24 with
+``func_budgets.sdc``): GDS (102,055,648 and 102,165,970 bytes), abstract LEF (45,448 and 45,392),
+pin list (13,936 and 13,979, 263 pins), netlists with and without supplies, SPEF at slow, typical
+and fast, the func and shift models at the three corners with their resolved SDCs, and the mode
+SDCs. ``make compare-views``::
+
+    compare_views: abstract: 67 pins differ, 67 of them ld_*, 0 others; 0 ld_* pins unchanged; other differences: none
+    compare_views: pin list: 67 pins differ, 67 of them ld_*, 0 others; 0 ld_* pins unchanged; other differences: none
+    compare_views: PASS exactly the 67 ld_* pins differ, in the abstract and in the pin list
+
+The pictures ``final.png`` and ``final_eco.png`` in this folder are the two images of this run.
+The figures that the integration notes take from these models are in ``views.rst``.
+
+What did not run
+----------------
+
+- Nothing of ``make release`` was skipped or started by hand. The make's log was read for its
+  verdict lines, stage walls and check lines; the sign-off logs under ``build/signoff`` were read
+  only through ``report.json``.
+- The run took 6 hours 26 minutes, longer than the five and a half that were estimated: the scan
+  shift simulations of both netlists (08:01 to 08:57, after compiling from 07:53) run only once
+  both sign-off runs have ended.
+- The global route's gate is still missed (-0.813 ns), so the run routed past it
+  (``ROUTE_ANYWAY``, ``route_gate.rst``).
+
+Earlier run rel-1
+-----------------
+
+Run rel-1 built release 1.0 from commit f47aed1 with the flow before trial rP. Its record is kept
+as it was written; run rel-2 above supersedes its figures. Run rel-1 built in a clean clone, with ``build/`` a link to an
 empty scratch folder and the checkout unchanged during the run. It started as::
 
     make release BACKEND_THREADS=8 SIGNOFF_ARGS=--record
@@ -37,7 +254,7 @@ clock tree (-0.225 ns, TNS -0.443 ns), global route after repair (-0.457 ns, TNS
 the first ECO round (6,152 cells, 2,987 nets, +0.251 ns placed) equal run r11-7's figures.
 
 Stages
-------
+~~~~~~
 
 Wall times and peaks from ``/usr/bin/time`` in each stage's log:
 
@@ -98,7 +315,7 @@ The five SRAM input pins with the least slew margin at slow after the hold ECO
     SRAM pin u_core.u_c1.u_macro/A_DIN[18]            slew 0.462 ns, 22.4% below 0.5952 ns
 
 The ECO revision
-----------------
+~~~~~~~~~~~~~~~~
 
 ``make eco-revision`` on the base's ``5_5_hold.odb`` (17:44 to 18:23, beside the base's sign-off):
 the load stage took 2,273 s with a peak of 10.6 GB, the finishing stage 56 s. Its extracted
@@ -107,7 +324,7 @@ figures: setup +0.145 ns at slow, hold +0.142 ns slow and +0.051 ns fast; load i
 ECO revision.
 
 Views
------
+~~~~~
 
 ``make views final-image`` (18:23 to 18:33) and ``make eco-views eco-image`` (18:33 to 18:43):
 each revision's common session (172 s and 138 s, 1.36 GB) and six model sessions, one mode and one
@@ -160,7 +377,7 @@ files with a short Python script that is not committed), in ns:
 differ by at most 0.062 ns.
 
 Sign-off
---------
+~~~~~~~~
 
 Base, ``signoff run signoff/oolong_qp.toml -j 6 --record`` (17:44 to 19:37, 6,745 s, 8.3 GB;
 ``rel-1_signoff.txt``)::
@@ -231,7 +448,7 @@ Both revisions of rel-1 therefore sign off, each in a ``signoff run`` of its own
 of one clean build. They did not come from one ``make release`` (below).
 
 The project's checks
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 ``make -k -j 3 check-floorplan check-clocks scan-sim eco-scan-sim check-eco-pins xprop
 check-power-sources`` (18:43 to 19:38, status 0)::
@@ -246,7 +463,7 @@ check-power-sources`` (18:43 to 19:38, status 0)::
 and ``diff signoff/oolong_qp.power.toml build/flow/reports/power_sources.toml`` printed nothing.
 
 What did not run
-----------------
+~~~~~~~~~~~~~~~~
 
 - ``make release`` as one command, end to end (stopped after the base's GDS, as above).
 - The ECO revision's sign-off did not end in the run's own session; its verdict above comes from

@@ -259,7 +259,7 @@ registers. Trial rP's gate figure is therefore pessimistic by about 1 ns, where 
 optimistic by 0.9 ns on nets whose transitions the repair had left above 1.0 ns.
 
 Trial rP, continued: the ECO revision
-------------------------------------
+-------------------------------------
 
 ``eco/load_south.tcl`` stopped on trial rP's database in its setup repair (RSZ-0074, a net that the
 incremental global route left open). The repair ran with ``scan_en`` free and took up the scan
@@ -325,6 +325,16 @@ Every check of the layout passed here too (setup +0.180 ns, hold +0.050 ns, 0.22
 touched). The trial's clone still held run eco-2's ECO rows, so ``record`` compared with eco-2
 (+0.456 ns), not with rel-1 (+0.145 ns). Neither revision of the trial is signed off until a
 sign-off run of this flow records its figures.
+
+Run rel-2
+---------
+
+The release run rel-2 (``release.rst``) built this flow from a clean clone at eight threads. Its
+global route read -0.813 ns after repair (TNS -7.133 ns, 0 overflow), its routed layout extracted
+at +0.180 ns with no slew or capacitance pin, both ECO rounds passed the database on unchanged, and
+its databases from the antenna stage on equal trial rP's byte for byte. Both revisions signed off
+with ``--record`` (setup +0.180 ns, hold +0.050 ns), so the first post-route ECO round is now empty
+on a clean build with sign-off. The gate itself is still missed.
 
 Open
 ----

@@ -153,6 +153,45 @@ obstructed in the abstract and carry supply straps in the layout. What is free o
 Metal1 to Metal4 and TopMetal2. The obstruction logic of ``flow/views.tcl`` was not changed, and
 the integration notes now state the finding.
 
+Figures of run rel-2's views
+----------------------------
+
+Run rel-2 (``release.rst``, release 1.0) wrote both revisions' views in its ``make release``. The
+figures that ``doc/integration.rst`` now quotes were read from them by the same commands as below
+(with ``REL2`` for its build folder), after the run had ended. ``scripts/view_figures.py`` printed
+for the base::
+
+    clock tree path, func, cell_rise, ns: clk min, clk max, s_axi_aclk min, s_axi_aclk max
+      slow 0.351 2.957 2.871 2.939
+      typ  0.232 2.006 1.844 1.901
+      fast 0.164 1.458 1.261 1.302
+    clock-to-output, func slow, cell_rise over every output and load, ns
+      clk        3.567 (ld_ready, 0.001 pF) to 6.135 (irq, 0.300 pF), 75 outputs
+      s_axi_aclk 4.444 (scan_out[7], 0.001 pF) to 6.890 (s_axi_rresp[1], 0.300 pF), 40 outputs
+    hold, func slow, rise_constraint over every input, ns
+      clk        0.805 (ld_valid) to 1.896 (scan_in[4]), 74 inputs
+      s_axi_aclk 0.853 (s_axi_wvalid) to 1.372 (s_axi_wdata[13]), 62 inputs
+
+and for the ECO revision::
+
+    clock tree path, func, cell_rise, ns: clk min, clk max, s_axi_aclk min, s_axi_aclk max
+      slow 0.351 2.956 2.869 2.936
+      typ  0.232 2.005 1.842 1.899
+      fast 0.164 1.457 1.260 1.300
+    clock-to-output, func slow, cell_rise over every output and load, ns
+      clk        3.397 (ld_ready, 0.001 pF) to 6.135 (irq, 0.300 pF), 75 outputs
+      s_axi_aclk 4.452 (scan_out[7], 0.001 pF) to 6.886 (s_axi_rresp[1], 0.300 pF), 40 outputs
+    hold, func slow, rise_constraint over every input, ns
+      clk        0.993 (ld_data[42]) to 1.896 (scan_in[4]), 74 inputs
+      s_axi_aclk 0.866 (s_axi_wvalid) to 1.369 (s_axi_wdata[13]), 62 inputs
+
+The base's output equals, line for line, that of models written by ``flow/views.tcl`` from trial
+rP's final database (the same layout, ``route_gate.rst``) in a scratch folder before the run
+ended. ``scripts/keepout_layers.tcl`` printed the same "over keep-out" and "abstract over
+keep-out" lines for both revisions of rel-2 as for rel-1's base below (every line that the
+listing below shows, before its "..."); only the visited counts
+differ (base: 85,401 nets, 241,885 instances; ECO: 85,461 nets, 241,827 instances).
+
 Figures of run rel-1's views
 ----------------------------
 

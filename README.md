@@ -11,79 +11,68 @@ tighter budgets on the load and result ports, made on the base's routed database
 
 <img src="runs/final.png" width="800" alt="signed-off oolong_qp: C row north, V and R below it, H above the keep-out, J row south, cells in the logic band, pins on the north, west and east edges">
 
-The picture is the base layout of release 1.0, run rel-1 (`runs/release.rst`):
+The picture is the base layout of release 1.0, run rel-2 (`runs/release.rst`):
 macros, keep-out, soft blockages, standard cells, scan flops, clock tree cells, TopMetal1 straps
 and pin groups, drawn from `final.odb` by `flow/layout_image.tcl` and `flow/layout_image.py`
-(`make final-image`). `runs/final_eco.png` is the ECO revision of run rel-1 (`make eco-image`),
+(`make final-image`). `runs/final_eco.png` is the ECO revision of run rel-2 (`make eco-image`),
 with the load stream on the south edge. The metal overlays `runs/route.png` (r11-5) and
 `runs/route_eco.png` (eco-2) are drawn by `flow/route_image.py`, and `runs/place.png` is the
 placement of run rtl-8.
 
 ## Release 1.0
 
-Release 1.0 is commit f47aed1, built in run rel-1 (`runs/release.rst`) from a clean clone with
-`build/` empty and the checkout unchanged: `make release BACKEND_THREADS=8 SIGNOFF_ARGS=--record`
-to the base's GDS (4 hours 57 minutes, 9.3 GB peak in the first ECO round's routing), then the
-make's remaining targets started by hand in the same clone, side by side, so that the run ended
-within the working day: `make eco-revision`, both sign-off runs with `--record`, `make views
-final-image eco-views eco-image compare-views`, and the project's checks. `make release` as one
-command has not yet run end to end.
+Release 1.0 is commit fc16b23, built in run rel-2 (`runs/release.rst`) by one command from a clean
+clone, with `build/` empty and the checkout unchanged during the run:
+`make release BACKEND_THREADS=8 SIGNOFF_ARGS=--record`, from 02:39 to 09:05 (6 hours 26 minutes, a peak of
+10.0 GB in one process). The base reached GDS in 2 hours 33 minutes; its sign-off then ran beside
+the ECO revision's build and sign-off, followed by the project's checks and the views of both
+revisions. An earlier release run of f47aed1 (rel-1) reached the same verdicts with its later steps
+started by hand; its record stays in `runs/release.rst`.
 
 - Signed off: the base, `SIGNOFF PASS oolong_qp: 29 passed; not applicable: frozen, rebuilt,
-  levels, faults, record` (`runs/rel-1_signoff.txt`; `record` is not applicable because the run
-  wrote its figures). The ECO revision, `SIGNOFF PASS oolong_qp_eco: 30 passed; not applicable:
-  rebuilt, levels, faults, record` (`runs/rel-1_eco_signoff.txt`), from a second start of its
-  sign-off on the same databases after the first was cut off in `drc`.
-- Project checks of run rel-1, all passing: `check_floorplan: all passed`, `clocks: CLOCKS PASS`,
-  `SCAN PASS` on each revision's final netlist, `check_eco_pins: PASS 67 load pins on the south
-  edge from 800.16 to 997.92 um, in the written order`, `XPROP PASS 187 cycles checked`, power
-  sources equal to the committed file.
-- Views of both revisions written (`build/views`, `build/views_eco`), and `compare_views: PASS
-  exactly the 67 ld_* pins differ, in the abstract and in the pin list`.
-- Figures (base sign-off of rel-1): setup +0.149 ns at slow, `u_seq.rec_state[1]` to
-  `u_seq.divsqrt_b[11]`; hold +0.052 ns at fast (both modes), `u_c1.macro_write_data[26]` to C1's
-  `A_DIN[26]`; 0 slew, capacitance and fanout pins over, the closest slew H's `A_ADDR[0]` 0.494 ns
-  against 0.595 ns; register clock slew 101.8 ps; port-register skew 0.323 ns (`clk`) and
-  0.054 ns (`s_axi_aclk`); IR drop 0.146% VDD, 0.126% VSS; DRC, LVS, routing and antenna clean;
-  86.7 mW on the workload at typical. The ECO revision's flow figures: setup +0.145 ns, hold
-  +0.051 ns.
+  levels, faults, record` (`runs/rel-2_signoff.txt`), and the ECO revision, `SIGNOFF PASS oolong_qp_eco:
+  30 passed; not applicable: rebuilt, levels, faults, record` (`runs/rel-2_eco_signoff.txt`). `record` is not applicable in a run that writes the figures:
+  `runs/signoff.csv` holds rel-2's rows for both revisions.
+- Project checks of run rel-2, all passing: `check_floorplan: all passed`, `clocks: CLOCKS PASS`,
+  `SCAN PASS` on each revision's final netlist (all eight chains, 7,473 flops), `check_eco_pins:
+  PASS 67 load pins on the south edge from 800.16 to 997.92 um, in the written order`, `XPROP PASS
+  187 cycles checked`, power sources equal to the committed file.
+- Views of both revisions written (`build/views`, `build/views_eco`), and `compare_views: PASS exactly the 67 ld_* pins differ, in
+  the abstract and in the pin list`.
+- Figures (base sign-off of rel-2): setup +0.180 ns at slow, `u_seq.stage3_operands[26]` to
+  `u_seq.lane1_b[29]`; hold +0.050 ns at fast (both modes), register file word 25 to the scan input
+  of word 28; 0 slew, capacitance and fanout pins over, the closest slew C2's `A_DIN[17]`
+  0.4999 ns against 0.5952 ns (16.0% margin); register clock slew 90.1 ps; port-register skew
+  0.330 ns (`clk`) and 0.053 ns (`s_axi_aclk`); IR drop 0.131% VDD, 0.118% VSS; DRC, LVS, routing
+  and antenna clean; 86.48 mW on the workload at typical. The ECO revision:
+  setup +0.180 ns and hold +0.050 ns on the same paths, result outputs +1.284 ns and load inputs
+  +0.904 ns (ECO stage) with the ECO's budgets, 0.224% of the cells touched, the same IR drop.
 
 Open, each with its figure:
 
 - Global route after repair misses the flow's own -0.43 ns gate, so `make signoff` routes past it
-  (`ROUTE_ANYWAY`): -0.457 ns in rel-1 (TNS -1.853 ns). The worst paths run from the sequencer's
-  `busy` register to C2's address pins and to the cycle counter (`runs/route_gate.rst`, five
-  attempts). In rel-1 the first post-route ECO round was a repair, not a cleanup (6,152 cells,
-  2,987 nets); with the flow as it stands since (below) it finds nothing to repair.
+  (`ROUTE_ANYWAY`): -0.813 ns in rel-2 (TNS -7.133 ns, 0 overflow). The routed layout extracts at
+  +0.180 ns with no slew or capacitance pin before any ECO, and both ECO rounds found nothing to
+  repair; the gate's figure is pessimistic because the global route's wire estimate carries about
+  twice the extracted capacitance on short nets and 1.5 times on the clock tree
+  (`runs/route_gate.rst`, where the earlier attempts are recorded; the best figure, -0.457 ns, came
+  from the flow of rel-1, whose first ECO round then changed 6,152 cells).
 - Four mutants survive every run (3, 29, 92, 96); `runs/mutants.rst` gives the argument for each,
   and no test kills them.
 - The abstract obstructs Metal5 and TopMetal1 over the whole outline and the block's straps cross
   the keep-out, so the top level can route over the keep-out only on TopMetal2 (Metal1 to Metal4
   are free there, `doc/integration.rst`).
-- The timing models' input hold arcs are 0.92 to 1.96 ns after `clk` (the block's clock tree is
-  inside them, rel-1's base views at slow); the top level balances its clocks to them.
+- The timing models' input hold arcs are 0.81 to 1.90 ns after `clk` (the block's clock tree is inside
+  them, rel-2's base views at slow); the top level balances its clocks to them.
 - The SDCs as written source the sign-off tool's clock-arrival procedures; the resolved SDCs
   (`oolong_qp_MODE_CORNER.sdc`) do not.
 - The timing repair does not repeat across thread counts (global route -0.513 ns at six threads,
-  -0.457 ns at eight); results repeat byte for byte at a fixed count.
+  -0.457 ns at eight, with rel-1's flow); results repeat byte for byte at a fixed count (rel-2's
+  base databases equal trial rP's from the clock tree on).
 - The size: the requirements estimate about 31,000 cells; the design measures 63,094 without
   buffers at `LANES` = 2, twice the estimate, from the scan's product trees and the sequencer with
   its register file (`runs/synth_cells.rst`). The locked `cells` figure, 62,000, is a ceiling of
   twice the estimate that synthesis may exceed by half (93,000); sign-off's `size` check passes.
-
-### Since release 1.0
-
-The flow after release 1.0 repairs transitions to 1.0 ns at global route, and each post-route ECO
-round repairs only on a setup, slew or capacitance miss on extracted wires, leaving hold to the
-clock and hold ECOs. On rel-1's clock tree (trial rP, `runs/route_gate.rst`) the routed layout
-extracted at +0.180 ns with no slew or capacitance pin before any ECO, both ECO rounds passed it
-on, and the route stage reached GDS in 7,841 s instead of 15,941 s. Global route reads -0.813 ns
-there, since its wire estimate carries about twice the extracted capacitance on short nets and 1.5
-times on the clock tree. The ECO revision's setup repair now holds `scan_en` at 0, as every other
-stage does. The base's sign-off of trial rP passed every check of the layout (setup +0.180 ns,
-hold +0.050 ns) and failed only `record`, which compares with rel-1's figures (4,832 endpoints
-under the exceptions against 4,824, `runs/rP_signoff.txt`). The ECO revision built on it (setup +0.180 ns, hold +0.050 ns, `check_eco_pins: PASS`), and the scan shift simulation passed on both netlists; its sign-off passed every check of the layout and failed only `record` (compared with run eco-2's rows, setup +0.180 ns against +0.456 ns, `runs/rP_eco_signoff.txt`). Neither revision of the trial is signed off until a sign-off run of this flow records its figures. This flow has not
-yet run as one `make release`.
 
 ## State
 
@@ -152,28 +141,28 @@ Earlier layouts:
 | Start utilization, core less keep-out | 52% | 51.92% (47.48% over the whole core) | run r11-4 |
 | Outline, long side east-west | about 1.6:1 | 2,736.48 x 1,712.34 um (1.598:1) | run r11-4 |
 | Placed setup slack, slow corner, before routing | at least -0.43 ns | **-0.311 ns** (TNS -2.6 ns) on 47e4186; r11's first form -0.275 ns (r11-3, repeated byte for byte by CI); RTL r10: -0.722, -0.699, -0.967 ns | runs r11-4, r11-3, r10-1 to r10-3 |
-| Setup slack after the clock tree, slow corner | | -0.225 ns (TNS -0.443 ns); r11-5 -0.611 ns; r10-1 -2.558 ns (a rebuffer chain) | runs rel-1 and r11-7, r11-5, r10-1 |
-| Setup at global route after repair | at least -0.43 ns to start detailed routing | **-0.457 ns** (TNS -1.853 ns, 0 overflow), missed by 27 ps, routed on request (`runs/route_gate.rst`); -0.813 ns with the flow since release 1.0, whose routed layout extracts at +0.180 ns; r11-5 -2.968 ns (a rebuffer chain); r10-1 -1.210 ns | runs rel-1 and r11-7, trial rP, r11-5, r10-1 |
-| Setup at 115 MHz, routed and extracted, slow corner | 0 ns | +0.149 ns; r11-5 +0.491 ns; r10-1 +0.002 ns | sign-off of rel-1, r11-5, r10-1 |
-| Hold, routed and extracted, fast corner | 0 ns | +0.052 ns (both modes); r11-5 +0.053 ns | sign-off of rel-1, r11-5 |
-| Slew, capacitance and fanout limits | 0 pins over | 0 at every corner; the closest SRAM input, H's A_ADDR[0], 0.494 ns against 0.595 ns at slow (16.9% margin); r11-5: C1's A_ADDR[0] 0.590 ns | sign-off of rel-1, r11-5 |
-| Clock slew at register pins, typical | 150 ps | 99.4 ps; r10-1 102.8 ps | sign-off of r11-5 |
-| Port-register skew, slow | 0.5 ns | 0.390 ns (`clk`), 0.048 ns (`s_axi_aclk`); r10-1 0.433 ns | sign-off of r11-5 |
-| Routing, DRC markers from the router, antenna | 0 | 0, 0, 0 nets | sign-off of r11-5 |
-| Static IR drop per rail | 3% | 0.146% VDD, 0.126% VSS | sign-off of rel-1 |
-| DRC, KLayout deck | 0 | 0 (862 rules; density not checked by sign-off) | sign-off of r11-5 |
-| LVS | clean | clean (241,236 instances, 86,554 nets, 265 ports) | sign-off of r11-5 |
-| Power on the workload, typical | | 86.6 mW | sign-off of r11-5 |
-| Scan shift through every chain | every bit | every bit of all eight chains (7,473 flops), `SCAN PASS`; r9-3 and r10-1 the same (7,454 flops) | `scripts/scan_shift_sim.sh` in run r11-5 |
-| Four-state simulation, control outputs after reset | none unknown | `XPROP PASS 187 cycles checked` | `scripts/xprop_sim.sh` in run r11-5 |
-| ECO revision: setup at slow with the ECO's budgets, routed and extracted | 0 ns | +0.145 ns (load inputs +0.414 ns, `ld_ready` +2.928 ns, result outputs +1.621 ns in the ECO stage's extraction) | sign-off and ECO stage report of rel-1 (`runs/release.rst`) |
-| ECO revision: hold at fast | 0 ns | +0.051 ns | sign-off of rel-1 |
-| ECO revision: cells added, removed, resized or moved | under 3% | 0.225% | sign-off's `frozen` and `goals` on rel-1 |
-| ECO revision: clock tree, logic, other pins, outline | unchanged | unchanged (`frozen` passes, 67 load pins excepted) | sign-off of rel-1 |
-| ECO revision: load pins on the south edge east of the keep-out, in the written order | | 67 pins from 800.16 um to 997.92 um, in order (`check_eco_pins: PASS`) | `scripts/check_eco_pins.tcl` on rel-1 |
-| ECO revision: DRC, LVS, antenna, IR | 0, clean, 0, 3% | 0, clean, 0, 0.146% | sign-off of rel-1 |
-| ECO revision: scan shift through every chain | every bit | every bit, `SCAN PASS` | `scripts/scan_shift_sim.sh` on rel-1 |
-| `make signoff` from a clean checkout | SIGNOFF PASS | rel-1: `make release` to the base's GDS, then its remaining targets by hand in the same clone; base `SIGNOFF PASS` (29 checks, `--record`), ECO revision `SIGNOFF PASS` (30 checks, `--record`, second start). Not yet one `make release` end to end | run rel-1 |
+| Setup slack after the clock tree, slow corner | | -0.225 ns (TNS -0.443 ns); r11-5 -0.611 ns; r10-1 -2.558 ns (a rebuffer chain) | runs rel-2, rel-1 and r11-7, r11-5, r10-1 |
+| Setup at global route after repair | at least -0.43 ns to start detailed routing | **-0.813 ns** (TNS -7.133 ns, 0 overflow), missed, routed on request; the routed layout then extracts at +0.180 ns before any ECO (`runs/route_gate.rst`); best figure -0.457 ns (rel-1's flow, missed by 27 ps); r11-5 -2.968 ns (a rebuffer chain); r10-1 -1.210 ns | runs rel-2 and trial rP, rel-1 and r11-7, r11-5, r10-1 |
+| Setup at 115 MHz, routed and extracted, slow corner | 0 ns | +0.180 ns; rel-1 +0.149 ns; r11-5 +0.491 ns; r10-1 +0.002 ns | sign-off of rel-2, rel-1, r11-5, r10-1 |
+| Hold, routed and extracted, fast corner | 0 ns | +0.050 ns (both modes); rel-1 +0.052 ns; r11-5 +0.053 ns | sign-off of rel-2, rel-1, r11-5 |
+| Slew, capacitance and fanout limits | 0 pins over | 0 at every corner; the closest SRAM input, C2's A_DIN[17], 0.500 ns against 0.595 ns at slow (16.0% margin); rel-1: H's A_ADDR[0] 0.494 ns; r11-5: C1's A_ADDR[0] 0.590 ns | sign-off of rel-2, rel-1, r11-5 |
+| Clock slew at register pins, typical | 150 ps | 90.1 ps; rel-1 101.8 ps; r11-5 99.4 ps | sign-off of rel-2, rel-1, r11-5 |
+| Port-register skew, slow | 0.5 ns | 0.330 ns (`clk`), 0.053 ns (`s_axi_aclk`); rel-1 0.323 ns; r11-5 0.390 ns | sign-off of rel-2, rel-1, r11-5 |
+| Routing, DRC markers from the router, antenna | 0 | 0, 0, 0 nets | sign-off of rel-2 |
+| Static IR drop per rail | 3% | 0.131% VDD, 0.118% VSS; rel-1 0.146%, 0.126% | sign-off of rel-2, rel-1 |
+| DRC, KLayout deck | 0 | 0 (862 rules; density not checked by sign-off) | sign-off of rel-2 |
+| LVS | clean | clean (241,885 instances, 85,834 nets, 265 ports) | sign-off of rel-2 |
+| Power on the workload, typical | | 86.48 mW; rel-1 86.68 mW | sign-off of rel-2, rel-1 |
+| Scan shift through every chain | every bit | every bit of all eight chains (7,473 flops), `SCAN PASS`; r9-3 and r10-1 the same (7,454 flops) | `scripts/scan_shift_sim.sh` in runs rel-2, r11-5 |
+| Four-state simulation, control outputs after reset | none unknown | `XPROP PASS 187 cycles checked` | `scripts/xprop_sim.sh` in runs rel-2, r11-5 |
+| ECO revision: setup at slow with the ECO's budgets, routed and extracted | 0 ns | +0.180 ns (load inputs +0.904 ns, `ld_ready` +3.141 ns, result outputs +1.280 ns in the ECO stage's extraction, +1.284 ns at sign-off); rel-1 +0.145 ns | sign-off and ECO stage report of rel-2 (`runs/release.rst`), rel-1 |
+| ECO revision: hold at fast | 0 ns | +0.050 ns; rel-1 +0.051 ns | sign-off of rel-2, rel-1 |
+| ECO revision: cells added, removed, resized or moved | under 3% | 0.224%; rel-1 0.225% | sign-off's `frozen` and `goals` on rel-2, rel-1 |
+| ECO revision: clock tree, logic, other pins, outline | unchanged | unchanged (`frozen` passes, 67 load pins excepted) | sign-off of rel-2 |
+| ECO revision: load pins on the south edge east of the keep-out, in the written order | | 67 pins from 800.16 um to 997.92 um, in order (`check_eco_pins: PASS`) | `scripts/check_eco_pins.tcl` on rel-2 |
+| ECO revision: DRC, LVS, antenna, IR | 0, clean, 0, 3% | 0, clean, 0, 0.131% | sign-off of rel-2 |
+| ECO revision: scan shift through every chain | every bit | every bit, `SCAN PASS` | `scripts/scan_shift_sim.sh` on rel-2 |
+| `make signoff` from a clean checkout | SIGNOFF PASS | `make release` as one command (6 h 26 min, 10.0 GB peak): base `SIGNOFF PASS` (29 checks, `--record`), ECO revision `SIGNOFF PASS` (30 checks, `--record`), every project check passing, views of both revisions written and compared; rel-1 reached the same verdicts with its later targets started by hand | run rel-2 (`runs/release.rst`), rel-1 |
 
 ## Use
 
@@ -197,13 +186,13 @@ built on the base's routed database and then signed off beside it, and then the 
 targets, the clock trees (`scripts/check_clocks.tcl`, skew, insertion delay and the SRAM clock
 advance), the scan shift simulation through every chain on each revision's final netlist, the ECO
 revision's pins (`scripts/check_eco_pins.tcl`), the four-state simulation, and the power sources.
-It runs outside CI, and it routes past the routing gate (the Makefile gives the reason). In this
-form, with the ECO revision, it has not yet run end to end. For the base alone, run r11-6 (a
-clean clone of 6c928ef, eight threads, `runs/r11_signoff.rst`) took 4 hours 14 minutes with a peak
-of 9.7 GB: 2 hours 50 minutes to GDS, 51 minutes of sign-off and 32 minutes of the project's
-checks, most of it the scan shift simulation. The ECO revision adds 17 minutes to build and about
-an hour of sign-off and 35 minutes of scan shift simulation, which run beside the base's (runs
-eco-1 and eco-2). Its stages log their wall time and peak
+It runs outside CI, and it routes past the routing gate (the Makefile gives the reason). `make
+release` runs it and then writes the views of both revisions, compares them and draws both
+layouts. In run rel-2 (a clean clone of fc16b23, eight threads, `runs/release.rst`) `make release`
+took 6 hours 26 minutes with a peak of 10.0 GB: 2 hours 33 minutes to the base's GDS, then the base's
+sign-off (1 hour 52 minutes) beside the ECO revision's build (46 minutes) and sign-off (1 hour 54
+minutes), then 64 minutes of the project's checks, most of it the scan shift simulation of
+both netlists, and 8 minutes of views and pictures. Its stages log their wall time and peak
 memory in `build/flow/logs`. After routing, the ECO stages work on the routed database: `make eco`
 judges the routed database on wires extracted as sign-off extracts them and, only on a setup, slew
 or capacitance miss, repairs slew, capacitance, setup and hold and routes again on the first route's
