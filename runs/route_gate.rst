@@ -336,8 +336,8 @@ its databases from the antenna stage on equal trial rP's byte for byte. Both rev
 with ``--record`` (setup +0.180 ns, hold +0.050 ns), so the first post-route ECO round is now empty
 on a clean build with sign-off. The gate itself is still missed.
 
-Open
-----
+Open after run rel-2
+--------------------
 
 The gate is still missed, so ``make signoff`` still routes past it (``ROUTE_ANYWAY``). The best
 figure is -0.457 ns (r11-7 and rel-1, eight threads); with trial rP's slew bound the same tree reads
@@ -352,3 +352,55 @@ The hold repair at global route now stops early (RSZ-0064) at ``u_core.u_c2.read
 input, -0.264 ns at fast, and inserts 4 buffers where r11-6's inserted 164. After the incremental
 route the fast corner reads -0.242 ns, TNS -0.381 ns. The hold ECO stages on extracted wires repair
 it.
+
+Trial gfit: the global route's estimate fitted by layer
+-------------------------------------------------------
+
+The estimate's single factor of 1.5 was replaced by one factor a layer, fitted by least squares
+to the extraction of every signal and clock net of rel-2's routed layout: Metal2 0.88, Metal3 1.18,
+Metal4 1.12, Metal5 2.70 times the platform's capacitance (``wire_calibration.rst``, "Fit by layer").
+On rel-2's own repaired global route the fitted estimate reads +0.068 ns against +0.180 ns
+extracted, where the single factor read -1.029 ns. Placement and the clock tree do not read the
+layer figures.
+
+Trial gfit ran ``flow/route.tcl`` with the fitted figures and without ``ROUTE_ANYWAY`` on rel-2's
+``4_cts.odb`` at eight threads (09:46 to 10:04), and was stopped once detailed routing had begun:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - rel-2 (single factor 1.5)
+     - Trial gfit (fitted factors)
+   * - before repair, slow setup
+     - -3.288 ns, TNS -1,623.896 ns
+     - -2.322 ns, TNS -265.521 ns
+   * - slew repair to 1.0 ns
+     - 1,166 buffers in 1,317 nets, 769 cells resized
+     - 1,314 buffers in 1,274 nets, 680 cells resized
+   * - setup repair: endpoints missing, then cells
+     - 1,633; 64 buffers removed, 1,010 cells resized, 475 buffers, 269 pin swaps
+     - 56; 22 cells resized, 35 buffers, 16 pin swaps
+   * - chained rebuffer cells removed
+     - 58
+     - 0
+   * - sizing pass
+     - 15 cells resized, 19 pin swaps
+     - 2 cells resized, 12 pin swaps
+   * - hold repair
+     - 174 buffers
+     - 128 buffers, 1 cell resized
+   * - after repair and the incremental route, slow setup
+     - -0.813 ns, TNS -7.133 ns
+     - -0.185 ns, TNS -0.207 ns (``busy`` to ``perf_cycles[31]``)
+   * - after repair, hold slow / fast
+     - +0.179 / -0.085 ns
+     - +0.130 / +0.015 ns
+   * - gate (-0.43 ns, no overflow)
+     - missed, routed on request
+     - met, detailed routing started
+
+The gate is met with 245 ps to spare. With the estimate close to extraction the setup repair sees 56
+endpoints where it saw 1,633, and sizes 22 cells where it sized 1,010, so the layout is no longer
+repaired against wires that route shorter than estimated. Whether the routed layout still meets
+setup before any ECO is judged on the clean build below.

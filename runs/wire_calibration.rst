@@ -121,3 +121,63 @@ gate-level simulation, crossings, bench, coverage and mutants pass; slack, elect
 are open with the figures above, and ``rtl`` stays open on the register merges of
 ``rtl_compare.rst``. ``runs/signoff.csv`` holds this run's figures, taken from its
 ``report.json``; its ``record`` check had compared them with rtl-8's.
+
+Fit by layer: run rel-2's routed layout
+---------------------------------------
+
+The single factor of 1.5 on the global route's layer figures was fitted to long nets. On run rel-2
+(``route_gate.rst``) the global route read -0.813 ns after repair while the routed layout extracted
+at +0.180 ns before any ECO. ``scripts/grt_layer_fit.tcl`` global-routes rel-2's ``5_1_grt.odb``
+with the route stage's settings and estimates every signal and clock net once for each routing
+layer, with only that layer's platform capacitance set, then reads the slow corner's extraction of
+rel-2's routed layout (``5_2_eco_before_slow.spef``, which the ECO rounds passed on unchanged).
+``scripts/wire_layer_fit.py`` fits one factor a layer by least squares over the 85,347 nets with an
+estimate (85,351 in the file; the estimate uses no Metal1)::
+
+   single factor: factors Metal2 1.500, Metal3 1.500, Metal4 1.500, Metal5 1.500
+     class     old estimate fF   nets   estimate  extracted  ratio median
+     signal                all  83508  1746031.4  1381325.6  0.791  0.525
+     signal                0-5  29671    96756.5    40044.8  0.414  0.401
+     signal               5-20  33097   313240.9   164060.9  0.524  0.484
+     signal              20-50  11643   380230.9   283913.2  0.747  0.685
+     signal             50-100   5901   407455.3   336179.5  0.825  0.756
+     signal               100-   3196   548347.7   557127.2  1.016  0.922
+     clock                 all   1839    83130.0    56266.5  0.677  0.642
+     clock                 0-5     19       62.1       33.9  0.545  0.498
+     clock                5-20    123     1605.7      906.4  0.564  0.555
+     clock               20-50   1224    42139.3    26604.5  0.631  0.621
+     clock              50-100    415    29204.3    20354.5  0.697  0.696
+     clock                100-     58    10118.5     8367.1  0.827  0.762
+   fitted: factors Metal2 0.875, Metal3 1.179, Metal4 1.123, Metal5 2.705
+     class     old estimate fF   nets   estimate  extracted  ratio median
+     signal                all  83508  1440469.6  1381325.6  0.959  0.805
+     signal                0-5  29671    60286.1    40044.8  0.664  0.650
+     signal               5-20  33097   207296.6   164060.9  0.791  0.740
+     signal              20-50  11643   289895.7   283913.2  0.979  0.982
+     signal             50-100   5901   332527.0   336179.5  1.011  1.024
+     signal               100-   3196   550464.1   557127.2  1.012  1.028
+     clock                 all   1839    59859.1    56266.5  0.940  0.925
+     clock                 0-5     19       40.6       33.9  0.833  0.816
+     clock                5-20    123     1065.1      906.4  0.851  0.850
+     clock               20-50   1224    29281.2    26604.5  0.909  0.911
+     clock              50-100    415    21214.6    20354.5  0.959  0.960
+     clock                100-     58     8257.6     8367.1  1.013  0.965
+
+Metal5, whose platform figure is half that of the layers below it, extracts at 2.7 times it; Metal2,
+which carries the short connections near the pins, at 0.88 times. With the fitted figures, nets
+above 20 fF and the clock tree come within 10% of extraction, and the shortest nets stay 1.5 times
+over (against 2.4): the remainder is a per-net overhead of the estimate that no layer figure can
+take out. The flow takes the fitted factors rounded to 0.88, 1.18, 1.12 and 2.70
+(``flow/setup.tcl``). Placement and the clock tree do not use the layer figures, and the
+resistance is left at the platform's.
+
+``scripts/grt_estimate_slack.tcl`` reads the setup slack at slow in the functional mode on rel-2's
+repaired global route (``5_1_grt.odb`` routed globally again from scratch) with each set of figures,
+and then with the extraction of the routed layout (four threads)::
+
+   grt_estimate_slack: fitted factors (setup.tcl)   setup slow WNS 0.068 ns TNS 0.000 ns
+   grt_estimate_slack: single factor 1.5            setup slow WNS -1.029 ns TNS -15.330 ns
+   grt_estimate_slack: extracted                    setup slow WNS 0.180 ns TNS 0.000 ns
+
+The fitted estimate is 0.11 ns pessimistic on this layout, where the single factor was 1.2 ns
+pessimistic.
