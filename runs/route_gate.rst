@@ -404,3 +404,102 @@ The gate is met with 245 ps to spare. With the estimate close to extraction the 
 endpoints where it saw 1,633, and sizes 22 cells where it sized 1,010, so the layout is no longer
 repaired against wires that route shorter than estimated. Whether the routed layout still meets
 setup before any ECO is judged on the clean build below.
+
+Run fit-1: a clean build with the fitted estimate
+-------------------------------------------------
+
+Run fit-1 is ``make signoff BACKEND_THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone of ac37994
+(the fitted figures, ``ROUTE_ANYWAY`` gone from the sign-off target), from 09:52. Its
+``3_place.odb`` and ``4_cts.odb`` differ from rel-2's in 28 bytes each, the four routing layers'
+capacitance that ``set_layer_rc`` stores in the technology; placement and the tree are rel-2's. The
+route stage (5,582 s) repeated trial gfit exactly::
+
+   global route overflow markers 0
+   global route     slow  setup WNS  -2.322 ns  TNS  -265.521 ns
+   chained rebuffer cells removed 0
+   repaired         slow  setup WNS  -0.185 ns  TNS    -0.207 ns
+   repaired         fast  hold  WNS   0.015 ns  TNS     0.000 ns
+   overflow markers after repair 0
+   detailed route violations 0
+   antenna violations 0
+
+So the gate is met on a clean build, and ``make signoff`` routes without ``ROUTE_ANYWAY``. The
+routed layout, extracted, misses setup, and the first ECO round repairs it and routes the whole
+layout again (``5_2_eco.txt``)::
+
+   routed, extracted      setup slow  -0.331 ns TNS    -1.145 ns, hold slow   0.105 ns, hold fast   0.015 ns, slew pins 1, cap pins 0
+   electrical repair      setup slow  -0.518 ns TNS   -24.064 ns, hold slow   0.105 ns, hold fast   0.015 ns, slew pins 9, cap pins 0
+   setup repair           setup slow   0.066 ns TNS     0.000 ns, hold slow   0.105 ns, hold fast   0.015 ns, slew pins 9, cap pins 0
+   hold repair            setup slow   0.066 ns TNS     0.000 ns, hold slow   0.126 ns, hold fast   0.050 ns, slew pins 8, cap pins 0
+   cells new, resized or moved 1832
+   nets changed 713
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Global route after repair
+     - Routed, extracted
+     - ECO round 1: cells new, resized or moved
+     - Nets changed
+   * - r11-6
+     - -2.968 ns
+     - -0.959 ns
+     - 6,291
+     - 3,004
+   * - rel-1
+     - -0.457 ns
+     - -1.354 ns
+     - 6,152
+     - 2,987
+   * - rel-2
+     - -0.813 ns
+     - +0.180 ns
+     - 0 (passed on)
+     - 0
+   * - fit-1
+     - -0.185 ns
+     - -0.331 ns
+     - 1,832
+     - 713
+
+The electrical pass does most of the round's work: it repairs transitions to 1.0 ns less a 15%
+margin (``flow/eco.tcl``), 332 buffers in 401 nets and 388 cells resized, where the global route's
+repair had aimed at 1.0 ns with no margin; the setup pass then resized 7 cells.
+
+Where the estimate errs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/grt_endpoint_error.tcl`` reads every endpoint's setup slack at slow in the functional
+mode on fit-1's ``5_1_grt.odb``, with the fitted estimate and with the extraction of the routed
+layout (3,186 endpoints under 2 ns on the estimate). Extracted minus estimated slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints, estimated slack
+     - Count
+     - Mean
+     - Median
+     - 5th percentile
+     - Worst
+   * - under 2 ns
+     - 3,184
+     - +0.139 ns
+     - +0.159 ns
+     - -0.253 ns
+     - -0.995 ns
+   * - under 0.5 ns
+     - 555
+     - +0.234 ns
+     - +0.223 ns
+     - -0.155 ns
+     - -0.315 ns
+
+The estimate is pessimistic on the typical near-critical path by about 0.2 ns, as on rel-2's
+layout, but 13 endpoints extract below zero, and the worst of them was estimated at +0.642 ns:
+``u_seq.pick_b[32]`` to ``u_seq.lane0_b[25]`` runs through a fanout tree of ``sg13g2_buf_1`` cells
+that each drive 0.09 to 0.16 pF, with transitions of 0.47 to 1.01 ns extracted. A weak driver on a
+long net turns a small error in the net's capacitance into a large one in delay, and these nets
+sat just under the 1.0 ns transition bound on the estimate, which the global route's repair met
+with no margin.
