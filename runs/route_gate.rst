@@ -467,6 +467,20 @@ The electrical pass does most of the round's work: it repairs transitions to 1.0
 margin (``flow/eco.tcl``), 332 buffers in 401 nets and 388 cells resized, where the global route's
 repair had aimed at 1.0 ns with no margin; the setup pass then resized 7 cells.
 
+Routing the whole layout again took 5,133 s (0 router violations, 0 antenna nets; the first
+route's guides kept on 84,103 nets). The new routes gave back what the repair had gained, and the
+second round found a miss of 3 ps and repaired again (``5_2b_eco.txt``)::
+
+   routed, extracted      setup slow  -0.003 ns TNS    -0.003 ns, hold slow   0.091 ns, hold fast   0.035 ns, slew pins 0, cap pins 0
+   electrical repair      setup slow  -0.020 ns TNS    -0.020 ns, hold slow   0.091 ns, hold fast   0.035 ns, slew pins 6, cap pins 0
+   setup repair           setup slow   0.082 ns TNS     0.000 ns, hold slow   0.091 ns, hold fast   0.035 ns, slew pins 6, cap pins 0
+   cells new, resized or moved 331
+   nets changed 116
+
+Run fit-1 was stopped there at 13:47, before round 2's routing, so it has no GDS and no sign-off.
+A flow that meets the gate but needs two whole routes more is not the one to sign off: the next
+step takes the cause of the first round's misses into the global route's repair.
+
 Where the estimate errs
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -503,3 +517,65 @@ that each drive 0.09 to 0.16 pF, with transitions of 0.47 to 1.01 ns extracted. 
 long net turns a small error in the net's capacitance into a large one in delay, and these nets
 sat just under the 1.0 ns transition bound on the estimate, which the global route's repair met
 with no margin.
+
+Trial gslew: the ECO's transition margin at global route
+--------------------------------------------------------
+
+Trial gslew ran ``flow/route.tcl`` with the global route's electrical repair given the ECO stage's
+margin (``repair_design -slew_margin 15 -cap_margin 15`` under the 1.0 ns bound), on fit-1's
+``4_cts.odb`` at eight threads (12:19 to 13:57, 5,851 s, beside fit-1's first ECO round), and
+then the first ECO round's judgement (``flow/eco.tcl``, 419 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run fit-1
+     - Trial gslew
+   * - global route, slew and capacitance repair
+     - 1,314 buffers in 1,274 nets, 680 cells resized
+     - 2,001 buffers in 1,522 nets, 995 cells resized
+   * - global route, setup repair
+     - 56 endpoints; 35 buffers, 22 cells resized
+     - 48 endpoints; 28 buffers, 16 cells resized
+   * - global route after repair, slow setup
+     - -0.185 ns, TNS -0.207 ns
+     - -0.165 ns, TNS -0.165 ns
+   * - global route after repair, hold slow / fast
+     - +0.130 / +0.015 ns
+     - +0.130 / -0.111 ns (the hold repair stopped, RSZ-0064)
+   * - overflow, router violations, antenna nets
+     - 0, 0, 0
+     - 0, 0, 0
+   * - routed, extracted, slow setup
+     - -0.331 ns, TNS -1.145 ns, 13 endpoints below zero, 1 slew pin
+     - -0.261 ns, TNS -0.643 ns, 6 endpoints below zero, no slew or capacitance pin
+   * - routed, extracted, hold slow / fast
+     - +0.105 / +0.015 ns
+     - +0.069 / +0.013 ns
+   * - ECO round 1: cells new, resized or moved; nets changed
+     - 1,832; 713
+     - 1,058; 272
+
+The margin takes the weakly driven fanout trees out of the worst paths (``lane0_b[25]`` now extracts
+with positive slack) and cuts the first ECO round's changes by 42% of cells and 62% of nets, but the
+routed layout still misses setup, so the round still routes the whole layout again. The misses left
+are the sequencer's recurrence control (``rec_height[11]`` estimated at +0.102 ns, extracted at
+-0.261 ns; ``rec_carried[22]``, ``[21]``, ``[12]``, ``[17]``; ``c_enable[1]``), where extraction is
+0.2 to 0.36 ns worse than the estimate while the typical near-critical path extracts 0.2 ns better
+(``scripts/grt_endpoint_error.tcl``: 2,868 endpoints under 2 ns, median +0.197 ns, 5th percentile
+-0.243 ns). The flow takes the margin (``flow/route.tcl``); the trial was stopped after the first
+round's judgement and has no GDS.
+
+Open after trial gslew
+----------------------
+
+- The gate is met on a clean build (fit-1, -0.185 ns; trial gslew on the same tree -0.165 ns),
+  and ``make signoff`` no longer routes past it. Neither layout has been taken to GDS and signed
+  off, so the flow as committed is not yet signed off; release 1.0 (rel-2, single factor,
+  ``ROUTE_ANYWAY``) is.
+- The first ECO round is not yet empty: with the fitted estimate the routed layout misses setup by
+  0.26 to 0.33 ns on a few paths whose extracted delay exceeds the estimate, while the estimate is
+  pessimistic on most paths. A repair at global route that keeps a setup margin for that spread
+  (the 5th percentile above is -0.24 ns), or a fit of the resistance as well as the capacitance,
+  are the next attempts, each to be judged by the first ECO round's verdict.
