@@ -630,6 +630,37 @@ placement. Area is the placed design area, macros included.
      - 0
      -
      - release.rst
+   * - gfit
+     - rel-2's ``4_cts.odb``, global-route estimate fitted layer by layer (ac37994's flow), eight
+       threads
+     - global route (gate met; stopped once detailed routing began)
+     - -0.185 at global route
+     - -0.207 at global route
+     - +0.015 at fast
+     - 0
+     -
+     -
+     - route_gate.rst
+   * - fit-1
+     - ac37994, clean clone, ``make signoff`` with ``--record``, eight threads
+     - second ECO round (stopped before its routing; no GDS)
+     - -0.185 at global route, -0.331 routed and extracted, -0.003 after the first ECO round
+     - -0.207 at global route, -1.145 extracted
+     - +0.015 at fast extracted
+     - 0
+     - 0 (router)
+     -
+     - route_gate.rst
+   * - gslew
+     - fit-1's ``4_cts.odb``, global route's electrical repair with a 15% margin, eight threads
+     - first ECO round's judgement (no GDS)
+     - -0.165 at global route, -0.261 routed and extracted
+     - -0.165 at global route, -0.643 extracted
+     - +0.013 at fast extracted
+     - 0
+     - 0 (router)
+     -
+     - route_gate.rst
 
 From the clock tree on, clocks are propagated, hold is given at the slow and fast corners, and the
 route rows give the global-route estimate. The sign-off row is extracted, and its DRC column counts

@@ -67,7 +67,7 @@ The ECO stage on this run's routed database (four threads) read, before routing 
    eco: 531 cells new, resized or moved
 
 ECO and sign-off, run cal-1-eco
-------------------------------
+-------------------------------
 
 The calibration is adopted in ``flow/setup.tcl`` (commit e0f5d75), whose flow files equal those
 of run cal-1, so cal-1's databases up to ``5_route.odb`` are that commit's. The ECO stage then ran

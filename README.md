@@ -50,13 +50,10 @@ started by hand; its record stays in `runs/release.rst`.
 
 Open, each with its figure:
 
-- Global route after repair misses the flow's own -0.43 ns gate, so `make signoff` routes past it
-  (`ROUTE_ANYWAY`): -0.813 ns in rel-2 (TNS -7.133 ns, 0 overflow). The routed layout extracts at
-  +0.180 ns with no slew or capacitance pin before any ECO, and both ECO rounds found nothing to
-  repair; the gate's figure is pessimistic because the global route's wire estimate carries about
-  twice the extracted capacitance on short nets and 1.5 times on the clock tree
-  (`runs/route_gate.rst`, where the earlier attempts are recorded; the best figure, -0.457 ns, came
-  from the flow of rel-1, whose first ECO round then changed 6,152 cells).
+- The flow of release 1.0 missed its own -0.43 ns gate at global route (-0.813 ns in rel-2) and
+  routed past it (`ROUTE_ANYWAY`). The flow after the release meets the gate but has not been
+  signed off, and its first post-route ECO round still repairs and routes the whole layout again;
+  see "Since release 1.0".
 - Four mutants survive every run (3, 29, 92, 96); `runs/mutants.rst` gives the argument for each,
   and no test kills them.
 - The abstract obstructs Metal5 and TopMetal1 over the whole outline and the block's straps cross
@@ -73,6 +70,28 @@ Open, each with its figure:
   buffers at `LANES` = 2, twice the estimate, from the scan's product trees and the sequencer with
   its register file (`runs/synth_cells.rst`). The locked `cells` figure, 62,000, is a ceiling of
   twice the estimate that synthesis may exceed by half (93,000); sign-off's `size` check passes.
+
+## Since release 1.0
+
+The flow after the release meets its own routing gate, and `make signoff` no longer routes past
+it; it has not yet been taken to GDS and signed off, so release 1.0 stays the signed-off layout.
+
+- The global route's wire estimate is fitted to extraction layer by layer: Metal2 0.88, Metal3
+  1.18, Metal4 1.12 and Metal5 2.70 times the platform's capacitance, in place of 1.5 on every
+  layer (`flow/setup.tcl`; least squares over the 85,347 signal and clock nets of rel-2's routed
+  layout, `runs/wire_calibration.rst`). On rel-2's repaired layout the estimate reads +0.068 ns
+  where the extraction reads +0.180 ns and the single factor read -1.029 ns.
+- Run fit-1, `make signoff BACKEND_THREADS=8 SIGNOFF_ARGS=--record` on a clean clone of ac37994:
+  -0.185 ns at global route after repair (TNS -0.207 ns, 0 overflow), routed without
+  `ROUTE_ANYWAY`. Its routed layout extracted at -0.331 ns, so the first ECO round changed 1,832
+  cells and 713 nets and routed the whole layout again; that gave -0.003 ns, and the second round
+  changed 331 cells. The run was stopped before the second round's routing and has no GDS
+  (`runs/route_gate.rst`).
+- The global route's electrical repair now keeps the ECO's 15% margin (`flow/route.tcl`). On
+  fit-1's tree (trial gslew) the gate reads -0.165 ns, the routed layout extracts at -0.261 ns with
+  no slew pin, and the first ECO round changes 1,058 cells and 272 nets. The misses left are the
+  sequencer's recurrence paths, which extract 0.2 to 0.36 ns worse than estimated while most paths
+  extract about 0.2 ns better.
 
 ## State
 
@@ -142,7 +161,7 @@ Earlier layouts:
 | Outline, long side east-west | about 1.6:1 | 2,736.48 x 1,712.34 um (1.598:1) | run r11-4 |
 | Placed setup slack, slow corner, before routing | at least -0.43 ns | **-0.311 ns** (TNS -2.6 ns) on 47e4186; r11's first form -0.275 ns (r11-3, repeated byte for byte by CI); RTL r10: -0.722, -0.699, -0.967 ns | runs r11-4, r11-3, r10-1 to r10-3 |
 | Setup slack after the clock tree, slow corner | | -0.225 ns (TNS -0.443 ns); r11-5 -0.611 ns; r10-1 -2.558 ns (a rebuffer chain) | runs rel-2, rel-1 and r11-7, r11-5, r10-1 |
-| Setup at global route after repair | at least -0.43 ns to start detailed routing | **-0.813 ns** (TNS -7.133 ns, 0 overflow), missed, routed on request; the routed layout then extracts at +0.180 ns before any ECO (`runs/route_gate.rst`); best figure -0.457 ns (rel-1's flow, missed by 27 ps); r11-5 -2.968 ns (a rebuffer chain); r10-1 -1.210 ns | runs rel-2 and trial rP, rel-1 and r11-7, r11-5, r10-1 |
+| Setup at global route after repair | at least -0.43 ns to start detailed routing | **-0.185 ns** (TNS -0.207 ns, 0 overflow), met on a clean build with the fitted estimate; the routed layout then extracts at -0.331 ns (`runs/route_gate.rst`); -0.165 ns with the ECO's slew margin at global route, extracting at -0.261 ns; release 1.0 (rel-2) -0.813 ns, missed and routed on request; r11-5 -2.968 ns (a rebuffer chain); r10-1 -1.210 ns | run fit-1 and trial gfit, trial gslew, rel-2, r11-5, r10-1 |
 | Setup at 115 MHz, routed and extracted, slow corner | 0 ns | +0.180 ns; rel-1 +0.149 ns; r11-5 +0.491 ns; r10-1 +0.002 ns | sign-off of rel-2, rel-1, r11-5, r10-1 |
 | Hold, routed and extracted, fast corner | 0 ns | +0.050 ns (both modes); rel-1 +0.052 ns; r11-5 +0.053 ns | sign-off of rel-2, rel-1, r11-5 |
 | Slew, capacitance and fanout limits | 0 pins over | 0 at every corner; the closest SRAM input, C2's A_DIN[17], 0.500 ns against 0.595 ns at slow (16.0% margin); rel-1: H's A_ADDR[0] 0.494 ns; r11-5: C1's A_ADDR[0] 0.590 ns | sign-off of rel-2, rel-1, r11-5 |
@@ -186,7 +205,7 @@ built on the base's routed database and then signed off beside it, and then the 
 targets, the clock trees (`scripts/check_clocks.tcl`, skew, insertion delay and the SRAM clock
 advance), the scan shift simulation through every chain on each revision's final netlist, the ECO
 revision's pins (`scripts/check_eco_pins.tcl`), the four-state simulation, and the power sources.
-It runs outside CI, and it routes past the routing gate (the Makefile gives the reason). `make
+It runs outside CI, and since release 1.0 it keeps the routing gate. `make
 release` runs it and then writes the views of both revisions, compares them and draws both
 layouts. In run rel-2 (a clean clone of fc16b23, eight threads, `runs/release.rst`) `make release`
 took 6 hours 26 minutes with a peak of 10.0 GB: 2 hours 33 minutes to the base's GDS, then the base's
