@@ -1,7 +1,9 @@
 # ECO ON THE ROUTED DATABASE
 # Slew, capacitance, setup and hold are repaired on the routed database, judged on wires extracted
-# as sign-off extracts them. The stages before this one estimate wires at the platform's figures,
-# and long routed nets here extract at 1.3 to 2.3 times those (runs/eco_base.rst).
+# as sign-off extracts them. The stages before this one estimate wires with the calibrated figures
+# of flow/setup.tcl; at the platform's own figures, long routed nets here extracted at 1.3 to 2.3
+# times the estimate (runs/eco_base.rst), and with the calibrated ones a few paths still extract up
+# to 0.36 ns worse than estimated (runs/route_gate.rst).
 #
 # ROUNDS
 # The first round (5_2_eco) works on the routed database and a second (5_2b_eco) on the first
