@@ -579,3 +579,30 @@ Open after trial gslew
   pessimistic on most paths. A repair at global route that keeps a setup margin for that spread
   (the 5th percentile above is -0.24 ns), or a fit of the resistance as well as the capacitance,
   are the next attempts, each to be judged by the first ECO round's verdict.
+
+Trial gmargin: a setup margin at global route
+---------------------------------------------
+
+Trial gmargin takes the flow of trial gslew and gives the global route's two setup repairs a margin
+of 0.25 ns, about the 5th percentile of the estimate's error above (``repair_timing -setup
+-setup_margin 0.25``), on fit-1's ``4_cts.odb`` at eight threads, from 14:08:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Trial gslew
+     - Trial gmargin
+   * - setup repair: endpoints under the target, then cells
+     - 48; 28 buffers, 16 cells resized
+     - 289; 80 buffers, 103 cells resized, 49 pin swaps
+   * - the repair's own figure, then after the incremental route
+     - -0.169 ns, then -0.165 ns
+     - +0.155 ns, then -0.007 ns, TNS -0.007 ns
+   * - hold fast after repair
+     - -0.111 ns
+     - -0.111 ns
+
+The margin costs 103 cells and 80 buffers more at global route and brings the gate's figure to
+-0.007 ns. Whether the routed layout then meets setup before any ECO is the test of the idea; it
+is not adopted until the first ECO round's verdict on its routed layout is read.
