@@ -597,7 +597,7 @@ of 0.25 ns, about the 5th percentile of the estimate's error above (``repair_tim
      - 48; 28 buffers, 16 cells resized
      - 289; 80 buffers, 103 cells resized, 49 pin swaps
    * - the repair's own figure, then after the incremental route
-     - -0.169 ns, then -0.165 ns
+     - -0.155 ns, then -0.165 ns
      - +0.155 ns, then -0.007 ns, TNS -0.007 ns
    * - hold fast after repair
      - -0.111 ns
