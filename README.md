@@ -89,10 +89,11 @@ it; it has not yet been taken to GDS and signed off, so release 1.0 stays the si
   (`runs/route_gate.rst`).
 - The global route's electrical repair now keeps the ECO's 15% margin (`flow/route.tcl`). On
   fit-1's tree (trial gslew) the gate reads -0.165 ns, the routed layout extracts at -0.261 ns with
-  no slew pin, and the first ECO round's repair changed 1,058 cells and 272 nets (the trial stopped
-before routing them). The misses left are the
-  sequencer's recurrence paths, which extract 0.2 to 0.36 ns worse than estimated while most paths
-  extract about 0.2 ns better.
+  no slew pin, and the first ECO round's repair changed 1,058 cells and 272 nets (the trial
+  stopped before routing them). The misses left are the sequencer's recurrence paths, which
+  extract 0.2 to 0.36 ns worse than estimated while most paths extract about 0.2 ns better.
+- Trial gmargin adds a 0.25 ns setup margin to the global route's repair: -0.007 ns at global
+  route; its routed layout has not been judged, and the flow does not take it.
 
 ## State
 
