@@ -34,10 +34,14 @@ mutants:
 # sign-off starts once its GDS is written, while the ECO revision is built from the base's routed
 # database and then signed off beside it. A failing check does not stop the others, and the target
 # fails if any did.
-# The sign-off build keeps the routing gate of flow/route.tcl (setup within -0.43 ns and no overflow
-# at global route after repair), as every working run does.
+# The sign-off build routes past the routing gate of flow/route.tcl (-0.43 ns). Global route reads
+# -0.813 ns after repair on release 1.0's tree, from the sequencer's busy register to the cycle
+# counter, while the routed layout extracts at +0.180 ns: the estimate there carries about twice the
+# extracted capacitance on short nets and 1.5 times on the clock tree (runs/route_gate.rst).
+# Working runs (make route, make final) keep the gate.
 # SIGNOFF_ARGS=--record makes both sign-off runs write their figures to runs/signoff.csv (a release).
 SIGNOFF_ARGS ?=
+signoff: export ROUTE_ANYWAY = 1
 signoff: final
 	status=0; \
 	{ $(MAKE) --no-print-directory eco-revision && signoff run $(ECO_CONFIG) -j 6 $(SIGNOFF_ARGS); } \

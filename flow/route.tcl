@@ -137,13 +137,8 @@ if {$repair} {
   # the first ECO round changed 6,152 cells and 2,987 nets to reach +0.251 ns, which routed the
   # whole layout again (2 h 14 min of run rel-1). With the bound here (trial rT on r11-7's tree),
   # the routed database extracted at +0.180 ns before any ECO (runs/route_gate.rst).
-  # The repair keeps the ECO stage's 15% margin on transition and capacitance (flow/eco.tcl). With
-  # the estimate fitted to extraction, run fit-1 repaired here to the bare bound, and the nets it
-  # left just under 1.0 ns were weakly driven long nets whose extracted delay ran up to 1 ns over
-  # the estimate's; the first ECO round then buffered 401 nets for that margin and routed the whole
-  # layout again (runs/route_gate.rst).
   set_max_transition 1.0 [current_design]
-  repair_design -slew_margin 15 -cap_margin 15
+  repair_design
   # Setup is repaired in the functional mode, where scan_en is held at 0. Shift has 40 ns, and the
   # scan enable stays free for hold repair, which must cover the shift paths.
   # The buffering pass isolates the late branch of a critical net behind one more rebuffer cell in

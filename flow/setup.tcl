@@ -35,17 +35,19 @@ source $platform/setRC.tcl
 if {![info exists input_netlist]} {
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 }
-# Routed nets extract at about 1.3 times the placement estimate (runs/wire_calibration.rst). The
-# global route's layer figures are the platform's times a factor for each layer, fitted by least
-# squares to the extraction of every signal and clock net of run rel-2's routed layout
-# (scripts/grt_layer_fit.tcl, scripts/wire_layer_fit.py). A single factor of 1.5, fitted to long
-# nets, had short nets at 2.4 times and the clock tree at 1.5 times their extracted capacitance.
-foreach {layer resistance capacitance factor} {
-  Metal2 2.53519E-03 1.69121E-04 0.88
-  Metal3 1.54329E-03 1.82832E-04 1.18
-  Metal4 6.31424E-04 1.66454E-04 1.12
-  Metal5 6.84051E-04 8.57431E-05 2.70
+# Routed nets extract at about 1.5 times the global route's layer figures and 1.3 times the
+# placement estimate (runs/wire_calibration.rst), so every stage estimates with those factors and
+# repairs against wires close to the extracted ones. A factor for each layer, fitted to every net
+# (scripts/wire_layer_fit.py), estimates short nets closer, but global-route repair against it left
+# routed layouts 0.26 to 0.33 ns short after extraction, so that the first ECO round repaired and
+# routed the whole layout again (runs fit-1 and gslew, runs/route_gate.rst). The single factor's
+# pessimism on short nets is the margin that keeps the ECO rounds from routing again.
+foreach {layer resistance capacitance} {
+  Metal2 2.53519E-03 1.69121E-04
+  Metal3 1.54329E-03 1.82832E-04
+  Metal4 6.31424E-04 1.66454E-04
+  Metal5 6.84051E-04 8.57431E-05
 } {
-  set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+  set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * 1.5}]
 }
 set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * 1.3}]

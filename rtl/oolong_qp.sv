@@ -45,7 +45,8 @@ module oolong_qp #(
 
   localparam logic [2:0] SELECT_V = 3'd4;
 
-  logic        core_rst_n;
+  logic        port_rst_n;                  // core reset of the port registers, two stages
+  logic        core_rst_n;                  // core reset of the logic behind them, one edge later
   logic        axi_rst_n;
 
   logic        request;
@@ -95,25 +96,33 @@ module oolong_qp #(
   logic [63:0] host_mem_rdata;
 
   // RESETS
-  qp_reset_sync u_core_reset (
+  // The registers that hold a port's handshake (ld_ready, res_valid, res_last, irq and the core's
+  // side of the access handshake) are cleared by the port reset, and everything behind them by the
+  // core reset, which falls and rises one clk edge later. So a port refuses or withholds every
+  // transfer at every edge at which the logic behind it is in reset.
+  qp_reset_sync #(
+    .LATE (1'b1)
+  ) u_core_reset (
     .clk          (clk),
     .reset_n      (rst_n),
     .test_mode    (test_mode),
-    .reset_sync_n (core_rst_n)
+    .reset_sync_n (port_rst_n),
+    .reset_late_n (core_rst_n)
   );
 
   qp_reset_sync u_axi_reset (
     .clk          (s_axi_aclk),
     .reset_n      (s_axi_aresetn),
     .test_mode    (test_mode),
-    .reset_sync_n (axi_rst_n)
+    .reset_sync_n (axi_rst_n),
+    .reset_late_n ()
   );
 
   // HOST INTERFACE
   qp_host_axi u_host_axi (
     .s_axi_aclk        (s_axi_aclk),
     .axi_rst_n         (axi_rst_n),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (port_rst_n),
     .scan_en           (scan_en),
     .s_axi_awvalid     (s_axi_awvalid),
     .s_axi_awready     (s_axi_awready),
@@ -145,6 +154,7 @@ module oolong_qp #(
   qp_host_regs u_host_regs (
     .clk                      (clk),
     .rst_n                    (core_rst_n),
+    .port_rst_n               (port_rst_n),
     .scan_en                  (scan_en),
     .axi_rst_n                (axi_rst_n),
     .request                  (request),
@@ -181,6 +191,7 @@ module oolong_qp #(
   qp_load u_load (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .port_rst_n  (port_rst_n),
     .scan_en     (scan_en),
     .ld_valid    (ld_valid),
     .ld_data     (ld_data),
@@ -200,6 +211,7 @@ module oolong_qp #(
   qp_result u_result (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .port_rst_n   (port_rst_n),
     .scan_en      (scan_en),
     .solve_done   (core_done),
     .n            (loaded_n),

@@ -2,7 +2,7 @@
 module qp_host_axi (
   input  logic        s_axi_aclk,
   input  logic        axi_rst_n,            // synchronized AXI reset
-  input  logic        core_rst_n,           // synchronized core reset, a core-domain register
+  input  logic        core_rst_n,           // synchronized core reset of the port registers, a core-domain register
   input  logic        scan_en,
 
   input  logic        s_axi_awvalid,

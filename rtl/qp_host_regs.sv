@@ -2,6 +2,7 @@
 module qp_host_regs (
   input  logic        clk,
   input  logic        rst_n,                // synchronized core reset
+  input  logic        port_rst_n,           // the same, one clk edge earlier
   input  logic        scan_en,
   input  logic        axi_rst_n,            // synchronized AXI reset, an AXI-domain register
 
@@ -89,12 +90,14 @@ module qp_host_regs (
 
   // ACCESS HANDSHAKE
   // The access is performed at the one edge that sees the request with the acknowledge low. A
-  // request is ignored while the AXI side is in reset, because its fields are being cleared.
-  assign perform = request && !acknowledge && axi_rst_n && rst_n;
+  // request is ignored while the AXI side is in reset, because its fields are being cleared. The
+  // handshake takes the port reset, as the AXI slave does, so no access is performed at an edge at
+  // which the slave sees the core in reset, nor at one at which the registers are in reset.
+  assign perform = request && !acknowledge && axi_rst_n && port_rst_n;
   assign write_access = perform && request_write;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       acknowledge <= 1'b0;
     end else begin
       acknowledge <= request && (acknowledge || axi_rst_n);
@@ -178,9 +181,10 @@ module qp_host_regs (
     end
   end
 
-  // irq leaves the block from this register, so it is cleared at a clock edge only.
+  // irq leaves the block from this register, so it is cleared at a clock edge only, by the port
+  // reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       irq <= 1'b0;
     end else begin
       irq <= |(int_status & int_enable);
@@ -247,7 +251,7 @@ module qp_host_regs (
 
   // READ DATA TO THE AXI SIDE
   // Sent across the clocks, so cleared synchronously like the acknowledge.
-  assign rdata_enable = perform || !rst_n;
+  assign rdata_enable = perform || !port_rst_n;
 
   qp_clock_gate u_rdata_gate (
     .clk         (clk),
@@ -257,7 +261,7 @@ module qp_host_regs (
   );
 
   always_ff @(posedge rdata_clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       acknowledge_rdata <= 32'd0;
       acknowledge_error <= 1'b0;
     end else begin

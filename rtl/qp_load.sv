@@ -2,6 +2,7 @@
 module qp_load (
   input  logic        clk,
   input  logic        rst_n,                // synchronized core reset
+  input  logic        port_rst_n,           // the same, one clk edge earlier
   input  logic        scan_en,
 
   input  logic        ld_valid,
@@ -96,8 +97,11 @@ module qp_load (
   // own input and still allows one beat per cycle while the head is taken every cycle.
   assign count_if_pushed = {1'b0, count} + {2'd0, ld_ready} - {2'd0, pop};
 
+  // ld_ready leaves the block from this register, so it is cleared at a clock edge only. It takes
+  // the port reset, which falls and rises one edge before the core reset that clears the buffer and
+  // the frame state, so ld_ready is low at every edge at which they are in reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       ld_ready <= 1'b0;
     end else begin
       ld_ready <= !hold && (count_if_pushed <= 3'd1);

@@ -2,6 +2,7 @@
 module qp_result (
   input  logic        clk,
   input  logic        rst_n,                // synchronized core reset
+  input  logic        port_rst_n,           // the same, one clk edge earlier
   input  logic        scan_en,
 
   input  logic        solve_done,           // one-cycle, starts the frame
@@ -209,9 +210,11 @@ module qp_result (
     end
   end
 
-  // The boundary registers change only at clock edges, so they are cleared synchronously.
+  // The boundary registers change only at clock edges, so they are cleared synchronously. They take
+  // the port reset, which falls and rises one edge before the core reset that clears the buffer and
+  // the frame sequence, so res_valid is low at every edge at which those are in reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       res_valid <= 1'b0;
       taken <= 1'b0;
     end else begin
@@ -224,7 +227,7 @@ module qp_result (
   assign result_sent = taken && res_last;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       res_last <= 1'b0;
     end else if (main_free) begin
       res_last <= skid_valid ? skid_last : push_last;
