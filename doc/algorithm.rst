@@ -27,8 +27,9 @@ constraint index and its multiplier u_k.
    dd = d.d (all entries), s_p again from the current x, and r = R^-1 d1 (entries 0..q-1).
 4. The full step t2 = -s_p / s2 is infinite when q = n or s2 <= tol_dependence * dd. The partial
    step t1 = u_k / r_k, where slot k has the smallest u_j/r_j over r_j > 0, is infinite when no
-   r_j is above zero. Both infinite ends the solve infeasible. A NaN seen by the ratio scan ends
-   it with a numerical fault.
+   r_j is above zero. The ratio scan compares the quotients u_j/r_j exactly, without rounding,
+   ranks an infinite r_j as 2^128, and keeps the lower slot of two equal quotients. Both infinite
+   ends the solve infeasible. A NaN seen by the ratio scan ends it with a numerical fault.
 5. Take the full step when t2 is finite and t2 <= t1 (or t1 is infinite), else the partial step
    t = t1. When t2 is finite, x moves by t z with z = J2 d2. Every multiplier moves by -t r_j, and
    u+ by +t. Each result whose sign bit is set is replaced by +0.
@@ -266,7 +267,8 @@ Performance counters
    * - Counter
      - Definition
    * - ``perf_cycles``
-     - busy cycles, from the one after start to done
+     - grows by one at each edge from X+3 through D-1 (X the edge that performs the START write, D
+       the edge at which ``BUSY`` falls), so it reads D - X - 3 after the solve
    * - ``perf_iterations``
      - passes begun (see Solve)
    * - ``perf_adds``, ``perf_drops``

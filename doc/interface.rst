@@ -256,10 +256,12 @@ listed read as 0 and ignore writes.
      - number of active constraints at the end of the last solve
    * - 21:16
      - ``N``
-     - n of the last frame whose header was valid
+     - n of the last frame whose header was valid. A header beat with ``ld_last`` set is not a
+       valid header.
    * - 30:24
      - ``M``
-     - m of the last frame whose header was valid
+     - m of the last frame whose header was valid. A header beat with ``ld_last`` set is not a
+       valid header.
 
 ``TERMINATION`` and ``ACTIVE_COUNT`` are written at the end of each solve and keep their values
 during the next one. The performance counters belong to the engine. They are cleared when a
@@ -341,6 +343,10 @@ start, one cycle later. Every register write performed before the START write is
 the solve, and every write after it (in the order the slave took them) takes effect at the next
 solve. Writes to these registers during a solve are allowed and answered OKAY.
 
+The tolerances are meant for ``TOL_VIOLATION`` from 0 to 0.1 and ``TOL_DEPENDENCE`` from 1e-7 to
+1e-5. Other values are taken as written, but the result and its termination code need not be right
+with them.
+
 At the end of the solve, at one edge D, ``BUSY`` falls, ``RESULT_PENDING`` rises, ``TERMINATION``
 and ``ACTIVE_COUNT`` are written and ``INT_STATUS.SOLVE_DONE`` is set. The result frame follows on
 the result stream. ``LOADED`` stays set, so another start solves the same problem again with the
@@ -418,7 +424,8 @@ lasts until the next ``ld_last``.
 
 A start written while a frame is being loaded is therefore refused, and so is a start performed at
 the same edge as the first beat of a frame. ``STATUS.N`` and ``STATUS.M`` take the header's values
-when a valid header has been checked.
+when a valid header has been checked, at most 8 ``clk`` cycles after the edge at which the header
+beat was taken.
 
 ``ld_ready`` is low:
 
@@ -427,18 +434,20 @@ when a valid header has been checked.
   and including the edge one cycle after the one at which the last result beat is taken, so the
   next load beat can be taken two cycles after that beat at the earliest;
 - whenever the two-entry input buffer could not take another beat. The J0 and C parts are stored at
-  one beat per ``clk`` cycle and the a and b parts at one beat per two cycles, so ``ld_ready`` falls
-  for a cycle in every two during a and b;
+  one beat per ``clk`` cycle. The header is checked in two cycles, so the third payload beat is
+  taken two cycles after the second at the earliest. The a and b parts are stored at one beat per
+  two cycles, so ``ld_ready`` falls for a cycle in every two during a and b;
 - while the core is in reset (see `Resets`_).
 
-A source that holds ``ld_valid`` high sees ``ld_ready`` high again within two cycles in all other
-cases.
+A source that holds ``ld_valid`` high is refused at no more than two consecutive edges in all
+other cases.
 
 Result stream
 -------------
 
 After each solve the block sends one result frame of 1 + n2 + q beats, q being the active count,
-with ``res_last`` on the last beat.
+with ``res_last`` on the last beat. The header beat is offered from the edge after D (see
+`Solving`_).
 
 .. list-table::
    :header-rows: 1
@@ -468,6 +477,9 @@ Resets
 
 Each reset is synchronized in its own domain by two flops, for assertion as well as release. The
 logic therefore sees a reset two edges of its own clock after the pin, and only at a clock edge.
+In the core domain a third flop gives the logic behind the ports its reset one ``clk`` edge later,
+while the port registers take it from the second, so that no port takes a transfer into logic that
+is in reset.
 The resets are independent, and each may be asserted alone or with the other, at any time. If a
 reset pin changes within the setup and hold window of an edge, that edge may or may not count as
 the first one that samples the new value.
@@ -503,32 +515,37 @@ Core reset
 ~~~~~~~~~~
 
 Let E1, E2, ... be the ``clk`` edges at which ``rst_n`` is sampled low, and R1, R2, ... the edges
-from the first one that samples it high again. The synchronized core reset is low from E3 through
-R2.
+from the first one that samples it high again. The port registers (``ld_ready``, ``res_valid``,
+``res_last``, ``irq`` and the core's side of the access handshake) see the reset at every edge
+from E3 through R2, and the logic behind them one edge later, from E4 through R3.
 
 - The engine is cleared and any solve stops. No result frame is sent for it.
 - ``INT_STATUS``, ``INT_ENABLE``, the tolerances, ``ITERATION_LIMIT``, ``SOLVE_COUNT``, ``STATUS``
   and the performance counters return to their reset values. ``LOADED`` is cleared, so a start is
   refused until a new frame has been loaded.
 - ``ld_ready``, ``res_valid``, ``res_last`` and ``irq`` are cleared at edge E3, so they are sampled
-  low from E4 on. A transfer can still be taken at E3 or before, so a result frame whose last beat
-  goes out by E3 is complete. A load frame that was not complete is lost, and a result frame that
-  was being sent stops where it is, without ``res_last``. The sink must drop such a partial frame.
+  low from E4 on, at every edge at which the load and result logic is in reset. A transfer can
+  still be taken at E3 or before, while that logic is not yet in reset, so a result frame whose
+  last beat goes out by E3 is complete. A load frame that was not complete is lost, and a result
+  frame that was being sent stops where it is, without ``res_last``. The sink must drop such a
+  partial frame.
 - The load stream's buffer is emptied. The first beat taken after the reset is treated as a header,
   so the rest of a frame cut by the reset is discarded through its ``ld_last`` and flagged as a bad
   frame (see `Load stream`_).
 - The AXI slave sees the core in reset at every AXI edge from E3 through R2. ``s_axi_awready``,
   ``s_axi_wready`` and ``s_axi_arready`` are low in every ``s_axi_aclk`` cycle that begins at such
   an edge.
-- An access that the slave has taken and not yet answered when it first sees the core in reset is
-  answered with SLVERR and read data 0, even if it samples the acknowledge at that same edge. The
-  slave drops its request at that edge, before the core leaves reset, so the access is never
-  performed after the reset. It may have been performed just before it, but the reset clears
+- An access taken at an AXI edge that sees the core in reset is answered with SLVERR from that
+  edge. An access that the slave has taken and not yet answered when it first sees the core in
+  reset is answered with SLVERR and read data 0, even if it samples the acknowledge at that same
+  edge. The slave drops its request at that edge, before the core leaves reset, so the access is
+  never performed after the reset. It may have been performed just before it, but the reset clears
   everything it could have changed. An access answered with OKAY was performed before the reset.
 
 After the release:
 
-- ``ld_ready`` rises after R3, so the first load beat can be taken at R4.
+- ``ld_ready`` rises after R3, so the first load beat can be taken at R4, the first edge at which
+  the load logic is out of reset.
 - The slave can grant an access at the first AXI edge at or after R3, so the first AXI transfer is
   taken at the second AXI edge at or after R3.
 - ``irq`` and ``res_valid`` stay low until an event or a solve.

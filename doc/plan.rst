@@ -54,6 +54,10 @@ implement two, which is the plan's figure and the one the 6,000-cycle iteration 
 for. ``qp_core`` refuses any other value at elaboration, so a changed parameter cannot produce a
 silently wrong engine.
 
+Every unit reads a subnormal operand as a zero of its sign, returns a zero of the result's sign for
+a result below 2^-126 after rounding to 24 bits with an unbounded exponent, and returns 0x7FC00000
+for every NaN result.
+
 Memories
 --------
 
@@ -125,6 +129,13 @@ either way. The constraints add this to the setup and hold uncertainty between t
 
 Both resets are active low. Each goes through ``qp_reset_sync``, two ordinary flops in its own
 domain, so assertion and release both reach the logic two cycles after the pin, on a clock edge.
+In the core domain the port registers (``ld_ready``, ``res_valid``, ``res_last``, ``irq`` and the
+core's side of the access handshake) take the reset from the second flop and all other logic from
+a third, one edge later. A port register is cleared synchronously, so that it changes only at a
+clock edge, and its output therefore falls one edge after the reset reaches it. The third stage
+puts the logic behind the port into reset at that same edge, and takes it out at the edge at which
+the port register can rise again, so a port is never ready or valid at an edge at which the logic
+behind it is in reset.
 Nothing downstream sees an asynchronous edge, and the reset state that each domain sends to the
 other is a timed register output. In ``test_mode`` the synchronizer is bypassed and the tester
 drives the reset directly. Every transfer between the domains is a four-phase level handshake. Its
