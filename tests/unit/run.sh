@@ -2,15 +2,28 @@
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-build=$root/build/fp
+rtl=${UNIT_RTL:-$root/rtl}
+out=${UNIT_BUILD:-$root/build}
+build=$out/fp
 vectors=${FP_VECTORS:-$build/vectors}
+kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+units=${*:-fma divsqrt scan reset_ports}
 failed=0
 
-python3 "$root/model/fp32.py" --selftest || failed=1
+wanted() {
+  case " $units " in
+    *" $1 "*) return 0 ;;
+  esac
+  return 1
+}
 
-# vectors are written afresh unless FP_VECTORS names a folder that holds them
-if [ -z "${FP_VECTORS:-}" ]; then
-  python3 "$here/gen_vectors.py" --out "$vectors" || exit 1
+if wanted fma || wanted divsqrt || wanted scan; then
+  python3 "$root/model/fp32.py" --selftest || failed=1
+
+  # vectors are written afresh unless FP_VECTORS names a folder that holds them
+  if [ -z "${FP_VECTORS:-}" ]; then
+    python3 "$here/gen_vectors.py" --out "$vectors" || exit 1
+  fi
 fi
 
 run_unit() {
@@ -34,15 +47,57 @@ run_unit() {
   return 0
 }
 
-run_unit fma fma.hex "$root/rtl/qp_fma.sv" "$root/rtl/qp_booth_recode.sv" "$root/rtl/qp_mul24.sv" \
-  "$root/rtl/qp_prefix_adder.sv" "$root/rtl/qp_lzc.sv" || failed=1
-run_unit divsqrt divsqrt.hex "$root/rtl/qp_divsqrt.sv" "$root/rtl/qp_divsqrt_step.sv" \
-  "$root/rtl/qp_prefix_adder.sv" || failed=1
-run_unit scan scan.txt "$root/rtl/qp_scan.sv" "$root/rtl/qp_booth_recode.sv" "$root/rtl/qp_mul24.sv" \
-  "$root/rtl/qp_prefix_adder.sv" || failed=1
+# The whole block, in design.json's order, with the kit's models of the clock gate and the SRAM
+# macros. FUNCTIONAL selects the macros' models without timing checks.
+run_reset_ports() {
+  object=$out/reset_ports
+  mkdir -p "$object"
+  design=$(python3 -c 'import json, sys; print(" ".join(f.split("/")[-1] for f in json.load(open(sys.argv[1]))["files"]))' \
+    "$root/design.json") || return 1
+  sources=""
+  for file in $design; do
+    sources="$sources $rtl/$file"
+  done
+  sram=$kit/sg13g2_sram/verilog
+  cells=$kit/sg13g2_stdcell/verilog
+  # shellcheck disable=SC2086
+  if ! verilator --binary --timing -j 3 --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+      -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module tb_reset_ports -Mdir "$object" -o tb_reset_ports \
+      "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
+      "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+      "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
+      "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" $sources "$here/tb_reset_ports.sv" > "$object/build.log" 2>&1; then
+    tail -20 "$object/build.log"
+    echo "tb_reset_ports: build FAILED"
+    return 1
+  fi
+  "$object/tb_reset_ports" > "$object/run.log" 2>&1
+  status=$?
+  grep -v '^- \|^case ' "$object/run.log"
+  if [ $status -ne 0 ] || ! grep -q "^RESET PORTS PASS" "$object/run.log"; then
+    return 1
+  fi
+  return 0
+}
+
+if wanted fma; then
+  run_unit fma fma.hex "$rtl/qp_fma.sv" "$rtl/qp_booth_recode.sv" "$rtl/qp_mul24.sv" \
+    "$rtl/qp_prefix_adder.sv" "$rtl/qp_lzc.sv" || failed=1
+fi
+if wanted divsqrt; then
+  run_unit divsqrt divsqrt.hex "$rtl/qp_divsqrt.sv" "$rtl/qp_divsqrt_step.sv" \
+    "$rtl/qp_prefix_adder.sv" || failed=1
+fi
+if wanted scan; then
+  run_unit scan scan.txt "$rtl/qp_scan.sv" "$rtl/qp_booth_recode.sv" "$rtl/qp_mul24.sv" \
+    "$rtl/qp_prefix_adder.sv" || failed=1
+fi
+if wanted reset_ports; then
+  run_reset_ports || failed=1
+fi
 
 if [ $failed -ne 0 ]; then
-  echo "FP unit tests FAILED"
+  echo "Unit tests FAILED"
   exit 1
 fi
-echo "FP unit tests PASSED"
+echo "Unit tests PASSED"
