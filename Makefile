@@ -49,8 +49,8 @@ signoff: final
 	signoff run $(CONFIG) -j 6 $(SIGNOFF_ARGS) || status=1; \
 	wait $$eco_run || status=1; \
 	cat build/signoff_eco.log; \
-	$(MAKE) --no-print-directory -k -j 3 check-floorplan check-clocks scan-sim eco-scan-sim check-eco-pins xprop \
-	  check-power-sources || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 check-floorplan check-clocks scan-sim eco-scan-sim check-eco-pins \
+	  check-eco-frozen xprop check-power-sources || status=1; \
 	exit $$status
 
 ci: test place early check-floorplan check-power-sources eco-config

@@ -405,6 +405,10 @@ stay as they are, so ``make`` rebuilds the base first and the ECO on top of it.
 The ECO's sign-off configuration, ``signoff/oolong_qp_eco.toml``, reads the same locked limits with
 the ECO's budgets ahead of them (``signoff/oolong_qp_eco.limits.toml``). Its ``[frozen]`` table
 holds the ports, the logic, the clock tree, the outline, and the pins and their order against the
-base's sign-off database, with the 67 load pins excepted. A goal bounds the cells that the ECO
-adds, removes, resizes or moves at 3% of the placed cells. ``scripts/check_eco_pins.tcl`` checks
-the moved pins' edge, stretch, layers and order, which the frozen check leaves out.
+base's sign-off database, with the 67 load pins excepted, and every wire and via on TopVia1 and
+TopMetal1, which carry only the supply grid. The table could hold the nine macros only with every
+cell's place, and the Metal5 straps only with every signal wire on Metal5, so
+``scripts/check_eco_frozen.tcl`` compares the macros and the supply wiring on Metal5, TopVia1 and
+TopMetal1 with the base, and ``scripts/check_eco_pins.tcl`` checks the moved pins' edge, stretch,
+layers and order. A goal bounds the cells that the ECO adds, removes, resizes or moves at 3% of the
+placed cells.

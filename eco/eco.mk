@@ -5,7 +5,7 @@ ECO_OUT ?= build/oolong_qp_eco
 ECO_REPORTS ?= build/flow/reports_eco
 ECO_CONFIG := signoff/oolong_qp_eco.toml
 
-.PHONY: eco-revision eco-signoff-run eco-views compare-views eco-scan-sim check-eco-pins eco-config
+.PHONY: eco-revision eco-signoff-run eco-views compare-views eco-scan-sim check-eco-pins check-eco-frozen eco-config
 
 eco-revision: $(ECO_OUT)/final.odb $(ECO_OUT)/final.gds
 
@@ -52,6 +52,13 @@ eco-scan-sim: $(ECO_OUT)/final.odb
 check-eco-pins: $(ECO_OUT)/final.odb
 	CHECK_DB=$< openroad -no_init -exit scripts/check_eco_pins.tcl 2>&1 | grep '^check_eco_pins'; \
 	  test $${PIPESTATUS[0]} -eq 0
+
+# The macros and the supply straps on Metal5 and TopMetal1, with the vias between them, against
+# the base. Sign-off's frozen check holds TopMetal1 and TopVia1 as layers but cannot name Metal5's
+# straps apart from its signal wires, nor the macros apart from the other cells.
+check-eco-frozen: $(BACKEND_OUT)/final.odb $(ECO_OUT)/final.odb
+	BASE_DB=$(BACKEND_OUT)/final.odb ECO_DB=$(ECO_OUT)/final.odb openroad -no_init -exit scripts/check_eco_frozen.tcl 2>&1 | \
+	  grep '^check_eco_frozen'; test $${PIPESTATUS[0]} -eq 0
 
 # The ECO revision's configuration, read against the lock, in CI.
 eco-config:

@@ -18,13 +18,17 @@ gds = "build/$layout/final.gds"
 
 # FROZEN
 # The base's sign-off database is the start. Only the load-stream pins move. The clock tree, the
-# outline, the other pins and the logic stay, and the cells that the ECO adds, resizes or moves
-# are counted against 3% of the placed cells below.
+# outline, the other pins, the logic and the supply wiring on TopMetal1 and TopVia1 stay, and the
+# cells that the ECO adds, resizes or moves are counted against 3% of the placed cells below.
+# Signals route on Metal2 to Metal5, so those two layers carry only the grid. The macros and the
+# Metal5 straps are left to scripts/check_eco_frozen.tcl, since a keep that held the macros would
+# hold every cell's place as well.
 [frozen]
 start = "build/$base/final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1"]
 except = ["ld_valid", "ld_ready", "ld_last", "ld_data*"]
-reason = "the ECO moves the four load-stream ports to the south edge, and every other pin keeps its place and order"
+reason = "the ECO moves the four load-stream ports to the south edge, and every other pin keeps its place and order. TopVia1 and TopMetal1 carry only the supply grid, which the ECO leaves as it is"
 
 [[goal]]
 figure = "eco_touched_pct"                 # cells added, removed, resized or moved, of the placed cells
