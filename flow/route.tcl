@@ -157,7 +157,15 @@ if {$repair} {
   repair_timing -hold -hold_margin 0.05 -max_utilization 70
   detailed_placement
   file delete -force $congestion
-  global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+  # The incremental router can stop with GRT-0228 on an edge whose usage has wrapped to 65535 (run
+  # r12, after the hold repair and legalization). The whole layout is then routed again from scratch,
+  # which gives every net that the repair changed a route all the same.
+  if {[catch {global_route -end_incremental -congestion_report_file $congestion -allow_congestion} message]} {
+    puts "route: incremental global route stopped ($message), the whole layout is routed again"
+    puts $summary "incremental global route stopped, whole layout routed again"
+    file delete -force $congestion
+    global_route -congestion_iterations 50 -congestion_report_file $congestion -allow_congestion -verbose
+  }
   set overflow [overflow_count $congestion]
   estimate_parasitics -global_routing
   report_corners "repaired"
