@@ -50,10 +50,11 @@ started by hand; its record stays in `runs/release.rst`.
 
 Open, each with its figure:
 
-- The flow of release 1.0 missed its own -0.43 ns gate at global route (-0.813 ns in rel-2) and
-  routed past it (`ROUTE_ANYWAY`). The flow after the release meets the gate but has not been
-  signed off, and its first post-route ECO round still repairs and routes the whole layout again;
-  see "Since release 1.0".
+- RTL r12, which mends the port registers in a core reset, has no signed-off layout yet; see
+  "Since release 1.0".
+- The flow misses its own -0.43 ns gate at global route (-0.813 ns in rel-2) and `make signoff`
+  routes past it (`ROUTE_ANYWAY`). A wire estimate fitted by layer met the gate, but its routed
+  layouts needed a second route in the first ECO round; see "Since release 1.0".
 - Four mutants survive every run (3, 29, 92, 96); `runs/mutants.rst` gives the argument for each,
   and no test kills them.
 - The abstract obstructs Metal5 and TopMetal1 over the whole outline and the block's straps cross
@@ -73,27 +74,30 @@ Open, each with its figure:
 
 ## Since release 1.0
 
-The flow after the release meets its own routing gate, and `make signoff` no longer routes past
-it; it has not yet been taken to GDS and signed off, so release 1.0 stays the signed-off layout.
+RTL r12 (commit 7aa03f0) clears the port registers one synchronizer stage ahead of the logic
+behind them. The core's reset synchronizer has a third flop: `ld_ready`, `res_valid`, `res_last`,
+`irq` and the core's side of the access handshake take the reset from the second, and all other
+logic from the third, one `clk` edge later. In release 1.0 the load port took a beat at E3 into a
+buffer that was already in reset, and the result port offered a beat from a buffer in reset. The
+pins' waveforms are unchanged (`doc/interface.rst`, Core reset). `tests/unit/tb_reset_ports.sv`
+fails 52 checks on the RTL before the change and passes on r12 (`runs/reset_ports.rst`).
 
-- The global route's wire estimate is fitted to extraction layer by layer: Metal2 0.88, Metal3
-  1.18, Metal4 1.12 and Metal5 2.70 times the platform's capacitance, in place of 1.5 on every
-  layer (`flow/setup.tcl`; least squares over the 85,347 signal and clock nets of rel-2's routed
-  layout, `runs/wire_calibration.rst`). On rel-2's repaired layout the estimate reads +0.068 ns
-  where the extraction reads +0.180 ns and the single factor read -1.029 ns.
-- Run fit-1, `make signoff BACKEND_THREADS=8 SIGNOFF_ARGS=--record` on a clean clone of ac37994:
-  -0.185 ns at global route after repair (TNS -0.207 ns, 0 overflow), routed without
-  `ROUTE_ANYWAY`. Its routed layout extracted at -0.331 ns, so the first ECO round changed 1,832
-  cells and 713 nets and routed the whole layout again; that gave -0.003 ns, and the second round
-  changed 331 cells. The run was stopped before the second round's routing and has no GDS
-  (`runs/route_gate.rst`).
-- The global route's electrical repair now keeps the ECO's 15% margin (`flow/route.tcl`). On
-  fit-1's tree (trial gslew) the gate reads -0.165 ns, the routed layout extracts at -0.261 ns with
-  no slew pin, and the first ECO round's repair changed 1,058 cells and 272 nets (the trial
-  stopped before routing them). The misses left are the sequencer's recurrence paths, which
-  extract 0.2 to 0.36 ns worse than estimated while most paths extract about 0.2 ns better.
-- Trial gmargin adds a 0.25 ns setup margin to the global route's repair: -0.007 ns at global
-  route; its routed layout has not been judged, and the flow does not take it.
+The ECO revision's sign-off now also holds TopVia1 and TopMetal1 as frozen layers, and
+`make check-eco-frozen` compares its nine macros and its Metal5, TopVia1 and TopMetal1 supply wiring
+with the base's (`runs/eco_frozen.rst`).
+
+RTL r12 has not been laid out to GDS or signed off yet, so release 1.0 stays the signed-off layout.
+Its first run (r12, `runs/r12.rst`) placed at -1.971 ns, on a comparison in the constraint scan
+whose gates the placer spread over 1 mm. The route stage's repair brought it to -0.932 ns, and the
+incremental global route then stopped with GRT-0228, which the stage now survives by routing the
+whole layout again.
+
+The flow estimates wires at global route with release 1.0's single factor again, and `make signoff`
+routes past the routing gate. A factor fitted to extraction for each layer (Metal2 0.88, Metal3
+1.18, Metal4 1.12, Metal5 2.70, `scripts/wire_layer_fit.py`, `runs/wire_calibration.rst`) met the
+gate on a clean build (-0.185 ns in run fit-1), but its routed layouts extracted at -0.331 ns
+(fit-1) and -0.261 ns (trial gslew, with the ECO's slew margin at global route), so the first ECO
+round repaired and routed the whole layout again (`runs/route_gate.rst`).
 
 ## State
 
@@ -163,7 +167,7 @@ Earlier layouts:
 | Outline, long side east-west | about 1.6:1 | 2,736.48 x 1,712.34 um (1.598:1) | run r11-4 |
 | Placed setup slack, slow corner, before routing | at least -0.43 ns | **-0.311 ns** (TNS -2.6 ns) on 47e4186; r11's first form -0.275 ns (r11-3, repeated byte for byte by CI); RTL r10: -0.722, -0.699, -0.967 ns | runs r11-4, r11-3, r10-1 to r10-3 |
 | Setup slack after the clock tree, slow corner | | -0.225 ns (TNS -0.443 ns); r11-5 -0.611 ns; r10-1 -2.558 ns (a rebuffer chain) | runs rel-2, rel-1 and r11-7, r11-5, r10-1 |
-| Setup at global route after repair | at least -0.43 ns to start detailed routing | **-0.185 ns** (TNS -0.207 ns, 0 overflow), met on a clean build with the fitted estimate; the routed layout then extracts at -0.331 ns (`runs/route_gate.rst`); -0.165 ns with the ECO's slew margin at global route, extracting at -0.261 ns; release 1.0 (rel-2) -0.813 ns, missed and routed on request; r11-5 -2.968 ns (a rebuffer chain); r10-1 -1.210 ns | run fit-1 and trial gfit, trial gslew, rel-2, r11-5, r10-1 |
+| Setup at global route after repair | at least -0.43 ns to start detailed routing | release 1.0 (rel-2) -0.813 ns, missed and routed on request; with the layer-fitted estimate (not in the flow) **-0.185 ns** (TNS -0.207 ns, 0 overflow) on a clean build, the routed layout then extracting at -0.331 ns (`runs/route_gate.rst`), and -0.165 ns with the ECO's slew margin at global route, extracting at -0.261 ns; r11-5 -2.968 ns (a rebuffer chain); r10-1 -1.210 ns | run fit-1 and trial gfit, trial gslew, rel-2, r11-5, r10-1 |
 | Setup at 115 MHz, routed and extracted, slow corner | 0 ns | +0.180 ns; rel-1 +0.149 ns; r11-5 +0.491 ns; r10-1 +0.002 ns | sign-off of rel-2, rel-1, r11-5, r10-1 |
 | Hold, routed and extracted, fast corner | 0 ns | +0.050 ns (both modes); rel-1 +0.052 ns; r11-5 +0.053 ns | sign-off of rel-2, rel-1, r11-5 |
 | Slew, capacitance and fanout limits | 0 pins over | 0 at every corner; the closest SRAM input, C2's A_DIN[17], 0.500 ns against 0.595 ns at slow (16.0% margin); rel-1: H's A_ADDR[0] 0.494 ns; r11-5: C1's A_ADDR[0] 0.590 ns | sign-off of rel-2, rel-1, r11-5 |
@@ -195,8 +199,9 @@ The test command, which CI runs, is
 
     make test
 
-It checks the FP32 model and the generated cases, runs the unit testbenches of the FP units, and
-runs `signoff` on the lock, the design description, the top-level testbench, coverage and mutants.
+It checks the FP32 model and the generated cases, runs the unit testbenches of the FP units and
+of the port registers in a core reset (`tests/unit/tb_reset_ports.sv`, the whole block), and runs
+`signoff` on the lock, the design description, the top-level testbench, coverage and mutants.
 `make ci` (run as `make -j2 ci`, which took 20 minutes on a clean checkout of b598807 with an
 empty HOME) adds beside it the flow through global placement, `signoff run --early` on the placed
 database, the floorplan check, the check that the committed power sources match the grid, and the
@@ -206,8 +211,9 @@ ECO revision's configuration against the lock.
 built on the base's routed database and then signed off beside it, and then the project's own checks: the floorplan
 targets, the clock trees (`scripts/check_clocks.tcl`, skew, insertion delay and the SRAM clock
 advance), the scan shift simulation through every chain on each revision's final netlist, the ECO
-revision's pins (`scripts/check_eco_pins.tcl`), the four-state simulation, and the power sources.
-It runs outside CI, and since release 1.0 it keeps the routing gate. `make
+revision's pins (`scripts/check_eco_pins.tcl`), the ECO revision's macros and supply straps
+against the base (`scripts/check_eco_frozen.tcl`), the four-state simulation, and the power
+sources. It runs outside CI and routes past the routing gate (`ROUTE_ANYWAY`, see the Makefile). `make
 release` runs it and then writes the views of both revisions, compares them and draws both
 layouts. In run rel-2 (a clean clone of fc16b23, eight threads, `runs/release.rst`) `make release`
 took 6 hours 26 minutes with a peak of 10.0 GB: 2 hours 33 minutes to the base's GDS, then the base's
@@ -246,11 +252,11 @@ link to a scratch folder before the first run. Every result is rebuilt from the 
 | `tb/` | the top-level testbench |
 | `model/` | the FP32 model and the solver model that writes the test cases |
 | `tests/cases/` | test cases written by `model/gen_cases.py` |
-| `tests/unit/` | unit testbenches of the FMA, the divide unit and the scan |
+| `tests/unit/` | unit testbenches of the FMA, the divide unit and the scan, and of the whole block's port registers in a core reset |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | synthesis settings and the Tcl stages from floorplan to GDS |
 | `eco/` | the ECO revision's stage, its port budgets and its make rules |
-| `scripts/` | the project's own checks (floorplan targets, clocks, scan shift, four-state simulation, the ECO's pins) |
+| `scripts/` | the project's own checks (floorplan targets, clocks, scan shift, four-state simulation, the ECO's pins, macros and supply straps) |
 | `signoff/` | sign-off configuration of both revisions and the specification's locked limits |
 | `doc/` | specification (`plan.rst`, `algorithm.rst`), `interface.rst`, `integration.rst`, `design_review.rst` |
 | `runs/` | run table, run records and pictures |
