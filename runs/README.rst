@@ -661,6 +661,26 @@ placement. Area is the placed design area, macros included.
      - 0 (router)
      -
      - route_gate.rst
+   * - r12
+     - 7aa03f0 (RTL r12), clean clone, ``make final``, ten threads
+     - route stage, first attempt stopped at the incremental global route (GRT-0228)
+     - -1.971 placed, -2.017 after the clock tree, -0.932 at global route after repair
+     - -19.3 placed, -17.6 after the clock tree
+     - +0.050 at fast after the clock tree
+     -
+     -
+     -
+     - r12.rst
+   * - r12b
+     - 7aa03f0, clean clone, six threads to placement
+     - placement, stopped: same synthesis, floorplan and first repair round as r12
+     - -1.880 after the first repair round
+     -
+     -
+     -
+     -
+     -
+     - r12.rst
 
 From the clock tree on, clocks are propagated, hold is given at the slow and fast corners, and the
 route rows give the global-route estimate. The sign-off row is extracted, and its DRC column counts

@@ -1,0 +1,51 @@
+Run r12: RTL r12 to GDS
+=======================
+
+Run r12 lays out RTL r12 (commit 7aa03f0, the port registers cleared one synchronizer stage ahead
+of the logic behind them) in a clean clone, with ``build/`` a link to an empty scratch folder::
+
+    ROUTE_ANYWAY=1 make final BACKEND_THREADS=10 FLOW_THREADS=10
+
+It started at 01:55. The clone was brought to commit 5dfc615 after the first route attempt (below),
+which changes only ``flow/route.tcl`` among the stages' inputs, and the route stage was started
+again from the same ``4_cts.odb``.
+
+Placement
+---------
+
+Synthesis gives 131,052 cells, 63,046 without ABC buffers (r11: 63,094), and the floorplan a start
+utilization of 52.02% inside the frozen outline. ``1_synth.v`` and ``2_floorplan.odb`` equal
+those of a second clone that ran at six threads (r12b), and that clone's placement read the same
+-1.880 ns after its first repair round, so the thread count is not what moved the placement. r12b
+was stopped there.
+
+The placement reads -1.971 ns (TNS -19.3 ns, 26 endpoints) at slow in the functional mode, against
+-0.311 ns for RTL r11. Every failing endpoint is one of the four ``took_copy`` registers of the
+constraint scan, which take the result of the 51-bit compare of the two ratio entries. The
+``entry1_old_sum`` registers that feed the compare are spread over x 1,176 to 2,184 um, and the
+compare's reduction runs back and forth across them on one-fanout nets of 0.05 to 0.07 pF::
+
+    _188959_/Y  xnor2_1  (1821,461)   slew 0.951  2.448 ns
+    _188963_/Y  nand3_1  (2066,529)   slew 0.969  3.614 ns
+    _188979_/Y  nor4_2   (1824,495)   slew 0.821  4.579 ns
+    _189004_/Y  nand4_1  (2031,488)   slew 1.035  5.753 ns
+    _189006_/Y  nor4_2   (1821,488)   slew 0.927  6.843 ns
+    ...
+    _189036_/Y  o21ai_1  (1163,760)   slew 1.217  9.696 ns   took_copy[2] D, slack -1.971 ns
+
+The placement stage repairs without buffering after its first pass, so it cannot shorten these
+wires. The clock tree's repair, which buffers, left -2.017 ns (TNS -17.6 ns), hold +0.090 ns at
+slow and +0.050 ns at fast, in 910 s.
+
+Route stage, first attempt
+--------------------------
+
+Global route read -4.267 ns before repair (hold -0.902 ns at fast). The repair inserted 333
+buffers on the scan's compare and reached -0.932 ns on 13 endpoints, all ``took_copy``; the hold
+repair added 105 buffers. ``global_route -end_incremental`` then stopped the stage after 1,454 s::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (156, 105) usage=65535 limit=3400
+
+A usage of 65,535 is a count that wrapped below zero when the incremental router took up the nets
+that legalization had moved. The route stage now catches that error and routes the whole layout
+again from scratch (commit 5dfc615).
