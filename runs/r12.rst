@@ -33,8 +33,41 @@ compare's reduction runs back and forth across them on one-fanout nets of 0.05 t
     ...
     _189036_/Y  o21ai_1  (1163,760)   slew 1.217  9.696 ns   took_copy[2] D, slack -1.971 ns
 
-The placement stage repairs without buffering after its first pass, so it cannot shorten these
-wires. The clock tree's repair, which buffers, left -2.017 ns (TNS -17.6 ns), hold +0.090 ns at
+The scan's registers show why the compare is long. The placer split the ratio datapath into a
+u side and an r side about 700 um apart, with the product trees and the compare between them
+(median x of each register group, from ``3_place.odb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - x, 10th percentile to 90th, um
+     - Median x, y um
+   * - ``held_u_digits``, ``entry2_u_digits``
+     - 74, 70
+     - 1,120 to 1,284
+     - 1,169 and 1,180, 291 and 381
+   * - ``held_r_digits``, ``entry2_r_digits``
+     - 74, 70
+     - 1,603 to 2,037
+     - 1,885 and 1,782, 419 and 453
+   * - ``entry1_old_sum``, ``entry1_new_sum``
+     - 202, 202
+     - 1,287 to 2,150
+     - 1,747 and 1,841, 351 and 385
+   * - ``took_copy`` [0] to [3]
+     - 4
+     - 1,129 to 1,585
+     - [0], [1] at 1,129 and 1,144; [2], [3] at 1,585
+
+Each ``took_copy`` drives the select of one quarter of the held entry, so two copies sit on the u
+side and two on the r side, and the compare's result must reach both.
+
+Global placement is wirelength-driven here. With ``-timing_driven`` the placer printed no
+timing-driven step and wrote ``3_scan.odb`` byte for byte the same, and a weight of 4 set on the
+2,918 nets of the ``took_copy`` fan-in cone (``dbNet::setWeight``) moved no instance. The placement
+stage repairs by sizing and buffering only, so it cannot shorten these wires. The clock tree's repair, which buffers, left -2.017 ns (TNS -17.6 ns), hold +0.090 ns at
 slow and +0.050 ns at fast, in 910 s.
 
 Route stage, first attempt
