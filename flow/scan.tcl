@@ -8,6 +8,73 @@ set dbu [$block getDbUnitsPerMicron]
 # estimate's overflow fell from 596 to 11. Timing-driven mode is not used: in this OpenROAD build
 # it left the placement bit for bit the same.
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# CONSTRAINT SCAN REGISTERS
+# The ratio compare's registers are set down in one block in the logic band east of H and held
+# through global placement, like the load registers. Left to the placer, the u and r digits of the
+# best entry sat 700 um apart and the compare's sums across 800 um between them, and RTL r12 placed
+# at -1.971 ns on that compare (runs/r12.rst). The u and r digits alternate bit by bit in rows from
+# y = 640 um up, with the took_copy registers last, and the compare's sum and carry registers go in
+# rows from there down, ordered by bit.
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set core_y0 [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+
+proc scan_registers {pattern} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "u_core.u_scan.${pattern}*" [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc set_down {names x_start x_end row step} {
+  global block dbu site_width row_height core_x0 core_y0
+  set x $x_start
+  foreach name $names {
+    set inst [$block findInst $name]
+    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    if {$x + $width > $x_end} {
+      set x $x_start
+      incr row $step
+    }
+    set site_x [expr {$core_x0 + ceil(($x - $core_x0) / $site_width) * $site_width}]
+    set row_y [expr {$core_y0 + $row * $row_height}]
+    $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
+    $inst setLocation [expr {round($site_x * $dbu)}] [expr {round($row_y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    set x [expr {$site_x + $width + 2.0 * $site_width}]
+  }
+}
+
+set digits {}
+foreach u [concat [scan_registers held_u_digits] [scan_registers entry2_u_digits]] \
+    r [concat [scan_registers held_r_digits] [scan_registers entry2_r_digits]] {
+  foreach name [list $u $r] {
+    if {$name ne ""} {
+      lappend digits $name
+    }
+  }
+}
+lappend digits {*}[scan_registers took_copy]
+set first_row [expr {round((640.0 - $core_y0) / $row_height)}]
+set_down $digits 1300.0 1440.0 $first_row 1
+
+# entry1 sums are [1:0][50:0] and carries [1:0][45:0], flattened by synthesis
+set sums {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_core\.u_scan\.entry1_(old_sum|new_sum|old_carry|new_carry)\\?\[(\d+)\\?\]} [$inst getName] -> kind index]} {
+    set width [expr {[string match *sum $kind] ? 51 : 46}]
+    lappend sums [list [expr {$index / $width}] [expr {$index % $width}] $kind [$inst getName]]
+  }
+}
+set_down [lmap item [lsort -integer -index 1 [lsort -index 2 [lsort -integer -index 0 $sums]]] {lindex $item 3}] \
+  1220.0 1560.0 [expr {$first_row - 1}] -1
+puts "scan: [llength $digits] digit and [llength $sums] compare registers held for global placement"
+
 global_placement -skip_io -density 0.65 -pad_left 1 -pad_right 1
 
 # The load registers were held at the floorplan only to anchor this placement.
