@@ -663,8 +663,10 @@ placement. Area is the placed design area, macros included.
      - route_gate.rst
    * - r12
      - 7aa03f0 (RTL r12), clean clone, ``make final``, ten threads
-     - route stage, first attempt stopped at the incremental global route (GRT-0228)
-     - -1.971 placed, -2.017 after the clock tree, -0.932 at global route after repair
+     - detailed route (stopped in its antenna pass); the first route attempt stopped at the
+       incremental global route (GRT-0228), the second routed the whole layout again
+     - -1.971 placed, -2.017 after the clock tree, -0.932 at global route after repair before
+       GRT-0228, -2.404 after the fresh global route
      - -19.3 placed, -17.6 after the clock tree
      - +0.050 at fast after the clock tree
      -
@@ -676,6 +678,26 @@ placement. Area is the placed design area, macros included.
      - placement, stopped: same synthesis, floorplan and first repair round as r12
      - -1.880 after the first repair round
      -
+     -
+     -
+     -
+     -
+     - r12.rst
+   * - scan-A
+     - r12's ``2_pdn.odb``, scan's digit registers held, five threads
+     - placement
+     - -0.959
+     - -8.0
+     -
+     -
+     -
+     -
+     - r12.rst
+   * - scan-B
+     - r12's ``2_pdn.odb``, digit and compare registers held (``flow/scan.tcl`` of ea2c39b)
+     - placement
+     - -0.570
+     - -5.4
      -
      -
      -

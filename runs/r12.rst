@@ -82,3 +82,60 @@ repair added 105 buffers. ``global_route -end_incremental`` then stopped the sta
 A usage of 65,535 is a count that wrapped below zero when the incremental router took up the nets
 that legalization had moved. The route stage now catches that error and routes the whole layout
 again from scratch (commit 5dfc615).
+
+The route stage ran again from the same ``4_cts.odb`` with that fallback. The incremental route
+stopped again at the same place, the fresh global route read -2.404 ns (TNS -64.5 ns, 0 overflow;
+hold -0.151 ns at fast), and detailed routing started on request. Its first pass ended with 0
+violations after about 50 minutes, and the antenna round's second pass was still running at 04:47
+when the run was stopped for the placement below. Run r12 has no routed database.
+
+Placement with the scan's registers held
+----------------------------------------
+
+The placer ignores timing here, so the scan's ratio registers are now set down in one block in
+the logic band east of H before global placement and held there, as the load registers and the C
+write registers already are (``flow/scan.tcl``, commit ea2c39b). Two trials on r12's ``2_pdn.odb``,
+each judged at the end of the placement stage (five threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Held
+     - After repair round 1, round 2
+     - Placed, slow, functional
+     - Worst path
+   * - none (run r12)
+     -
+     - -1.880, -1.875 ns
+     - -1.971 ns, TNS -19.3 ns
+     - ``entry1_old_sum`` to ``took_copy[2]``
+   * - A
+     - 148 u and r digit registers of the held and second entries, alternating, and the four
+       ``took_copy``, at x 1,300 to 1,440 um from y = 640 um up
+     - -1.410, -1.068 ns
+     - -0.959 ns, TNS -8.0 ns
+     - ``entry1_new_sum[44]`` to ``took_copy[0]``; the compare's 386 sum and carry registers
+       still spread over x 1,164 to 1,960 um
+   * - B
+     - A, and the 386 ``entry1`` sum and carry registers ordered by bit at x 1,220 to 1,560 um
+       from y = 636 um down
+     - -0.636, -0.325 ns
+     - -0.570 ns, TNS -5.4 ns
+     - ``took_copy[1]`` to ``entry1_old_sum[72]``, through the product tree
+
+Trial B is the committed stage: its ``3_scan.odb`` equals the one that ``flow/scan.tcl`` of
+ea2c39b writes from the same ``2_pdn.odb``. It still misses the -0.43 ns target, now on the
+product tree between the held block and the sums, with the lanes (-0.093 ns), the divider
+(-0.144 ns) and the sequencer (-0.215 ns) behind it.
+
+Run r12c
+--------
+
+Run r12c continues from trial B's placement in a clean clone of ea2c39b. ``1_synth.v``,
+``2_floorplan.odb`` and ``2_pdn.odb`` are r12's, ``3_scan.odb`` and ``3_place.odb`` trial B's
+(placed at five threads), copied into its empty build folder; the clock tree and the later stages
+run in it at twelve threads from 04:48::
+
+    ROUTE_ANYWAY=1 make final BACKEND_THREADS=12 FLOW_THREADS=10
+

@@ -87,10 +87,13 @@ The ECO revision's sign-off now also holds TopVia1 and TopMetal1 as frozen layer
 with the base's (`runs/eco_frozen.rst`).
 
 RTL r12 has not been laid out to GDS or signed off yet, so release 1.0 stays the signed-off layout.
-Its first run (r12, `runs/r12.rst`) placed at -1.971 ns, on a comparison in the constraint scan
-whose gates the placer spread over 1 mm. The route stage's repair brought it to -0.932 ns, and the
-incremental global route then stopped with GRT-0228, which the stage now survives by routing the
-whole layout again.
+Its first run (r12, `runs/r12.rst`) placed at -1.971 ns: the placer, which ignores timing here,
+set the u and r digits of the constraint scan's ratio entries 700 um apart and spread the compare
+between them. The route stage's repair brought it to -0.932 ns, and the incremental global route
+then stopped with GRT-0228, which the stage now survives by routing the whole layout again. The
+scan stage now holds the ratio and compare registers in one block through global placement, as it
+holds the load and C write registers, and r12 places at -0.570 ns with it (trial scan-B). Run r12c
+takes that placement through the later stages.
 
 The flow estimates wires at global route with release 1.0's single factor again, and `make signoff`
 routes past the routing gate. A factor fitted to extraction for each layer (Metal2 0.88, Metal3
@@ -113,7 +116,8 @@ proved equal. Revision r12, the design of this commit, clears the port registers
 stage ahead of the logic behind them (`runs/reset_ports.rst`). On r12 the testbench passes all
 twelve runs, coverage and mutants pass their bars with the same four survivors, and the four-state
 simulation passes. r11 placed at -0.311 ns against the -0.43 ns target, and r12 at -1.971 ns
-(`runs/r12.rst`). `signoff/pending` is empty.
+(`runs/r12.rst`), -0.570 ns with the scan's registers held (trial scan-B). `signoff/pending` is
+empty.
 
 Run r11-6, `make signoff` of commit 6c928ef in a clean clone with nothing changed during the run,
 gives **SIGNOFF PASS** (30 checks, `runs/r11-6_signoff.txt`) with the figures that r11-5 recorded.
@@ -167,7 +171,7 @@ Earlier layouts:
 | Cells at synthesis, without ABC buffers | about 31,000 estimated; 62,000 ceiling, 93,000 allowed | 63,094 in the floorplan report (RTL r11), 63,092 by sign-off's count, twice the estimate because of the scan's product trees and the sequencer with its register file (`runs/synth_cells.rst`); r10: 62,816 | runs r11-4, r11-5, r10-1 |
 | Start utilization, core less keep-out | 52% | 51.92% (47.48% over the whole core) | run r11-4 |
 | Outline, long side east-west | about 1.6:1 | 2,736.48 x 1,712.34 um (1.598:1) | run r11-4 |
-| Placed setup slack, slow corner, before routing | at least -0.43 ns | RTL r12: **-1.971 ns** (TNS -19.3 ns), missed, on the constraint scan's compare (`runs/r12.rst`); RTL r11: -0.311 ns (TNS -2.6 ns) on 47e4186; r11's first form -0.275 ns (r11-3, repeated byte for byte by CI); RTL r10: -0.722, -0.699, -0.967 ns | runs r12, r11-4, r11-3, r10-1 to r10-3 |
+| Placed setup slack, slow corner, before routing | at least -0.43 ns | RTL r12: **-0.570 ns** (TNS -5.4 ns), missed, with the scan's registers held, -1.971 ns without (`runs/r12.rst`); RTL r11: -0.311 ns (TNS -2.6 ns) on 47e4186; r11's first form -0.275 ns (r11-3, repeated byte for byte by CI); RTL r10: -0.722, -0.699, -0.967 ns | trial scan-B, run r12, runs r11-4, r11-3, r10-1 to r10-3 |
 | Setup slack after the clock tree, slow corner | | -0.225 ns (TNS -0.443 ns); r11-5 -0.611 ns; r10-1 -2.558 ns (a rebuffer chain) | runs rel-2, rel-1 and r11-7, r11-5, r10-1 |
 | Setup at global route after repair | at least -0.43 ns to start detailed routing | release 1.0 (rel-2) -0.813 ns, missed and routed on request; with the layer-fitted estimate (not in the flow) **-0.185 ns** (TNS -0.207 ns, 0 overflow) on a clean build, the routed layout then extracting at -0.331 ns (`runs/route_gate.rst`), and -0.165 ns with the ECO's slew margin at global route, extracting at -0.261 ns; r11-5 -2.968 ns (a rebuffer chain); r10-1 -1.210 ns | run fit-1 and trial gfit, trial gslew, rel-2, r11-5, r10-1 |
 | Setup at 115 MHz, routed and extracted, slow corner | 0 ns | +0.180 ns; rel-1 +0.149 ns; r11-5 +0.491 ns; r10-1 +0.002 ns | sign-off of rel-2, rel-1, r11-5, r10-1 |
