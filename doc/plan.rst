@@ -284,7 +284,10 @@ macro faces the logic band between the rows.
 - ``H`` sits in MX directly above the keep-out, and ``J_even`` and ``J_odd`` form the south row in
   MX, east of a free stretch of the south edge. Their pins face north into the logic band, where
   the lanes and the sequencer sit between J and R, with the divide unit and the scan beside them and
-  the host interface towards the east.
+  the host interface towards the east. The scan's ratio registers (the u and r digits of its two
+  entries and the compare's sum and carry registers) are set down in one block east of ``H`` and
+  held through global placement, because the placer, which ignores timing, otherwise splits the u
+  and r sides and stretches the compare between them.
 - Halos are 40 um on pin edges and 20 um between macros in a row. Soft placement blockages keep the
   mouths of the channels free of unrelated logic.
 - The keep-out has no rows, no cells and no metal below Metal5. Metal5 and TopMetal1 straps may
