@@ -703,6 +703,17 @@ placement. Area is the placed design area, macros included.
      -
      -
      - r12.rst
+   * - r12c
+     - ea2c39b, clean clone, scan-B's placement, twelve threads
+     - first ECO round's routing (stopped; no GDS)
+     - -0.106 after the clock tree, -0.726 at global route, -0.468 routed and extracted, +0.074
+       after the first ECO round's repair (not routed)
+     - -0.318 after the clock tree, -8.678 at global route, -1.076 extracted
+     - +0.007 at fast extracted
+     - 0
+     - 0 (router)
+     -
+     - r12.rst
 
 From the clock tree on, clocks are propagated, hold is given at the slow and fast corners, and the
 route rows give the global-route estimate. The sign-off row is extracted, and its DRC column counts

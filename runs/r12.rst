@@ -139,3 +139,33 @@ run in it at twelve threads from 04:48::
 
     ROUTE_ANYWAY=1 make final BACKEND_THREADS=12 FLOW_THREADS=10
 
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+     - Wall
+   * - clock tree, after repair
+     - -0.106 ns (TNS -0.318 ns); hold +0.073 ns slow, +0.050 ns fast
+     - 675 s
+   * - global route
+     - -4.008 ns before repair; -0.726 ns after it (TNS -8.678 ns, 0 overflow), hold -0.108 ns at
+       fast; routed on request. The incremental route ended without GRT-0228.
+     - route stage 6,937 s
+   * - detailed route
+     - 0 violations, 7,133,301 um; 57 antenna violations, so diodes and a second whole pass, 0
+       violations and 0 antenna nets after it
+     -
+   * - ECO round 1, judged
+     - routed and extracted -0.468 ns (TNS -1.076 ns), hold +0.062 ns slow and +0.007 ns fast, 4
+       slew pins and 1 capacitance pin
+     - 578 s
+   * - ECO round 1, repaired
+     - +0.074 ns, hold +0.073 ns slow and +0.051 ns fast, no slew or capacitance pin; 3,792 cells
+       new, resized or moved and 1,556 nets changed
+     -
+
+The first ECO round therefore routes the whole layout again. That route was running when the
+run was stopped at 07:10 so that this work could land, and run r12c has no GDS and no sign-off.
+The scan's compare is no longer the worst path at the clock tree or at global route.
+

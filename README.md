@@ -93,7 +93,9 @@ between them. The route stage's repair brought it to -0.932 ns, and the incremen
 then stopped with GRT-0228, which the stage now survives by routing the whole layout again. The
 scan stage now holds the ratio and compare registers in one block through global placement, as it
 holds the load and C write registers, and r12 places at -0.570 ns with it (trial scan-B). Run r12c
-takes that placement through the later stages.
+took that placement to -0.106 ns after the clock tree and -0.726 ns at global route, and its routed
+layout extracted at -0.468 ns with 4 slew pins. The first ECO round's repair reached +0.074 ns, and
+the run was stopped while that round routed the whole layout again, so r12 has no GDS yet.
 
 The flow estimates wires at global route with release 1.0's single factor again, and `make signoff`
 routes past the routing gate. A factor fitted to extraction for each layer (Metal2 0.88, Metal3
