@@ -230,32 +230,22 @@ foreach name [dict keys $port_registers] {
 # r11-3's database (trial C, runs/r11_route.rst) the stage's own buffers and routes moved a
 # neighbour of the five registers it delayed, rec_carried[10], from a few ps of slack to -0.002 ns.
 set skew_master [[ord::get_db] findMaster sg13g2_buf_2]
-set skew_stage 0.12
-set skew_margin 0.05
 set skewed 0
-set_case_analysis 0 [get_ports scan_en]
-set misses [dict create]
-foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 500 -slack_max $skew_margin -sort_by_slack] {
-  set pin_name [get_full_name [get_property $path endpoint]]
-  # The database escapes the brackets in register names; timing names do not.
-  set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]]
-  if {$inst eq "NULL" || ![is_register $inst] || [dict exists $misses [$inst getName]]} {
+dict for {name entry} [setup_skew_plan] {
+  lassign $entry kind slack from_slack stages
+  if {$kind ne "register"} {
+    set line [format "endpoint %s has %.3f ns of setup slack and is not a register's" $name $slack]
+    puts "clock_eco: $line"
+    puts $summary $line
     continue
   }
-  dict set misses [$inst getName] [get_property $path slack]
-}
-dict for {name slack} $misses {
-  set inst [$block findInst $name]
-  set need [expr {-$slack + 0.1}]
-  set stages [expr {int(ceil($need / $skew_stage))}]
-  set after [find_timing_paths -from [get_cells $name] -path_delay max -corner slow -sort_by_slack]
-  set from_slack [expr {[llength $after] ? [get_property [lindex $after 0] slack] : 1e3}]
-  if {$stages > 5 || $from_slack < $stages * $skew_stage + 1.0} {
+  if {$stages == 0} {
     set line [format "register %s has %.3f ns of setup slack; its own paths have %.3f ns, so its clock stays" $name $slack $from_slack]
     puts "clock_eco: $line"
     puts $summary $line
     continue
   }
+  set inst [$block findInst $name]
   set clock_pin [$inst findITerm CLK]
   set from [$clock_pin getNet]
   dict set changed_nets [$from getName] 1
@@ -279,7 +269,6 @@ dict for {name slack} $misses {
   puts $summary $line
   incr skewed
 }
-unset_case_analysis [get_ports scan_en]
 
 # New cells are legalized around the others, which stay where they are; a cell that moves all the
 # same takes its nets along.

@@ -33,15 +33,37 @@ report_slack "routed, extracted"
 
 # A round repairs only on a setup miss or a slew or capacitance pin over its limit on extracted
 # wires. Hold is left to the clock and hold ECOs, which repair it on the extraction with only the
-# changed nets routed again; a repair here routes the whole layout again.
+# changed nets routed again; a repair here routes the whole layout again. A setup miss is left to
+# the clock ECO too where it ends only at registers that the clock ECO clocks later (at most
+# twenty, by the rule of setup_skew_plan in flow/eco_common.tcl). On run r12c the first round's
+# whole route took 6,400 s at twelve threads and extracted at -0.048 ns, on five endpoints, and the
+# second round's repair would have routed the whole layout again for them (runs/r12.rst).
 if {$only_on_miss} {
   set_case_analysis 0 [get_ports scan_en]
   set setup [sta::worst_slack -max -corner slow]
   unset_case_analysis [get_ports scan_en]
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  if {$setup >= 0.0 && $electrical == 0} {
-    puts "eco: setup, slew and capacitance met on extracted wires; the database passes on unchanged"
-    puts $summary "no repair: setup, slew and capacitance met"
+  set to_clock_eco 0
+  if {$setup < 0.0 && $electrical == 0} {
+    set plan [setup_skew_plan]
+    set to_clock_eco [expr {[dict size $plan] <= 20}]
+    dict for {name entry} $plan {
+      lassign $entry kind slack from_slack stages
+      puts [format "eco: endpoint %s (%s) setup %.3f ns, its own paths %.3f ns, later clock by %d buffers" \
+        $name $kind $slack $from_slack $stages]
+      if {$stages == 0} {
+        set to_clock_eco 0
+      }
+    }
+  }
+  if {$electrical == 0 && ($setup >= 0.0 || $to_clock_eco)} {
+    if {$setup >= 0.0} {
+      puts "eco: setup, slew and capacitance met on extracted wires; the database passes on unchanged"
+      puts $summary "no repair: setup, slew and capacitance met"
+    } else {
+      puts "eco: slew and capacitance met, setup missed only at registers that the clock ECO clocks later; the database passes on unchanged"
+      puts $summary "no repair: slew and capacitance met, setup left to the clock ECO"
+    }
     close [open $out_dir/${eco_name}_changed_nets.txt w]
     close [open $out_dir/${eco_name}_passed_on w]
     # The input file is copied, since a database written after extraction loses the router's

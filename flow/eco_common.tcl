@@ -96,3 +96,50 @@ proc macro_input_slews {} {
   }
   return [lsort -real -decreasing -index 1 $slews]
 }
+
+# LATER CLOCKS FOR SETUP MISSES
+# The rule by which flow/clock_eco.tcl clocks later a register that ends a setup miss, or comes
+# within skew_margin of one, at the slow corner in the functional mode: a chain of small buffers of
+# about skew_stage each, enough for its miss and 0.1 ns more, at most five, and only where the paths
+# that start at the register have the chain's delay and 1 ns more to spare. Returns a dict from each
+# such endpoint's instance (or pin, where it is not a register) to {kind slack from_slack stages},
+# kind being "register" or "other", and stages 0 where the rule leaves the clock as it is.
+set skew_stage 0.12
+set skew_margin 0.05
+proc setup_skew_plan {} {
+  global skew_stage skew_margin
+  set block [ord::get_db_block]
+  set_case_analysis 0 [get_ports scan_en]
+  # The endpoints first: a later find_timing_paths frees the path objects of an earlier one.
+  set ends [dict create]
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 500 -slack_max $skew_margin -sort_by_slack] {
+    set pin_name [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    # The database escapes the brackets in register names; timing names do not.
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]]
+    if {$inst eq "NULL" || ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+      if {![dict exists $ends $pin_name]} {
+        dict set ends $pin_name [list other $slack]
+      }
+    } elseif {![dict exists $ends [$inst getName]]} {
+      dict set ends [$inst getName] [list register $slack]
+    }
+  }
+  set plan [dict create]
+  dict for {name end} $ends {
+    lassign $end kind slack
+    if {$kind ne "register"} {
+      dict set plan $name [list other $slack 0.0 0]
+      continue
+    }
+    set stages [expr {int(ceil((-$slack + 0.1) / $skew_stage))}]
+    set after [find_timing_paths -from [get_cells $name] -path_delay max -corner slow -sort_by_slack]
+    set from_slack [expr {[llength $after] ? [get_property [lindex $after 0] slack] : 1e3}]
+    if {$stages > 5 || $from_slack < $stages * $skew_stage + 1.0} {
+      set stages 0
+    }
+    dict set plan $name [list register $slack $from_slack $stages]
+  }
+  unset_case_analysis [get_ports scan_en]
+  return $plan
+}
