@@ -102,10 +102,18 @@ foreach name $pin_order(load) {
   set bterm [$block findBTerm $name]
   set net [$bterm getNet]
   set iterms [$net getITerms]
-  if {[llength $iterms] != 1 || ![string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
-    error "eco_load_south: port $name does not end on one buffer"
+  if {[llength $iterms] != 1 || ![regexp {^sg13g2_(buf_|dlygate)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    error "eco_load_south: port $name does not end on one buffer or delay cell"
   }
   set buffer [[lindex $iterms 0] getInst]
+  # The base's hold repair may have put a delay cell between an input and its buffer (run r12c:
+  # ld_last and ld_data[0]). That cell is then the one beside the pin, sized up like a buffer, and
+  # the hold repair below gives the path back the delay it needs.
+  if {[string match sg13g2_dlygate* [[$buffer getMaster] getName]]} {
+    set line [format "delay cell %s (%s) of port %s taken as its buffer" [$buffer getName] [[$buffer getMaster] getName] $name]
+    puts "eco_load_south: $line"
+    puts $summary $line
+  }
   if {[$bterm getIoType] eq "INPUT"} {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [$core yMin]]
