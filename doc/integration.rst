@@ -77,9 +77,9 @@ Layers over the keep-out
 The keep-out is the rectangle from (0, 0) to (790, 520) um of the outline. Which layers are taken
 there was read from the abstract that ``make views`` writes (its obstructions and pins over that
 rectangle) and from the final database (every wire, via, cell, pin and obstruction whose box
-overlaps it) by ``scripts/keepout_layers.tcl``, for both revisions of run rel-2
-(``runs/views.rst``). The two revisions are the same, and the same as runs r11-6, eco-2 and rel-1
-were.
+overlaps it) by ``scripts/keepout_layers.tcl``, for both revisions of run r12c
+(``runs/r12.rst``). The two revisions are the same, and the same as runs rel-2, r11-6, eco-2 and
+rel-1 were (``runs/views.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -175,8 +175,10 @@ the SPEF of that corner, and only then reads the SDC, so that the mean clock arr
 budgets refer to are taken on the extracted tree. The ports' driving cell is left out and the model
 is written by OpenSTA's ``write_timing_model``. Each clock pin carries its insertion delay as
 clock tree path arcs, and the clock-to-output arcs include it (rise arcs at slow in func, base,
-run rel-2, from the smallest to the largest load of the tables: 3.57 to 6.14 ns from ``clk``,
-4.44 to 6.89 ns from ``s_axi_aclk``).
+run r12c, from the smallest to the largest load of the tables: 3.94 to 6.55 ns from ``clk``,
+4.81 to 7.46 ns from ``s_axi_aclk``). The input hold arcs at slow in func are 0.90 to 1.68 ns after
+``clk`` and 0.94 to 1.94 ns after ``s_axi_aclk`` (base), and 0.46 ns at the least after ``clk`` in
+the ECO revision, whose load inputs have their buffers beside the pins.
 
 .. list-table::
    :header-rows: 1
@@ -187,29 +189,29 @@ run rel-2, from the smallest to the largest load of the tables: 3.57 to 6.14 ns 
      - ``s_axi_aclk`` min
      - ``s_axi_aclk`` max
    * - slow, base
-     - 0.351
-     - 2.957
-     - 2.871
-     - 2.939
+     - 1.643
+     - 3.184
+     - 3.318
+     - 3.404
    * - typ, base
-     - 0.232
-     - 2.006
-     - 1.844
-     - 1.901
+     - 1.102
+     - 2.171
+     - 2.152
+     - 2.224
    * - fast, base
-     - 0.164
-     - 1.458
-     - 1.261
-     - 1.302
+     - 0.792
+     - 1.596
+     - 1.497
+     - 1.547
    * - slow, ECO
-     - 0.351
-     - 2.956
-     - 2.869
-     - 2.936
+     - 1.643
+     - 3.184
+     - 3.319
+     - 3.404
 
-These are the rise arcs of the models that run rel-2's base and ECO databases gave, as
+These are the rise arcs of the models that run r12c's base and ECO databases gave, as
 ``scripts/view_figures.py`` prints them from ``build/views`` and ``build/views_eco``
-(``runs/views.rst``). The minimum on ``clk`` is the earliest of its sinks, and the maximum is what
+(``runs/r12.rst``; release 1.0's in ``runs/views.rst``). The minimum on ``clk`` is the earliest of its sinks, and the maximum is what
 the top level balances against.
 
 The SDCs source the sign-off tool's clock-arrival procedures from its installation and pick the
@@ -227,7 +229,7 @@ The modes are defined by the SDCs. In func, ``case_func.sdc`` holds ``scan_en`` 
 ``shift.sdc`` holds both at 1 and clocks both pins at 40 ns. The corners are those of the kit's
 libraries that each model session loads.
 
-Base revision, from run rel-2:
+Base revision, from run r12c:
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +275,7 @@ Base revision, from run rel-2:
      - the constraints resolved at one corner, readable without the sign-off tool
      - func and shift at slow, typ and fast
 
-ECO revision, from run rel-2:
+ECO revision, from run r12c:
 
 .. list-table::
    :header-rows: 1
@@ -351,9 +353,10 @@ What the top level must check
      - :doc:`plan`, Port budgets
    * - Hold at the block's inputs against the timing models
      - the hold arcs are large because the block's insertion delay is inside them (rise, func,
-       slow, base: 0.81 to 1.90 ns after ``clk``, 0.85 to 1.37 ns after ``s_axi_aclk``; ECO
-       revision: 0.99 to 1.90 ns after ``clk``, 0.87 to 1.37 ns after ``s_axi_aclk``)
-     - the func models of run rel-2 (``runs/views.rst``)
+       slow, over every input, base: 0.90 to 1.68 ns after ``clk``, 0.94 to 1.94 ns after
+       ``s_axi_aclk``; ECO revision: 0.46 to 1.68 ns after ``clk``, 0.94 to 1.94 ns after
+       ``s_axi_aclk``)
+     - the func models of run r12c (``runs/r12.rst``)
 
 A reset pulse longer than one period more than the edge count (43.5 ns for ``rst_n`` and 69.6 ns
 for ``s_axi_aresetn`` at 115 MHz) gives the required edges at any phase.

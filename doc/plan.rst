@@ -380,8 +380,12 @@ registers' mean one level up the tree, and hold is repaired after it (``runs/r9_
 The same step clocks later each register that ends a setup miss and whose own paths have at least
 1 ns more slack than it needs, behind one sg13g2_buf_2 for each 0.12 ns of its miss and 0.1 ns
 more; on run r10-1 five operand registers of the sequencer took two or three (``runs/r10_route.rst``).
-The setup repair on the routed database runs in two rounds, the second only when the first leaves
-a setup or hold miss on extracted wires.
+The setup repair on the routed database runs in two rounds. A round repairs only on a setup miss or
+a slew or capacitance pin over its limit on extracted wires, and routes the whole layout again when
+it does; it leaves hold to the clock and hold ECOs, and a setup miss too where the miss ends only
+at registers (at most twenty) that the clock ECO clocks later by the rule above. On run r12c the
+second round so passed three missing registers to the clock ECO, which routed 19 nets, in place of
+a second whole route (``runs/r12.rst``).
 
 ECO revision
 ------------
@@ -399,7 +403,8 @@ stay as they are, so ``make`` rebuilds the base first and the ECO on top of it.
 - Each port's buffer moves to the end of its wire that has the weak driver. An input's buffer goes
   beside its pin, so the top level's driver sees only the stub, and ``ld_ready``'s goes beside the
   register that drives it. Each then drives 0.5 to 0.8 mm of wire, so all 67 become
-  ``sg13g2_buf_8``.
+  ``sg13g2_buf_8``. Where the base's hold repair put a delay cell between an input and its buffer,
+  that cell is the one that moves and is sized up, and the hold repair below restores the delay.
 - Setup and hold are repaired with 50 ps of margin. Nets that the ECO touches are estimated from
   placement, and every other net keeps the base's extraction. Only new and moved cells are
   legalized, and only changed nets are routed again, with antenna repair on them.

@@ -704,14 +704,16 @@ placement. Area is the placed design area, macros included.
      -
      - r12.rst
    * - r12c
-     - ea2c39b, clean clone, scan-B's placement, twelve threads
-     - first ECO round's routing (stopped; no GDS)
-     - -0.106 after the clock tree, -0.726 at global route, -0.468 routed and extracted, +0.074
-       after the first ECO round's repair (not routed)
-     - -0.318 after the clock tree, -8.678 at global route, -1.076 extracted
-     - +0.007 at fast extracted
+     - ea2c39b, clean clone, scan-B's placement, twelve threads; from the second ECO round on
+       286c48c, the ECO revision 9383c5e
+     - sign-off of both revisions (SIGNOFF PASS), project checks, views of both revisions
+       (release 1.1)
+     - -0.106 after the clock tree, -0.726 at global route, -0.468 routed and extracted, -0.048
+       after the first ECO round's whole route, +0.049 after the clock ECO; sign-off +0.049
+     - -0.318 after the clock tree, -8.678 at global route, 0 at sign-off
+     - +0.050 at fast (sign-off)
      - 0
-     - 0 (router)
+     - 0 (router), 0 (KLayout deck)
      -
      - r12.rst
 

@@ -73,10 +73,24 @@ base with one block property added (``odb::dbStringProperty_create`` on the bloc
 items with 0 changes and every ``cells_*`` and ``nets_rerouted`` figure at 0.
 ``check_eco_frozen`` passed on it with the same counts as above.
 
+On run r12c's layouts
+---------------------
+
+Both holds were then judged on run r12c's final databases (``runs/r12.rst``), the ECO revision built
+on the base by ``make eco-revision`` with the flow of commit 9383c5e::
+
+   make check-eco-frozen
+   check_eco_frozen: PASS 9 macros, 6888 Metal5 supply shapes, 54 TopMetal1 shapes, 8637 TopVia1 vias unchanged
+
+   signoff run signoff/oolong_qp_eco.toml -j 6 --record
+   PASS  frozen       9 of 9 items passed, 964 s
+
+The ECO stage moved 67 port cells and routed 165 signal nets again, and none of them reached
+TopVia1 or TopMetal1, so both layer items passed on a routed layout.
+
 Not checked
 -----------
 
-- Neither hold has been judged on the ECO revision's final layout, nor on the base's. The trial
-  database is placed but not routed, so no signal wire could have reached TopMetal1 or TopVia1.
-- ``make signoff`` was not run with the new check in its list.
+- ``make signoff`` as one command was not run with the new check in its list: on run r12c the
+  check ran by hand with the same target, while both sign-off runs were under way.
 - The failure on a base with no macros was not seen, for want of such a database.

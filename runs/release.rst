@@ -199,7 +199,8 @@ SDCs. ``make compare-views``::
     compare_views: pin list: 67 pins differ, 67 of them ld_*, 0 others; 0 ld_* pins unchanged; other differences: none
     compare_views: PASS exactly the 67 ld_* pins differ, in the abstract and in the pin list
 
-The pictures ``final.png`` and ``final_eco.png`` in this folder are the two images of this run.
+This run's two images were ``final.png`` and ``final_eco.png`` in this folder until release 1.1's
+(run r12c, ``r12.rst``) replaced them.
 The figures that the integration notes take from these models are in ``views.rst``.
 
 What did not run
@@ -338,7 +339,8 @@ and the mode SDCs (the ECO's with ``func_budgets.sdc``). ``make compare-views``:
     compare_views: pin list: 67 pins differ, 67 of them ld_*, 0 others; 0 ld_* pins unchanged; other differences: none
     compare_views: PASS exactly the 67 ld_* pins differ, in the abstract and in the pin list
 
-The pictures ``final.png`` and ``final_eco.png`` in this folder are those two images.
+Those two images were in this folder as ``final.png`` and ``final_eco.png`` until run rel-2's
+replaced them.
 
 Clock tree path arcs of rel-1's func models (the first value of each ``cell_rise`` table of the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on the clock pins, read from the .lib
